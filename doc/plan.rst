@@ -1,0 +1,733 @@
+Eurydome-PCC design specification
+=================================
+
+Eurydome-PCC is the paired-carrier echo canceller of the satellite modem. In
+paired-carrier operation the terminal's own uplink comes back from the
+satellite underneath the far-end carrier. The block rebuilds that echo from
+the transmit symbols and subtracts it from the demodulator's matched-filter
+samples, so the demodulator sees the far-end carrier alone.
+
+Symbols are written into an 8,192-symbol history and read back at the
+round-trip distance. They are mapped to I/Q and passed down a tap line. A
+complex, half-symbol-spaced filter of ``NUM_TAPS`` taps forms one filter
+output per sample cycle. A cubic interpolator moves the estimate by a fraction
+of a sample and the timing loop slips the history read by whole samples. The
+carrier loop rotates the estimate by an NCO phase. The residual (sample minus
+estimate) leaves the block and drives the LMS tap update and both loops.
+
+The block is one flat level on sky130hd with top module ``pcc``. This document
+is the specification that the RTL, the reference model and the testbench are
+written from. Every number that verification needs is given here or in the
+interface specification (*Eurydome-PCC interface*), once.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - holds
+   * - ``smp``
+     - pin ``smp_clk``
+     - 9.09 ns (110 MHz)
+     - phase counter, phase select, interpolator, loops, cancel path, residual capture
+   * - ``sym``
+     - clock gate on ``smp``, every second pulse
+     - 18.18 ns
+     - history and its macros, symbol map, tap line, products, adder trees, datapath register bank
+   * - ``upd``
+     - clock gate on ``smp``, every fourth pulse
+     - 36.36 ns
+     - coefficient macros, coefficient update, working copies
+   * - ``ring``
+     - pin ``ring_clk``
+     - 50 ns, asynchronous
+     - ring node and the ring side of every crossing
+
+Both divided clocks are ``sky130_fd_sc_hd__sdlclkp_4`` gates behind the
+``pcc_clock_gate`` wrapper, driven by ``smp_clk`` and placed as ordinary
+``smp`` sinks. Their enables come from the 2-bit phase counter ``phase`` in
+the ``smp`` domain, which counts 0, 1, 2, 3 and wraps. The gate of ``sym`` is
+enabled in cycles with ``phase`` odd and the gate of ``upd`` in cycles with
+``phase`` equal to 3, so a ``sym`` rising edge ends every cycle with odd
+phase and an ``upd`` rising edge ends every cycle with phase 3. Every ``upd``
+edge is therefore also a ``sym`` edge. Each gated clock is high for half an
+``smp`` period. The constraints create them as generated clocks on the gate
+outputs with ``-edges {1 2 5}`` and ``-edges {1 2 9}``.
+
+``symbol_phase`` is ``phase[0]``, a register output. It is high in the ``smp``
+cycle that ends on a ``sym`` edge, so the modulator sees the symbol phase at
+the boundary.
+
+In mode ``shift``, ``test_mode`` is 1. It holds both divider gates open
+through their test enable, so ``sym`` and ``upd`` carry every ``smp_clk``
+pulse through the same cells as in ``func``. Every clock then runs at 40 ns
+and ``scan_en`` is 1. Both resets are held inactive while ``test_mode`` is 1.
+
+``smp``, ``sym`` and ``upd`` are one synchronous family. Every path among them
+is a single cycle of the capturing clock, and the design needs no multicycle
+path. A ``sym`` register read by ``smp`` logic is stable for two ``smp``
+cycles, so ``smp`` logic that must act once on a ``sym`` event acts in the
+cycle after the ``sym`` edge (``phase`` even). A request from ``smp`` to
+``sym`` is held in a register until the next ``sym`` edge has taken it.
+``ring`` is asynchronous to the other three.
+
+Resets
+------
+
+``smp_rst_n`` is synchronous to ``smp_clk`` and timed like the samples. It is
+registered once (``rst_dp``, active high) and that register resets the
+``smp``, ``sym`` and ``upd`` domains, the datapath. The phase counter is not
+held in reset, so ``sym`` and ``upd`` keep their edges and their registers see
+the reset.
+
+Let edge R be the first ``smp_clk`` rising edge at which ``smp_rst_n`` is
+sampled high. At R, ``rst_dp`` falls and ``phase`` loads 0. The cycle after
+R is the first cycle after reset. It has phase 0, the first ``sym`` edge
+after release ends the following cycle (phase 1), and the first ``upd`` edge
+ends the cycle with phase 3. A sample presented in the first cycle after
+reset is taken, and a symbol presented for the first ``sym`` edge is taken.
+
+``ring_rst_n`` is asynchronous. It resets the ring side through a two-stage
+reset synchronizer (``pcc_reset_sync``) clocked by ``ring_clk``: assertion
+acts at once, and release takes effect at the second ``ring_clk`` rising edge
+that samples the pin high. The ring word sampled at the next rising edge is
+the first that the node handles.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it must clear
+   * - ``smp_rst_n``
+     - 16 ``smp`` cycles
+     - at least two ``upd`` and four ``sym`` edges with ``rst_dp`` high, and a
+       request toggle caught in the two-stage synchronizer into ``sym``
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - the two-stage reset synchronizer and the node's one-cycle forwarding
+       register
+
+What each reset does alone:
+
+* A datapath reset clears the pointers, fill count, pairing, tap line,
+  products, loops, interpolator state, working copies and the datapath copies
+  of the registers (to their defaults). It keeps the symbol map. The update
+  unit then writes zero to every coefficient address below ``NUM_TAPS``
+  before adaptation can start. The ring keeps answering reads of its own
+  copies. The ring side sees that the datapath is not ready and reloads every
+  datapath register from its copy, ``CONTROL`` last. Until the reload has
+  written ``CONTROL`` the datapath runs on its defaults, which pass the
+  samples through unchanged.
+* A ring reset returns the ring-side copies to their defaults and empties the
+  node's forwarding register. It does not touch the held data or request
+  toggles of the crossings, so a transfer in flight still lands whole. After
+  release the ring side reloads every datapath register with the defaults,
+  ``CONTROL`` last, so the datapath takes the defaults through the same
+  crossings. Until that reload is done the datapath keeps its old settings.
+* No port accepts a transfer while the logic behind it is in reset. While
+  ``rst_dp`` is high, ``residual_valid`` is 0 and samples and symbols are not
+  taken. While the ring side is in reset, ``ring_out_valid`` is 0 and words on
+  ``ring_in_*`` are dropped. While the datapath is not ready, writes to
+  datapath registers and map or distance accesses get no acknowledge.
+
+Data path
+---------
+
+Word lengths and arithmetic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All arithmetic is two's complement. "Round" means add half an LSB of the
+result and shift right arithmetically (floor), so halves round up. "Sat N"
+means saturate to the range of an N-bit signed word. ``>>>`` is an arithmetic
+shift right (floor).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - bits
+     - scale
+   * - sample ``x`` (I, Q)
+     - 12
+     - sample LSB
+   * - mapped symbol ``a`` (I, Q)
+     - 8
+     - map entry as written
+   * - working copy ``W`` (I, Q)
+     - 14
+     - sat 14 of round(``C`` / 2^18)
+   * - coefficient ``C`` (I, Q)
+     - 32
+     - 2^18 per working-copy LSB
+   * - tree sum ``S``
+     - 27
+     - sum of ``a`` times ``W`` products
+   * - filter output ``y`` (I, Q)
+     - 16
+     - sat 16 of round(``S`` / 2^6), quarter sample LSB
+   * - interpolator weight ``w``
+     - 12
+     - 1024 is 1.0
+   * - estimate ``z`` (I, Q)
+     - 16
+     - sat 16 of round(sum of ``w`` times ``y`` / 2^10), quarter sample LSB
+   * - cosine and sine
+     - 12
+     - 1024 is 1.0
+   * - rotated estimate ``zr`` (I, Q)
+     - 16
+     - zr_i = sat 16 of round((z_i cos - z_q sin) / 2^10), zr_q = sat 16 of round((z_q cos + z_i sin) / 2^10)
+   * - cancelled estimate ``e``
+     - 14
+     - sat 14 of round(``zr`` / 4) when cancellation is on, else 0
+   * - residual ``r`` (I, Q)
+     - 14
+     - sat 14 of (``x`` - ``e``)
+
+A complex product of symbol and working copy is
+``(a_i W_i - a_q W_q) + j (a_i W_q + a_q W_i)``, each part 23 bits.
+
+Symbol history
+~~~~~~~~~~~~~~
+
+Each ``sym`` edge (after reset) captures ``symbol_valid`` and ``symbol_code``
+into the input register. The next ``sym`` edge writes the history at the
+write pointer ``wp`` with the code, or with ``BLANK_CODE`` if the symbol was
+not valid, and advances ``wp`` by one. So every ``sym`` cycle writes one
+entry and a transmit gap is rebuilt from the blank code. The history is eight
+``sky130_sram_1kbyte_1rw1r_8x1024_8`` macros behind ``pcc_history_ram``,
+interleaved by the low three pointer bits: pointer ``w`` lies in macro
+``w[2:0]`` at address ``w[12:3]``. Port 0 writes, port 1 reads.
+
+The read pointer ``rp`` names the oldest symbol that has not yet entered the
+tap line. Each ``sym`` edge reads the two entries ``rp`` and ``rp + 1``
+(adjacent pointers lie in different macros) and moves ``rp`` by the shift
+count ``s`` (0, 1 or 2) of that edge. The distance is ``d = wp - rp`` (13
+bits). With ``s = 1`` the distance stays, ``s = 2`` lowers it by one and
+``s = 0`` raises it by one.
+
+The read window is ``16 <= d <= 8176``. At the low end a read is at least 16
+entries behind the write, and at the high end it is 16 entries ahead of being
+overwritten, so a read never meets a write on one address. The register
+bank takes a write of ``DELAY_OFFSET`` at a ``sym`` edge, and the history
+applies it at the next ``sym`` edge. The macros still read ``rp`` and ``rp + 1`` at that edge and the tap line still shifts by
+that edge's ``s``, but ``rp`` is loaded so that ``d`` equals the written
+value (clamped to the window) after the edge. The slips made so far are then
+forgotten. The pairing and the timing loop are not changed.
+
+The fill count is the number of entries written since the datapath reset,
+saturating at 8,192. An entry read at distance ``d`` greater than the fill
+count has not been written since reset, and it enters the tap line as zero
+I/Q without passing through the map. No output can therefore depend on the
+power-up contents of a macro.
+
+Symbol map
+~~~~~~~~~~
+
+256 entries of signed 8-bit I and Q, written through the ring (interface
+specification). Both codes read in a ``sym`` cycle are mapped in the next
+cycle, through two lookups. The map keeps its contents through both resets
+and is undefined after power-up, so the software writes every entry it uses.
+
+The entry of ``BLANK_CODE`` must be zero I/Q, or a transmit gap is rebuilt as
+that constellation point. A constellation that uses all 256 codes therefore
+cannot mark a gap.
+
+Tap line and pairing
+~~~~~~~~~~~~~~~~~~~~
+
+The tap line holds mapped symbols in positions ``T[0]`` (newest) to
+``T[NUM_TAPS/2]``. ``T[0]`` is the read-ahead position. With ``s = 1`` the
+line shifts by one and ``T[0]`` takes entry ``rp``. With ``s = 2`` it shifts
+by two, ``T[1]`` takes entry ``rp`` and ``T[0]`` takes ``rp + 1``. With
+``s = 0`` it holds.
+
+Tap ``k`` (0 to ``NUM_TAPS - 1``) multiplies one tap-line position by its
+working copy ``W[k]``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pairing
+     - even tap ``k = 2j``
+     - odd tap ``k = 2j + 1``
+     - first output of the symbol period
+     - second output
+   * - normal (``F = 0``)
+     - ``T[j + 1]``
+     - ``T[j + 1]``
+     - even tree
+     - odd tree
+   * - flipped (``F = 1``)
+     - ``T[j]``
+     - ``T[j + 1]``
+     - odd tree
+     - even tree
+
+Writing the echo as a filter on symbols placed at even sample times, the
+normal pairing for symbol ``m`` gives samples ``2m`` and ``2m + 1`` and the
+flipped pairing gives ``2m + 1`` and ``2m + 2``. Every filter output uses
+taps of one parity only. We call that parity the output's tap parity: even
+for the even tree, odd for the odd tree.
+
+Slips
+~~~~~
+
+An advance moves the estimate one sample later in the echo (one filter output
+is skipped) and a retard one sample earlier (one is repeated). Each slip flips
+the pairing, and the shift count follows from the direction and the pairing
+before the slip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pairing before
+     - no slip
+     - advance
+     - retard
+   * - normal, outputs ``2m, 2m+1``
+     - ``s = 1``, next ``2m+2, 2m+3``
+     - ``s = 1``, flip, next ``2m+3, 2m+4``
+     - ``s = 0``, flip, next ``2m+1, 2m+2``
+   * - flipped, outputs ``2m+1, 2m+2``
+     - ``s = 1``, next ``2m+3, 2m+4``
+     - ``s = 2``, flip, next ``2m+4, 2m+5``
+     - ``s = 1``, flip, next ``2m+2, 2m+3``
+
+An advance from the flipped pairing lowers the distance by one and a retard
+from the normal pairing raises it by one. A slip that would take ``d`` out of
+the read window is refused (the timing loop does not request it), and the
+status bit ``WINDOW_LOW`` (refused advance) or ``WINDOW_HIGH`` (refused
+retard) is set. Both bits are cleared by a write of ``DELAY_OFFSET``.
+
+The slip request is raised by the timing loop in ``smp`` and held until the
+next ``sym`` edge, which applies it to ``rp``, ``s`` and the pairing. The
+shift count and the pairing then travel down the pipeline with the data they
+belong to, so each stage changes when the first slipped data reaches it. The
+first filter output formed after the slip carries a slip mark (+1 for an
+advance, -1 for a retard) into the interpolator.
+
+Estimate pipeline
+~~~~~~~~~~~~~~~~~
+
+Registers are listed by the edge that loads them. ``t`` counts ``sym`` edges.
+The pipeline is exact: the model and the RTL have these registers and no
+others on the data path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - contents
+   * - ``sym`` t
+     - read issue
+     - macros capture read pointers ``rp`` and ``rp + 1``; ``s``, ``F`` and
+       the slip mark are decided and ``rp`` moves by ``s``
+   * - ``sym`` t+1
+     - read data
+     - two codes and their written-since-reset flags
+   * - ``sym`` t+2
+     - map output
+     - two mapped symbols (zero where not written)
+   * - ``sym`` t+3
+     - tap line
+     - shift by ``s``
+   * - ``sym`` t+4
+     - products
+     - ``NUM_TAPS`` complex products with the working copies of that edge
+   * - ``sym`` t+5
+     - partial sums
+     - each tree in groups of four products
+   * - ``sym`` t+6
+     - tree outputs
+     - ``y_even`` and ``y_odd`` (rounded, saturated), ``F``, slip mark
+   * - ``smp`` (middle of sym period)
+     - phase select
+     - first output of the pair by ``F``, slip mark
+   * - ``smp`` (next ``sym`` edge)
+     - phase select
+     - second output of the pair
+   * - ``smp`` +1
+     - interpolator window
+     - ``Y0`` (newest) to ``Y3`` shift in the phase-select output, weights
+       from ``mu``
+   * - ``smp`` +2
+     - interpolator products
+     - eight products of ``y`` and ``w``
+   * - ``smp`` +3
+     - estimate
+     - ``z``
+   * - ``smp`` +4
+     - rotator products
+     - ``z`` with the cosine and sine registers
+   * - ``smp`` +5
+     - rotated estimate
+     - ``zr``
+   * - ``smp`` +6
+     - difference
+     - ``x - e`` (15 bits), ``x`` from the sample input register
+   * - ``smp`` +7
+     - residual
+     - ``r``, ``residual_valid``
+
+The sample input register is loaded every ``smp`` edge. A sample presented at
+the port in cycle ``n`` is in the input register in cycle ``n + 1``, in the
+difference register in ``n + 2`` and on ``residual_*`` in ``n + 3``.
+``residual_valid`` is ``sample_valid`` delayed by the same three cycles. The
+estimate pipeline runs every cycle whether samples are valid or not, and a
+residual is formed in every cycle. The round trip from symbol port to echo is
+therefore ``2 d`` samples plus the fixed pipeline and the filter's own
+delays, and the software sets ``DELAY_OFFSET`` so that the echo falls inside
+the filter span.
+
+Interpolator
+~~~~~~~~~~~~
+
+The estimate is a cubic Lagrange interpolation through the window, with
+``Y3``, ``Y2``, ``Y1``, ``Y0`` at offsets -1, 0, 1, 2 and the fraction ``mu``
+measured from ``Y2``:
+
+``z = w_m1 Y3 + w_0 Y2 + w_1 Y1 + w_2 Y0``
+
+The weights come from a table of 192 entries. The index is
+``u = floor((mu + 1/4) * 128)``, clamped to 0 to 191, and entry ``u`` holds
+the Lagrange weights at ``v / 128`` with ``v = u - 32``, times 1024, rounded
+to the nearest integer with halves away from zero:
+
+* ``w_m1 = -v (v - 128) (v - 256) / 12288``
+* ``w_0 = (v + 128) (v - 128) (v - 256) / 4096``
+* ``w_1 = -(v + 128) v (v - 256) / 4096``
+* ``w_2 = (v + 128) v (v - 128) / 12288``
+
+At ``mu = 0`` the weights are 0, 1024, 0, 0 and the estimate equals ``Y2``.
+The table and the sine table below are generated by ``scripts/tables.py``
+into ``rtl/pcc_tables_pkg.sv``.
+
+Timing loop
+~~~~~~~~~~~
+
+The fraction ``mu`` is a 44-bit register in units of 2^-40 sample and the
+rate ``omega`` a 32-bit register in the same units per sample cycle. The
+timing error for residual ``r`` is formed from the rotated estimates on either
+side of the one that ``r`` cancelled (``zr`` one cycle later minus ``zr`` one
+cycle earlier, 17 bits, arithmetically shifted right by 9 to 8 bits) and
+``r`` shifted right by 6 to 8 bits:
+
+``err_t = r8_i d8_i + r8_q d8_q`` (17 bits)
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle after the residual register
+     - timing loop
+   * - +1
+     - the two products
+   * - +2
+     - ``err_t``, zero when gated; ``prop_t = (err_t * 2^16) >>> TIMING_KP``
+       and ``inc_t = (err_t * 2^16) >>> TIMING_KI``
+   * - +3
+     - ``omega`` and ``mu`` updated
+   * - +4
+     - the new ``mu`` selects the weights loaded into the interpolator window
+       register
+
+``omega`` becomes sat 32 of ``omega + inc_t``, and ``mu`` becomes
+``mu + omega + prop_t - slip``, with the old ``omega``, clamped to
+``[-1/4, 5/4)``. The term ``slip`` is +1 sample at the edge that moves an
+advance mark from ``Y1`` into ``Y2`` and -1 for a retard mark. The weights
+loaded at that edge are taken from ``mu - slip`` instead of ``mu``. So the
+fraction steps by one sample exactly when the base of the window jumps.
+
+The timing error is gated to zero when the timing loop is off, when the
+residual is not valid, or when the residual is ignored (below).
+
+Slips have a hysteresis of a quarter sample. The request register is set at
+the end of a cycle in which ``mu >= 9/8`` (advance) or ``mu < -1/8``
+(retard), the timing loop is on, no slip is pending and the history allows
+the slip. The history allows an advance unless the pairing is flipped and
+``d`` is 16, and a retard unless the pairing is normal and ``d`` is 8176. The
+request stays set until the next ``sym`` edge, which applies it and clears
+it. The slip is pending from the request until its mark moves into ``Y2``. A
+slip that is wanted but not allowed sets ``WINDOW_LOW`` or ``WINDOW_HIGH`` in
+that cycle, and ``mu`` then stays at its clamp. With the timing loop off, no
+slip is requested, and ``mu`` and ``omega`` hold, apart from the step of a
+mark that is already in flight.
+
+Carrier loop
+~~~~~~~~~~~~
+
+The phase ``theta`` is a 24-bit register in units of 2^-24 cycle, the loop
+integrator ``freq_int`` and the frequency ``freq`` are 24-bit signed in the
+same units per sample. The phase error for residual ``r`` against the rotated
+estimate ``zr`` that it cancelled uses ``r`` shifted right by 6 and ``zr``
+shifted right by 8, each to 8 bits:
+
+``err_c = r8_q zr8_i - r8_i zr8_q`` (17 bits)
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle after the residual register
+     - carrier loop
+   * - +1
+     - the two products
+   * - +2
+     - ``err_c``, zero when gated; ``prop_c = (err_c * 2^8) >>> CARRIER_KP``
+       and ``inc_c = (err_c * 2^8) >>> CARRIER_KI``
+   * - +3
+     - ``freq_int`` becomes ``freq_int + inc_c`` and ``freq`` becomes the new
+       ``freq_int + prop_c`` (both wrap at 24 bits)
+   * - +4
+     - ``theta`` becomes ``theta + freq``
+   * - +5
+     - sine table lookup
+   * - +6
+     - cosine and sine registers
+   * - +7
+     - rotator products
+   * - +8
+     - rotated estimate ``zr``
+   * - +9
+     - difference
+   * - +10
+     - residual register: the first residual whose estimate was rotated with
+       the corrected phase
+
+The carrier latency is therefore 10 sample cycles, against a bound of 12. The
+sine table holds ``Q[i] = round(1024 sin(2 pi i / 1024))`` for ``i`` from 0
+to 256. With ``k = theta[23:14]``, quadrant ``k[9:8]`` and ``i = k[7:0]``, the
+cosine and sine are ``(Q[256-i], Q[i])``, ``(-Q[i], Q[256-i])``,
+``(-Q[256-i], -Q[i])`` and ``(Q[i], -Q[256-i])`` for quadrants 0 to 3. At
+``theta = 0`` the rotation is exact.
+
+The phase error is gated like the timing error. With the carrier loop off,
+``freq_int`` and ``freq`` hold and ``theta`` keeps advancing by ``freq``.
+
+Ignored residuals
+~~~~~~~~~~~~~~~~~
+
+A residual is ignored by the loops and the LMS when its estimate may have
+been formed across a change of the tap line that the filter does not follow
+smoothly. A counter in ``smp`` is loaded with 48 at the ``sym`` edge that
+applies a slip, and with 128 at the ``smp`` edge after the ``sym`` edge at which the
+register bank takes a ``DELAY_OFFSET`` write (a reload included). It counts down by one each cycle, and a
+residual leaving the residual register while it is not zero is ignored. 48
+cycles cover the estimate pipeline from the read issue to the residual (7
+``sym`` and 7 ``smp`` cycles, 21 in all), the interpolator window (3 more)
+and the gradient pairing below. 128 cycles also cover the refill of the tap
+line after a jump of the read pointer.
+
+Tap update
+~~~~~~~~~~
+
+The full-precision coefficients ``C[k]`` lie in two
+``sky130_sram_1kbyte_1rw1r_32x256_8`` macros behind ``pcc_coef_ram``, one for
+I and one for Q, at address ``k``. Port 1 reads and port 0 writes. Addresses
+at or above ``NUM_TAPS`` are never used.
+
+One tap is updated in each ``upd`` cycle. The update slots are numbered from
+the first ``upd`` edge after reset, and slot ``s`` serves tap
+``k = s mod NUM_TAPS``. Slot ``s`` takes the products loaded at its ``upd``
+edge (a ``sym`` edge too) and the output of that symbol period whose tap
+parity equals ``k mod 2``. For that output ``y`` it forms the gradient
+
+``G = round((w_2 r'(c) + w_1 r'(c+1) + w_0 r'(c+2) + w_m1 r'(c+3)) / 2^10)``
+
+where ``c`` is the cycle in which ``y`` sits in ``Y0``, ``r'(c)`` is the
+derotated residual of the estimate formed in cycle ``c`` and each weight is
+the one used for that estimate. The derotated residual is ``r`` rotated back
+by the cosine and sine that rotated its estimate:
+``r'_i = round((r_i cos + r_q sin) / 2^10)`` and
+``r'_q = round((r_q cos - r_i sin) / 2^10)``. This follows the gradient of the
+residual power through the interpolator, so the update keeps its sign at
+every fraction.
+
+The update is
+
+``C[k] = sat 32 of (C[k] + ((G conj(a)) * 2^18) >>> LMS_STEP)``
+
+for I and Q, where ``a`` is the mapped symbol that multiplier ``k`` used for
+``y``. The working copy ``W[k]`` is recomputed from the new ``C[k]`` and
+loaded at the ``upd`` edge 32 ``smp`` cycles after the slot's edge.
+
+The update of a slot is skipped (``C[k]`` and ``W[k]`` keep their values)
+when the LMS is off, when the coefficient clear has not finished, or when any
+of the four residuals is not valid or is ignored.
+
+After a datapath reset the working copies are zero and the update unit writes
+zero to addresses 0 to ``NUM_TAPS - 1``, one per ``upd`` cycle, before the
+first slot that can update. Slot numbering starts after the clear, at the
+first ``upd`` edge after the last clearing write.
+
+Cancellation
+~~~~~~~~~~~~
+
+With ``CONTROL.CANCEL`` off (the default) the cancelled estimate is zero and
+``residual`` equals ``sample`` sign-extended, three cycles later. The filter,
+loops and tap update keep running, each under its own enable.
+
+Register ring and crossings
+---------------------------
+
+The ring word, the registers and the outcome of every collision are in the
+interface specification. Here we describe the structure.
+
+The ring node forwards every word one ``ring`` cycle later. It keeps a master
+copy of every datapath register and answers reads of those copies at once.
+Writes reach the datapath through one request crossing: held data (operation,
+address and 16 data bits) and a request toggle, neither of them reset by
+``ring_rst_n``. The toggle passes a two-stage synchronizer into ``sym``, and
+the datapath register bank applies the request when the synchronized toggle
+differs from its last-seen toggle. During a datapath reset the last-seen
+toggle follows the synchronized request, so a request caught by the reset is
+discarded whole. The bank answers every request (applied or discarded) on the
+response crossing: held data (done flag and 16 read-data bits) and an
+acknowledge toggle back into ``ring`` through a two-stage synchronizer. The
+crossing is busy from the request toggle until the acknowledge returns.
+
+Map writes and reads and the distance read have no ring-side copy. Each is
+started on the crossing without an acknowledge, and the master repeats it.
+The repeat is acknowledged when the response has returned with the done flag
+set, carrying the read data. A response with the flag clear (discarded by a
+datapath reset) makes the next repeat start the operation again, so an access
+is never acknowledged unless it was done.
+
+The datapath ready flag and the two window bits return through two-stage
+synchronizers. The distance, a multi-bit status, returns as the read data of
+a fetch through the response crossing, which is the snapshot handshake.
+
+Unit boundaries
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (module)
+     - clock
+     - function
+   * - ``pcc_clocks``
+     - smp
+     - phase counter, divider clock gates, ``rst_dp``, ``symbol_phase``
+   * - ``pcc_history``
+     - sym
+     - input register, write and read pointers, fill count, pairing, slip
+       decision, eight history macros, read data register
+   * - ``pcc_symbol_map``
+     - sym
+     - 256-entry map, two lookups, map output register
+   * - ``pcc_tap_line``
+     - sym
+     - ``T[0]`` to ``T[NUM_TAPS/2]``, shift by 0, 1 or 2
+   * - ``pcc_filter``
+     - sym, smp
+     - operand selection, products, partial sums, tree outputs (sym), phase
+       select (smp)
+   * - ``pcc_interp``
+     - smp
+     - window, weights, products, estimate ``z``
+   * - ``pcc_carrier_loop``
+     - smp
+     - phase error, loop filter, NCO, sine table, rotator
+   * - ``pcc_timing_loop``
+     - smp
+     - timing error, loop filter, ``mu``, slip requests, ignore counter,
+       window bits
+   * - ``pcc_cancel``
+     - smp
+     - sample input register, difference, residual register
+   * - ``pcc_tap_update``
+     - smp, upd
+     - derotation and gradient (smp), coefficient clear and update, two
+       coefficient macros, working copies (upd)
+   * - ``pcc_ring``
+     - ring, sym
+     - ring node, register copies, reload, crossings, datapath register bank
+       (sym), status synchronizers
+
+The signals between units are registers of the stage named in the estimate
+pipeline, except where a combinational path is stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from, to
+     - timing
+   * - ``read_*``
+     - history, map
+     - read data register (``sym`` t+1): codes, written flags, ``s``,
+       ``F``, slip mark
+   * - ``mapped_*``
+     - map, tap line
+     - map output register (t+2)
+   * - ``taps``, ``line_flip``, ``line_mark``
+     - tap line, filter
+     - tap line register (t+3)
+   * - ``coef_bus``
+     - tap update, filter
+     - working copy registers (``upd``); tap ``k`` at bits ``28k``, I above Q
+   * - ``operand_bus``
+     - filter, tap update
+     - combinational: the operand that each multiplier loads at the next
+       ``sym`` edge; tap ``k`` at bits ``16k``, I above Q
+   * - ``slot_odd``
+     - tap update, filter
+     - parity of the tap of the slot whose ``upd`` edge comes next
+   * - ``y_*``, ``y_tag_even``, ``y_tag_odd``
+     - filter, interpolator
+     - phase select register; a tag marks the output that the slot of that
+       parity follows
+   * - ``base_mark``
+     - interpolator, timing loop
+     - combinational: the slip mark of ``Y1``, which moves into ``Y2`` at
+       the next edge
+   * - ``z_*``, ``grad_*``
+     - interpolator, carrier loop and tap update
+     - estimate register (+3); ``grad_weight`` is the weight of the tagged
+       output in that estimate, ``grad_last`` marks its last (``Y3``) term
+   * - ``zr_*``
+     - carrier loop, cancel and timing loop
+     - rotated estimate register (+5)
+   * - ``res_*``, ``ignore``, ``residual_cos``, ``residual_sin``
+     - cancel, timing loop and carrier loop to the loops and tap update
+     - residual register (+7) and values aligned with it
+   * - ``slip_advance``, ``slip_retard``
+     - timing loop, history
+     - request registers, held until a ``sym`` edge takes them
+   * - ``advance_ok``, ``retard_ok``
+     - history, timing loop
+     - from the pairing and distance registers
+   * - ``offset_load``
+     - register bank, history and timing loop
+     - high for the ``sym`` cycle after the bank takes a ``DELAY_OFFSET``
+       write
+   * - ``cfg_*``, ``map_*``
+     - register bank, datapath
+     - bank registers (``sym``); ``map_read_data`` is combinational
+
+Floorplan
+---------
+
+The core is sized at RTL freeze so that synthesized cells and macros fill 58%
+of it. The outline and its derivation are entered here at the freeze.
+
+The history macros stand in two columns of four along the east edge, next to
+the map. The coefficient macros stand side by side near the south edge, with
+the update unit above them. The tap line, products and trees form tap slices
+along the tap line, and the trees close toward the west, where the 110 MHz
+output datapath lies between the sample and residual pins. Every used macro
+face has a 60 um channel. Signals route on met1 to met4, and met5 carries
+power.
+
+Sizing
+------
+
+``NUM_TAPS`` is even, from 12 to 40, and is set to the even value that brings
+the first full synthesis nearest to 90,000 cells. The count and the chosen
+value are recorded here after that synthesis.
