@@ -195,11 +195,14 @@ A complex product of symbol and working copy is
 Symbol history
 ~~~~~~~~~~~~~~
 
-Each ``sym`` edge (after reset) captures ``symbol_valid`` and ``symbol_code``
-into the input register. The next ``sym`` edge writes the history at the
-write pointer ``wp`` with the code, or with ``BLANK_CODE`` if the symbol was
-not valid, and advances ``wp`` by one. So every ``sym`` cycle writes one
-entry and a transmit gap is rebuilt from the blank code. The history is eight
+Each ``sym`` edge after reset captures ``symbol_valid`` and ``symbol_code``
+into the input register, and writes the history at the write pointer ``wp``
+with the code that the input register held before the edge, or with
+``BLANK_CODE`` if that symbol was not valid, and advances ``wp`` by one. So
+every ``sym`` cycle writes one entry and a transmit gap is rebuilt from the
+blank code. The input register is not valid after reset, so the first edge
+after reset writes the blank code at pointer 0. Reset sets ``wp`` to 0 and
+the distance to 64, the default ``DELAY_OFFSET``. The history is eight
 ``sky130_sram_1kbyte_1rw1r_8x1024_8`` macros behind ``pcc_history_ram``,
 interleaved by the low three pointer bits: pointer ``w`` lies in macro
 ``w[2:0]`` at address ``w[12:3]``. Port 0 writes, port 1 reads.
@@ -221,9 +224,10 @@ value (clamped to the window) after the edge. The slips made so far are then
 forgotten. The pairing and the timing loop are not changed.
 
 The fill count is the number of entries written since the datapath reset,
-saturating at 8,192. An entry read at distance ``d`` greater than the fill
-count has not been written since reset, and it enters the tap line as zero
-I/Q without passing through the map. No output can therefore depend on the
+saturating at 8,192. Entry ``r`` read at an edge counts as written when
+``1 <= wp - r <= fill`` (modulo 8,192), with ``wp`` and the fill count as
+they stand before that edge. An entry that has not been written since reset
+enters the tap line as zero I/Q without passing through the map. No output can therefore depend on the
 power-up contents of a macro.
 
 Symbol map
@@ -556,8 +560,9 @@ for I and Q, where ``a`` is the mapped symbol that multiplier ``k`` used for
 ``y``. The working copy ``W[k]`` is recomputed from the new ``C[k]`` and
 loaded at the ``upd`` edge 32 ``smp`` cycles after the slot's edge.
 
-The update of a slot is skipped (``C[k]`` and ``W[k]`` keep their values)
-when the LMS is off, when the coefficient clear has not finished, or when any
+``CONTROL.LMS`` and ``LMS_STEP`` are taken as they stand at the slot's
+edge. The update of a slot is skipped (``C[k]`` and ``W[k]`` keep their
+values) when the LMS is off, when the coefficient clear has not finished, or when any
 of the four residuals is not valid or is ignored.
 
 After a datapath reset the working copies are zero and the update unit writes
