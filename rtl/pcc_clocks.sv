@@ -38,6 +38,12 @@ module pcc_clocks (
 
   assign symbol_phase = phase[0];
 
+  // every upd edge must also be a sym edge
+  always_ff @(posedge smp_clk) begin
+    assert (!upd_enable || phase[0])
+      else $error("upd enabled in a cycle without a sym edge");
+  end
+
   pcc_clock_gate u_sym_gate (
     .clk         (smp_clk),
     .enable      (phase[0]),
