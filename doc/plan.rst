@@ -581,20 +581,21 @@ Register ring and crossings
 ---------------------------
 
 The ring word, the registers and the outcome of every collision are in the
-interface specification. Here we describe the structure.
+interface specification. Here we describe the structure and its cycle
+timing.
 
 The ring node forwards every word one ``ring`` cycle later. It keeps a master
 copy of every datapath register and answers reads of those copies at once.
-Writes reach the datapath through one request crossing: held data (operation,
-address and 16 data bits) and a request toggle, neither of them reset by
-``ring_rst_n``. The toggle passes a two-stage synchronizer into ``sym``, and
-the datapath register bank applies the request when the synchronized toggle
-differs from its last-seen toggle. During a datapath reset the last-seen
-toggle follows the synchronized request, so a request caught by the reset is
-discarded whole. The bank answers every request (applied or discarded) on the
-response crossing: held data (done flag and 16 read-data bits) and an
-acknowledge toggle back into ``ring`` through a two-stage synchronizer. The
-crossing is busy from the request toggle until the acknowledge returns.
+Writes reach the datapath through one request crossing: held data (write
+flag, reload flag, 10-bit address and 16 data bits) and a request toggle,
+neither of them reset by ``ring_rst_n``. The toggle passes a two-stage
+synchronizer into ``sym``, and the datapath register bank applies the request
+when the synchronized toggle differs from its last-seen toggle. During a
+datapath reset the last-seen toggle follows the synchronized request, so a
+request caught by the reset is discarded whole. The bank answers every
+request (applied or discarded) on the response crossing: held data (done flag
+and 16 read-data bits) and an acknowledge toggle back into ``ring`` through a
+two-stage synchronizer.
 
 Map writes and reads and the distance read have no ring-side copy. Each is
 started on the crossing without an acknowledge, and the master repeats it.
@@ -603,9 +604,155 @@ set, carrying the read data. A response with the flag clear (discarded by a
 datapath reset) makes the next repeat start the operation again, so an access
 is never acknowledged unless it was done.
 
-The datapath ready flag and the two window bits return through two-stage
-synchronizers. The distance, a multi-bit status, returns as the read data of
-a fetch through the response crossing, which is the snapshot handshake.
+The datapath ready flag, the two window bits and ``coef_cleared`` return
+through two-stage synchronizers. The distance, a multi-bit status, returns as
+the read data of a fetch through the response crossing, which is the snapshot
+handshake. Nothing else crosses between ``ring`` and the datapath.
+
+Ring side
+~~~~~~~~~
+
+Every ring-side decision uses register values as they stand before the
+``ring_clk`` rising edge E that samples the word on ``ring_in_*``. At E,
+``ring_out_valid`` takes ``ring_in_valid`` and ``ring_out_data`` takes the
+word, with ``ACK`` set and ``DATA`` replaced when the node carries out the
+access. The copies, the held request, the request toggle, the fetch result
+and the reload state are loaded at the same edge E, so a read sampled at E + 1
+already sees a copy written at E.
+
+A response is waiting from the edge that flips the request toggle until the
+first edge at which the request toggle equals the second stage of the
+acknowledge synchronizer. That edge takes the response (done flag and read
+data) and ends the wait. The crossing is free at E when the request toggle
+equals the second stage of the acknowledge synchronizer and no response is
+waiting. ``STATUS.BUSY`` reads 1 whenever the crossing is not free. Because
+the response is taken one edge before the crossing becomes free, a repeat
+that finds the crossing free always finds the result of the previous fetch
+already in place.
+
+.. list-table:: Words for this node at edge E
+   :header-rows: 1
+
+   * - word
+     - condition
+     - forwarded
+     - loaded at E
+   * - read of 0x000 to 0x005 or ``STATUS``
+     - always
+     - ``ACK``, copy or status
+     - nothing
+   * - read of an address not listed
+     - always
+     - ``ACK``, ``DATA`` 0
+     - nothing
+   * - write of 0x000 to 0x005
+     - free and ``READY``
+     - ``ACK``
+     - copy (``DELAY_OFFSET`` clamped), held request with the new copy as
+       data, request toggle inverted
+   * - write of 0x000 to 0x005
+     - otherwise
+     - unchanged
+     - nothing
+   * - write of ``STATUS``, ``DISTANCE`` or an address not listed
+     - always
+     - ``ACK``
+     - nothing
+   * - fetched access
+     - the result matches
+     - ``ACK``, result data for a read
+     - result dropped
+   * - fetched access
+     - otherwise, free and ``READY``
+     - unchanged
+     - held request, request toggle inverted, result dropped
+   * - fetched access
+     - otherwise
+     - unchanged
+     - nothing
+
+The result is kept when the response of a fetched access is taken with the
+done flag set, and is dropped when the flag is clear. It matches a word with
+the ``WRITE`` and ``ADDR`` of the held request and, for a write, its
+``DATA``. Matching does not need ``READY``, so a map write done just before a
+datapath reset is still acknowledged. A ring reset drops the result and the
+wait, and a response of a transfer started before the ring reset is not
+used.
+
+Reload
+~~~~~~
+
+The ring side keeps a loaded flag, cleared by the ring reset, and a reload
+step from 0 to 5 that names the addresses 0x001 to 0x005 and then
+``CONTROL``. At an edge at which the loaded flag is set, the crossing is free
+and the synchronized ready flag is 0, the loaded flag is cleared. While the
+loaded flag is clear, every edge at which the crossing is free starts the
+write of the current step from its copy, with the reload flag set. When the
+response is taken with the done flag set, the step advances, and after the
+``CONTROL`` step it returns to 0 and the loaded flag is set. A response with
+the done flag clear returns the step to 0, so the reload starts again.
+
+``STATUS.READY`` reads 1 when the loaded flag is set and the synchronized
+ready flag is 1. Master writes and the start of fetched accesses need
+``READY``, so the reload has the crossing to itself and no master word is
+ever refused on its behalf. The acknowledge toggle and the ready flag leave
+the bank at the same ``sym`` edge, and their synchronizers can deliver them
+one ring cycle apart. The ring side tests the ready flag only while the
+crossing is free, one edge after the response was taken, by which time the
+ready flag has arrived too. So the end of a reload is never taken for a new
+datapath reset.
+
+The bank keeps a reload-open flag, cleared by ``rst_dp``. A reload write of
+``DELAY_OFFSET`` sets it. A reload write of ``CONTROL`` is applied only while
+it is set, and then clears it and sets the ready flag. Otherwise the
+``CONTROL`` write is refused and answered with the done flag clear, so a
+datapath reset that falls between two reload writes (and so discards no
+request) still makes the whole reload start again.
+
+Datapath register bank
+~~~~~~~~~~~~~~~~~~~~~~
+
+Let S be the ``sym`` edge at which the second stage of the request
+synchronizer takes a new toggle. The bank works at the next two edges.
+
+.. list-table:: Bank registers, ``rst_dp`` low
+   :header-rows: 1
+
+   * - edge
+     - loaded
+   * - S + 1, apply
+     - last-seen toggle; the written ``cfg_*`` register; ``offset_load`` 1
+       for a ``DELAY_OFFSET`` write; ``map_write`` 1 with ``map_address``
+       and ``map_write_data`` for a map write; ``map_address`` for a map
+       read; the reload-open flag
+   * - S + 2, answer
+     - ``offset_load`` and ``map_write`` 0; acknowledge toggle takes the
+       last-seen toggle; done flag 1 (0 for a refused ``CONTROL`` reload);
+       read data ``map_read_data`` for a map read, ``distance`` for a
+       distance read, 0 otherwise; ready flag set by an applied ``CONTROL``
+       reload
+
+``cfg_*`` change at S + 1, and the map writes its entry at S + 2, the edge
+that ends the cycle with ``map_write`` high. ``distance`` is returned as it
+stands before S + 2.
+
+At every ``sym`` edge with ``rst_dp`` high, the last-seen and acknowledge
+toggles take the synchronized request toggle, the done flag is 0, the ready
+and reload-open flags, ``offset_load`` and ``map_write`` are 0, and ``cfg_*``
+take their defaults. A request that meets the reset at S + 1 or S + 2 is
+therefore answered at that edge with the done flag clear. A map write met at
+S + 2 may or may not have written the entry, and the master's repeat writes
+it again.
+
+Counted from the edge E that flips the request toggle, S + 1 comes at most
+four ``sym`` cycles later. The acknowledge reaches the second synchronizer
+stage at the second or third ring edge after S + 2, so the response is taken
+at the fourth or fifth ring edge after E in normal operation, and the
+crossing is free from the next edge.
+
+After power-up both toggles hold random values. The first datapath reset
+makes the bank's toggles equal to the request toggle, so the crossing becomes
+free, and the ring side cannot start a transfer before then.
 
 Unit boundaries
 ---------------
