@@ -1,0 +1,257 @@
+// Timing loop: timing error, loop filter, fraction mu, slip requests and the
+// ignore counter. The error of each residual is taken against the slope of
+// the rotated estimate around the one it cancelled, and drives omega and mu.
+// When mu leaves [-1/8, 9/8) a slip is requested from the history and held
+// until a sym edge takes it, and mu steps by one sample when the slip mark
+// reaches the base of the interpolator window.
+module pcc_timing_loop (
+  input  logic        smp_clk,
+  input  logic        rst_dp,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]  phase,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        cfg_timing,
+  input  logic [4:0]  cfg_timing_kp,
+  input  logic [4:0]  cfg_timing_ki,
+  input  logic        offset_load,
+  input  logic [15:0] zr_i,
+  input  logic [15:0] zr_q,
+  input  logic        res_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [13:0] res_i,
+  input  logic [13:0] res_q,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [1:0]  base_mark,
+  input  logic        advance_ok,
+  input  logic        retard_ok,
+  output logic [43:0] mu,
+  output logic        slip_advance,
+  output logic        slip_retard,
+  output logic        ignore,
+  output logic        window_low,
+  output logic        window_high
+);
+
+  localparam logic [1:0] MARK_ADVANCE = 2'b01;
+  localparam logic [1:0] MARK_RETARD  = 2'b11;
+
+  // mu in units of 2^-40 sample
+  localparam logic signed [44:0] ONE_SAMPLE     = 45'sd1 <<< 40;
+  localparam logic signed [44:0] MU_LOW         = -(45'sd1 <<< 38);
+  localparam logic signed [44:0] MU_HIGH        = (45'sd5 <<< 38) - 45'sd1;
+  localparam logic signed [43:0] ADVANCE_AT     = 44'sd9 <<< 37;
+  localparam logic signed [43:0] RETARD_BELOW   = -(44'sd1 <<< 37);
+  localparam logic [7:0]         IGNORE_SLIP    = 8'd48;
+  localparam logic [7:0]         IGNORE_OFFSET  = 8'd128;
+
+  // sym events, acted on once
+  logic sym_edge_next;
+  logic offset_taken;
+
+  assign sym_edge_next = phase[0];
+  assign offset_taken = offset_load && !phase[0];
+
+  // slope of the rotated estimate: the later zr minus the earlier one
+  logic signed [15:0] zr_delay_i [2];
+  logic signed [15:0] zr_delay_q [2];
+  logic signed [7:0]  slope_i;
+  logic signed [7:0]  slope_q;
+  logic signed [7:0]  d8_i;
+  logic signed [7:0]  d8_q;
+
+  assign slope_i = 8'((17'($signed(zr_i)) - 17'(zr_delay_i[1])) >>> 9);
+  assign slope_q = 8'((17'($signed(zr_q)) - 17'(zr_delay_q[1])) >>> 9);
+
+  // d8 is loaded with the residual, from the zr one cycle after and one cycle
+  // before the zr that residual cancelled
+  always_ff @(posedge smp_clk) begin
+    if (rst_dp) begin
+      zr_delay_i[0] <= '0;
+      zr_delay_q[0] <= '0;
+      zr_delay_i[1] <= '0;
+      zr_delay_q[1] <= '0;
+      d8_i <= '0;
+      d8_q <= '0;
+    end else begin
+      zr_delay_i[0] <= zr_i;
+      zr_delay_q[0] <= zr_q;
+      zr_delay_i[1] <= zr_delay_i[0];
+      zr_delay_q[1] <= zr_delay_q[0];
+      d8_i <= slope_i;
+      d8_q <= slope_q;
+    end
+  end
+
+  // timing error products (+1)
+  logic signed [7:0]  r8_i;
+  logic signed [7:0]  r8_q;
+  logic signed [15:0] product_i;
+  logic signed [15:0] product_q;
+  logic               error_on;
+  logic               loop_on_products;
+
+  assign r8_i = res_i[13:6];
+  assign r8_q = res_q[13:6];
+
+  always_ff @(posedge smp_clk) begin
+    if (rst_dp) begin
+      product_i <= '0;
+      product_q <= '0;
+      error_on <= 1'b0;
+      loop_on_products <= 1'b0;
+    end else begin
+      product_i <= r8_i * d8_i;
+      product_q <= r8_q * d8_q;
+      error_on <= cfg_timing && res_valid && !ignore;
+      loop_on_products <= cfg_timing;
+    end
+  end
+
+  // error and PI terms (+2)
+  logic signed [16:0] error;
+  logic signed [32:0] error_scaled;
+  logic signed [32:0] prop;
+  logic signed [32:0] inc;
+  logic               loop_on_terms;
+
+  assign error = error_on ? 17'(product_i) + 17'(product_q) : 17'sd0;
+  assign error_scaled = {error, 16'd0};
+
+  always_ff @(posedge smp_clk) begin
+    if (rst_dp) begin
+      prop <= '0;
+      inc <= '0;
+      loop_on_terms <= 1'b0;
+    end else begin
+      prop <= error_scaled >>> cfg_timing_kp;
+      inc <= error_scaled >>> cfg_timing_ki;
+      loop_on_terms <= loop_on_products;
+    end
+  end
+
+  // omega and mu (+3)
+  logic signed [31:0] omega;
+  logic signed [33:0] omega_sum;
+  logic signed [44:0] slip_step;
+  logic signed [44:0] mu_sum;
+  logic signed [43:0] mu_next;
+
+  assign omega_sum = 34'(omega) + 34'(inc);
+
+  always_comb begin
+    case (base_mark)
+      MARK_ADVANCE: slip_step = ONE_SAMPLE;
+      MARK_RETARD: slip_step = -ONE_SAMPLE;
+      default: slip_step = '0;
+    endcase
+  end
+
+  always_comb begin
+    if (loop_on_terms) begin
+      mu_sum = 45'($signed(mu)) + 45'(omega) + 45'(prop) - slip_step;
+    end else begin
+      mu_sum = 45'($signed(mu)) - slip_step;
+    end
+    if (mu_sum < MU_LOW) begin
+      mu_next = 44'(MU_LOW);
+    end else if (mu_sum > MU_HIGH) begin
+      mu_next = 44'(MU_HIGH);
+    end else begin
+      mu_next = 44'(mu_sum);
+    end
+  end
+
+  always_ff @(posedge smp_clk) begin
+    if (rst_dp) begin
+      omega <= '0;
+      mu <= '0;
+    end else begin
+      if (loop_on_terms) begin
+        if (omega_sum > 34'sd2147483647) begin
+          omega <= 32'sh7fffffff;
+        end else if (omega_sum < -34'sd2147483648) begin
+          omega <= 32'sh80000000;
+        end else begin
+          omega <= 32'(omega_sum);
+        end
+      end
+      mu <= mu_next;
+    end
+  end
+
+  // slip requests
+  logic pending;
+  logic slip_wanted;
+  logic advance_wanted;
+  logic retard_wanted;
+  logic advance_set;
+  logic retard_set;
+
+  assign slip_wanted = cfg_timing && !pending;
+  assign advance_wanted = slip_wanted && ($signed(mu) >= ADVANCE_AT);
+  assign retard_wanted = slip_wanted && ($signed(mu) < RETARD_BELOW);
+  assign advance_set = advance_wanted && advance_ok;
+  assign retard_set = retard_wanted && retard_ok;
+
+  // a request is set only while none is pending, so the pending flag covers it
+  always_ff @(posedge smp_clk) begin
+    if (rst_dp) begin
+      slip_advance <= 1'b0;
+      slip_retard <= 1'b0;
+      pending <= 1'b0;
+    end else begin
+      slip_advance <= advance_set || (slip_advance && !sym_edge_next);
+      slip_retard <= retard_set || (slip_retard && !sym_edge_next);
+      if (advance_set || retard_set) begin
+        pending <= 1'b1;
+      end else if (base_mark != 2'b00) begin
+        pending <= 1'b0;
+      end
+    end
+  end
+
+  // window bits
+  always_ff @(posedge smp_clk) begin
+    if (rst_dp) begin
+      window_low <= 1'b0;
+      window_high <= 1'b0;
+    end else if (offset_taken) begin
+      window_low <= 1'b0;
+      window_high <= 1'b0;
+    end else begin
+      window_low <= window_low || (advance_wanted && !advance_ok);
+      window_high <= window_high || (retard_wanted && !retard_ok);
+    end
+  end
+
+  // ignore counter
+  logic [7:0] ignore_count;
+  logic [7:0] count_down;
+  logic [7:0] count_next;
+  logic       slip_taken;
+
+  assign slip_taken = sym_edge_next && (slip_advance || slip_retard);
+  assign count_down = (ignore_count == 8'd0) ? 8'd0 : ignore_count - 8'd1;
+
+  // a slip never shortens the longer count of an offset write
+  always_comb begin
+    if (offset_taken) begin
+      count_next = IGNORE_OFFSET;
+    end else if (slip_taken && count_down < IGNORE_SLIP) begin
+      count_next = IGNORE_SLIP;
+    end else begin
+      count_next = count_down;
+    end
+  end
+
+  always_ff @(posedge smp_clk) begin
+    if (rst_dp) begin
+      ignore_count <= '0;
+      ignore <= 1'b0;
+    end else begin
+      ignore_count <= count_next;
+      ignore <= (count_next != 8'd0);
+    end
+  end
+
+endmodule
