@@ -90,3 +90,27 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # muxes from the smp budget. One smp cycle bounds that wiring.
 set_max_delay -ignore_clock_latency 9.09 -from [get_ports scan_en] -to [get_clocks ring]
 set_false_path -hold -from [get_ports scan_en] -to [get_clocks ring]
+
+# Ring crossings. Each is bounded at one sym period (18.18 ns) with no hold
+# check. The held words then settle long before the toggle that selects them
+# has passed its synchronizer, which takes at least two receiving edges.
+set sync_inputs [get_pins {u_ring.u_request_sync.stage1*/D u_ring.u_acknowledge_sync.stage1*/D
+  u_ring.u_status_sync.stage1*/D}]
+set request_words [get_pins {u_ring.request_write*/CLK u_ring.request_reload*/CLK
+  u_ring.request_address*/CLK u_ring.request_data*/CLK}]
+set response_words [get_pins {u_ring.response_done*/CLK u_ring.response_data*/CLK}]
+
+# toggles and status bits into their first synchronizer stage
+set_max_delay -ignore_clock_latency 18.18 -to $sync_inputs
+# asynchronous, so no hold check
+set_false_path -hold -to $sync_inputs
+
+# held request into the bank
+set_max_delay -ignore_clock_latency 18.18 -from $request_words -to [get_clocks sym]
+# asynchronous, so no hold check
+set_false_path -hold -from $request_words -to [get_clocks sym]
+
+# held response into the ring side
+set_max_delay -ignore_clock_latency 18.18 -from $response_words -to [get_clocks ring]
+# asynchronous, so no hold check
+set_false_path -hold -from $response_words -to [get_clocks ring]
