@@ -27,8 +27,8 @@ module pcc_interp
   output logic        grad_last_odd
 );
 
+  // mark 2'b01 is an advance, and a retard has bit 1 set (2'b10 or 2'b11)
   localparam logic [1:0] MARK_ADVANCE = 2'b01;
-  localparam logic [1:0] MARK_RETARD  = 2'b11;
 
   // window, marks and tags (index 0 is Y0)
   logic signed [15:0] window_i [4];
@@ -51,7 +51,7 @@ module pcc_interp
     index_wide = 12'($signed(mu[43:33])) + 12'sd32;
     if (base_mark == MARK_ADVANCE) begin
       index_wide = index_wide - 12'sd128;
-    end else if (base_mark == MARK_RETARD) begin
+    end else if (base_mark[1]) begin
       index_wide = index_wide + 12'sd128;
     end
     if (index_wide < 12'sd0) begin

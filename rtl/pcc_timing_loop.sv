@@ -32,8 +32,8 @@ module pcc_timing_loop (
   output logic        window_high
 );
 
+  // mark 2'b01 is an advance, and a retard has bit 1 set (2'b10 or 2'b11)
   localparam logic [1:0] MARK_ADVANCE = 2'b01;
-  localparam logic [1:0] MARK_RETARD  = 2'b11;
 
   // mu in units of 2^-40 sample
   localparam logic signed [44:0] ONE_SAMPLE     = 45'sd1 <<< 40;
@@ -139,11 +139,13 @@ module pcc_timing_loop (
   assign omega_sum = 34'(omega) + 34'(inc);
 
   always_comb begin
-    case (base_mark)
-      MARK_ADVANCE: slip_step = ONE_SAMPLE;
-      MARK_RETARD: slip_step = -ONE_SAMPLE;
-      default: slip_step = '0;
-    endcase
+    if (base_mark == MARK_ADVANCE) begin
+      slip_step = ONE_SAMPLE;
+    end else if (base_mark[1]) begin
+      slip_step = -ONE_SAMPLE;
+    end else begin
+      slip_step = '0;
+    end
   end
 
   always_comb begin
