@@ -29,3 +29,28 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "scan_en"]
 stage = "layout"
 reason = "scan chains are stitched in the layout flow; scan_out is tied low and scan_en unread in the RTL"
+
+# ring crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.request_toggle", "u_ring.acknowledge_toggle", "u_ring.ready_flag",
+        "u_timing_loop.window_low", "u_timing_loop.window_high", "u_tap_update.cleared"]
+reason = "request and acknowledge toggles of the two handshakes, and the ready, window and cleared status bits, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.request_write", "u_ring.request_reload", "u_ring.request_address", "u_ring.request_data",
+        "u_ring.response_done", "u_ring.response_data"]
+reason = "held request and response words, stable from their toggle until the other side's synchronized toggle selects them"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous ring reset into its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_en"]
+modes = ["func"]
+reason = "scan_en is 0 in functional operation and changes only while the clocks are stopped between scan loads"
