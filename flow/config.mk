@@ -1,0 +1,55 @@
+# Flow settings of pcc, by stage
+
+# design and kit
+export TOP := pcc
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
+export SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
+export SETRC_FILE := $(PLATFORM_DIR)/setRC.tcl
+export TRACKS_FILE := $(PLATFORM_DIR)/make_tracks.tcl
+CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export SLOW_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+MACROS := sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
+export HISTORY_MACRO := sky130_sram_1kbyte_1rw1r_8x1024_8
+export COEF_MACRO := sky130_sram_1kbyte_1rw1r_32x256_8
+export THREADS := 8
+
+# Cells that the kit marks unusable for a plain digital block (probe,
+# bleeder, keep-alive and isolation cells).
+export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
+  sky130_fd_sc_hd__lpflow_*
+
+# constraints
+export FUNC_SDC := constraints/func.sdc
+
+# floorplan
+export CORE_UTILIZATION := 58
+export MAX_ASPECT := 1.6
+export MACRO_CHANNEL := 60
+export MACRO_HALO := 4
+export CORE_MARGIN := 10
+export SITE := unithd
+export TAP_CELL := sky130_fd_sc_hd__tapvpwrvgnd_1
+export TAP_DISTANCE := 14
+export TIE_CELL := sky130_fd_sc_hd__conb_1
+export PIN_HOR_LAYER := met3
+export PIN_VER_LAYER := met2
+export MIN_ROUTING_LAYER := met1
+export MAX_ROUTING_LAYER := met4
+
+# power grid
+export POWER_NET := VDD
+export GROUND_NET := VSS
+export RAIL_WIDTH := 0.48
+export MET4_STRAP_WIDTH := 1.6
+export MET4_STRAP_PITCH := 54.4
+export MET5_STRAP_WIDTH := 3.2
+export MET5_STRAP_PITCH := 54.4
+
+# scan
+export SCAN_ENABLE_PORT := scan_en
+
+# placement
+export PLACE_DENSITY := 0.55
+export PLACE_SEED := 1

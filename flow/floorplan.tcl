@@ -1,0 +1,164 @@
+# Floorplan of pcc: outline, macros, channels, pins, rows and taps
+source flow/setup.tcl
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(MACRO_LEFS) {
+  read_lef $lef
+}
+read_verilog $::env(NETLIST)
+link_design $::env(TOP)
+read_sdc $::env(FUNC_SDC)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set channel $::env(MACRO_CHANNEL)
+
+proc microns {value} {
+  return [expr {$value / double($::dbu)}]
+}
+
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $::env(SITE)]
+  if {$site ne "NULL"} {
+    set row_height [microns [$site getHeight]]
+    set site_width [microns [$site getWidth]]
+  }
+}
+
+# macros by kind, in name order
+set history {}
+set coefficients {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq $::env(HISTORY_MACRO)} {
+    lappend history [$inst getName]
+  } elseif {$master eq $::env(COEF_MACRO)} {
+    lappend coefficients [$inst getName]
+  }
+}
+set history [lsort -dictionary $history]
+set coefficients [lsort -dictionary $coefficients]
+if {[llength $history] != 8 || [llength $coefficients] != 2} {
+  error "expected 8 history and 2 coefficient macros, found [llength $history] and [llength $coefficients]"
+}
+set history_master [[ord::get_db] findMaster $::env(HISTORY_MACRO)]
+set history_width [microns [$history_master getWidth]]
+set history_height [microns [$history_master getHeight]]
+set coef_master [[ord::get_db] findMaster $::env(COEF_MACRO)]
+set coef_width [microns [$coef_master getWidth]]
+set coef_height [microns [$coef_master getHeight]]
+
+# Core size. Synthesized cells and macros fill CORE_UTILIZATION percent of
+# the core. The height is that of the history stack (four macros with a
+# channel above, below and between them), in whole rows.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
+set core_height [expr {ceil((4 * $history_height + 5 * $channel) / $row_height) * $row_height}]
+set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
+set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%.3f mm2), aspect %.2f" \
+  $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height / 1e6}] $aspect]
+if {$aspect > $::env(MAX_ASPECT)} {
+  error "core aspect $aspect is over $::env(MAX_ASPECT)"
+}
+
+# The die margin is rounded up to whole sites and rows, so the core keeps
+# its size when the rows are laid.
+set core_lx [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
+set core_ly [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
+set core_ux [expr {$core_lx + $core_width}]
+set core_uy [expr {$core_ly + $core_height}]
+initialize_floorplan -site $::env(SITE) \
+  -die_area [list 0 0 [expr {$core_ux + $core_lx}] [expr {$core_uy + $core_ly}]] \
+  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+source $::env(TRACKS_FILE)
+
+# Macro x positions snap down to the site grid, which only widens the
+# channels to their east. They stay where they are put: the macro pins lie
+# on no common pitch, so no shift aligns them all to the tracks.
+proc snap {value origin pitch} {
+  return [expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}]
+}
+
+# History macros: two columns of four along the east edge, bank 0 at the
+# top of the west column. Each macro writes on its south and west faces and
+# reads on its north and east faces. The west column is mirrored so that
+# its read port faces the history control to the west, and both columns
+# take the shared write bus from the channel between them.
+set east_x [snap [expr {$core_ux - $channel - $history_width}] $core_lx $site_width]
+set west_x [snap [expr {$east_x - $channel - $history_width}] $core_lx $site_width]
+for {set bank 0} {$bank < 8} {incr bank} {
+  set level [expr {3 - $bank % 4}]
+  set y [expr {$core_ly + $channel + $level * ($history_height + $channel)}]
+  if {$bank < 4} {
+    place_macro -macro_name [lindex $history $bank] -location [list $west_x $y] -orientation MY -exact
+  } else {
+    place_macro -macro_name [lindex $history $bank] -location [list $east_x $y] -orientation R0 -exact
+  }
+}
+
+# Coefficient macros: side by side near the south edge, west of the history
+# stack. The read port (north) faces the update logic above them, and the
+# write port uses the channel to the south edge.
+set coef_y [expr {$core_ly + $channel}]
+set coef_q_x [snap [expr {$west_x - $channel - $coef_width}] $core_lx $site_width]
+set coef_i_x [snap [expr {$coef_q_x - $channel - $coef_width}] $core_lx $site_width]
+if {$coef_i_x - $core_lx < $channel} {
+  error "no channel left west of [lindex $coefficients 0]: core too narrow"
+}
+place_macro -macro_name [lindex $coefficients 0] -location [list $coef_i_x $coef_y] -orientation R0 -exact
+place_macro -macro_name [lindex $coefficients 1] -location [list $coef_q_x $coef_y] -orientation R0 -exact
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Channels: a soft blockage keeps the global placer out of the channel
+# around every macro, clipped to the core, so the channels stay free for
+# the routes to the macro pins. Repair buffers may still go there.
+set channel_dbu [expr {round($channel * $dbu)}]
+set core [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set lx [expr {max([$box xMin] - $channel_dbu, [$core xMin])}]
+  set ly [expr {max([$box yMin] - $channel_dbu, [$core yMin])}]
+  set ux [expr {min([$box xMax] + $channel_dbu, [$core xMax])}]
+  set uy [expr {min([$box yMax] + $channel_dbu, [$core yMax])}]
+  set blockage [odb::dbBlockage_create $block $lx $ly $ux $uy]
+  $blockage setSoft
+}
+
+# taps, with the rows cut around the macros
+tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $::env(TAP_CELL) \
+  -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
+
+# Pins. Samples, residuals and the sample clock enter on the west edge and
+# the symbols on the north edge. The ring ports take the south edge west of
+# the coefficient macros, and the test ports follow them to the east.
+set ring_end [expr {$core_lx + 0.6 * ($coef_i_x - $core_lx)}]
+set test_end [expr {$coef_i_x - $channel / 2.0}]
+set_io_pin_constraint -region left:* -pin_names [get_ports {smp_clk smp_rst_n sample_* residual_*}]
+set_io_pin_constraint -region top:* -pin_names [get_ports {symbol_*}]
+set_io_pin_constraint -region bottom:${core_lx}-${ring_end} -pin_names [get_ports {ring_*}]
+set_io_pin_constraint -region bottom:${ring_end}-${test_end} \
+  -pin_names [get_ports {test_mode scan_en scan_in* scan_out*}]
+place_pins -hor_layers $::env(PIN_HOR_LAYER) -ver_layers $::env(PIN_VER_LAYER) \
+  -corner_avoidance 20
+
+# checkpoint
+write_db $::env(FLOW_DIR)/floorplan.odb
