@@ -50,8 +50,7 @@ module pcc_carrier_loop
   logic signed [7:0]  r8_q;
   logic signed [15:0] product_qi;
   logic signed [15:0] product_iq;
-  logic               error_on;
-  logic               loop_on_products;
+  logic               usable;
 
   assign r8_i = res_i[13:6];
   assign r8_q = res_q[13:6];
@@ -60,13 +59,11 @@ module pcc_carrier_loop
     if (rst_dp) begin
       product_qi <= '0;
       product_iq <= '0;
-      error_on <= 1'b0;
-      loop_on_products <= 1'b0;
+      usable <= 1'b0;
     end else begin
       product_qi <= r8_q * zr8_i[1];
       product_iq <= r8_i * zr8_q[1];
-      error_on <= cfg_carrier && res_valid && !ignore;
-      loop_on_products <= cfg_carrier;
+      usable <= res_valid && !ignore;
     end
   end
 
@@ -75,9 +72,8 @@ module pcc_carrier_loop
   logic signed [24:0] error_scaled;
   logic signed [23:0] prop;
   logic signed [23:0] inc;
-  logic               loop_on_terms;
 
-  assign error = error_on ? 17'(product_qi) - 17'(product_iq) : 17'sd0;
+  assign error = (cfg_carrier && usable) ? 17'(product_qi) - 17'(product_iq) : 17'sd0;
   assign error_scaled = {error, 8'd0};
 
   // error_scaled stays within 24 bits, so dropping its top bit is exact
@@ -85,11 +81,9 @@ module pcc_carrier_loop
     if (rst_dp) begin
       prop <= '0;
       inc <= '0;
-      loop_on_terms <= 1'b0;
     end else begin
       prop <= 24'(error_scaled >>> cfg_carrier_kp);
       inc <= 24'(error_scaled >>> cfg_carrier_ki);
-      loop_on_terms <= loop_on_products;
     end
   end
 
@@ -104,7 +98,7 @@ module pcc_carrier_loop
     if (rst_dp) begin
       freq_int <= '0;
       freq <= '0;
-    end else if (loop_on_terms) begin
+    end else if (cfg_carrier) begin
       freq_int <= freq_int_next;
       freq <= freq_int_next + prop;
     end

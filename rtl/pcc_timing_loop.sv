@@ -87,8 +87,7 @@ module pcc_timing_loop (
   logic signed [7:0]  r8_q;
   logic signed [15:0] product_i;
   logic signed [15:0] product_q;
-  logic               error_on;
-  logic               loop_on_products;
+  logic               usable;
 
   assign r8_i = res_i[13:6];
   assign r8_q = res_q[13:6];
@@ -97,13 +96,11 @@ module pcc_timing_loop (
     if (rst_dp) begin
       product_i <= '0;
       product_q <= '0;
-      error_on <= 1'b0;
-      loop_on_products <= 1'b0;
+      usable <= 1'b0;
     end else begin
       product_i <= r8_i * d8_i;
       product_q <= r8_q * d8_q;
-      error_on <= cfg_timing && res_valid && !ignore;
-      loop_on_products <= cfg_timing;
+      usable <= res_valid && !ignore;
     end
   end
 
@@ -112,20 +109,17 @@ module pcc_timing_loop (
   logic signed [32:0] error_scaled;
   logic signed [32:0] prop;
   logic signed [32:0] inc;
-  logic               loop_on_terms;
 
-  assign error = error_on ? 17'(product_i) + 17'(product_q) : 17'sd0;
+  assign error = (cfg_timing && usable) ? 17'(product_i) + 17'(product_q) : 17'sd0;
   assign error_scaled = {error, 16'd0};
 
   always_ff @(posedge smp_clk) begin
     if (rst_dp) begin
       prop <= '0;
       inc <= '0;
-      loop_on_terms <= 1'b0;
     end else begin
       prop <= error_scaled >>> cfg_timing_kp;
       inc <= error_scaled >>> cfg_timing_ki;
-      loop_on_terms <= loop_on_products;
     end
   end
 
@@ -149,7 +143,7 @@ module pcc_timing_loop (
   end
 
   always_comb begin
-    if (loop_on_terms) begin
+    if (cfg_timing) begin
       mu_sum = 45'($signed(mu)) + 45'(omega) + 45'(prop) - slip_step;
     end else begin
       mu_sum = 45'($signed(mu)) - slip_step;
@@ -168,7 +162,7 @@ module pcc_timing_loop (
       omega <= '0;
       mu <= '0;
     end else begin
-      if (loop_on_terms) begin
+      if (cfg_timing) begin
         if (omega_sum > 34'sd2147483647) begin
           omega <= 32'sh7fffffff;
         end else if (omega_sum < -34'sd2147483648) begin
@@ -212,12 +206,13 @@ module pcc_timing_loop (
     end
   end
 
-  // window bits
+  // Clear the window bits in both cycles of offset_load. In the second the
+  // history still has the old distance, and a refusal there must not set them.
   always_ff @(posedge smp_clk) begin
     if (rst_dp) begin
       window_low <= 1'b0;
       window_high <= 1'b0;
-    end else if (offset_taken) begin
+    end else if (offset_load) begin
       window_low <= 1'b0;
       window_high <= 1'b0;
     end else begin
