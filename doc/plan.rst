@@ -188,6 +188,12 @@ shift right (floor).
    * - residual ``r`` (I, Q)
      - 14
      - sat 14 of (``x`` - ``e``)
+   * - derotated residual ``r'`` (I, Q)
+     - 15
+     - round of ``r`` times cosine and sine over 2^10, exact
+   * - gradient ``G`` (I, Q)
+     - 16
+     - round of the weighted sum over 2^10, exact
 
 A complex product of symbol and working copy is
 ``(a_i W_i - a_q W_q) + j (a_i W_q + a_q W_i)``, each part 23 bits.
@@ -566,9 +572,12 @@ values) when the LMS is off, when the coefficient clear has not finished, or whe
 of the four residuals is not valid or is ignored.
 
 After a datapath reset the working copies are zero and the update unit writes
-zero to addresses 0 to ``NUM_TAPS - 1``, one per ``upd`` cycle, before the
-first slot that can update. Slot numbering starts after the clear, at the
-first ``upd`` edge after the last clearing write.
+zero to addresses 0 to ``NUM_TAPS - 1``, one per ``upd`` cycle from the first
+``upd`` edge after reset, before the first slot that can update. Slot
+numbering starts after the clear, at the first ``upd`` edge after the last
+clearing write. The tap counter runs through the clear too, so the parity
+that the filter tags (``slot_odd``) alternates from the first ``upd`` edge
+after reset and is 0 during reset.
 
 Cancellation
 ~~~~~~~~~~~~
