@@ -1,0 +1,1108 @@
+// Self-checking testbench of pcc against the reference model
+//
+// The design and the model take identical inputs and every output is compared
+// in every cycle once reset has acted. An echo channel of our own (symbols
+// through a short complex pulse, a far-end carrier and noise) feeds the
+// samples, so the tests also judge cancellation, convergence and latency on
+// the design itself, where a fault shared with the model would otherwise hide.
+module pcc_tb;
+
+  localparam logic [3:0] NODE = 4'd1;
+  localparam int TAPS = 32;
+  localparam int HISTORY = 32768;
+
+  // register map
+  localparam logic [9:0] CONTROL = 10'h000;
+  localparam logic [9:0] DELAY_OFFSET = 10'h001;
+  localparam logic [9:0] BLANK_CODE = 10'h002;
+  localparam logic [9:0] LMS_STEP = 10'h003;
+  localparam logic [9:0] TIMING_GAIN = 10'h004;
+  localparam logic [9:0] CARRIER_GAIN = 10'h005;
+  localparam logic [9:0] STATUS = 10'h008;
+  localparam logic [9:0] DISTANCE = 10'h009;
+  localparam logic [9:0] MAP = 10'h100;
+
+  localparam logic [15:0] CANCEL = 16'h0001;
+  localparam logic [15:0] LMS = 16'h0002;
+  localparam logic [15:0] TIMING = 16'h0004;
+  localparam logic [15:0] CARRIER = 16'h0008;
+  localparam logic [15:0] ALL_ON = 16'h000f;
+
+  localparam logic [15:0] READY = 16'h0001;
+  localparam logic [15:0] WINDOW_LOW = 16'h0002;
+  localparam logic [15:0] WINDOW_HIGH = 16'h0004;
+  localparam logic [15:0] BUSY = 16'h0008;
+  localparam logic [15:0] CLEARED = 16'h0010;
+
+  // ---------------------------------------------------------------------
+  // run options
+
+  string test_name = "workload";
+  int seed = 1;
+  real smp_period = 9.09;
+  real ring_period = 50.0;
+  real ring_offset = 0.0;
+  real watchdog_us = 2000.0;
+
+  // ---------------------------------------------------------------------
+  // ports
+
+  logic        smp_clk = 1'b0;
+  logic        ring_clk = 1'b0;
+  logic        shadow_on = 1'b0;
+  logic        smp_rst_n = 1'b1;
+  logic        ring_rst_n = 1'b1;
+  logic        sample_valid = 1'b0;
+  logic [11:0] sample_i = '0;
+  logic [11:0] sample_q = '0;
+  logic [11:0] shadow_sample_i = '0;
+  logic [11:0] shadow_sample_q = '0;
+  logic        symbol_valid = 1'b0;
+  logic [7:0]  symbol_code = '0;
+  logic        ring_in_valid = 1'b0;
+  logic [31:0] ring_in_data = '0;
+  logic        test_mode = 1'b0;
+  logic        scan_en = 1'b0;
+  logic [7:0]  scan_in = '0;
+
+  logic        dut_residual_valid;
+  logic [13:0] dut_residual_i;
+  logic [13:0] dut_residual_q;
+  logic        dut_symbol_phase;
+  logic        dut_ring_out_valid;
+  logic [31:0] dut_ring_out_data;
+  logic [7:0]  dut_scan_out;
+
+  logic        model_residual_valid;
+  logic [13:0] model_residual_i;
+  logic [13:0] model_residual_q;
+  logic        model_symbol_phase;
+  logic        model_ring_out_valid;
+  logic [31:0] model_ring_out_data;
+  logic [7:0]  model_scan_out;
+
+  logic        shadow_residual_valid;
+  logic [13:0] shadow_residual_i;
+  logic [13:0] shadow_residual_q;
+  logic        shadow_symbol_phase;
+  logic        shadow_ring_out_valid;
+  logic [31:0] shadow_ring_out_data;
+  logic [7:0]  shadow_scan_out;
+
+  // the shadow model runs only where a run needs it
+  wire shadow_smp_clk = smp_clk & shadow_on;
+  wire shadow_ring_clk = ring_clk & shadow_on;
+
+  pcc dut (
+    .smp_clk        (smp_clk),
+    .smp_rst_n      (smp_rst_n),
+    .sample_valid   (sample_valid),
+    .sample_i       (sample_i),
+    .sample_q       (sample_q),
+    .residual_valid (dut_residual_valid),
+    .residual_i     (dut_residual_i),
+    .residual_q     (dut_residual_q),
+    .symbol_valid   (symbol_valid),
+    .symbol_code    (symbol_code),
+    .symbol_phase   (dut_symbol_phase),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (dut_ring_out_valid),
+    .ring_out_data  (dut_ring_out_data),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (dut_scan_out)
+  );
+
+  pcc_model model (
+    .smp_clk        (smp_clk),
+    .smp_rst_n      (smp_rst_n),
+    .sample_valid   (sample_valid),
+    .sample_i       (sample_i),
+    .sample_q       (sample_q),
+    .residual_valid (model_residual_valid),
+    .residual_i     (model_residual_i),
+    .residual_q     (model_residual_q),
+    .symbol_valid   (symbol_valid),
+    .symbol_code    (symbol_code),
+    .symbol_phase   (model_symbol_phase),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (model_ring_out_valid),
+    .ring_out_data  (model_ring_out_data),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (model_scan_out)
+  );
+
+  pcc_model shadow (
+    .smp_clk        (shadow_smp_clk),
+    .smp_rst_n      (smp_rst_n),
+    .sample_valid   (sample_valid),
+    .sample_i       (shadow_sample_i),
+    .sample_q       (shadow_sample_q),
+    .residual_valid (shadow_residual_valid),
+    .residual_i     (shadow_residual_i),
+    .residual_q     (shadow_residual_q),
+    .symbol_valid   (symbol_valid),
+    .symbol_code    (symbol_code),
+    .symbol_phase   (shadow_symbol_phase),
+    .ring_clk       (shadow_ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (shadow_ring_out_valid),
+    .ring_out_data  (shadow_ring_out_data),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (shadow_scan_out)
+  );
+
+  // ---------------------------------------------------------------------
+  // results
+
+  int errors = 0;
+  int mismatches = 0;
+
+  task automatic finish_run();
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
+    $finish;
+  endtask
+
+  function automatic void fail(input string message);
+    errors++;
+    $display("BENCH FAIL %0.2f ns cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("%0.2f ns cycle %0d: %s", $realtime, cycle, message);
+  endfunction
+
+  // Stop at the first mismatch: later ones follow from it.
+  task automatic mismatch(input string signal, input logic [31:0] dut_value,
+                          input logic [31:0] model_value);
+    mismatches++;
+    fail($sformatf("%s differs: dut %0h, model %0h", signal, dut_value, model_value));
+    finish_run();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // random numbers of our own, so the stimulus does not follow $urandom
+
+  logic [63:0] random_state = 64'h9e3779b97f4a7c15;
+
+  function automatic logic [31:0] random32();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[63:32];
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random32() % 32'(limit));
+  endfunction
+
+  // uniform in [-1, 1)
+  function automatic real random_real();
+    return real'($signed(random32())) / 2147483648.0;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // smp bookkeeping: cycle counts at the rising edge, everything else at
+  // the falling edge, where the outputs are steady
+
+  int cycle = 0;
+  int since_release = -1;
+  int reset_cycles = 0;
+  bit smp_compare = 1'b0;
+  int dp_reset_at = -1;
+  int dp_reset_length = 0;
+  bit sample_valid_at [64];
+  bit reset_at [64];
+
+  always @(posedge smp_clk) cycle = cycle + 1;
+
+  // ---------------------------------------------------------------------
+  // echo channel
+  //
+  // A symbol taken at the end of cycle m echoes in the sample of cycle c as
+  // pulse(c - m - channel_base - channel_center - channel_shift). With
+  // channel_base = 2 d + 24 the pulse centre sits on filter tap
+  // channel_center for a read distance d and mu = 0.
+
+  int constellation_size = 16;
+  logic [7:0] constellation_code [256];
+  int constellation_i [256];
+  int constellation_q [256];
+  int map_i [256];
+  int map_q [256];
+
+  int symbol_history_i [HISTORY];
+  int symbol_history_q [HISTORY];
+  bit symbol_history_valid [HISTORY];
+
+  int channel_base = 152;
+  real channel_center = 14.0;
+  real channel_shift = 0.0;
+  real channel_rate = 0.0;
+  real channel_jitter = 0.0;
+  real channel_gain = 6.5;
+  real channel_frequency = 0.0;
+  real channel_phase = 0.0;
+  int pulse_count = 3;
+  real pulse_sigma = 1.3;
+  real pulse_offset [4];
+  real pulse_i [4];
+  real pulse_q [4];
+  real far_amplitude = 0.0;
+  real far_frequency = 0.013;
+  real far_phase = 0.0;
+  real far_symbol_i = 1.0;
+  real far_symbol_q = 1.0;
+  real noise_amplitude = 0.0;
+
+  // extra echo that the taps can only learn as an alternating tap pattern
+  bit extra_on = 1'b0;
+  real extra_weight [4];
+  real extra_tap_i [TAPS];
+  real extra_tap_q [TAPS];
+
+  // smooth moves of the echo delay
+  real move_start = 0.0;
+  real move_distance = 0.0;
+  int move_begin = 0;
+  int move_length = 0;
+
+  // oscillation of the echo delay
+  real swing_amplitude = 0.0;
+  real swing_period = 1.0;
+
+  // traffic
+  bit traffic_on = 1'b0;
+  bit symbols_on = 1'b1;
+  bit random_inputs = 1'b0;
+  int gap_begin = -1;
+  int gap_end = -1;
+
+  // per-cycle history of what went into the port, by cycle modulo 64
+  real echo_i_at [64];
+  real echo_q_at [64];
+  real other_i_at [64];
+  real other_q_at [64];
+  bit phase_at [64];
+  int clipped = 0;
+
+  function automatic real pulse_value_i(input real t);
+    real sum = 0.0;
+    for (int k = 0; k < pulse_count; k++) begin
+      real x = (t - pulse_offset[k]) / pulse_sigma;
+      if (x > -6.0 && x < 6.0) sum += pulse_i[k] * $exp(-0.5 * x * x);
+    end
+    return sum;
+  endfunction
+
+  function automatic real pulse_value_q(input real t);
+    real sum = 0.0;
+    for (int k = 0; k < pulse_count; k++) begin
+      real x = (t - pulse_offset[k]) / pulse_sigma;
+      if (x > -6.0 && x < 6.0) sum += pulse_q[k] * $exp(-0.5 * x * x);
+    end
+    return sum;
+  endfunction
+
+  // echo of the filter's own delay grid, before rotation
+  function automatic void grid_echo(input int at, output real out_i, output real out_q);
+    out_i = 0.0;
+    out_q = 0.0;
+    for (int k = 0; k < TAPS; k++) begin
+      int slot = (at - channel_base - k) & (HISTORY - 1);
+      if (symbol_history_valid[slot]) begin
+        real a_i = real'(symbol_history_i[slot]);
+        real a_q = real'(symbol_history_q[slot]);
+        out_i += a_i * extra_tap_i[k] - a_q * extra_tap_q[k];
+        out_q += a_i * extra_tap_q[k] + a_q * extra_tap_i[k];
+      end
+    end
+  endfunction
+
+  function automatic void echo_value(input int at, input real shift, output real out_i,
+                                     output real out_q);
+    real delay = real'(channel_base) + channel_center + shift;
+    int first = at - $rtoi($floor(delay)) - 12;
+    real sum_i = 0.0;
+    real sum_q = 0.0;
+    real turn;
+    for (int m = first; m <= first + 24; m++) begin
+      int slot = m & (HISTORY - 1);
+      if (symbol_history_valid[slot]) begin
+        real t = real'(at - m) - delay;
+        real p_i = pulse_value_i(t);
+        real p_q = pulse_value_q(t);
+        real a_i = real'(symbol_history_i[slot]);
+        real a_q = real'(symbol_history_q[slot]);
+        sum_i += a_i * p_i - a_q * p_q;
+        sum_q += a_i * p_q + a_q * p_i;
+      end
+    end
+    sum_i *= channel_gain;
+    sum_q *= channel_gain;
+    if (extra_on) begin
+      for (int k = -1; k <= 2; k++) begin
+        real g_i, g_q;
+        grid_echo(at + k, g_i, g_q);
+        sum_i += extra_weight[k + 1] * g_i;
+        sum_q += extra_weight[k + 1] * g_q;
+      end
+    end
+    turn = 6.283185307179586 * channel_phase;
+    out_i = sum_i * $cos(turn) - sum_q * $sin(turn);
+    out_q = sum_q * $cos(turn) + sum_i * $sin(turn);
+  endfunction
+
+  function automatic int saturate12(input real value);
+    int rounded = $rtoi($floor(value + 0.5));
+    if (rounded > 2047) begin
+      clipped++;
+      return 2047;
+    end
+    if (rounded < -2048) begin
+      clipped++;
+      return -2048;
+    end
+    return rounded;
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // residual statistics, per sample phase
+
+  bit measuring = 1'b0;
+  real echo_power [2];
+  real error_power [2];
+  int measured [2];
+  real error_peak = 0.0;
+  real cross_i = 0.0;
+  real cross_q = 0.0;
+
+  // bursts of large estimate errors, as a slip may cause
+  bit watch_bursts = 1'b0;
+  real burst_level = 0.0;
+  int burst_count = 0;
+  int burst_start = -1000000;
+  int burst_cycles = 0;
+  int burst_longest = 0;
+  int burst_last = 0;
+
+  task automatic clear_statistics();
+    for (int p = 0; p < 2; p++) begin
+      echo_power[p] = 0.0;
+      error_power[p] = 0.0;
+      measured[p] = 0;
+    end
+    error_peak = 0.0;
+    cross_i = 0.0;
+    cross_q = 0.0;
+  endtask
+
+  // echo return loss enhancement of one sample phase, in dB
+  function automatic real enhancement(input int p);
+    if (measured[p] == 0 || echo_power[p] <= 0.0) return 0.0;
+    if (error_power[p] <= 0.0) return 99.0;
+    return 10.0 * $log10(echo_power[p] / error_power[p]);
+  endfunction
+
+  function automatic real enhancement_all();
+    real e = echo_power[0] + echo_power[1];
+    real r = error_power[0] + error_power[1];
+    if (e <= 0.0) return 0.0;
+    if (r <= 0.0) return 99.0;
+    return 10.0 * $log10(e / r);
+  endfunction
+
+  // ---------------------------------------------------------------------
+  // figures
+
+  bit latency_on = 1'b0;
+  int sample_queue [$];
+  int sample_latency_max = 0;
+  int residual_count = 0;
+  int count_from = 0;
+  bit counting = 1'b0;
+
+  // carrier latency, by perturbing one sample that the shadow model does not see
+  int perturb_at = -1;
+  int perturbed_cycle = -1;
+  int carrier_latency = -1;
+  bit shadow_compare = 1'b0;
+
+  // ---------------------------------------------------------------------
+  // falling edge of smp: check the outputs of the cycle, then drive inputs
+
+  always @(negedge smp_clk) begin
+    smp_cycle();
+  end
+
+  function automatic logic [13:0] extend12(input logic [11:0] value);
+    return {{2{value[11]}}, value};
+  endfunction
+
+  task automatic smp_cycle();
+    int slot = cycle & 63;
+    bit sampled_low = !smp_rst_n;
+
+    // reset as the design saw it at the start of this cycle
+    if (sampled_low) begin
+      since_release = -1;
+      reset_cycles++;
+    end else if (since_release < 0 && reset_cycles > 0) begin
+      since_release = 0;
+      if (!smp_compare) note("first datapath reset has acted");
+      smp_compare = 1'b1;
+      reset_cycles = 0;
+    end else if (since_release >= 0) begin
+      since_release++;
+    end
+
+    compare_smp();
+    check_ports();
+    watch_residual();
+    drive_smp();
+  endtask
+
+  task automatic compare_smp();
+    if (!smp_compare) return;
+    if (dut_residual_valid !== model_residual_valid)
+      mismatch("residual_valid", 32'(dut_residual_valid), 32'(model_residual_valid));
+    if (dut_symbol_phase !== model_symbol_phase)
+      mismatch("symbol_phase", 32'(dut_symbol_phase), 32'(model_symbol_phase));
+    if (since_release >= 3) begin
+      if (dut_residual_i !== model_residual_i)
+        mismatch("residual_i", 32'(dut_residual_i), 32'(model_residual_i));
+      if (dut_residual_q !== model_residual_q)
+        mismatch("residual_q", 32'(dut_residual_q), 32'(model_residual_q));
+    end
+  endtask
+
+  // port rules of the specification, judged on the design alone
+  task automatic check_ports();
+    int back = (cycle - 3) & 63;
+    if (!smp_compare) return;
+    if (since_release >= 0 && dut_symbol_phase !== 1'(since_release))
+      fail($sformatf("symbol_phase %0d in cycle %0d after reset", dut_symbol_phase,
+                     since_release));
+    if ((since_release < 0 && reset_cycles >= 2) || (since_release >= 0 && since_release < 3)) begin
+      if (dut_residual_valid !== 1'b0) fail("residual_valid high in or just after a datapath reset");
+    end else if (since_release >= 3 && !reset_at[back]) begin
+      if (dut_residual_valid !== sample_valid_at[back])
+        fail($sformatf("residual_valid %0d but sample_valid was %0d three cycles before",
+                       dut_residual_valid, sample_valid_at[back]));
+    end
+  endtask
+
+  task automatic watch_residual();
+    int back = (cycle - 3) & 63;
+    real error_i, error_q, error, echo;
+    int p;
+
+    // figures
+    if (latency_on && since_release >= 0) begin
+      if (dut_residual_valid) begin
+        if (sample_queue.size() == 0) fail("residual_valid without a sample");
+        else begin
+          int taken = sample_queue.pop_front();
+          if (cycle - taken > sample_latency_max) sample_latency_max = cycle - taken;
+        end
+      end
+    end
+    if (counting && dut_residual_valid) residual_count++;
+
+    // carrier latency: the first residual after the perturbed one that differs
+    if (shadow_compare && since_release >= 3) begin
+      bit differs = dut_residual_i !== shadow_residual_i || dut_residual_q !== shadow_residual_q;
+      if (perturbed_cycle < 0 || cycle < perturbed_cycle + 3) begin
+        if (differs) fail("shadow model differs before the perturbation");
+      end else if (cycle == perturbed_cycle + 3) begin
+        if (!differs) fail("perturbed sample left its residual unchanged");
+      end else if (differs && carrier_latency < 0) begin
+        carrier_latency = cycle - (perturbed_cycle + 3);
+        shadow_compare = 1'b0;
+      end else if (cycle > perturbed_cycle + 64) begin
+        fail("no residual followed the perturbed one within 60 cycles");
+        shadow_compare = 1'b0;
+      end
+    end
+
+    // estimate error against the ideal echo
+    if (since_release < 3 || reset_at[back] || !dut_residual_valid) return;
+    error_i = real'($signed(dut_residual_i)) - other_i_at[back];
+    error_q = real'($signed(dut_residual_q)) - other_q_at[back];
+    error = error_i * error_i + error_q * error_q;
+    echo = echo_i_at[back] * echo_i_at[back] + echo_q_at[back] * echo_q_at[back];
+    p = int'(phase_at[back]);
+    if (measuring) begin
+      echo_power[p] += echo;
+      error_power[p] += error;
+      measured[p]++;
+      if (error > error_peak) error_peak = error;
+      begin
+        real estimate_i = echo_i_at[back] - error_i;
+        real estimate_q = echo_q_at[back] - error_q;
+        cross_i += estimate_i * echo_i_at[back] + estimate_q * echo_q_at[back];
+        cross_q += estimate_q * echo_i_at[back] - estimate_i * echo_q_at[back];
+      end
+    end
+    if (watch_bursts && error > burst_level) begin
+      if (cycle - burst_start >= 48) begin
+        burst_count++;
+        burst_start = cycle;
+      end
+      burst_cycles++;
+      if (cycle - burst_start + 1 > burst_longest) burst_longest = cycle - burst_start + 1;
+      burst_last = cycle;
+    end
+  endtask
+
+  task automatic drive_smp();
+    int slot = cycle & 63;
+    real shift, echo_i, echo_q, other_i, other_q, clean_i, clean_q;
+    int code_slot;
+
+    // datapath reset
+    smp_rst_n = !(dp_reset_at >= 0 && cycle >= dp_reset_at && cycle < dp_reset_at + dp_reset_length);
+    reset_at[slot] = !smp_rst_n || since_release < 0;
+
+    // symbols: a new one in the first cycle of a sym period, taken at its end
+    if (dut_symbol_phase === 1'b1) begin
+      int history_slot = cycle & (HISTORY - 1);
+      code_slot = int'(symbol_code);
+      symbol_history_valid[history_slot] = symbol_valid;
+      symbol_history_i[history_slot] = symbol_valid ? constellation_i[code_slot] : 0;
+      symbol_history_q[history_slot] = symbol_valid ? constellation_q[code_slot] : 0;
+    end else begin
+      symbol_history_valid[cycle & (HISTORY - 1)] = 1'b0;
+      if (random_inputs) begin
+        symbol_valid = random32() % 4 != 0;
+        symbol_code = 8'(random32());
+      end else if (traffic_on && symbols_on && !(cycle >= gap_begin && cycle < gap_end)) begin
+        symbol_valid = 1'b1;
+        symbol_code = constellation_code[random_below(constellation_size)];
+      end else begin
+        symbol_valid = 1'b0;
+        symbol_code = 8'(random32());
+      end
+    end
+
+    // echo delay
+    if (move_length > 0) begin
+      int elapsed = cycle - move_begin;
+      if (elapsed >= move_length) begin
+        channel_shift = move_start + move_distance;
+        move_length = 0;
+      end else if (elapsed >= 0) begin
+        real x = real'(elapsed) / real'(move_length);
+        channel_shift = move_start + move_distance * (x - $sin(6.283185307179586 * x) / 6.283185307179586);
+      end
+    end
+    channel_shift += channel_rate;
+    shift = channel_shift;
+    if (swing_amplitude != 0.0)
+      shift += swing_amplitude * $sin(6.283185307179586 * real'(cycle) / swing_period);
+    if (channel_jitter != 0.0) shift += channel_jitter * random_real();
+    channel_phase += channel_frequency;
+    if (channel_phase >= 1.0) channel_phase -= 1.0;
+    if (channel_phase < 0.0) channel_phase += 1.0;
+
+    // sample
+    echo_value(cycle, shift, echo_i, echo_q);
+    if (cycle % 2 == 0) begin
+      far_symbol_i = (random32() & 1) != 0 ? 1.0 : -1.0;
+      far_symbol_q = (random32() & 1) != 0 ? 1.0 : -1.0;
+    end
+    far_phase += far_frequency;
+    if (far_phase >= 1.0) far_phase -= 1.0;
+    other_i = far_amplitude * (far_symbol_i * $cos(6.283185307179586 * far_phase)
+                               - far_symbol_q * $sin(6.283185307179586 * far_phase))
+              + noise_amplitude * random_real();
+    other_q = far_amplitude * (far_symbol_q * $cos(6.283185307179586 * far_phase)
+                               + far_symbol_i * $sin(6.283185307179586 * far_phase))
+              + noise_amplitude * random_real();
+
+    if (random_inputs) begin
+      sample_valid = random32() % 3 != 0;
+      sample_i = 12'(random32());
+      sample_q = 12'(random32());
+      clean_i = real'($signed(sample_i));
+      clean_q = real'($signed(sample_q));
+      echo_i = 0.0;
+      echo_q = 0.0;
+    end else begin
+      sample_valid = traffic_on;
+      sample_i = 12'(saturate12(echo_i + other_i));
+      sample_q = 12'(saturate12(echo_q + other_q));
+    end
+    shadow_sample_i = sample_i;
+    shadow_sample_q = sample_q;
+
+    // one sample off the estimate's direction, for the carrier latency
+    if (perturb_at >= 0 && cycle >= perturb_at && perturbed_cycle < 0 && since_release >= 0) begin
+      real size = $sqrt(echo_i * echo_i + echo_q * echo_q);
+      if (size > 1000.0) begin
+        sample_i = 12'(saturate12(echo_i + other_i - 1400.0 * echo_q / size));
+        sample_q = 12'(saturate12(echo_q + other_q + 1400.0 * echo_i / size));
+        perturbed_cycle = cycle;
+      end
+    end
+
+    echo_i_at[slot] = echo_i;
+    echo_q_at[slot] = echo_q;
+    other_i_at[slot] = real'($signed(sample_i)) - echo_i;
+    other_q_at[slot] = real'($signed(sample_q)) - echo_q;
+    phase_at[slot] = dut_symbol_phase;
+    sample_valid_at[slot] = sample_valid;
+
+    if (latency_on && sample_valid && smp_rst_n && since_release >= 0) sample_queue.push_back(cycle);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // ring side
+
+  int ring_cycle = 0;
+  int ring_high_edges = 3;
+  bit ring_compare = 1'b0;
+  bit ring_lock = 1'b0;
+  real ring_assert_time = -1.0;
+  int ring_timeout = 4000;
+  int ring_words = 0;
+  int ring_repeats = 0;
+
+  bit ring_edge_handled = 1'b1;
+
+  always @(posedge ring_clk) begin
+    ring_cycle = ring_cycle + 1;
+    if (!ring_rst_n) ring_high_edges = 0;
+    else if (ring_high_edges < 3) ring_high_edges++;
+    ring_edge_handled = ring_rst_n && ring_high_edges >= 3;
+  end
+
+  always @(negedge ring_clk) begin
+    if (ring_compare) begin
+      if (dut_ring_out_valid !== model_ring_out_valid)
+        mismatch("ring_out_valid", 32'(dut_ring_out_valid), 32'(model_ring_out_valid));
+      if ((dut_ring_out_valid || model_ring_out_valid) && dut_ring_out_data !== model_ring_out_data)
+        mismatch("ring_out_data", dut_ring_out_data, model_ring_out_data);
+    end
+    if (!ring_rst_n && dut_ring_out_valid === 1'b1 && ring_compare)
+      fail("ring_out_valid high during a ring reset");
+  end
+
+  function automatic logic [31:0] ring_word(input bit write, input logic [3:0] node,
+                                            input logic [9:0] address, input logic [15:0] data);
+    return {write, 1'b0, node, address, data};
+  endfunction
+
+  task automatic ring_acquire();
+    while (ring_lock) @(negedge ring_clk);
+    ring_lock = 1'b1;
+  endtask
+
+  task automatic ring_release();
+    ring_lock = 1'b0;
+  endtask
+
+  // One word out and its return one ring cycle later. handled tells whether
+  // the node was out of reset for this word, so a missing return is an error.
+  task automatic ring_pass(input logic [31:0] word, output bit returned, output logic [31:0] back,
+                           output bit handled);
+    real sent_time;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = word;
+    sent_time = $realtime;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    handled = ring_edge_handled && ring_rst_n && ring_assert_time < sent_time;
+    returned = dut_ring_out_valid;
+    back = dut_ring_out_data;
+    ring_words++;
+    if (handled && !returned) fail($sformatf("ring word %08h was not forwarded", word));
+    if (!handled && returned) fail($sformatf("ring word %08h forwarded during a ring reset", word));
+  endtask
+
+  // a master's access: repeat the word until it returns with ACK
+  task automatic ring_access(input bit write, input logic [9:0] address, input logic [15:0] data,
+                             output logic [15:0] read_data);
+    logic [31:0] word = ring_word(write, NODE, address, write ? data : 16'h0000);
+    logic [31:0] back;
+    bit returned, handled;
+    int tries = 0;
+    ring_acquire();
+    forever begin
+      ring_pass(word, returned, back, handled);
+      if (returned) begin
+        if (back[30]) begin
+          if (back[31] != write || back[29:26] != NODE || back[25:16] != address
+              || (write && back[15:0] != data))
+            fail($sformatf("ring word %08h came back as %08h", word, back));
+          read_data = back[15:0];
+          break;
+        end
+        if (back != word) fail($sformatf("ring word %08h came back changed as %08h", word, back));
+      end
+      tries++;
+      ring_repeats++;
+      if (tries > ring_timeout) begin
+        fail($sformatf("ring word %08h never came back with ACK", word));
+        read_data = 16'hxxxx;
+        break;
+      end
+    end
+    ring_release();
+  endtask
+
+  task automatic write_register(input logic [9:0] address, input logic [15:0] data);
+    logic [15:0] ignored;
+    ring_access(1'b1, address, data, ignored);
+  endtask
+
+  task automatic read_register(input logic [9:0] address, output logic [15:0] data);
+    ring_access(1'b0, address, 16'h0000, data);
+  endtask
+
+  task automatic write_map(input logic [7:0] code, input int value_i, input int value_q);
+    write_register(MAP + 10'(code), {8'(value_i), 8'(value_q)});
+    map_i[code] = value_i;
+    map_q[code] = value_q;
+  endtask
+
+  task automatic read_map(input logic [7:0] code, output logic [15:0] data);
+    read_register(MAP + 10'(code), data);
+  endtask
+
+  task automatic expect_register(input logic [9:0] address, input logic [15:0] expected,
+                                 input string what);
+    logic [15:0] data;
+    read_register(address, data);
+    if (data !== expected) fail($sformatf("%s: register %03h reads %04h, expected %04h", what,
+                                          address, data, expected));
+  endtask
+
+  task automatic read_distance(output int distance);
+    logic [15:0] data;
+    read_register(DISTANCE, data);
+    distance = int'(data[12:0]);
+  endtask
+
+  // poll STATUS until READY and CLEARED
+  task automatic wait_ready();
+    logic [15:0] status;
+    int polls = 0;
+    forever begin
+      read_register(STATUS, status);
+      if ((status & (READY | CLEARED)) == (READY | CLEARED)) break;
+      polls++;
+      if (polls > 2000) begin
+        fail($sformatf("STATUS stays at %04h, never READY and CLEARED", status));
+        break;
+      end
+    end
+  endtask
+
+  task automatic ring_cycles(input int count);
+    repeat (count) @(negedge ring_clk);
+  endtask
+
+  task automatic smp_cycles(input int count);
+    repeat (count) @(negedge smp_clk);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // distance watch: a second master thread that logs every change of d
+
+  bit watch_distance = 1'b0;
+  int distance_now = -1;
+  int distance_changes = 0;
+  int distance_low = 1 << 20;
+  int distance_high = -1;
+
+  task automatic distance_watcher();
+    int d;
+    while (watch_distance) begin
+      read_distance(d);
+      if (d != distance_now) begin
+        if (distance_now >= 0) distance_changes++;
+        distance_now = d;
+      end
+      if (d < distance_low) distance_low = d;
+      if (d > distance_high) distance_high = d;
+      ring_cycles(2);
+    end
+  endtask
+
+  task automatic start_distance_watch();
+    distance_changes = 0;
+    distance_low = 1 << 20;
+    distance_high = -1;
+    watch_distance = 1'b1;
+    fork
+      distance_watcher();
+    join_none
+  endtask
+
+  task automatic stop_distance_watch();
+    watch_distance = 1'b0;
+    ring_cycles(12);
+  endtask
+
+  // ---------------------------------------------------------------------
+  // resets
+
+  task automatic datapath_reset(input int length);
+    dp_reset_at = cycle + 1;
+    dp_reset_length = length;
+    smp_cycles(length + 2);
+  endtask
+
+  // Assert the ring reset at once and release it after length ring cycles.
+  task automatic ring_reset(input int length);
+    ring_rst_n = 1'b0;
+    ring_assert_time = $realtime;
+    ring_compare = 1'b1;
+    #(real'(length) * ring_period);
+    ring_rst_n = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------
+  // set-up helpers
+
+  task automatic set_constellation();
+    int levels [4] = '{-108, -36, 36, 108};
+    for (int code = 0; code < 256; code++) begin
+      map_i[code] = 1000;
+      map_q[code] = 1000;
+      constellation_i[code] = 0;
+      constellation_q[code] = 0;
+    end
+    constellation_size = 16;
+    for (int k = 0; k < 16; k++) begin
+      logic [7:0] code = {4'(k), ~4'(k)};
+      constellation_code[k] = code;
+      constellation_i[code] = levels[k / 4];
+      constellation_q[code] = levels[k % 4];
+    end
+  endtask
+
+  task automatic set_pulse(input int shape);
+    pulse_sigma = 1.3;
+    pulse_count = 3;
+    case (shape)
+      0: begin
+        pulse_offset = '{0.0, 2.6, -1.7, 0.0};
+        pulse_i = '{1.0, -0.45, 0.2, 0.0};
+        pulse_q = '{0.3, 0.25, -0.3, 0.0};
+      end
+      default: begin
+        // even and odd taps far apart: a narrow main lobe and an echo one
+        // and a half samples later with the opposite sign
+        pulse_sigma = 1.1;
+        pulse_offset = '{0.0, 1.5, -3.0, 0.0};
+        pulse_i = '{0.9, -0.7, 0.25, 0.0};
+        pulse_q = '{-0.2, 0.45, 0.3, 0.0};
+      end
+    endcase
+  endtask
+
+  task automatic write_constellation();
+    for (int k = 0; k < constellation_size; k++) begin
+      logic [7:0] code = constellation_code[k];
+      write_map(code, constellation_i[code], constellation_q[code]);
+    end
+    write_map(8'h00, 0, 0);
+  endtask
+
+  // point the channel at a read distance
+  task automatic align_channel(input int distance);
+    channel_base = 2 * distance + 24;
+  endtask
+
+  task automatic configure(input int distance, input int step, input int timing_kp,
+                           input int timing_ki, input int carrier_kp, input int carrier_ki);
+    write_register(DELAY_OFFSET, 16'(distance));
+    write_register(LMS_STEP, 16'(step));
+    write_register(TIMING_GAIN, {3'b000, 5'(timing_ki), 3'b000, 5'(timing_kp)});
+    write_register(CARRIER_GAIN, {3'b000, 5'(carrier_ki), 3'b000, 5'(carrier_kp)});
+    align_channel(distance);
+  endtask
+
+  task automatic move_delay(input real distance, input int length);
+    move_start = channel_shift;
+    move_distance = distance;
+    move_begin = cycle + 1;
+    move_length = length;
+    smp_cycles(length + 2);
+  endtask
+
+  task automatic measure(input int length);
+    clear_statistics();
+    measuring = 1'b1;
+    smp_cycles(length);
+    measuring = 1'b0;
+  endtask
+
+  // enhancement in windows, for following convergence
+  task automatic trace_enhancement(input string what, input int windows, input int length);
+    repeat (windows) begin
+      measure(length);
+      report_enhancement(what);
+    end
+  endtask
+
+  task automatic report_enhancement(input string what);
+    note($sformatf("%s: echo %0.1f dB below, even phase %0.1f dB, odd phase %0.1f dB, peak error %0.0f, estimate turned %0.2f degrees",
+                   what, enhancement_all(), enhancement(0), enhancement(1), $sqrt(error_peak),
+                   $atan2(cross_q, cross_i) * 57.29578));
+  endtask
+
+  task automatic expect_enhancement(input string what, input real floor_db);
+    report_enhancement(what);
+    for (int p = 0; p < 2; p++)
+      if (measured[p] == 0) fail($sformatf("%s: no residuals of phase %0d measured", what, p));
+      else if (enhancement(p) < floor_db)
+        fail($sformatf("%s: phase %0d echo only %0.1f dB below, needs %0.1f dB", what, p,
+                       enhancement(p), floor_db));
+  endtask
+
+  // Power up from whatever state: random inputs, then both resets.
+  task automatic random_ring_words(input int count);
+    repeat (count) begin
+      @(negedge ring_clk);
+      ring_in_valid = random32() % 2 == 0;
+      ring_in_data = random32();
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+  endtask
+
+  task automatic power_up(input int random_cycles);
+    random_inputs = 1'b1;
+    fork
+      smp_cycles(random_cycles);
+      random_ring_words(random_cycles / 5 + 1);
+    join
+    fork
+      datapath_reset(16);
+      ring_reset(4);
+    join
+    random_inputs = 1'b0;
+    traffic_on = 1'b1;
+    wait_ready();
+  endtask
+
+  // ---------------------------------------------------------------------
+  // tests
+
+  task automatic test_workload();
+    latency_on = 1'b1;
+    power_up(40);
+    write_constellation();
+    configure(64, 10, 0, 0, 2, 10);
+    far_amplitude = 40.0;
+    noise_amplitude = 8.0;
+    channel_frequency = 3.0e-5;
+    channel_rate = 4.0e-6;
+    write_register(CONTROL, ALL_ON);
+    trace_enhancement("training", 9, 2000);
+    write_register(LMS_STEP, 16'd12);
+    smp_cycles(4000);
+
+    residual_count = 0;
+    counting = 1'b1;
+    measure(8000);
+    counting = 1'b0;
+    expect_enhancement("workload", 20.0);
+    if (clipped > 0) note($sformatf("%0d samples clipped", clipped));
+
+    shadow_compare = 1'b1;
+    perturb_at = cycle + 10;
+    smp_cycles(200);
+
+    $display("FIGURE residuals_per_kcycle %0d", residual_count / 8);
+    $display("FIGURE sample_latency_cycles %0d", sample_latency_max);
+    if (carrier_latency < 0) fail("carrier latency not measured");
+    else $display("FIGURE carrier_latency_cycles %0d", carrier_latency);
+  endtask
+
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      default: fail({"no test named ", test_name});
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------------
+  // run
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", smp_period));
+    random_state = 64'h9e3779b97f4a7c15 ^ (64'(seed) * 64'h2545f4914f6cdd1d);
+    for (int k = 0; k < test_name.len(); k++)
+      random_state = (random_state ^ 64'(test_name[k])) * 64'h100000001b3;
+    if (random_state == 0) random_state = 1;
+
+    // the ring clock starts at an offset that no simple ratio gives
+    ring_offset = 3.0 + 41.0 * (real'(random32() % 10000) / 10000.0);
+    shadow_on = test_name == "workload";
+    note($sformatf("test %s, seed %0d, smp period %0.3f ns, ring period %0.1f ns, offset %0.3f ns",
+                   test_name, seed, smp_period, ring_period, ring_offset));
+
+    for (int k = 0; k < HISTORY; k++) begin
+      symbol_history_i[k] = 0;
+      symbol_history_q[k] = 0;
+      symbol_history_valid[k] = 1'b0;
+    end
+    for (int k = 0; k < 64; k++) begin
+      sample_valid_at[k] = 1'b0;
+      reset_at[k] = 1'b1;
+      echo_i_at[k] = 0.0;
+      echo_q_at[k] = 0.0;
+      other_i_at[k] = 0.0;
+      other_q_at[k] = 0.0;
+      phase_at[k] = 1'b0;
+    end
+    for (int k = 0; k < TAPS; k++) begin
+      extra_tap_i[k] = 0.0;
+      extra_tap_q[k] = 0.0;
+    end
+    extra_weight = '{0.0, 1.0, 0.0, 0.0};
+    set_constellation();
+    set_pulse(0);
+    clear_statistics();
+
+    fork
+      forever #(smp_period / 2.0) smp_clk = ~smp_clk;
+      begin
+        #(ring_offset);
+        forever #(ring_period / 2.0) ring_clk = ~ring_clk;
+      end
+      begin
+        #(watchdog_us * 1000.0);
+        fail("watchdog: the run did not finish");
+        finish_run();
+      end
+    join_none
+
+    run_test();
+    finish_run();
+  end
+
+endmodule
