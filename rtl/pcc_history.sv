@@ -55,6 +55,38 @@ module pcc_history (
     end
   end
 
+  // The slip request comes from smp logic half a sym period before the edge,
+  // so the pointer and distance are formed for every shift count in advance
+  // and the request only selects among them.
+  logic [12:0] pointer_step;
+  logic [12:0] distance_step;
+  logic [12:0] pointer_plus_one;
+  logic [12:0] pointer_plus_two;
+  logic [12:0] distance_plus_one;
+  logic [12:0] distance_minus_one;
+
+  assign pointer_plus_one = read_pointer + 13'd1;
+  assign pointer_plus_two = read_pointer + 13'd2;
+  assign distance_plus_one = distance + 13'd1;
+  assign distance_minus_one = distance - 13'd1;
+
+  always_comb begin
+    case (shift)
+      2'd0: begin
+        pointer_step = read_pointer;
+        distance_step = distance_plus_one;
+      end
+      2'd2: begin
+        pointer_step = pointer_plus_two;
+        distance_step = distance_minus_one;
+      end
+      default: begin
+        pointer_step = pointer_plus_one;
+        distance_step = distance;
+      end
+    endcase
+  end
+
   // distance after a DELAY_OFFSET write
   logic [12:0] offset_distance;
 
@@ -68,12 +100,10 @@ module pcc_history (
   end
 
   // written since reset, with wp and fill before the edge
-  logic [12:0] second_distance;
   logic [1:0]  written;
 
-  assign second_distance = distance - 13'd1;
   assign written[0] = (distance != 13'd0) && ({1'b0, distance} <= fill);
-  assign written[1] = (second_distance != 13'd0) && ({1'b0, second_distance} <= fill);
+  assign written[1] = (distance_minus_one != 13'd0) && ({1'b0, distance_minus_one} <= fill);
 
   // pointers, fill count and pairing
   always_ff @(posedge sym_clk) begin
@@ -96,8 +126,8 @@ module pcc_history (
         read_pointer <= write_pointer + 13'd1 - offset_distance;
         distance <= offset_distance;
       end else begin
-        read_pointer <= read_pointer + 13'(shift);
-        distance <= distance + 13'd1 - 13'(shift);
+        read_pointer <= pointer_step;
+        distance <= distance_step;
       end
       flip <= flip ^ slip;
     end
@@ -123,12 +153,10 @@ module pcc_history (
   // history macros, interleaved by the low pointer bits
   logic [7:0] write_code;
   logic [2:0] second_bank;
-  logic [9:0] second_row;
   logic [7:0] bank_data [8];
 
   assign write_code = input_valid ? input_code : cfg_blank;
-  assign second_bank = read_pointer[2:0] + 3'd1;
-  assign second_row = read_pointer[12:3] + 10'd1;
+  assign second_bank = pointer_plus_one[2:0];
 
   for (genvar bank = 0; bank < 8; bank++) begin : ram
     logic       write_enable;
@@ -140,7 +168,7 @@ module pcc_history (
 
     // Entry rp + 1 moves to the next row only when it wraps into macro 0.
     if (bank == 0) begin : wrap
-      assign read_row = (read_pointer[2:0] == 3'd7) ? second_row : read_pointer[12:3];
+      assign read_row = (read_pointer[2:0] == 3'd7) ? pointer_plus_one[12:3] : read_pointer[12:3];
     end else begin : same
       assign read_row = read_pointer[12:3];
     end
