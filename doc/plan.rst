@@ -313,14 +313,17 @@ An advance from the flipped pairing lowers the distance by one and a retard
 from the normal pairing raises it by one. A slip that would take ``d`` out of
 the read window is refused (the timing loop does not request it), and the
 status bit ``WINDOW_LOW`` (refused advance) or ``WINDOW_HIGH`` (refused
-retard) is set. Both bits are cleared by a write of ``DELAY_OFFSET``.
+retard) is set. Both bits are cleared in every cycle in which
+``offset_load`` is high (a clear wins over a set), so a refusal seen against
+the old distance does not outlive the write.
 
 The slip request is raised by the timing loop in ``smp`` and held until the
 next ``sym`` edge, which applies it to ``rp``, ``s`` and the pairing. The
 shift count and the pairing then travel down the pipeline with the data they
 belong to, so each stage changes when the first slipped data reaches it. The
-first filter output formed after the slip carries a slip mark (+1 for an
-advance, -1 for a retard) into the interpolator.
+first filter output formed after the slip carries a slip mark into the
+interpolator. The mark is two bits, ``{retard, advance}``: 01 for an
+advance, 10 for a retard and 00 for none.
 
 Estimate pipeline
 ~~~~~~~~~~~~~~~~~
@@ -439,8 +442,8 @@ cycle earlier, 17 bits, arithmetically shifted right by 9 to 8 bits) and
    * - +1
      - the two products
    * - +2
-     - ``err_t``, zero when gated; ``prop_t = (err_t * 2^16) >>> TIMING_KP``
-       and ``inc_t = (err_t * 2^16) >>> TIMING_KI``
+     - ``err_t``, zero when gated; ``prop_t`` = round(``err_t`` 2^16 / 2^``TIMING_KP``)
+       and ``inc_t`` = round(``err_t`` 2^16 / 2^``TIMING_KI``)
    * - +3
      - ``omega`` and ``mu`` updated
    * - +4
@@ -488,8 +491,8 @@ shifted right by 8, each to 8 bits:
    * - +1
      - the two products
    * - +2
-     - ``err_c``, zero when gated; ``prop_c = (err_c * 2^8) >>> CARRIER_KP``
-       and ``inc_c = (err_c * 2^8) >>> CARRIER_KI``
+     - ``err_c``, zero when gated; ``prop_c`` = round(``err_c`` 2^8 / 2^``CARRIER_KP``)
+       and ``inc_c`` = round(``err_c`` 2^8 / 2^``CARRIER_KI``)
    * - +3
      - ``freq_int`` becomes ``freq_int + inc_c`` and ``freq`` becomes the new
        ``freq_int + prop_c`` (both wrap at 24 bits)
@@ -509,7 +512,9 @@ shifted right by 8, each to 8 bits:
      - residual register: the first residual whose estimate was rotated with
        the corrected phase
 
-The carrier latency is therefore 10 sample cycles, against a bound of 12. The
+The carrier latency is therefore 10 sample cycles, against a bound of 12.
+Reset sets ``theta``, ``freq_int`` and ``freq`` to 0 and the cosine and sine
+registers (and their copies aligned with the residual) to 1024 and 0. The
 sine table holds ``Q[i] = round(1024 sin(2 pi i / 1024))`` for ``i`` from 0
 to 256. With ``k = theta[23:14]``, quadrant ``k[9:8]`` and ``i = k[7:0]``, the
 cosine and sine are ``(Q[256-i], Q[i])``, ``(-Q[i], Q[256-i])``,
@@ -524,10 +529,11 @@ Ignored residuals
 
 A residual is ignored by the loops and the LMS when its estimate may have
 been formed across a change of the tap line that the filter does not follow
-smoothly. A counter in ``smp`` is loaded with 48 at the ``sym`` edge that
-applies a slip, and with 128 at the ``smp`` edge after the ``sym`` edge at which the
-register bank takes a ``DELAY_OFFSET`` write (a reload included). It counts down by one each cycle, and a
-residual leaving the residual register while it is not zero is ignored. 48
+smoothly. A counter in ``smp`` is loaded at the ``sym`` edge that applies a slip
+with the larger of 48 and its count less one (a slip never shortens the
+count), and with 128 at the ``smp`` edge after the ``sym`` edge at which the
+register bank takes a ``DELAY_OFFSET`` write (a reload included). Otherwise
+it counts down by one each cycle to zero, and a residual leaving the residual register while it is not zero is ignored. 48
 cycles cover the estimate pipeline from the read issue to the residual (7
 ``sym`` and 7 ``smp`` cycles, 21 in all), the interpolator window (3 more)
 and the gradient pairing below. 128 cycles also cover the refill of the tap

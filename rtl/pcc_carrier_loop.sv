@@ -73,8 +73,16 @@ module pcc_carrier_loop
   logic signed [23:0] prop;
   logic signed [23:0] inc;
 
+  logic signed [32:0] half_kp;
+  logic signed [32:0] half_ki;
+
   assign error = (cfg_carrier && usable) ? 17'(product_qi) - 17'(product_iq) : 17'sd0;
   assign error_scaled = {error, 8'd0};
+
+  // Both terms are rounded, not floored, because a floor adds a bias of
+  // half an LSB that walks the integrator off lock.
+  assign half_kp = (cfg_carrier_kp == 5'd0) ? 33'sd0 : (33'sd1 <<< (cfg_carrier_kp - 5'd1));
+  assign half_ki = (cfg_carrier_ki == 5'd0) ? 33'sd0 : (33'sd1 <<< (cfg_carrier_ki - 5'd1));
 
   // error_scaled stays within 24 bits, so dropping its top bit is exact
   always_ff @(posedge smp_clk) begin
@@ -82,8 +90,8 @@ module pcc_carrier_loop
       prop <= '0;
       inc <= '0;
     end else begin
-      prop <= 24'(error_scaled >>> cfg_carrier_kp);
-      inc <= 24'(error_scaled >>> cfg_carrier_ki);
+      prop <= 24'((33'(error_scaled) + half_kp) >>> cfg_carrier_kp);
+      inc <= 24'((33'(error_scaled) + half_ki) >>> cfg_carrier_ki);
     end
   end
 

@@ -110,16 +110,23 @@ module pcc_timing_loop (
   logic signed [32:0] prop;
   logic signed [32:0] inc;
 
+  logic signed [33:0] half_kp;
+  logic signed [33:0] half_ki;
+
   assign error = (cfg_timing && usable) ? 17'(product_i) + 17'(product_q) : 17'sd0;
   assign error_scaled = {error, 16'd0};
+
+  // rounded like the carrier loop, to keep the integrator unbiased
+  assign half_kp = (cfg_timing_kp == 5'd0) ? 34'sd0 : (34'sd1 <<< (cfg_timing_kp - 5'd1));
+  assign half_ki = (cfg_timing_ki == 5'd0) ? 34'sd0 : (34'sd1 <<< (cfg_timing_ki - 5'd1));
 
   always_ff @(posedge smp_clk) begin
     if (rst_dp) begin
       prop <= '0;
       inc <= '0;
     end else begin
-      prop <= error_scaled >>> cfg_timing_kp;
-      inc <= error_scaled >>> cfg_timing_ki;
+      prop <= 33'((34'(error_scaled) + half_kp) >>> cfg_timing_kp);
+      inc <= 33'((34'(error_scaled) + half_ki) >>> cfg_timing_ki);
     end
   end
 
