@@ -133,6 +133,7 @@ module pcc_history (
     end
   end
 
+  // read issue register
   always_ff @(posedge sym_clk) begin
     if (rst_dp) begin
       issue_shift <= 2'd0;
