@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# Equivalence of a synthesized netlist of pcc with its RTL, by eqcheck
+# usage: tools/eqcheck.sh NETLIST STAGES_DIR OUT_DIR
+set -euo pipefail
+
+netlist=$(realpath "$1")
+stages=$(realpath "$2")
+root=$(pwd)
+
+# eqcheck refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs one level below.
+work=$(realpath -m "$3")
+rm -rf "$work"
+mkdir -p "$work/in"
+cp "$netlist" "$work/in/net.v"
+cp -r "$stages" "$work/in/stages"
+
+cell_lib=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+sram_lib=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/lib
+libs=("$cell_lib"
+      "$sram_lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib"
+      "$sram_lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib")
+mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+
+# reference from the RTL
+lib_args=()
+for lib in "${libs[@]}"; do
+  lib_args+=(--lib "$lib")
+done
+gatesyn ref --top pcc "${lib_args[@]}" --findings "$work/in/ref.found" \
+  -o "$work/in/ref.v" "${sources[@]/#/$root/}" > "$work/ref.log" 2>&1
+
+# Several clocks, so the pulse guard is off and crossings go unchecked here
+# (sign-off's crossings check covers them). scan_en is held at 0.
+quoted=$(printf "'%s', " "${libs[@]}")
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['in/ref.v', 'in/ref.v.boxes']
+  - ['in/net.v', 'in/ref.v.boxes']
+verilog_design1_top: 'pcc'
+verilog_design2_top: 'pcc'
+liberty_files: [${quoted%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['smp_clk', 'ring_clk']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['in/stages']
+budget_wall_s: 1200
+threads: 4
+report_json: 'report.json'
+JOB
+
+cd "$work"
+status=0
+eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$?
+tail -5 eqcheck.log
+if [ "$status" -ne 0 ]; then
+  echo "equivalence: not proved (exit $status), see $work/eqcheck.log" >&2
+  exit 1
+fi
