@@ -1,0 +1,431 @@
+# Floorplan and scan check of a placed pcc DEF against the floorplan targets
+# and the flow's settings. Run in openroad with the flow's settings in the
+# environment (make exports them) and the DEF in CHECK_DEF.
+
+# targets
+set target_utilization 58.0
+set utilization_margin 1.5
+set target_channel 60.0
+set routing_layers {met1 met2 met3 met4}
+set pin_edges {
+  west  {sample_* residual_* smp_clk smp_rst_n}
+  north {symbol_*}
+  south {ring_* test_mode scan_en scan_in* scan_out*}
+}
+set macro_orientations {
+  {u_history.ram\[[0-3]\]*} MY
+  {u_history.ram\[[4-7]\]*} R0
+  {u_tap_update.ram_*} R0
+}
+set scan_chains 8
+set ring_chain 7
+
+set failures {}
+proc report {item ok detail} {
+  global failures
+  if {$ok} {
+    puts "PASS $item: $detail"
+  } else {
+    puts "FAIL $item: $detail"
+    lappend failures $item
+  }
+}
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    error "the flow setting $name is not in the environment"
+  }
+  return $::env($name)
+}
+
+proc microns {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc area_of {master} {
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+# The instance and output pin that drive a net, passing buffers and
+# inverters; a port gives {port NAME}.
+proc driver_of {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source $iterm
+        break
+      }
+    }
+    if {$source eq ""} {
+      return [list none ""]
+    }
+    set inst [$source getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {__(buf|clkbuf|inv|clkinv|dlygate|clkdlybuf)} $master]} {
+      return [list pin $source]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return [list pin $source]
+    }
+    set net [$input getNet]
+  }
+  return [list none ""]
+}
+
+# ring for flops on the ring_clk tree, smp for smp_clk and its gates
+proc clock_domain {inst} {
+  set pin [$inst findITerm CLK]
+  for {set depth 0} {$depth < 16 && $pin ne "NULL"} {incr depth} {
+    lassign [driver_of [$pin getNet]] kind source
+    if {$kind eq "port"} {
+      return [dict get {smp_clk smp ring_clk ring} $source]
+    }
+    if {$kind ne "pin"} {
+      return none
+    }
+    set pin [[$source getInst] findITerm CLK]
+  }
+  return none
+}
+
+if {[catch {
+  set def_file [setting CHECK_DEF]
+  if {![file exists $def_file]} {
+    error "no DEF at $def_file"
+  }
+
+  # layout
+  read_lef [setting TECH_LEF]
+  read_lef [setting SC_LEF]
+  foreach lef [setting MACRO_LEFS] {
+    read_lef $lef
+  }
+  read_def $def_file
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+
+  # Utilization at the floorplan: synthesized cells and macros over the core.
+  set netlist_area 0.0
+  set netlist [open [setting NETLIST]]
+  while {[gets $netlist line] >= 0} {
+    if {[regexp {^\s*(sky130_\w+)\s+\S+\s*\(} $line -> name]} {
+      set master [[ord::get_db] findMaster $name]
+      if {$master eq "NULL"} {
+        error "the netlist's cell $name has no LEF"
+      }
+      set netlist_area [expr {$netlist_area + [area_of $master]}]
+    }
+  }
+  close $netlist
+  set utilization [expr {100.0 * $netlist_area / $core_area}]
+  set setting_utilization [setting CORE_UTILIZATION]
+  report utilization [expr {$setting_utilization == $target_utilization
+    && abs($utilization - $target_utilization) <= $utilization_margin}] \
+    [format "%.1f%% of a %.0f x %.0f um core (target %.0f%%, setting %s)" $utilization \
+      [microns [$core dx]] [microns [$core dy]] $target_utilization $setting_utilization]
+
+  # Used macro faces: those that hold a signal pin, as placed.
+  set faces_of {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set faces {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set gaps [dict create \
+        west [expr {[$pin xMin] - [$box xMin]}] east [expr {[$box xMax] - [$pin xMax]}] \
+        south [expr {[$pin yMin] - [$box yMin]}] north [expr {[$box yMax] - [$pin yMax]}]]
+      set face [lindex [lsort -integer -stride 2 -index 1 $gaps] 0]
+      if {$face ni $faces} {
+        lappend faces $face
+      }
+    }
+    dict set faces_of [$inst getName] $faces
+  }
+
+  # Channels: the free distance from every used face to the core edge or to
+  # the next macro across it.
+  set setting_channel [setting MACRO_CHANNEL]
+  report channel_setting [expr {$setting_channel >= $target_channel}] \
+    "MACRO_CHANNEL is $setting_channel um (target $target_channel um)"
+  set narrow {}
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    lappend blockages [$blockage getBBox]
+  }
+  set uncovered {}
+  set reach [expr {round($target_channel * [$block getDbUnitsPerMicron])}]
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set name [$inst getName]
+    foreach face [dict get $faces_of $name] {
+      switch $face {
+        west  { set gap [expr {[$box xMin] - [$core xMin]}] }
+        east  { set gap [expr {[$core xMax] - [$box xMax]}] }
+        south { set gap [expr {[$box yMin] - [$core yMin]}] }
+        north { set gap [expr {[$core yMax] - [$box yMax]}] }
+      }
+      foreach other $macros {
+        if {$other eq $inst} {
+          continue
+        }
+        set near [$other getBBox]
+        set across_y [expr {[$near yMin] < [$box yMax] && [$near yMax] > [$box yMin]}]
+        set across_x [expr {[$near xMin] < [$box xMax] && [$near xMax] > [$box xMin]}]
+        if {$face eq "west" && $across_y && [$near xMax] <= [$box xMin]} {
+          set gap [expr {min($gap, [$box xMin] - [$near xMax])}]
+        } elseif {$face eq "east" && $across_y && [$near xMin] >= [$box xMax]} {
+          set gap [expr {min($gap, [$near xMin] - [$box xMax])}]
+        } elseif {$face eq "south" && $across_x && [$near yMax] <= [$box yMin]} {
+          set gap [expr {min($gap, [$box yMin] - [$near yMax])}]
+        } elseif {$face eq "north" && $across_x && [$near yMin] >= [$box yMax]} {
+          set gap [expr {min($gap, [$near yMin] - [$box yMax])}]
+        }
+      }
+      if {[microns $gap] < $target_channel - 0.001} {
+        lappend narrow [format "%s %s %.2f um" $name $face [microns $gap]]
+      }
+
+      # keep-out: one placement blockage covers the channel strip
+      switch $face {
+        west  { set strip [list [expr {[$box xMin] - $reach}] [$box yMin] [$box xMin] [$box yMax]] }
+        east  { set strip [list [$box xMax] [$box yMin] [expr {[$box xMax] + $reach}] [$box yMax]] }
+        south { set strip [list [$box xMin] [expr {[$box yMin] - $reach}] [$box xMax] [$box yMin]] }
+        north { set strip [list [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $reach}]] }
+      }
+      lassign $strip lx ly ux uy
+      set lx [expr {max($lx, [$core xMin])}]
+      set ly [expr {max($ly, [$core yMin])}]
+      set ux [expr {min($ux, [$core xMax])}]
+      set uy [expr {min($uy, [$core yMax])}]
+      set covered 0
+      foreach keep $blockages {
+        if {[$keep xMin] <= $lx && [$keep yMin] <= $ly && [$keep xMax] >= $ux && [$keep yMax] >= $uy} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        lappend uncovered "$name $face"
+      }
+    }
+  }
+  set used_faces [llength [concat {*}[dict values $faces_of]]]
+  report channels [expr {[llength $macros] > 0 && [llength $narrow] == 0}] \
+    "$used_faces used faces of [llength $macros] macros, narrow faces: [expr {[llength $narrow] ? [join $narrow {, }] : {none}}]"
+  report keepouts [expr {[llength $macros] > 0 && [llength $uncovered] == 0}] \
+    "[llength $blockages] blockages, faces without one: [expr {[llength $uncovered] ? [join $uncovered {, }] : {none}}]"
+
+  # pin sides
+  set wrong {}
+  set pins 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set wanted ""
+    foreach {edge patterns} $pin_edges {
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set wanted $edge
+        }
+      }
+    }
+    set box [$bterm getBBox]
+    set found ""
+    if {[$box xMin] == [$die xMin]} {
+      set found west
+    } elseif {[$box xMax] == [$die xMax]} {
+      set found east
+    } elseif {[$box yMax] == [$die yMax]} {
+      set found north
+    } elseif {[$box yMin] == [$die yMin]} {
+      set found south
+    }
+    incr pins
+    if {$wanted eq "" || $found ne $wanted} {
+      lappend wrong "$name on [expr {$found eq {} ? {no edge} : $found}] (wanted [expr {$wanted eq {} ? {none} : $wanted}])"
+    }
+  }
+  report pins [expr {$pins > 0 && [llength $wrong] == 0}] \
+    "$pins pins, misplaced: [expr {[llength $wrong] ? [join $wrong {, }] : {none}}]"
+
+  # macro orientation
+  set turned {}
+  foreach inst $macros {
+    set name [string map {\\ {}} [$inst getName]]
+    set wanted ""
+    foreach {pattern orientation} $macro_orientations {
+      if {[string match $pattern $name]} {
+        set wanted $orientation
+      }
+    }
+    if {$wanted eq "" || [$inst getOrient] ne $wanted} {
+      lappend turned "$name [$inst getOrient] (wanted [expr {$wanted eq {} ? {none} : $wanted}])"
+    }
+  }
+  report orientation [expr {[llength $macros] == 10 && [llength $turned] == 0}] \
+    "[llength $macros] macros, turned wrongly: [expr {[llength $turned] ? [join $turned {, }] : {none}}]"
+
+  # routing layers
+  set layer_settings [list [setting MIN_ROUTING_LAYER] [setting MAX_ROUTING_LAYER] \
+    [setting PIN_HOR_LAYER] [setting PIN_VER_LAYER]]
+  set off_layers {}
+  foreach layer $layer_settings {
+    if {$layer ni $routing_layers} {
+      lappend off_layers "setting $layer"
+    }
+  }
+  if {[setting MIN_ROUTING_LAYER] ne [lindex $routing_layers 0]
+      || [setting MAX_ROUTING_LAYER] ne [lindex $routing_layers end]} {
+    lappend off_layers "signal range [setting MIN_ROUTING_LAYER]-[setting MAX_ROUTING_LAYER]"
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach shape [$bpin getBoxes] {
+        set layer [[$shape getTechLayer] getName]
+        if {$layer ni $routing_layers} {
+          lappend off_layers "pin [$bterm getName] $layer"
+        }
+      }
+    }
+  }
+  set wired 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    incr wired
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [[$decoder getLayer] getName]
+      if {$layer ni $routing_layers} {
+        lappend off_layers "net [$net getName] $layer"
+        break
+      }
+    }
+  }
+  report layers [expr {[llength $off_layers] == 0}] \
+    "$wired routed signal nets, off met1 to met4: [expr {[llength $off_layers] ? [join [lrange $off_layers 0 9] {, }] : {none}}]"
+
+  # scan enable on every flop
+  set flops {}
+  set plain {}
+  set loose {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {__s(e)?df} $master]} {
+      lappend flops $inst
+      lassign [driver_of [[$inst findITerm SCE] getNet]] kind source
+      if {$kind ne "port" || $source ne "scan_en"} {
+        lappend loose [$inst getName]
+      }
+    } elseif {[regexp {__(e)?df} $master]} {
+      lappend plain [$inst getName]
+    }
+  }
+  report scan_enable [expr {[llength $flops] > 0 && [llength $plain] == 0 && [llength $loose] == 0}] \
+    "[llength $flops] scan flops, [llength $plain] plain flops, [llength $loose] off scan_en [lrange $loose 0 4]"
+
+  # chains, traced back from each scan_out
+  set chained [dict create]
+  set broken {}
+  set lengths {}
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {$port eq "NULL"} {
+      lappend broken "scan_out\[$chain\] missing"
+      continue
+    }
+    lassign [driver_of [$port getNet]] kind source
+    set members {}
+    set domains {}
+    while {$kind eq "pin" && [regexp {__s(e)?df} [[[$source getInst] getMaster] getName]]} {
+      set inst [$source getInst]
+      if {[dict exists $chained [$inst getName]]} {
+        break
+      }
+      dict set chained [$inst getName] $chain
+      lappend members [$inst getName]
+      set domain [clock_domain $inst]
+      if {$domain ni $domains} {
+        lappend domains $domain
+      }
+      lassign [driver_of [[$inst findITerm SCD] getNet]] kind source
+    }
+    set wanted [expr {$chain == $ring_chain ? "ring" : "smp"}]
+    if {$kind ne "port" || $source ne "scan_in\[$chain\]"} {
+      lappend broken "chain $chain does not reach scan_in\[$chain\] ([llength $members] flops)"
+    } elseif {$domains ne [list $wanted]} {
+      lappend broken "chain $chain has clocks {$domains}, not $wanted"
+    } elseif {[regexp {sync\.stage1|_reset\.stage1} [lindex $members 0]]} {
+      lappend broken "chain $chain ends on [lindex $members 0]"
+    }
+    lappend lengths [llength $members]
+  }
+  set unchained [expr {[llength $flops] - [dict size $chained]}]
+  if {$unchained} {
+    lappend broken "$unchained flops on no chain"
+  }
+  report chains [expr {[llength $broken] == 0}] \
+    "lengths {$lengths}, faults: [expr {[llength $broken] ? [join $broken {; }] : {none}}]"
+} message]} {
+  puts "FAIL run: $message"
+  lappend failures run
+}
+
+# Items listed in the pending file under check_floorplan/ITEM do not fail
+# the check, while they fail.
+set pending_items {}
+if {[info exists ::env(CHECK_PENDING)] && [file exists $::env(CHECK_PENDING)]} {
+  set pending [open $::env(CHECK_PENDING)]
+  while {[gets $pending line] >= 0} {
+    if {[regexp {^check_floorplan/(\w+)\s} $line -> item]} {
+      lappend pending_items $item
+    }
+  }
+  close $pending
+}
+set open_items {}
+set failing {}
+foreach item $failures {
+  if {$item in $pending_items} {
+    lappend open_items $item
+  } else {
+    lappend failing $item
+  }
+}
+foreach item $pending_items {
+  if {$item ni $failures && "run" ni $failures} {
+    puts "FAIL pending: check_floorplan/$item is listed as pending but passes"
+    lappend failing pending
+  }
+}
+if {[llength $failing]} {
+  puts "FLOORPLAN CHECK FAIL: $failing"
+  exit 1
+}
+puts "FLOORPLAN CHECK PASS[expr {[llength $open_items] ? " (pending: $open_items)" : ""}]"
+exit 0
