@@ -1,5 +1,9 @@
-include = "signoff/pcc.limits.toml"
+# The flow's power grid step writes the feed points (power.sources).
+include = ["signoff/pcc.limits.toml", "$feed_points"]
 design = "design.json"
+
+[vars]
+feed_points = "build/flow/power_sources.toml"
 
 [[mode]]
 name = "func"
