@@ -6,9 +6,17 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(FLOW_DIR)/place.def
 
-# cells, macros and pins, without the grid and the names
-save_image -width 900 \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
+# Cells are too small to draw at this scale, so the picture shows the
+# placement density in 40 um bins over the macro outlines, without metal.
+gui::set_heatmap Placement GridX 40
+gui::set_heatmap Placement GridY 40
+set options {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] in {ROUTING CUT}} {
+    lappend options -display_option [list "Layers/[$layer getName]" false]
+  }
+}
+save_image -width 700 {*}$options \
   -display_option {Misc/Instances/Names false} \
+  -display_option {{Heat Maps/Placement Density} true} \
   $::env(PICTURE)
