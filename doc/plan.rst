@@ -462,9 +462,13 @@ residual is not valid, or when the residual is ignored (below).
 
 Slips have a hysteresis of a quarter sample. The request register is set at
 the end of a cycle in which ``mu >= 9/8`` (advance) or ``mu < -1/8``
-(retard), the timing loop is on, no slip is pending and the history allows
-the slip. The history allows an advance unless the pairing is flipped and
-``d`` is 16, and a retard unless the pairing is normal and ``d`` is 8176. The
+(retard), the timing loop is on, no slip is pending, ``offset_load`` is low and the
+history allows the slip. The history allows an advance unless the pairing is
+flipped and ``d`` is 16 or less, and a retard unless the pairing is normal
+and ``d`` is 8176 or more. While ``offset_load`` is high the allow flags
+still describe the old distance, so no request is raised then; a request
+raised just before is applied with the offset write and changes the pairing
+only, so ``d`` never leaves the window. The
 request stays set until the next ``sym`` edge, which applies it and clears
 it. The slip is pending from the request until its mark moves into ``Y2``. A
 slip that is wanted but not allowed sets ``WINDOW_LOW`` or ``WINDOW_HIGH`` in

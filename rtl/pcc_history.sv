@@ -148,8 +148,8 @@ module pcc_history (
     end
   end
 
-  assign advance_ok = !(flip && distance == WINDOW_LOW);
-  assign retard_ok = !(!flip && distance == WINDOW_HIGH);
+  assign advance_ok = !(flip && distance <= WINDOW_LOW);
+  assign retard_ok = !(!flip && distance >= WINDOW_HIGH);
 
   // history macros, interleaved by the low pointer bits
   logic [7:0] write_code;

@@ -190,7 +190,9 @@ module pcc_timing_loop (
   logic advance_set;
   logic retard_set;
 
-  assign slip_wanted = cfg_timing && !pending;
+  // No request is raised while offset_load is high, because the history's
+  // allow flags still describe the old distance then.
+  assign slip_wanted = cfg_timing && !pending && !offset_load;
   assign advance_wanted = slip_wanted && ($signed(mu) >= ADVANCE_AT);
   assign retard_wanted = slip_wanted && ($signed(mu) < RETARD_BELOW);
   assign advance_set = advance_wanted && advance_ok;
