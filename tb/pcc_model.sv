@@ -63,6 +63,7 @@ module pcc_model #(
   endfunction
 
   function automatic longint round_shift(input longint value, input int shift);
+    if (shift == 0) return value;
     return (value + (64'sd1 <<< (shift - 1))) >>> shift;
   endfunction
 
@@ -735,11 +736,11 @@ module pcc_model #(
       z_i <= 0;
       z_q <= 0;
       for (int j = 0; j < 4; j++) rotate_product[j] <= 0;
-      rotate_cos <= 0;
+      rotate_cos <= 1024;
       rotate_sin <= 0;
       zr_i <= 0;
       zr_q <= 0;
-      zr_cos <= 0;
+      zr_cos <= 1024;
       zr_sin <= 0;
       input_sample_valid <= 1'b0;
       input_sample_i <= 0;
@@ -747,14 +748,14 @@ module pcc_model #(
       difference_valid <= 1'b0;
       difference_i <= 0;
       difference_q <= 0;
-      difference_cos <= 0;
+      difference_cos <= 1024;
       difference_sin <= 0;
       difference_zr_i <= 0;
       difference_zr_q <= 0;
       res_valid <= 1'b0;
       res_i <= 0;
       res_q <= 0;
-      residual_cos <= 0;
+      residual_cos <= 1024;
       residual_sin <= 0;
       residual_zr_i <= 0;
       residual_zr_q <= 0;
@@ -770,8 +771,8 @@ module pcc_model #(
       theta <= 24'd0;
       lookup_quadrant <= 2'd0;
       lookup_sine <= 0;
-      lookup_cosine <= 0;
-      cos_value <= 0;
+      lookup_cosine <= 1024;
+      cos_value <= 1024;
       sin_value <= 0;
       timing_product_i <= 0;
       timing_product_q <= 0;
@@ -875,8 +876,8 @@ module pcc_model #(
       carrier_product_b <= (res_i >>> 6) * (residual_zr_q >>> 8);
       carrier_usable <= res_valid && !ignore;
       error = (cfg_carrier && carrier_usable) ? carrier_product_a - carrier_product_b : 0;
-      carrier_prop <= (error * 256) >>> cfg_carrier_kp;
-      carrier_inc <= (error * 256) >>> cfg_carrier_ki;
+      carrier_prop <= int'(round_shift(error * 256, int'(cfg_carrier_kp)));
+      carrier_inc <= int'(round_shift(error * 256, int'(cfg_carrier_ki)));
       if (cfg_carrier) begin
         freq_int_next = wrap24(longint'(freq_int) + carrier_inc);
         freq_int <= freq_int_next;
@@ -913,8 +914,8 @@ module pcc_model #(
       timing_usable <= res_valid && !ignore;
       error = (cfg_timing && timing_usable) ? timing_product_i + timing_product_q : 0;
       scaled = longint'(error) <<< 16;
-      timing_prop <= scaled >>> cfg_timing_kp;
-      timing_inc <= scaled >>> cfg_timing_ki;
+      timing_prop <= round_shift(scaled, int'(cfg_timing_kp));
+      timing_inc <= round_shift(scaled, int'(cfg_timing_ki));
       if (cfg_timing) begin
         omega <= saturate(omega + timing_inc, 32);
         mu_next = mu + omega + timing_prop - longint'(base_mark) * ONE_SAMPLE;
