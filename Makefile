@@ -115,3 +115,47 @@ export PICTURE := runs/layout.png
 picture: $(PICTURE)
 $(PICTURE): $(FLOW_DIR)/place.odb flow/picture.tcl
 	$(call run,QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl,picture)
+
+# Continuous integration: the function checks, the flow as far as it goes
+# and the checks of what it built. Every step runs, and any that fails or
+# cannot run fails CI.
+CI_DIR := $(BUILD)/ci
+CI_THREADS := 4
+SIGNOFF_RUN := signoff run signoff/pcc.toml -j $(CI_THREADS) -D feed_points=$(POWER_SOURCES)
+CHECK_FLOORPLAN := openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# the tools' other make includes
+include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
+
+.PHONY: ci ci-function ci-mutants ci-flow ci-early ci-equiv ci-floorplan ci-floorplan-case
+ci:
+	@mkdir -p $(CI_DIR)
+	$(MAKE) -k ci-flow ci-function ci-mutants ci-early ci-equiv ci-floorplan ci-floorplan-case \
+	  THREADS=$(CI_THREADS)
+
+ci-flow:
+	$(MAKE) place
+
+ci-function: $(FLOW_DIR)/pdn.odb
+	$(SIGNOFF_RUN) --only lock,design,bench --out $(CI_DIR)/function
+
+ci-mutants: $(FLOW_DIR)/pdn.odb
+	$(SIGNOFF_RUN) --only mutants --out $(CI_DIR)/mutants
+
+ci-early: $(FLOW_DIR)/place.odb
+	$(SIGNOFF_RUN) --early $(FLOW_DIR)/place.def --out $(CI_DIR)/early
+
+ci-equiv: $(NETLIST)
+	$(EQUIV_RUN) $(CI_DIR)/equiv
+
+ci-floorplan: $(FLOW_DIR)/place.odb
+	CHECK_DEF=$(FLOW_DIR)/place.def CHECK_PENDING=signoff/pending \
+	  $(CHECK_FLOORPLAN) > $(CI_DIR)/floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|FLOORPLAN)' $(CI_DIR)/floorplan.log; exit $$status
+
+# The check must fail on a pin on the wrong edge, and name that pin alone.
+ci-floorplan-case: $(MACRO_LEFS)
+	@if CHECK_DEF=tests/cases/pin_on_wrong_edge.def NETLIST=/dev/null \
+	  $(CHECK_FLOORPLAN) > $(CI_DIR)/floorplan_case.log 2>&1; then \
+	  echo "the floorplan check passed tests/cases/pin_on_wrong_edge.def"; exit 1; fi
+	grep -x 'FAIL pins: 6 pins, misplaced: sample_i\[3\] on south (wanted west)' $(CI_DIR)/floorplan_case.log
