@@ -698,6 +698,18 @@ datapath reset is still acknowledged. A ring reset drops the result and the
 wait, and a response of a transfer started before the ring reset is not
 used.
 
+The forwarding register is reset at once by the output of the reset
+synchronizer. The copies, the wait, the result, the loaded flag and the
+reload step are reset synchronously by that output passed through a further
+two-stage synchronizer, so they enter reset at the second edge after the
+assertion and leave it two edges after the forwarding register. We do this so
+that an assertion close to an edge never catches the held request half
+loaded. A word sampled in the two cycles before they enter reset is dropped
+at the output but can still start a transfer, which lands whole and is then
+overwritten by the reload. After release the node answers reads of the
+copies (with their defaults) from the first word it handles, and the reload
+starts two edges later.
+
 Reload
 ~~~~~~
 
@@ -713,13 +725,12 @@ the done flag clear returns the step to 0, so the reload starts again.
 
 ``STATUS.READY`` reads 1 when the loaded flag is set and the synchronized
 ready flag is 1. Master writes and the start of fetched accesses need
-``READY``, so the reload has the crossing to itself and no master word is
-ever refused on its behalf. The acknowledge toggle and the ready flag leave
-the bank at the same ``sym`` edge, and their synchronizers can deliver them
-one ring cycle apart. The ring side tests the ready flag only while the
-crossing is free, one edge after the response was taken, by which time the
-ready flag has arrived too. So the end of a reload is never taken for a new
-datapath reset.
+``READY``, so the reload has the crossing to itself. The acknowledge toggle
+and the ready flag leave the bank at the same ``sym`` edge, and their
+synchronizers can deliver them one ring cycle apart. The ring side tests the
+ready flag only while the crossing is free, one edge after the response was
+taken, by which time the ready flag has arrived too. So the end of a reload
+is never taken for a new datapath reset.
 
 The bank keeps a reload-open flag, cleared by ``rst_dp``. A reload write of
 ``DELAY_OFFSET`` sets it. A reload write of ``CONTROL`` is applied only while
@@ -755,13 +766,16 @@ synchronizer takes a new toggle. The bank works at the next two edges.
 that ends the cycle with ``map_write`` high. ``distance`` is returned as it
 stands before S + 2.
 
-At every ``sym`` edge with ``rst_dp`` high, the last-seen and acknowledge
-toggles take the synchronized request toggle, the done flag is 0, the ready
-and reload-open flags, ``offset_load`` and ``map_write`` are 0, and ``cfg_*``
-take their defaults. A request that meets the reset at S + 1 or S + 2 is
-therefore answered at that edge with the done flag clear. A map write met at
-S + 2 may or may not have written the entry, and the master's repeat writes
-it again.
+At every ``sym`` edge with ``rst_dp`` high, the last-seen toggle takes the
+synchronized request toggle, the ready and reload-open flags,
+``offset_load`` and ``map_write`` are 0, and ``cfg_*`` take their defaults.
+When the acknowledge toggle differs from the synchronized request toggle, it
+takes that toggle and the done flag is cleared. Otherwise the held response
+is left as it is, because the ring side may be taking it. A request that
+meets the reset at S + 1 or S + 2 is therefore answered at that edge with the
+done flag clear. A map write met by the reset at S + 2 has still written its
+entry at that edge (``map_write`` was high before it), but the answer has the
+done flag clear, and the master's repeat writes the entry again.
 
 Counted from the edge E that flips the request toggle, S + 1 comes at most
 four ``sym`` cycles later. The acknowledge reaches the second synchronizer
