@@ -240,8 +240,8 @@ module pcc_model #(
   logic        retard_ok;
 
   assign distance = write_pointer - read_pointer;
-  assign advance_ok = !(pairing && distance == 13'(WINDOW_MIN));
-  assign retard_ok = !(!pairing && distance == 13'(WINDOW_MAX));
+  assign advance_ok = !(pairing && distance <= 13'(WINDOW_MIN));
+  assign retard_ok = !(!pairing && distance >= 13'(WINDOW_MAX));
 
   // ---------------------------------------------------------------------
   // estimate, cancel and loop state (smp)
@@ -367,8 +367,6 @@ module pcc_model #(
     longint sum;
     longint mu_next;
     int     index;
-    int     estimate_i;
-    int     estimate_q;
     int     cancel_i;
     int     cancel_q;
     int     error;
@@ -927,8 +925,8 @@ module pcc_model #(
       mu <= mu_next;
 
       // slip requests and window bits
-      want_advance = cfg_timing && !slip_pending && mu >= ADVANCE_LEVEL;
-      want_retard = cfg_timing && !slip_pending && mu < RETARD_LEVEL;
+      want_advance = cfg_timing && !slip_pending && !offset_load && mu >= ADVANCE_LEVEL;
+      want_retard = cfg_timing && !slip_pending && !offset_load && mu < RETARD_LEVEL;
       set_advance = want_advance && advance_ok;
       set_retard = want_retard && retard_ok;
       if (sym_edge && (slip_advance || slip_retard)) begin
