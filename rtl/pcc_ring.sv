@@ -171,7 +171,7 @@ module pcc_ring #(
   assign word_fetched = (word_address[9:8] == 2'b01) || (!word_write && word_address == DISTANCE);
 
   // copies as read
-  logic [15:0] copy_word [6];
+  logic [15:0] copy_word [8];
 
   assign copy_word[0] = {12'd0, copy_control};
   assign copy_word[1] = {3'd0, copy_offset};
@@ -179,6 +179,8 @@ module pcc_ring #(
   assign copy_word[3] = {11'd0, copy_lms_step};
   assign copy_word[4] = {3'd0, copy_timing_ki, 3'd0, copy_timing_kp};
   assign copy_word[5] = {3'd0, copy_carrier_ki, 3'd0, copy_carrier_kp};
+  assign copy_word[6] = 16'd0;
+  assign copy_word[7] = 16'd0;
 
   // written value, masked and clamped
   logic [12:0] offset_clamped;
