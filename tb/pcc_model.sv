@@ -398,8 +398,10 @@ module pcc_model #(
       if (map_write) symbol_map[map_address] <= map_write_data;
       if (rst_dp) begin
         last_seen <= request_sync_2;
-        acknowledge_toggle <= request_sync_2;
-        response_done <= 1'b0;
+        if (acknowledge_toggle != request_sync_2) begin
+          acknowledge_toggle <= request_sync_2;
+          response_done <= 1'b0;
+        end
         ready <= 1'b0;
         reload_open <= 1'b0;
         offset_load <= 1'b0;
@@ -1026,20 +1028,75 @@ module pcc_model #(
     endcase
   endfunction
 
-  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
-    logic        for_node;
-    logic        write;
-    logic [9:0]  address;
-    logic [15:0] data;
-    logic        register_address;
-    logic        fetched;
-    logic        result_matches;
-    logic [2:0]  step_address;
-    logic [15:0] new_copy;
+  // node decision for the word sampled at this edge
+  logic        for_node;
+  logic        word_write;
+  logic [9:0]  word_address;
+  logic [15:0] word_data;
+  logic        register_address;
+  logic        fetched;
+  logic        result_matches;
+  logic        accept_write;
+  logic        start_fetch;
+  logic [31:0] forward_data;
 
+  always_comb begin
+    for_node = ring_in_valid && ring_in_data[29:26] == NODE_ID && !ring_in_data[30];
+    word_write = ring_in_data[31];
+    word_address = ring_in_data[25:16];
+    word_data = ring_in_data[15:0];
+    register_address = word_address <= 10'h005;
+    fetched = word_address[9:8] == 2'b01 || (word_address == 10'h009 && !word_write);
+    result_matches = result_valid && word_write == request_write && word_address == request_address &&
+                     (!word_write || word_data == request_data);
+    accept_write = for_node && register_address && word_write && crossing_free && status_ready;
+    start_fetch = for_node && fetched && !result_matches && crossing_free && status_ready;
+
+    forward_data = ring_in_data;
+    if (for_node) begin
+      if (fetched) begin
+        if (result_matches) begin
+          forward_data[30] = 1'b1;
+          if (!word_write) forward_data[15:0] = result_data;
+        end
+      end else if (!word_write) begin
+        forward_data[30] = 1'b1;
+        if (register_address) forward_data[15:0] = copy[word_address[2:0]];
+        else if (word_address == 10'h008) forward_data[15:0] = status_word;
+        else forward_data[15:0] = 16'h0000;
+      end else if (!register_address || accept_write) begin
+        forward_data[30] = 1'b1;
+      end
+    end
+  end
+
+  // forwarding register, reset at once
+  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
     if (!ring_reset_n) begin
       ring_out_valid <= 1'b0;
       ring_out_data <= 32'd0;
+    end else begin
+      ring_out_valid <= ring_in_valid;
+      ring_out_data <= forward_data;
+    end
+  end
+
+  // The node state leaves and enters reset two edges after the forwarding
+  // register, so an assertion near an edge never catches the held request
+  // half loaded.
+  logic        state_reset_1;
+  logic        state_reset_n;
+
+  always_ff @(posedge ring_clk) begin
+    state_reset_1 <= ring_reset_n;
+    state_reset_n <= state_reset_1;
+  end
+
+  always_ff @(posedge ring_clk) begin
+    logic [2:0]  step_address;
+    logic [15:0] new_copy;
+
+    if (!state_reset_n) begin
       copy[0] <= 16'h0000;
       copy[1] <= 16'd64;
       copy[2] <= 16'h0000;
@@ -1052,18 +1109,6 @@ module pcc_model #(
       loaded <= 1'b0;
       reload_step <= 3'd0;
     end else begin
-      ring_out_valid <= ring_in_valid;
-      ring_out_data <= ring_in_data;
-
-      for_node = ring_in_valid && ring_in_data[29:26] == NODE_ID && !ring_in_data[30];
-      write = ring_in_data[31];
-      address = ring_in_data[25:16];
-      data = ring_in_data[15:0];
-      register_address = address <= 10'h005;
-      fetched = address[9:8] == 2'b01 || (address == 10'h009 && !write);
-      result_matches = result_valid && write == request_write && address == request_address &&
-                (!write || data == request_data);
-
       // response taken one edge before the crossing is free
       if (waiting && request_toggle == acknowledge_sync_2) begin
         waiting <= 1'b0;
@@ -1095,51 +1140,26 @@ module pcc_model #(
         waiting <= 1'b1;
       end
 
-      // words for this node
-      if (for_node) begin
-        if (!write) begin
-          if (register_address) begin
-            ring_out_data[30] <= 1'b1;
-            ring_out_data[15:0] <= copy[address[2:0]];
-          end else if (address == 10'h008) begin
-            ring_out_data[30] <= 1'b1;
-            ring_out_data[15:0] <= status_word;
-          end else if (!fetched) begin
-            ring_out_data[30] <= 1'b1;
-            ring_out_data[15:0] <= 16'h0000;
-          end
-        end else if (!register_address && !fetched) begin
-          ring_out_data[30] <= 1'b1;
-        end
-
-        if (register_address && write && crossing_free && status_ready) begin
-          new_copy = copy_value(address[2:0], data);
-          ring_out_data[30] <= 1'b1;
-          copy[address[2:0]] <= new_copy;
-          request_write <= 1'b1;
-          request_reload <= 1'b0;
-          request_address <= address;
-          request_data <= new_copy;
-          request_toggle <= !request_toggle;
-          waiting <= 1'b1;
-        end
-
-        if (fetched) begin
-          if (result_matches) begin
-            ring_out_data[30] <= 1'b1;
-            if (!write) ring_out_data[15:0] <= result_data;
-            result_valid <= 1'b0;
-          end else if (crossing_free && status_ready) begin
-            request_write <= write;
-            request_reload <= 1'b0;
-            request_address <= address;
-            request_data <= data;
-            request_toggle <= !request_toggle;
-            waiting <= 1'b1;
-            result_valid <= 1'b0;
-          end
-        end
+      // master words
+      if (accept_write) begin
+        new_copy = copy_value(word_address[2:0], word_data);
+        copy[word_address[2:0]] <= new_copy;
+        request_write <= 1'b1;
+        request_reload <= 1'b0;
+        request_address <= word_address;
+        request_data <= new_copy;
+        request_toggle <= !request_toggle;
+        waiting <= 1'b1;
       end
+      if (start_fetch) begin
+        request_write <= word_write;
+        request_reload <= 1'b0;
+        request_address <= word_address;
+        request_data <= word_data;
+        request_toggle <= !request_toggle;
+        waiting <= 1'b1;
+      end
+      if (start_fetch || (for_node && fetched && result_matches)) result_valid <= 1'b0;
     end
   end
 
