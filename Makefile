@@ -121,7 +121,7 @@ $(PICTURE): $(FLOW_DIR)/place.odb flow/picture.tcl
 # cannot run fails CI.
 CI_DIR := $(BUILD)/ci
 CI_THREADS := 4
-SIGNOFF_RUN := signoff run signoff/pcc.toml -j $(CI_THREADS) -D feed_points=$(POWER_SOURCES)
+SIGNOFF_RUN := signoff run signoff/pcc.toml -j $(CI_THREADS) -D flow_dir=$(FLOW_DIR) -D synth_dir=$(SYNTH_DIR)
 CHECK_FLOORPLAN := openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # the tools' other make includes

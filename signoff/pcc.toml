@@ -1,9 +1,15 @@
 # The flow's power grid step writes the feed points (power.sources).
-include = ["signoff/pcc.limits.toml", "$feed_points"]
+include = ["signoff/pcc.limits.toml", "$flow_dir/power_sources.toml"]
 design = "design.json"
 
 [vars]
-feed_points = "build/flow/power_sources.toml"
+synth_dir = "build/synth"
+flow_dir = "build/flow"
+
+# The layout is placed so far; routing and the GDS come later.
+[files]
+synth = "$synth_dir/pcc.v"
+def = "$flow_dir/place.def"
 
 [[mode]]
 name = "func"
@@ -13,11 +19,15 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The layout reads run-time copies of the SRAM LEFs with a gate area on
+# every input, for the antenna repair.
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "$flow_dir/views/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "$flow_dir/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name = [
