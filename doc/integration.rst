@@ -26,9 +26,11 @@ Power-up and reset
 1. Start ``smp_clk`` and ``ring_clk``.
 2. Hold ``smp_rst_n`` low for at least 16 ``smp_clk`` cycles and
    ``ring_rst_n`` low for at least 4 ``ring_clk`` cycles, with ``test_mode``
-   at 0. The two resets may overlap in any way.
-3. Release both. ``symbol_phase`` starts at phase 0 in the cycle after
-   ``smp_rst_n`` is first sampled high.
+   at 0.
+3. Release ``ring_rst_n`` only after ``smp_rst_n`` has been low for its
+   minimum length, then release ``smp_rst_n``, or both together.
+   ``symbol_phase`` starts at phase 0 in the cycle after ``smp_rst_n`` is
+   first sampled high.
 4. Poll ``STATUS`` until ``READY`` and ``CLEARED`` are 1.
 5. Write every map entry that the constellation uses, and make sure the
    entry of ``BLANK_CODE`` is zero.

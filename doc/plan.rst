@@ -97,6 +97,12 @@ acts at once, and release takes effect at the second ``ring_clk`` rising edge
 that samples the pin high. The ring word sampled at the next rising edge is
 the first that the node handles.
 
+At power-up the crossings' held data and toggles are unknown, and only a
+datapath reset brings the two sides into step. ``smp_rst_n`` must therefore
+have been low for its minimum length before ``ring_rst_n`` is released for
+the first time, or a reload could start into a bank whose last-seen toggle
+is still unknown.
+
 .. list-table:: Minimum reset lengths
    :header-rows: 1
 
