@@ -31,7 +31,8 @@ gatesyn ref --top pcc "${lib_args[@]}" --findings "$work/in/ref.found" \
   -o "$work/in/ref.v" "${sources[@]/#/$root/}" > "$work/ref.log" 2>&1
 
 # Several clocks, so the pulse guard is off and crossings go unchecked here
-# (sign-off's crossings check covers them). scan_en is held at 0.
+# (sign-off's crossings check covers them). scan_en is held at 0, and both
+# resets are held for the 16 cycles that the datapath reset needs.
 quoted=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -46,6 +47,8 @@ coarse_cells: true
 clock: ['smp_clk', 'ring_clk']
 control_rule: off
 constants: {scan_en: 0}
+reset: {smp_rst_n: 0, ring_rst_n: 0}
+reset_cycles: 16
 hints: ['in/stages']
 budget_wall_s: 1200
 threads: 4
