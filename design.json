@@ -33,7 +33,7 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=resets", "+test=ring_resets", "+test=ring"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/pcc_model.sv",

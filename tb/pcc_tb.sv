@@ -227,6 +227,10 @@ module pcc_tb;
   int dp_reset_length = 0;
   bit sample_valid_at [64];
   bit reset_at [64];
+  logic [11:0] sample_i_at [64];
+  logic [11:0] sample_q_at [64];
+  bit expect_passthrough = 1'b0;
+  int passthrough_checked = 0;
 
   always @(posedge smp_clk) cycle = cycle + 1;
 
@@ -539,6 +543,14 @@ module pcc_tb;
       end
     end
 
+    // with cancellation off the residual is the sample
+    if (expect_passthrough && since_release >= 3 && !reset_at[back]) begin
+      passthrough_checked++;
+      if (dut_residual_i !== extend12(sample_i_at[back]) || dut_residual_q !== extend12(sample_q_at[back]))
+        fail($sformatf("residual %0h %0h is not the sample %0h %0h with cancellation off",
+                       dut_residual_i, dut_residual_q, sample_i_at[back], sample_q_at[back]));
+    end
+
     // estimate error against the ideal echo
     if (since_release < 3 || reset_at[back] || !dut_residual_valid) return;
     error_i = real'($signed(dut_residual_i)) - other_i_at[back];
@@ -666,6 +678,8 @@ module pcc_tb;
     other_q_at[slot] = real'($signed(sample_q)) - echo_q;
     phase_at[slot] = dut_symbol_phase;
     sample_valid_at[slot] = sample_valid;
+    sample_i_at[slot] = sample_i;
+    sample_q_at[slot] = sample_q;
 
     if (latency_on && sample_valid && smp_rst_n && since_release >= 0) sample_queue.push_back(cycle);
   endtask
@@ -681,6 +695,10 @@ module pcc_tb;
   int ring_timeout = 4000;
   int ring_words = 0;
   int ring_repeats = 0;
+  int access_first_cycle = -1;
+  bit mark_first = 1'b0;
+  int access_done_cycle = -1;
+  real access_done_time = -1.0;
 
   bit ring_edge_handled = 1'b1;
 
@@ -725,6 +743,10 @@ module pcc_tb;
     ring_in_valid = 1'b1;
     ring_in_data = word;
     sent_time = $realtime;
+    if (mark_first) begin
+      access_first_cycle = cycle;
+      mark_first = 1'b0;
+    end
     @(negedge ring_clk);
     ring_in_valid = 1'b0;
     ring_in_data = '0;
@@ -744,10 +766,15 @@ module pcc_tb;
     bit returned, handled;
     int tries = 0;
     ring_acquire();
+    access_first_cycle = -1;
+    access_done_cycle = -1;
+    mark_first = 1'b1;
     forever begin
       ring_pass(word, returned, back, handled);
       if (returned) begin
         if (back[30]) begin
+          access_done_cycle = cycle;
+          access_done_time = $realtime;
           if (back[31] != write || back[29:26] != NODE || back[25:16] != address
               || (write && back[15:0] != data))
             fail($sformatf("ring word %08h came back as %08h", word, back));
@@ -872,6 +899,7 @@ module pcc_tb;
 
   // Assert the ring reset at once and release it after length ring cycles.
   task automatic ring_reset(input int length);
+    #1.9;
     ring_rst_n = 1'b0;
     ring_assert_time = $realtime;
     ring_compare = 1'b1;
@@ -1007,6 +1035,170 @@ module pcc_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // register cases
+
+  logic [15:0] offset_cases [8] = '{16'h0000, 16'h000f, 16'h0010, 16'h2005, 16'd8176, 16'd8177,
+                                   16'hffff, 16'd4097};
+  logic [9:0] unused_addresses [7] = '{10'h006, 10'h007, 10'h00a, 10'h00f, 10'h0ff, 10'h200,
+                                      10'h3ff};
+
+  // ---------------------------------------------------------------------
+  // reset helpers
+
+  task automatic check_defaults(input string what);
+    expect_register(CONTROL, 16'h0000, what);
+    expect_register(DELAY_OFFSET, 16'd64, what);
+    expect_register(BLANK_CODE, 16'h0000, what);
+    expect_register(LMS_STEP, 16'd12, what);
+    expect_register(TIMING_GAIN, 16'h1f18, what);
+    expect_register(CARRIER_GAIN, 16'h140c, what);
+    expect_register(STATUS, READY | CLEARED, what);
+    expect_register(DISTANCE, 16'd64, what);
+  endtask
+
+  // residual equals sample for a while, as with cancellation off
+  task automatic check_passthrough(input int length, input string what);
+    int checked_before = passthrough_checked;
+    expect_passthrough = 1'b1;
+    smp_cycles(length);
+    expect_passthrough = 1'b0;
+    if (passthrough_checked - checked_before < length / 2) fail({what, ": too few residuals checked"});
+  endtask
+
+  // A word every ring cycle, each checked one cycle later: forwarded
+  // unchanged, or with ACK and the expected read data when it is a read of
+  // this node's register at address.
+  task automatic ring_stream(input int count, input logic [9:0] address, input logic [15:0] expected);
+    logic [31:0] sent;
+    bit pending = 1'b0;
+    bit own;
+    real sent_time;
+    ring_acquire();
+    for (int k = 0; k <= count; k++) begin
+      @(negedge ring_clk);
+      if (pending) begin
+        bit handled = ring_edge_handled && ring_rst_n && ring_assert_time < sent_time;
+        if (!handled && dut_ring_out_valid)
+          fail($sformatf("ring word %08h forwarded during a ring reset or its release", sent));
+        if (handled && !dut_ring_out_valid)
+          fail($sformatf("ring word %08h dropped outside a ring reset", sent));
+        if (handled && dut_ring_out_valid) begin
+          if (own) begin
+            if (dut_ring_out_data !== {sent[31], 1'b1, sent[29:16], expected})
+              fail($sformatf("read %08h answered %08h, expected data %04h", sent, dut_ring_out_data,
+                             expected));
+          end else if (dut_ring_out_data !== sent)
+            fail($sformatf("ring word %08h forwarded as %08h", sent, dut_ring_out_data));
+        end
+      end
+      pending = k < count;
+      if (pending) begin
+        own = k % 2 == 0;
+        sent = own ? ring_word(1'b0, NODE, address, 16'h0000)
+                   : ring_word(random32() % 2 == 0, 4'(NODE + 4'(1 + random_below(15))),
+                               10'(random32()), 16'(random32()));
+        if (!own && random32() % 4 == 0) sent[29:26] = NODE;
+        if (!own && sent[29:26] == NODE) sent[30] = 1'b1;
+        ring_in_valid = 1'b1;
+        ring_in_data = sent;
+        sent_time = $realtime;
+      end else begin
+        ring_in_valid = 1'b0;
+        ring_in_data = '0;
+      end
+    end
+    ring_release();
+  endtask
+
+  task automatic wait_not_ready();
+    logic [15:0] status;
+    int polls = 0;
+    forever begin
+      read_register(STATUS, status);
+      if (!status[0]) break;
+      polls++;
+      if (polls > 50) begin
+        fail("READY stays 1 after a reset");
+        break;
+      end
+    end
+  endtask
+
+  // A datapath reset of minimum length, started step cycles after the first
+  // word of an access: 0 writes DELAY_OFFSET, 1 writes a map entry, 2 reads it.
+  task automatic datapath_reset_in_access(input int kind, input int step, input logic [15:0] value,
+                                          inout logic [15:0] map_value);
+    logic [15:0] data;
+    access_first_cycle = -1;
+    fork
+      case (kind)
+        0: write_register(DELAY_OFFSET, value);
+        1: write_register(MAP + 10'h0a5, value);
+        default: read_register(MAP + 10'h0a5, data);
+      endcase
+      begin
+        while (access_first_cycle < 0) @(negedge smp_clk);
+        dp_reset_at = access_first_cycle + step > cycle ? access_first_cycle + step : cycle + 1;
+        dp_reset_length = 16;
+        while (cycle < dp_reset_at + 18) @(negedge smp_clk);
+      end
+    join
+    wait_ready();
+    case (kind)
+      0: begin
+        expect_register(DELAY_OFFSET, value, $sformatf("offset written across a datapath reset, step %0d", step));
+        expect_register(DISTANCE, value, $sformatf("distance after an offset write across a datapath reset, step %0d", step));
+      end
+      1: begin
+        map_value = value;
+        expect_register(MAP + 10'h0a5, value, $sformatf("map written across a datapath reset, step %0d", step));
+      end
+      default:
+        if (data !== map_value)
+          fail($sformatf("map read across a datapath reset, step %0d, returned %04h, expected %04h",
+                         step, data, map_value));
+    endcase
+  endtask
+
+  // A ring reset of minimum length, asserted half-cycle steps after the
+  // first word of an access.
+  task automatic ring_reset_in_access(input int kind, input int step, input logic [15:0] value,
+                                      inout logic [15:0] map_value);
+    logic [15:0] data;
+    bit acknowledged_first;
+    access_first_cycle = -1;
+    fork
+      case (kind)
+        0: write_register(DELAY_OFFSET, value);
+        1: write_register(MAP + 10'h05a, value);
+        default: read_register(MAP + 10'h05a, data);
+      endcase
+      begin
+        while (access_first_cycle < 0) @(negedge smp_clk);
+        #(real'(step) * ring_period / 2.0 + 3.3);
+        ring_reset(4);
+      end
+    join
+    acknowledged_first = access_done_time < ring_assert_time;
+    wait_ready();
+    case (kind)
+      0: begin
+        int expected = acknowledged_first ? 64 : int'(value);
+        expect_register(DELAY_OFFSET, 16'(expected), $sformatf("offset written across a ring reset, step %0d", step));
+        expect_register(DISTANCE, 16'(expected), $sformatf("distance after an offset write across a ring reset, step %0d", step));
+      end
+      1: begin
+        map_value = value;
+        expect_register(MAP + 10'h05a, value, $sformatf("map written across a ring reset, step %0d", step));
+      end
+      default:
+        if (data !== map_value)
+          fail($sformatf("map read across a ring reset, step %0d, returned %04h, expected %04h",
+                         step, data, map_value));
+    endcase
+  endtask
+
+  // ---------------------------------------------------------------------
   // tests
 
   task automatic test_workload();
@@ -1040,9 +1232,260 @@ module pcc_tb;
     else $display("FIGURE carrier_latency_cycles %0d", carrier_latency);
   endtask
 
+  task automatic test_resets();
+    logic [15:0] data;
+    logic [15:0] map_value;
+    logic [31:0] back;
+    bit returned, handled;
+    int span;
+
+    // both resets at their minimum length, from random inputs
+    power_up(300);
+    check_defaults("after power-up");
+    check_passthrough(200, "defaults after power-up");
+
+    write_constellation();
+    configure(200, 10, 0, 0, 2, 10);
+    write_register(CONTROL, CANCEL | LMS);
+    smp_cycles(3000);
+
+    // datapath reset alone in mid-traffic; the ring keeps answering its copies
+    fork
+      datapath_reset(16);
+      begin
+        smp_cycles(3);
+        expect_register(CONTROL, CANCEL | LMS, "copy read during a datapath reset");
+      end
+    join
+    expect_register(CONTROL, CANCEL | LMS, "copy read in the first ring cycle after a datapath reset");
+    wait_not_ready();
+    ring_acquire();
+    ring_pass(ring_word(1'b1, NODE, LMS_STEP, 16'd7), returned, back, handled);
+    ring_release();
+    if (!returned || back[30]) fail($sformatf("write while not ready came back as %08h", back));
+    wait_ready();
+    expect_register(LMS_STEP, 16'd10, "step after the unacknowledged write");
+    expect_register(DISTANCE, 16'd200, "distance reloaded after a datapath reset");
+    read_map(constellation_code[3], data);
+    if (data !== {8'(constellation_i[constellation_code[3]]), 8'(constellation_q[constellation_code[3]])})
+      fail($sformatf("map entry lost in a datapath reset: %04h", data));
+
+    // the reload restored CONTROL, so the taps learn the echo again
+    smp_cycles(8000);
+    measure(2000);
+    expect_enhancement("after a datapath reset", 10.0);
+
+    // a datapath reset in each cycle of a transfer
+    write_map(8'ha5, 17, -33);
+    map_value = {8'd17, -8'sd33};
+    write_register(DELAY_OFFSET, 16'd90);
+    span = access_done_cycle - access_first_cycle;
+    note($sformatf("register write acknowledged %0d cycles after its first word", span));
+    for (int step = 0; step < 48; step++) datapath_reset_in_access(0, step, 16'(100 + step), map_value);
+    for (int step = 0; step < 48; step++) datapath_reset_in_access(1, step, 16'(random32()), map_value);
+    for (int step = 0; step < 48; step++) datapath_reset_in_access(2, step, 16'h0000, map_value);
+    write_register(DELAY_OFFSET, 16'd200);
+    smp_cycles(500);
+  endtask
+
+  task automatic test_ring_resets();
+    logic [15:0] map_value;
+
+    // random start, then each reset alone at its minimum length, the
+    // datapath first as power-up requires
+    random_inputs = 1'b1;
+    fork
+      smp_cycles(300);
+      random_ring_words(50);
+    join
+    datapath_reset(16);
+    random_inputs = 1'b0;
+    traffic_on = 1'b1;
+    smp_cycles(100);
+    fork
+      ring_reset(4);
+      ring_stream(24, LMS_STEP, 16'd12);
+    join
+    wait_ready();
+    check_defaults("after each reset alone");
+    check_passthrough(100, "defaults after each reset alone");
+
+    // ring reset alone in mid-traffic: the datapath keeps its settings until the reload
+    write_constellation();
+    configure(64, 10, 0, 0, 2, 10);
+    write_register(BLANK_CODE, 16'h0033);
+    write_map(8'h33, 0, 0);
+    write_register(CONTROL, CANCEL | LMS);
+    smp_cycles(9000);
+    measure(1000);
+    expect_enhancement("before a ring reset", 15.0);
+    fork
+      ring_reset(4);
+      ring_stream(16, BLANK_CODE, 16'h0000);
+      measure(40);
+    join
+    expect_enhancement("just after a ring reset", 15.0);
+    wait_ready();
+    check_defaults("after a ring reset");
+    check_passthrough(200, "defaults after a ring reset");
+
+    // a ring reset in each half cycle of a transfer
+    write_map(8'h5a, -100, 99);
+    map_value = {-8'sd100, 8'sd99};
+    for (int step = 0; step < 16; step++) ring_reset_in_access(0, step, 16'(300 + step), map_value);
+    for (int step = 0; step < 16; step++) ring_reset_in_access(1, step, 16'(random32()), map_value);
+    for (int step = 0; step < 16; step++) ring_reset_in_access(2, step, 16'h0000, map_value);
+    smp_cycles(200);
+  endtask
+
+  // one word for this node, and the word that came back
+  task automatic single_word(input bit write, input logic [9:0] address, input logic [15:0] data,
+                             output logic [31:0] back);
+    bit returned, handled;
+    ring_acquire();
+    ring_pass(ring_word(write, NODE, address, data), returned, back, handled);
+    ring_release();
+    if (!returned) fail($sformatf("word for %03h did not come back", address));
+  endtask
+
+  task automatic test_ring();
+    logic [15:0] data;
+    logic [15:0] expected;
+    logic [15:0] map_copy [256];
+    logic [31:0] back;
+    bit busy_seen;
+    int distance;
+
+    power_up(40);
+    check_defaults("after power-up");
+
+    // bits not listed read 0, and DELAY_OFFSET is clamped
+    write_register(CONTROL, 16'hfff0);
+    expect_register(CONTROL, 16'h0000, "CONTROL written with unlisted bits");
+    write_register(BLANK_CODE, 16'hffff);
+    expect_register(BLANK_CODE, 16'h00ff, "BLANK_CODE");
+    write_register(LMS_STEP, 16'hffff);
+    expect_register(LMS_STEP, 16'h001f, "LMS_STEP");
+    write_register(TIMING_GAIN, 16'hffff);
+    expect_register(TIMING_GAIN, 16'h1f1f, "TIMING_GAIN");
+    write_register(CARRIER_GAIN, 16'hffff);
+    expect_register(CARRIER_GAIN, 16'h1f1f, "CARRIER_GAIN");
+    foreach (offset_cases[k]) begin
+      write_register(DELAY_OFFSET, offset_cases[k]);
+      expected = offset_cases[k] & 16'h1fff;
+      if (expected < 16) expected = 16;
+      if (expected > 8176) expected = 8176;
+      expect_register(DELAY_OFFSET, expected, $sformatf("DELAY_OFFSET written with %04h", offset_cases[k]));
+      expect_register(DISTANCE, expected, $sformatf("distance after DELAY_OFFSET %04h", offset_cases[k]));
+    end
+
+    // other addresses: reads give 0 with ACK, writes are acknowledged and change nothing
+    foreach (unused_addresses[k]) begin
+      expect_register(unused_addresses[k], 16'h0000, "unlisted address");
+      write_register(unused_addresses[k], 16'hbeef);
+      expect_register(unused_addresses[k], 16'h0000, "unlisted address after a write");
+    end
+    write_register(STATUS, 16'hffff);
+    expect_register(STATUS, READY | CLEARED, "STATUS after a write");
+    write_register(DISTANCE, 16'h0123);
+    expect_register(DISTANCE, expected, "DISTANCE after a write");
+
+    // words for other nodes, and acknowledged ones, pass unchanged
+    ring_stream(200, CONTROL, 16'h0000);
+
+    // every map entry written and read back
+    write_register(DELAY_OFFSET, 16'd64);
+    for (int code = 0; code < 256; code++) begin
+      map_copy[code] = 16'(random32());
+      write_register(MAP + 10'(code), map_copy[code]);
+    end
+    for (int code = 0; code < 256; code++) expect_register(MAP + 10'(code), map_copy[code], "map entry");
+
+    // a map read right after a write of the same entry sees the write
+    write_register(MAP + 10'h07e, 16'h1357);
+    expect_register(MAP + 10'h07e, 16'h1357, "map read after its write");
+    map_copy[8'h7e] = 16'h1357;
+
+    // a register write while the crossing is busy is not acknowledged and changes nothing
+    write_register(LMS_STEP, 16'd12);
+    ring_cycles(20);
+    single_word(1'b1, MAP + 10'h011, 16'h2222, back);
+    if (back[30]) fail("first word of a map write was acknowledged");
+    single_word(1'b1, LMS_STEP, 16'd5, back);
+    if (back[30]) fail("register write acknowledged while the crossing was busy");
+    expect_register(LMS_STEP, 16'd12, "LMS_STEP after a write on a busy crossing");
+    ring_cycles(20);
+    write_register(MAP + 10'h011, 16'h2222);
+    map_copy[8'h11] = 16'h2222;
+    write_register(LMS_STEP, 16'd5);
+    expect_register(LMS_STEP, 16'd5, "LMS_STEP after its repeat");
+
+    // BUSY shows a transfer on the crossing
+    ring_cycles(20);
+    single_word(1'b0, MAP + 10'h012, 16'h0000, back);
+    if (back[30]) fail("first word of a map read was acknowledged");
+    busy_seen = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      read_register(STATUS, data);
+      if (data & BUSY) busy_seen = 1'b1;
+    end
+    if (!busy_seen) fail("STATUS.BUSY never seen during a map read");
+    ring_cycles(20);
+    expect_register(STATUS, READY | CLEARED, "STATUS once the crossing is free");
+
+    // a repeat collects the result once, and the next repeat starts again
+    single_word(1'b0, MAP + 10'h012, 16'h0000, back);
+    if (back[30] !== 1'b1 || back[15:0] !== map_copy[8'h12])
+      fail($sformatf("repeat of a map read came back as %08h", back));
+    single_word(1'b0, MAP + 10'h012, 16'h0000, back);
+    if (back[30]) fail("second repeat of a map read was acknowledged without a new fetch");
+    ring_cycles(20);
+
+    // a new fetched access drops the result waiting for another
+    single_word(1'b0, MAP + 10'h021, 16'h0000, back);
+    ring_cycles(20);
+    single_word(1'b0, MAP + 10'h022, 16'h0000, back);
+    if (back[30]) fail("first word of a second map read was acknowledged");
+    ring_cycles(20);
+    single_word(1'b0, MAP + 10'h021, 16'h0000, back);
+    if (back[30]) fail("a dropped map read result was still delivered");
+    ring_cycles(20);
+    single_word(1'b0, MAP + 10'h021, 16'h0000, back);
+    if (back[30] !== 1'b1 || back[15:0] !== map_copy[8'h21])
+      fail($sformatf("restarted map read came back as %08h", back));
+    expect_register(MAP + 10'h022, map_copy[8'h22], "map read after its result was dropped");
+
+    // two writes to one register apply in ring order
+    write_register(BLANK_CODE, 16'h0044);
+    write_register(BLANK_CODE, 16'h0045);
+    expect_register(BLANK_CODE, 16'h0045, "second of two writes");
+
+    // distance fetch follows a slip-free offset
+    write_register(DELAY_OFFSET, 16'd1000);
+    read_distance(distance);
+    if (distance != 1000) fail($sformatf("DISTANCE %0d after DELAY_OFFSET 1000", distance));
+
+    // map entries rewritten under traffic: the lookups change with the map
+    write_register(BLANK_CODE, 16'h0000);
+    write_register(LMS_STEP, 16'd10);
+    write_register(DELAY_OFFSET, 16'd64);
+    write_constellation();
+    write_register(CONTROL, CANCEL | LMS);
+    smp_cycles(6000);
+    for (int k = 0; k < 40; k++) begin
+      logic [7:0] code = constellation_code[random_below(constellation_size)];
+      write_register(MAP + 10'(code), 16'(random32()));
+      write_register(MAP + 10'(code), {8'(constellation_i[code]), 8'(constellation_q[code])});
+    end
+    smp_cycles(2000);
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
+      "resets": test_resets();
+      "ring_resets": test_ring_resets();
+      "ring": test_ring();
       default: fail({"no test named ", test_name});
     endcase
   endtask
@@ -1073,6 +1516,8 @@ module pcc_tb;
     for (int k = 0; k < 64; k++) begin
       sample_valid_at[k] = 1'b0;
       reset_at[k] = 1'b1;
+      sample_i_at[k] = '0;
+      sample_q_at[k] = '0;
       echo_i_at[k] = 0.0;
       echo_q_at[k] = 0.0;
       other_i_at[k] = 0.0;
