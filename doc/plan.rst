@@ -697,9 +697,10 @@ already in place.
      - nothing
 
 The result is kept when the response of a fetched access is taken with the
-done flag set, and is dropped when the flag is clear. It matches a word with
-the ``WRITE`` and ``ADDR`` of the held request and, for a write, its
-``DATA``. Matching does not need ``READY``, so a map write done just before a
+done flag set, and is dropped when the flag is clear. It keeps the ``WRITE``,
+``ADDR`` and ``DATA`` of its request, so a register write that passes the
+crossing in the meantime leaves it in place, and it matches a word with the
+same ``WRITE`` and ``ADDR`` and, for a write, the same ``DATA``. Matching does not need ``READY``, so a map write done just before a
 datapath reset is still acknowledged. A ring reset drops the result and the
 wait, and a response of a transfer started before the ring reset is not
 used.

@@ -101,6 +101,9 @@ module pcc_ring #(
   logic [2:0]  reload_step;
   logic        waiting;
   logic        result_valid;
+  logic        result_write;
+  logic [9:0]  result_address;
+  logic [15:0] result_written;
   logic [15:0] result_data;
 
   // request crossing, held on the ring side
@@ -216,7 +219,7 @@ module pcc_ring #(
   logic word_carried;
   logic [9:0] reload_address;
 
-  assign result_match = result_valid && word_write == request_write && word_address == request_address && (!word_write || word_data == request_data);
+  assign result_match = result_valid && word_write == result_write && word_address == result_address && (!word_write || word_data == result_written);
   assign copy_write = node_reset_n && word_here && word_write && word_copy && crossing_free && ready;
   assign fetch_start = node_reset_n && word_here && word_fetched && !result_match && crossing_free && ready;
   assign fetch_answer = node_reset_n && word_here && word_fetched && result_match;
@@ -294,6 +297,9 @@ module pcc_ring #(
     if (!node_reset_n) begin
       waiting <= 1'b0;
       result_valid <= 1'b0;
+      result_write <= 1'b0;
+      result_address <= 10'd0;
+      result_written <= 16'd0;
       result_data <= 16'd0;
       loaded <= 1'b0;
       reload_step <= 3'd0;
@@ -308,6 +314,9 @@ module pcc_ring #(
         result_valid <= 1'b0;
       end else if (response_arrives && !request_reload && request_fetched) begin
         result_valid <= response_done;
+        result_write <= request_write;
+        result_address <= request_address;
+        result_written <= request_data;
         result_data <= response_data;
       end
 
