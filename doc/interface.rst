@@ -185,7 +185,10 @@ Every other word is forwarded unchanged. A word for this node is forwarded
 with ``ACK`` set when the access was carried out, and with read data in
 ``DATA`` for a read. It is forwarded unchanged (``ACK`` still 0) when the
 access could not be carried out in that cycle. The master repeats a word
-until it comes back with ``ACK`` set.
+until it comes back with ``ACK`` set. The ring has one master, which keeps
+at most one fetched access (below) open at a time. Two masters fetching at
+once can drop each other's results for as long as their repeats keep
+interleaving.
 
 Registers
 ~~~~~~~~~
