@@ -34,3 +34,6 @@ write_def $::env(FLOW_DIR)/place.def
 # reports
 estimate_parasitics -placement
 source flow/report.tcl
+
+# Routability of this placement, from a trial global route that is not kept.
+global_route -allow_congestion -congestion_report_file $::env(REPORT_DIR)/place_congestion.rpt
