@@ -20,13 +20,12 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs {smp_rst_n ring_rst_n}
 
-# The netlist is flat. A count by unit keeps the units apart instead, but
-# the constraints then miss the clock gates inside u_clocks, so that build
-# serves the count only.
+# The netlist is flat. A count by unit keeps the datapath units apart in a
+# build that serves the count only. The clock and ring units stay flat there
+# too, because the constraints name cells inside them by their flat names.
 if {[info exists env(COUNT_UNITS)] && $env(COUNT_UNITS)} {
-  set_keep_hierarchy -in_place {pcc_clocks pcc_ring pcc_history pcc_symbol_map
-    pcc_tap_line pcc_filter pcc_interp pcc_carrier_loop pcc_timing_loop
-    pcc_cancel pcc_tap_update}
+  set_keep_hierarchy -in_place {pcc_history pcc_symbol_map pcc_tap_line pcc_filter
+    pcc_interp pcc_carrier_loop pcc_timing_loop pcc_cancel pcc_tap_update}
 }
 
 # sources
