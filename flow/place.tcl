@@ -36,4 +36,5 @@ estimate_parasitics -placement
 source flow/report.tcl
 
 # Routability of this placement, from a trial global route that is not kept.
-global_route -allow_congestion -congestion_report_file $::env(REPORT_DIR)/place_congestion.rpt
+global_route -allow_congestion -verbose \
+  -congestion_report_file $::env(REPORT_DIR)/place_congestion.rpt
