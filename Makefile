@@ -114,6 +114,7 @@ $(call hash,$(FLOW_DIR)/scan.odb): $(FLOW_DIR)/scan.odb
 export PICTURE := runs/layout.png
 picture: $(PICTURE)
 $(PICTURE): $(FLOW_DIR)/place.odb flow/picture.tcl
+	@mkdir -p $(@D)
 	$(call run,QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl,picture)
 
 # Continuous integration: the function checks, the flow as far as it goes

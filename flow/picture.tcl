@@ -20,3 +20,6 @@ save_image -width 700 {*}$options \
   -display_option {Misc/Instances/Names false} \
   -display_option {{Heat Maps/Placement Density} true} \
   $::env(PICTURE)
+if {![file exists $::env(PICTURE)]} {
+  error "no picture was written to $::env(PICTURE)"
+}
