@@ -1,6 +1,6 @@
 // Eurydome-PCC paired-carrier echo canceller
 module pcc #(
-  parameter int         NUM_TAPS = 32,
+  parameter int         NUM_TAPS = 38,
   parameter logic [3:0] NODE_ID  = 4'd1
 ) (
   // samples and residual, west

@@ -7,7 +7,7 @@
 // assignments. The ring side runs on ring_clk and meets the datapath only
 // through the two crossings, whose synchronizers are plain register delays.
 module pcc_model #(
-  parameter int         NUM_TAPS = 32,
+  parameter int         NUM_TAPS = 38,
   parameter logic [3:0] NODE_ID  = 4'd1
 ) (
   input  logic        smp_clk,
