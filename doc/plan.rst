@@ -946,7 +946,7 @@ the first full synthesis nearest to 90,000 cells. The first full synthesis
      - 92,626
      - 10,679
 
-Each tap costs about 1,500 cells, almost all of it the complex multiplier and
+Each tap costs about 1,400 cells, almost all of it the complex multiplier and
 its share of the trees. 38 taps come nearest to 90,000, so ``NUM_TAPS`` is
 38. The architects' range of 12 to 40 taps holds it, and the filter spans 19
 symbols.
