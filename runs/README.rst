@@ -1,0 +1,63 @@
+Runs
+====
+
+Each run is ``make place`` (and ``make picture``) in a clean export of the
+commit named, so every figure belongs to committed files. Timing is at the
+slow corner (``ss_100C_1v60``, SRAMs on their typical view with the 10%
+derate of the constraints), with ideal clocks and wires estimated from the
+placement. Hold at that corner says little before the clock tree and is
+listed only for completeness. Overflow comes from the trial global route on
+met1 to met4 at the end of the placement stage. Figures that involve the
+SRAMs rest on their typical-only model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - ``NUM_TAPS``
+     - stage reached
+     - worst setup slack (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - utilization
+   * - 1
+     - 79063ea
+     - 32 (RTL default)
+     - placement
+     - +0.233 (smp)
+     - 0
+     - -0.004
+     - 0
+     - not routed
+     - 982,432
+     - 62.4%
+   * - 2
+     - 79063ea
+     - 38 (``make NUM_TAPS=38``)
+     - placement
+     - +0.468 (smp)
+     - 0
+     - +0.279
+     - 0
+     - not routed
+     - 1,069,887
+     - 62.6%
+
+Cell area counts standard cells after placement, taps and macros aside.
+Utilization is cells, taps and macros over the core, as the sign-off
+placement check counts it.
+
+Records
+-------
+
+* ``01-first-placement.rst``: the first synthesis and placement of the
+  full RTL.
+* ``02-num-taps.rst``: the tap count that brings synthesis nearest to
+  90,000 cells.
+
+``layout.png`` is drawn by ``make picture`` from the placed DEF of run 1.
+It shows the placement density in 40 um bins over the macros.
