@@ -46,6 +46,17 @@ SRAMs rest on their typical-only model and are estimates.
      - not routed
      - 1,069,887
      - 62.6%
+   * - 3
+     - 9abc96c
+     - 38 (RTL default)
+     - placement
+     - +0.468 (smp)
+     - 0
+     - +0.279
+     - 0
+     - not routed
+     - 1,069,887
+     - 62.6%
 
 Cell area counts standard cells after placement, taps and macros aside.
 Utilization is cells, taps and macros over the core, as the sign-off
@@ -59,5 +70,9 @@ Records
 * ``02-num-taps.rst``: the tap count that brings synthesis nearest to
   90,000 cells.
 
-``layout.png`` is drawn by ``make picture`` from the placed DEF of run 1.
+Run 3 repeats run 2 after the RTL default moved to 38 taps, and every
+figure came out the same. Its placed DEF passed the early sign-off
+(placement, constrained, sdc and exceptions).
+
+``layout.png`` is drawn by ``make picture`` from the placed DEF of run 3.
 It shows the placement density in 40 um bins over the macros.
