@@ -33,7 +33,9 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=resets", "+test=ring_resets", "+test=ring"]
+    "plusargs": ["+test=workload", "+test=resets", "+test=ring_resets", "+test=ring",
+                 "+test=drift", "+test=window", "+test=alternate", "+test=slips",
+                 "+test=fraction", "+test=carrier"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/pcc_model.sv",

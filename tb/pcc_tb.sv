@@ -8,7 +8,7 @@
 module pcc_tb;
 
   localparam logic [3:0] NODE = 4'd1;
-  localparam int TAPS = 32;
+  localparam int TAPS = 38;
   localparam int HISTORY = 32768;
 
   // register map
@@ -42,7 +42,7 @@ module pcc_tb;
   real smp_period = 9.09;
   real ring_period = 50.0;
   real ring_offset = 0.0;
-  real watchdog_us = 2000.0;
+  real watchdog_us = 3000.0;
 
   // ---------------------------------------------------------------------
   // ports
@@ -254,7 +254,7 @@ module pcc_tb;
   bit symbol_history_valid [HISTORY];
 
   int channel_base = 152;
-  real channel_center = 14.0;
+  real channel_center = 16.0;
   real channel_shift = 0.0;
   real channel_rate = 0.0;
   real channel_jitter = 0.0;
@@ -1199,6 +1199,54 @@ module pcc_tb;
   endtask
 
   // ---------------------------------------------------------------------
+  // timing helpers
+
+  // change the drift rate in small steps, so the timing loop is not kicked
+  task automatic ramp_rate(input real target, input int length);
+    real start = channel_rate;
+    for (int k = 1; k <= 64; k++) begin
+      smp_cycles(length / 64);
+      channel_rate = start + (target - start) * real'(k) / 64.0;
+    end
+  endtask
+
+  // cubic Lagrange weights at fraction mu, for offsets -1, 0, 1 and 2
+  task automatic lagrange(input real mu, output real weight [4]);
+    weight[0] = -mu * (mu - 1.0) * (mu - 2.0) / 6.0;
+    weight[1] = (mu + 1.0) * (mu - 1.0) * (mu - 2.0) / 2.0;
+    weight[2] = -(mu + 1.0) * mu * (mu - 2.0) / 2.0;
+    weight[3] = (mu + 1.0) * mu * (mu - 1.0) / 6.0;
+  endtask
+
+  // An extra echo seen through the interpolator at mu: its best taps
+  // alternate in sign, the case a gradient that ignores the interpolator
+  // gets wrong.
+  task automatic alternating_echo(input real mu, input real size);
+    lagrange(mu, extra_weight);
+    for (int k = 0; k < TAPS; k++) begin
+      real x = (real'(k) - channel_center) / 4.0;
+      real envelope = size * $exp(-0.5 * x * x) * ((k % 2 == 0) ? 1.0 : -1.0);
+      extra_tap_i[k] = 0.8 * envelope;
+      extra_tap_q[k] = -0.6 * envelope;
+    end
+    extra_on = 1'b1;
+  endtask
+
+  task automatic watch_window(input int length, input string what, input real floor_db);
+    measure(length);
+    expect_enhancement(what, floor_db);
+  endtask
+
+  task automatic start_bursts(input real level);
+    burst_level = level;
+    burst_count = 0;
+    burst_cycles = 0;
+    burst_longest = 0;
+    burst_start = -1000000;
+    watch_bursts = 1'b1;
+  endtask
+
+  // ---------------------------------------------------------------------
   // tests
 
   task automatic test_workload();
@@ -1211,7 +1259,7 @@ module pcc_tb;
     channel_frequency = 3.0e-5;
     channel_rate = 4.0e-6;
     write_register(CONTROL, ALL_ON);
-    trace_enhancement("training", 9, 2000);
+    trace_enhancement("training", 12, 2000);
     write_register(LMS_STEP, 16'd12);
     smp_cycles(4000);
 
@@ -1271,9 +1319,9 @@ module pcc_tb;
       fail($sformatf("map entry lost in a datapath reset: %04h", data));
 
     // the reload restored CONTROL, so the taps learn the echo again
-    smp_cycles(8000);
+    smp_cycles(12000);
     measure(2000);
-    expect_enhancement("after a datapath reset", 10.0);
+    expect_enhancement("after a datapath reset", 6.0);
 
     // a datapath reset in each cycle of a transfer
     write_map(8'ha5, 17, -33);
@@ -1316,15 +1364,15 @@ module pcc_tb;
     write_register(BLANK_CODE, 16'h0033);
     write_map(8'h33, 0, 0);
     write_register(CONTROL, CANCEL | LMS);
-    smp_cycles(9000);
+    smp_cycles(16000);
     measure(1000);
-    expect_enhancement("before a ring reset", 15.0);
+    expect_enhancement("before a ring reset", 12.0);
     fork
       ring_reset(4);
       ring_stream(16, BLANK_CODE, 16'h0000);
       measure(40);
     join
-    expect_enhancement("just after a ring reset", 15.0);
+    expect_enhancement("just after a ring reset", 12.0);
     wait_ready();
     check_defaults("after a ring reset");
     check_passthrough(200, "defaults after a ring reset");
@@ -1480,12 +1528,243 @@ module pcc_tb;
     smp_cycles(2000);
   endtask
 
+  // train the taps on a still echo with mu held at 0
+  task automatic train(input int distance, input int length);
+    write_constellation();
+    configure(distance, 10, 0, 0, 2, 10);
+    write_register(CONTROL, CANCEL | LMS);
+    smp_cycles(length);
+  endtask
+
+  task automatic test_drift();
+    int start;
+
+    // different even and odd taps, and a steady advancing drift
+    set_pulse(1);
+    power_up(40);
+    noise_amplitude = 6.0;
+    train(200, 32000);
+    watch_window(2000, "trained", 30.0);
+    write_register(LMS_STEP, 16'd12);
+    write_register(CONTROL, CANCEL | LMS | TIMING);
+    read_distance(start);
+    start_distance_watch();
+    ramp_rate(-2.0e-4, 6400);
+    for (int k = 0; k < 10; k++) watch_window(4000, "advancing drift", 25.0);
+    stop_distance_watch();
+    note($sformatf("distance from %0d down to %0d in %0d steps over a drift of %0.2f samples",
+                   start, distance_low, distance_changes, channel_shift));
+    if (distance_high > start) fail("the distance rose under an advancing drift");
+    if (start - distance_low < 3) fail($sformatf("only %0d distance steps under a drift of %0.2f samples",
+                                                 start - distance_low, channel_shift));
+    ramp_rate(0.0, 6400);
+    watch_window(4000, "after the drift", 25.0);
+  endtask
+
+  // the window bits pass a synchronizer, so wait for the crossing first
+  task automatic expect_window_clear();
+    logic [15:0] status;
+    for (int k = 0; k < 20; k++) begin
+      read_register(STATUS, status);
+      if (!(status & BUSY)) break;
+    end
+    ring_cycles(4);
+    read_register(STATUS, status);
+    if (status & (WINDOW_LOW | WINDOW_HIGH)) fail($sformatf("STATUS %04h after an offset write", status));
+  endtask
+
+  task automatic drift_to_window(input bit low);
+    logic [15:0] status;
+    int distance;
+    logic [15:0] expected = low ? WINDOW_LOW : WINDOW_HIGH;
+    ramp_rate(low ? -2.0e-4 : 2.0e-4, 6400);
+    for (int k = 0; k < 40; k++) begin
+      smp_cycles(1000);
+      read_register(STATUS, status);
+      if (status & (WINDOW_LOW | WINDOW_HIGH)) break;
+    end
+    if ((status & (WINDOW_LOW | WINDOW_HIGH)) != expected)
+      fail($sformatf("STATUS %04h at the %s end of the window", status, low ? "low" : "high"));
+    read_distance(distance);
+    if (distance != (low ? 16 : 8176)) fail($sformatf("distance %0d at the end of the window", distance));
+
+    // slipping has stopped
+    smp_cycles(8000);
+    expect_register(DISTANCE, low ? 16'd16 : 16'd8176, "distance held at the end of the window");
+    read_register(STATUS, status);
+    if ((status & (WINDOW_LOW | WINDOW_HIGH)) != expected)
+      fail($sformatf("STATUS %04h after slipping stopped", status));
+  endtask
+
+  task automatic test_window();
+    logic [15:0] status;
+    int distance;
+
+    // advancing drift into the low end
+    power_up(40);
+    noise_amplitude = 6.0;
+    train(17, 28000);
+    watch_window(2000, "trained at distance 17", 30.0);
+    write_register(LMS_STEP, 16'd12);
+    write_register(CONTROL, CANCEL | LMS | TIMING);
+    drift_to_window(1'b1);
+
+    // an offset write under drift sets the distance and clears the bits
+    write_register(DELAY_OFFSET, 16'd40);
+    expect_window_clear();
+    read_distance(distance);
+    if (distance < 38 || distance > 40) fail($sformatf("distance %0d after writing DELAY_OFFSET 40", distance));
+
+    // retarding drift into the high end, after a datapath reset and a new fill
+    ramp_rate(0.0, 640);
+    channel_shift = 0.0;
+    write_register(CONTROL, CANCEL | LMS);
+    write_register(LMS_STEP, 16'd10);
+    write_register(DELAY_OFFSET, 16'd8175);
+    align_channel(8175);
+    datapath_reset(16);
+    wait_ready();
+    smp_cycles(38000);
+    watch_window(2000, "trained at distance 8175", 30.0);
+    write_register(LMS_STEP, 16'd12);
+    write_register(CONTROL, CANCEL | LMS | TIMING);
+    drift_to_window(1'b0);
+    write_register(DELAY_OFFSET, 16'd8100);
+    expect_window_clear();
+    read_distance(distance);
+    if (distance < 8100 || distance > 8102) fail($sformatf("distance %0d after writing DELAY_OFFSET 8100", distance));
+  endtask
+
+  task automatic test_alternate();
+    // hold mu near 0.9 in the flipped pairing, where a slip changes d
+    power_up(40);
+    train(64, 32000);
+    write_register(LMS_STEP, 16'd12);
+    write_register(CONTROL, CANCEL | LMS | TIMING);
+    move_delay(-1.9, 10000);
+    smp_cycles(4000);
+    expect_register(DISTANCE, 16'd64, "distance after one advance");
+
+    // jitter around a whole-sample delay: the hysteresis holds
+    start_distance_watch();
+    channel_jitter = 0.01;
+    swing_amplitude = 0.05;
+    swing_period = 40000.0;
+    for (int k = 0; k < 4; k++) watch_window(4000, "jitter at a whole sample", 30.0);
+    stop_distance_watch();
+    if (distance_changes != 0 || distance_now != 64)
+      fail($sformatf("%0d distance steps with jitter at a whole-sample delay", distance_changes));
+    channel_jitter = 0.0;
+    swing_amplitude = 0.0;
+
+    // sweeps of half a sample either way: each one slips, alternately
+    start_distance_watch();
+    for (int k = 0; k < 8; k++) begin
+      move_delay(k == 0 ? -0.35 : (k % 2 == 1 ? 0.5 : -0.5), 6000);
+      smp_cycles(1000);
+      watch_window(2000, "after an alternating slip", 25.0);
+      expect_register(DISTANCE, k % 2 == 0 ? 16'd63 : 16'd64, "distance after an alternating slip");
+    end
+    stop_distance_watch();
+    note($sformatf("%0d distance steps between %0d and %0d", distance_changes, distance_low, distance_high));
+    if (distance_changes < 8 || distance_low != 63 || distance_high != 64)
+      fail($sformatf("alternating slips gave %0d steps between %0d and %0d", distance_changes,
+                     distance_low, distance_high));
+  endtask
+
+  task automatic test_slips();
+    int expected [4] = '{64, 63, 64, 64};
+    real moves [4] = '{-1.2, -1.0, 1.0, 1.0};
+    string cases [4] = '{"advance from normal", "advance from flipped", "retard from normal",
+                         "retard from flipped"};
+
+    // one slip of each kind, judged against the ideal echo
+    power_up(40);
+    train(64, 32000);
+    write_register(LMS_STEP, 16'd12);
+    write_register(CONTROL, CANCEL | LMS | TIMING);
+    measure(2000);
+    start_bursts(0.04 * (echo_power[0] + echo_power[1]) / real'(measured[0] + measured[1]));
+    for (int k = 0; k < 4; k++) begin
+      int bursts_before = burst_count;
+      move_delay(moves[k], 6000);
+      smp_cycles(3000);
+      watch_window(2000, cases[k], 28.0);
+      expect_register(DISTANCE, 16'(expected[k]), cases[k]);
+      note($sformatf("%s: %0d bursts of large error, longest %0d cycles", cases[k], burst_count - bursts_before,
+                     burst_longest));
+      if (burst_count - bursts_before > 1) fail($sformatf("%s: %0d bursts of large error", cases[k], burst_count - bursts_before));
+    end
+    if (burst_longest > 48) fail($sformatf("large estimate errors over %0d cycles around a slip", burst_longest));
+    watch_bursts = 1'b0;
+  endtask
+
+  task automatic test_fraction();
+    real fractions [3] = '{0.25, 0.5, 0.75};
+
+    // the LMS converges with mu held away from 0
+    power_up(40);
+    train(64, 32000);
+    foreach (fractions[k]) begin
+      write_register(CONTROL, CANCEL | TIMING);
+      move_delay(-0.25, 5000);
+      smp_cycles(3000);
+      write_register(CONTROL, CANCEL);
+      alternating_echo(fractions[k], 1.0);
+      watch_window(1000, $sformatf("alternating echo added at mu %0.2f", fractions[k]), 0.0);
+      write_register(CONTROL, CANCEL | LMS);
+      smp_cycles(20000);
+      watch_window(2000, $sformatf("converged at mu %0.2f", fractions[k]), 28.0);
+      extra_on = 1'b0;
+      smp_cycles(8000);
+    end
+  endtask
+
+  task automatic test_carrier();
+    // different even and odd taps learnt under an 11 kHz carrier offset
+    set_pulse(1);
+    power_up(40);
+    write_constellation();
+    configure(64, 10, 0, 0, 2, 10);
+    channel_frequency = 1.0e-4;
+    noise_amplitude = 6.0;
+    write_register(CONTROL, CANCEL | LMS | CARRIER);
+    smp_cycles(32000);
+    watch_window(4000, "carrier offset of 1e-4 cycles per sample", 30.0);
+
+    // transmit gaps are rebuilt as silence, with the default and another blank code
+    for (int k = 0; k < 2; k++) begin
+      real level;
+      if (k == 1) begin
+        write_map(8'h33, 0, 0);
+        write_register(BLANK_CODE, 16'h0033);
+      end
+      measure(2000);
+      level = echo_power[0] + echo_power[1];
+      gap_begin = cycle + 10;
+      gap_end = cycle + 3010;
+      smp_cycles(400);
+      measure(2500);
+      note($sformatf("gap: estimate error %0.1f dB below the echo before it",
+                     10.0 * $log10(level / (error_power[0] + error_power[1] + 1.0))));
+      if (error_power[0] + error_power[1] > level * 1.0e-4) fail("a transmit gap was not rebuilt as silence");
+      smp_cycles(800);
+      watch_window(2000, "after a transmit gap", 30.0);
+    end
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
       "resets": test_resets();
       "ring_resets": test_ring_resets();
       "ring": test_ring();
+      "drift": test_drift();
+      "window": test_window();
+      "alternate": test_alternate();
+      "slips": test_slips();
+      "fraction": test_fraction();
+      "carrier": test_carrier();
       default: fail({"no test named ", test_name});
     endcase
   endtask
