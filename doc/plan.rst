@@ -921,8 +921,8 @@ Sizing
 ------
 
 ``NUM_TAPS`` is even, from 12 to 40, and is set to the even value that brings
-the first full synthesis nearest to 90,000 cells. The first full synthesis
-(slow corner, registers kept, macros counted as cells) gave:
+the first full synthesis nearest to 90,000 cells. Run 2 of the run records
+(commit 79063ea, slow corner, registers kept) gave:
 
 .. list-table::
    :header-rows: 1
@@ -931,22 +931,19 @@ the first full synthesis nearest to 90,000 cells. The first full synthesis
      - cells
      - registers
    * - 32
-     - 81,112
-     - 9,914
-   * - 34
-     - 84,351
-     - 10,187
+     - 81,378
+     - 9,941
    * - 36
-     - 87,143
-     - 10,351
+     - 87,600
+     - 10,378
    * - 38
-     - 89,444
-     - 10,515
+     - 88,664
+     - 10,542
    * - 40
-     - 92,626
-     - 10,679
+     - 92,518
+     - 10,706
 
-Each tap costs about 1,400 cells, almost all of it the complex multiplier and
-its share of the trees. 38 taps come nearest to 90,000, so ``NUM_TAPS`` is
-38. The architects' range of 12 to 40 taps holds it, and the filter spans 19
-symbols.
+Each tap costs about 1,100 to 1,600 cells, almost all of it the complex
+multiplier and its share of the trees. 38 taps come nearest to 90,000, so
+``NUM_TAPS`` is 38, which the architects' range of 12 to 40 holds. The filter
+then spans 19 symbols.
