@@ -33,6 +33,7 @@ write_def $::env(FLOW_DIR)/place.def
 
 # reports
 estimate_parasitics -placement
+set report_stage place
 source flow/report.tcl
 
 # Routability of this placement, from a trial global route that is not kept.

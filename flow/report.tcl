@@ -1,7 +1,7 @@
 # Figures of a stage: size, slack by clock and the worst paths by unit
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set report [open $::env(REPORT_DIR)/place.rpt w]
+set report [open $::env(REPORT_DIR)/$::report_stage.rpt w]
 
 proc say {text} {
   puts $text
@@ -45,28 +45,31 @@ say [format "cells %d, cell area %.0f um2, taps %d, macros %.0f um2, core %.0f u
 say [format "utilization %.1f%% (cells, taps and macros over the core)" \
   [expr {100.0 * ($cell_area + $tap_count * $tap_area + $macro_area) / $core_area}]]
 
-# setup slack by capturing clock
-foreach clock [get_clocks *] {
-  set name [get_name $clock]
-  set paths [find_timing_paths -path_delay max -to $clock -group_path_count 100000 \
-               -endpoint_path_count 1 -sort_by_slack]
-  if {[llength $paths] == 0} {
-    say [format "%-5s setup: no path" $name]
-    continue
-  }
-  set tns 0.0
-  set failing 0
-  foreach path $paths {
-    set slack [get_property $path slack]
-    if {$slack < 0} {
-      set tns [expr {$tns + $slack}]
-      incr failing
+# slack by capturing clock, setup then hold
+proc slack_by_clock {delay label} {
+  foreach clock [get_clocks *] {
+    set name [get_name $clock]
+    set paths [find_timing_paths -path_delay $delay -to $clock -group_path_count 100000 \
+                 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      say [format "%-5s %s: no path" $name $label]
+      continue
     }
+    set tns 0.0
+    set failing 0
+    foreach path $paths {
+      set slack [get_property $path slack]
+      if {$slack < 0} {
+        set tns [expr {$tns + $slack}]
+        incr failing
+      }
+    }
+    say [format "%-5s %s: WNS %.3f ns, TNS %.2f ns, %d of %d endpoints failing" \
+      $name $label [get_property [lindex $paths 0] slack] $tns $failing [llength $paths]]
   }
-  say [format "%-5s setup: WNS %.3f ns, TNS %.2f ns, %d of %d endpoints failing" \
-    $name [get_property [lindex $paths 0] slack] $tns $failing [llength $paths]]
 }
-say [format "hold at this corner: worst %.3f ns" [sta::worst_slack -min]]
+slack_by_clock max setup
+slack_by_clock min "hold "
 
 # worst endpoints by start and end unit
 set groups [dict create]
@@ -86,4 +89,4 @@ foreach {key value} [lsort -stride 2 -index {1 0} -real [dict get $groups]] {
 close $report
 
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
-  -fields {slew cap fanout} -digits 3 > $::env(REPORT_DIR)/place_paths.rpt
+  -fields {slew cap fanout} -digits 3 > $::env(REPORT_DIR)/${::report_stage}_paths.rpt
