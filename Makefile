@@ -21,14 +21,21 @@ export MACRO_LIBS := $(MACROS:%=$(VIEWS_DIR)/%.lib)
 export MACRO_LEFS := $(MACROS:%=$(VIEWS_DIR)/%.lef)
 export POWER_SOURCES := $(FLOW_DIR)/power_sources.toml
 
-.PHONY: all synth synth-units floorplan pdn scan place picture FORCE
-all: place
+.PHONY: all synth synth-units floorplan pdn scan place stitch cts grt route eco finish gds picture FORCE
+all: gds
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
 pdn: $(FLOW_DIR)/pdn.odb
 scan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/place.odb
+stitch: $(FLOW_DIR)/stitch.odb
+cts: $(FLOW_DIR)/cts.odb $(REPORT_DIR)/clocks_cts.rpt
+grt: $(FLOW_DIR)/grt.odb
+route: $(FLOW_DIR)/route.odb $(REPORT_DIR)/clocks_route.rpt
+eco: $(FLOW_DIR)/eco.odb
+finish: $(FLOW_DIR)/$(TOP).odb
+gds: $(FLOW_DIR)/$(TOP).gds
 
 # A stage's log goes to build/flow/logs, and its end is shown if it fails.
 run = $(1) > $(LOG_DIR)/$(2).log 2>&1 || { tail -n 20 $(LOG_DIR)/$(2).log; exit 1; }
@@ -104,16 +111,88 @@ $(FLOW_DIR)/place.odb: $(call hash,$(FLOW_DIR)/scan.odb $(FUNC_SDC) flow/setup.t
                        $(HASH_DIR)/place.vars
 	$(call run,$(PNR_RUN) flow/place.tcl,place)
 
+# scan stitching, with the chain order for the shift simulation
+export SCAN_CHAIN_FILE := $(FLOW_DIR)/scan_chains.txt
+stitch_SETTINGS := SCAN_CHAINS SCAN_PORT_BUFFER SCAN_ENABLE_PORT DONT_USE_CELLS SETRC_FILE TIE_CELL \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER TOOL_VERSIONS
+$(FLOW_DIR)/stitch.odb: $(call hash,$(FLOW_DIR)/place.odb $(FUNC_SDC) flow/setup.tcl flow/stitch.tcl) \
+                        $(HASH_DIR)/stitch.vars
+	$(call run,$(PNR_RUN) flow/stitch.tcl,stitch)
+
+# clock trees
+cts_SETTINGS := FAST_LIB CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN DONT_USE_CELLS SETRC_FILE TIE_CELL \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER TOOL_VERSIONS
+$(FLOW_DIR)/cts.odb: $(call hash,$(FLOW_DIR)/stitch.odb $(FUNC_SDC) flow/corners.tcl flow/cts.tcl \
+                       flow/report.tcl) $(HASH_DIR)/cts.vars
+	$(call run,$(PNR_RUN) flow/cts.tcl,cts)
+
+# global route
+grt_SETTINGS := FAST_LIB SETUP_MARGIN HOLD_MARGIN DIODE_CELL ANTENNA_MARGIN DONT_USE_CELLS SETRC_FILE \
+  TIE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER TOOL_VERSIONS
+$(FLOW_DIR)/grt.odb: $(call hash,$(FLOW_DIR)/cts.odb $(FUNC_SDC) flow/corners.tcl flow/grt.tcl \
+                       flow/report.tcl) $(HASH_DIR)/grt.vars | $(REPORT_DIR)/clocks_cts.rpt
+	$(call run,$(PNR_RUN) flow/grt.tcl,grt)
+
+# detailed route
+route_SETTINGS := FAST_LIB RC_RULES ROUTE_SEED DONT_USE_CELLS SETRC_FILE MIN_ROUTING_LAYER \
+  MAX_ROUTING_LAYER TOOL_VERSIONS
+$(FLOW_DIR)/route.odb: $(call hash,$(FLOW_DIR)/grt.odb $(FUNC_SDC) flow/corners.tcl flow/route.tcl \
+                         flow/report.tcl) $(HASH_DIR)/route.vars
+	$(call run,$(PNR_RUN) flow/route.tcl,route)
+
+# ECO on the routed database
+eco_SETTINGS := FAST_LIB RC_RULES ROUTE_SEED SETUP_MARGIN HOLD_MARGIN DONT_USE_CELLS SETRC_FILE \
+  TIE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER TOOL_VERSIONS
+$(FLOW_DIR)/eco.odb: $(call hash,$(FLOW_DIR)/route.odb $(FUNC_SDC) flow/corners.tcl flow/eco.tcl \
+                       flow/report.tcl) $(HASH_DIR)/eco.vars | $(REPORT_DIR)/clocks_route.rpt
+	$(call run,$(PNR_RUN) flow/eco.tcl,eco)
+
+# filler cells, final database and DEF
+finish_SETTINGS := FILL_CELLS TOOL_VERSIONS
+$(FLOW_DIR)/$(TOP).odb: $(call hash,$(FLOW_DIR)/eco.odb flow/setup.tcl flow/finish.tcl) \
+                        $(HASH_DIR)/finish.vars
+	$(call run,$(PNR_RUN) flow/finish.tcl,finish)
+
+# stream, merged with the kit's cell and SRAM layouts
+export FINAL_DEF := $(FLOW_DIR)/$(TOP).def
+export FINAL_GDS := $(FLOW_DIR)/$(TOP).gds
+$(FINAL_GDS): $(FLOW_DIR)/$(TOP).odb flow/gds.py
+	$(call run,klayout -zz -r flow/gds.py,gds)
+
+# Clock targets at every corner, after the tree and after routing. A miss
+# fails unless signoff/pending lists it.
+CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_RUN := openroad -no_init -no_splash -exit
+clock_check = status=0; for corner in $(CLOCK_CORNERS); do \
+	  CLOCK_DEF=$(1) CLOCK_RC_RULES=$(3) CLOCK_CORNER=$$corner CLOCK_PENDING=signoff/pending \
+	  CLOCK_TABLE=$(REPORT_DIR)/clocks_$(2)_$$corner.tsv \
+	  $(CLOCK_RUN) scripts/clock_report.tcl > $(LOG_DIR)/clocks_$(2)_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|CLOCK)' $(LOG_DIR)/clocks_$(2)_$$corner.log; \
+	done > $@.new; cat $@.new; test $$status -eq 0 && mv $@.new $@
+
+$(REPORT_DIR)/clocks_cts.rpt: $(FLOW_DIR)/cts.odb scripts/clock_report.tcl signoff/pending
+	@$(call clock_check,$(FLOW_DIR)/cts.def,cts,)
+
+$(REPORT_DIR)/clocks_route.rpt: $(FLOW_DIR)/route.odb scripts/clock_report.tcl signoff/pending
+	@$(call clock_check,$(FLOW_DIR)/route.def,route,$(RC_RULES))
+
 # Each checkpoint's hash waits for the stage that writes it.
 $(call hash,$(NETLIST)): $(NETLIST)
 $(call hash,$(FLOW_DIR)/floorplan.odb): $(FLOW_DIR)/floorplan.odb
 $(call hash,$(FLOW_DIR)/pdn.odb): $(FLOW_DIR)/pdn.odb
 $(call hash,$(FLOW_DIR)/scan.odb): $(FLOW_DIR)/scan.odb
+$(call hash,$(FLOW_DIR)/place.odb): $(FLOW_DIR)/place.odb
+$(call hash,$(FLOW_DIR)/stitch.odb): $(FLOW_DIR)/stitch.odb
+$(call hash,$(FLOW_DIR)/cts.odb): $(FLOW_DIR)/cts.odb
+$(call hash,$(FLOW_DIR)/grt.odb): $(FLOW_DIR)/grt.odb
+$(call hash,$(FLOW_DIR)/route.odb): $(FLOW_DIR)/route.odb
+$(call hash,$(FLOW_DIR)/eco.odb): $(FLOW_DIR)/eco.odb
 
-# layout picture, drawn by OpenROAD from the placed DEF
+# layout picture, drawn by OpenROAD from the routed DEF
 export PICTURE := runs/layout.png
+export PICTURE_DEF := $(FINAL_DEF)
 picture: $(PICTURE)
-$(PICTURE): $(FLOW_DIR)/place.odb flow/picture.tcl
+$(PICTURE): $(FLOW_DIR)/$(TOP).odb flow/picture.tcl
 	@mkdir -p $(@D)
 	$(call run,QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl,picture)
 
@@ -160,3 +239,62 @@ ci-floorplan-case: $(MACRO_LEFS)
 	  $(CHECK_FLOORPLAN) > $(CI_DIR)/floorplan_case.log 2>&1; then \
 	  echo "the floorplan check passed tests/cases/pin_on_wrong_edge.def"; exit 1; fi
 	grep -x 'FAIL pins: 6 pins, misplaced: sample_i\[3\] on south (wanted west)' $(CI_DIR)/floorplan_case.log
+
+# Four-state reset check of the RTL, with the registers that are unreset on
+# purpose started from eight random draws. A copy of the RTL with one reset
+# taken out must fail it, naming an unknown output.
+CHECKS_DIR := $(BUILD)/checks
+CHECK_MODELS := $(MACROS:%=$(CHECKS_DIR)/models/%.v)
+XCHECK_DIR := $(CHECKS_DIR)/xcheck
+XCHECK_CASE := tests/cases/xcheck_waiting_unreset.patch
+XCHECK_SEEDS := 1 2 3 4 5 6 7 8
+
+# The SRAM models print every access unless told otherwise.
+$(CHECKS_DIR)/models/%.v: $(SRAM_DIR)/verilog/%.v
+	@mkdir -p $(@D)
+	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
+
+.PHONY: xcheck scan-shift
+xcheck: $(CHECK_MODELS)
+	@rm -rf $(XCHECK_DIR)
+	@mkdir -p $(XCHECK_DIR)/case
+	@for seed in $(XCHECK_SEEDS); do \
+	  $(call SIM_RUN,$(RTL_FILES) tests/xcheck/pcc_xcheck_tb.sv,pcc_xcheck_tb,$(XCHECK_DIR)/rtl_$$seed.log,$$seed); \
+	  status=$$?; echo "seed $$seed:"; grep '^xcheck:\|ERROR\|FATAL' $(XCHECK_DIR)/rtl_$$seed.log; \
+	  test $$status -eq 0 && grep -qx 'xcheck: PASS' $(XCHECK_DIR)/rtl_$$seed.log || exit 1; \
+	done
+	@cp -r rtl $(XCHECK_DIR)/case/ && patch -s -p1 -d $(XCHECK_DIR)/case < $(XCHECK_CASE)
+	@if $(call SIM_RUN,$(RTL_FILES:%=$(XCHECK_DIR)/case/%) tests/xcheck/pcc_xcheck_tb.sv,pcc_xcheck_tb,$(XCHECK_DIR)/case.log,1); then \
+	  echo "xcheck passed $(XCHECK_CASE)"; exit 1; fi
+	@echo "xcheck on the RTL with $(XCHECK_CASE):"
+	@grep -m1 'xcheck: .* unknown at' $(XCHECK_DIR)/case.log
+	@grep 'xcheck: FAIL, [0-9]* unknown control outputs after reset' $(XCHECK_DIR)/case.log
+
+# Scan shift through every chain of the stitched netlist. A chain file with
+# an empty chain must fail, and so must a netlist copy with chain 3 cut, on
+# chain 3 alone.
+SCAN_SHIFT_DIR := $(CHECKS_DIR)/scan
+SCAN_SHIFT_DEF := $(FLOW_DIR)/stitch.def
+SCAN_SHIFT_NETLIST := $(SCAN_SHIFT_DIR)/pcc.v
+SCAN_SHIFT_CHAINS := $(SCAN_CHAIN_FILE)
+
+$(SCAN_SHIFT_DIR)/pcc.v: $(SCAN_SHIFT_DEF) tests/scan/netlist.tcl $(MACRO_LEFS)
+	@mkdir -p $(@D)
+	SCAN_SHIFT_DEF=$< SCAN_SHIFT_NETLIST=$@ openroad -no_init -no_splash -exit tests/scan/netlist.tcl \
+	  > $(SCAN_SHIFT_DIR)/netlist.log 2>&1 || { tail -n 20 $(SCAN_SHIFT_DIR)/netlist.log; exit 1; }
+
+scan-shift: $(CHECK_MODELS) $(SCAN_SHIFT_NETLIST)
+	@mkdir -p $(SCAN_SHIFT_DIR)
+	@python3 tests/scan/chain_lengths.py "$(SCAN_SHIFT_CHAINS)" $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_DIR)/lengths.f
+	@$(call SIM_RUN,$(SCAN_SHIFT_NETLIST) tests/scan/pcc_scan_tb.sv -f $(SCAN_SHIFT_DIR)/lengths.f,pcc_scan_tb,$(SCAN_SHIFT_DIR)/shift.log,1); \
+	  status=$$?; grep '^scan:\|ERROR\|FATAL' $(SCAN_SHIFT_DIR)/shift.log; \
+	  test $$status -eq 0 && grep -qx 'scan: PASS' $(SCAN_SHIFT_DIR)/shift.log
+	@python3 tests/cases/scan_chain_broken.py $(SCAN_SHIFT_NETLIST) "$(SCAN_SHIFT_CHAINS)" $(SCAN_SHIFT_DIR)/broken.v
+	@if $(call SIM_RUN,$(SCAN_SHIFT_DIR)/broken.v tests/scan/pcc_scan_tb.sv -f $(SCAN_SHIFT_DIR)/lengths.f,pcc_scan_tb,$(SCAN_SHIFT_DIR)/broken.log,1); then \
+	  echo "scan-shift passed a netlist with chain 3 cut"; exit 1; fi
+	@if python3 tests/scan/chain_lengths.py tests/cases/scan_chain_empty.txt $(SCAN_SHIFT_NETLIST) /dev/null \
+	  > $(SCAN_SHIFT_DIR)/empty.log; then echo "scan-shift passed tests/cases/scan_chain_empty.txt"; exit 1; fi
+	@grep -x 'scan: FAIL, chain 5 has length 0' $(SCAN_SHIFT_DIR)/empty.log
+	@echo "scan-shift on the netlist with chain 3 cut:"
+	@grep -E '^scan: chain 3 |FAIL' $(SCAN_SHIFT_DIR)/broken.log
+	@test "$$(awk '/^scan: chain [0-9]+ length/ && $$(NF-1) != 0 {print $$3}' $(SCAN_SHIFT_DIR)/broken.log)" = 3

@@ -7,8 +7,10 @@ export TECH_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef
 export SC_LEF := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef
 export SETRC_FILE := $(PLATFORM_DIR)/setRC.tcl
 export TRACKS_FILE := $(PLATFORM_DIR)/make_tracks.tcl
-CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CELL_LIB_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 export SLOW_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+export RC_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 MACROS := sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8
 export HISTORY_MACRO := sky130_sram_1kbyte_1rw1r_8x1024_8
@@ -53,3 +55,24 @@ export SCAN_ENABLE_PORT := scan_en
 # placement
 export PLACE_DENSITY := 0.55
 export PLACE_SEED := 1
+
+# scan stitching
+export SCAN_CHAINS := 8
+export SCAN_PORT_BUFFER := sky130_fd_sc_hd__buf_2
+
+# clock tree and timing repair behind it
+export CTS_MAX_SKEW := 0.2
+export SETUP_MARGIN := 0.05
+export HOLD_MARGIN := 0.1
+
+# routing
+export DIODE_CELL := sky130_fd_sc_hd__diode_2
+export ANTENNA_MARGIN := 30
+export ROUTE_SEED := 0
+
+# finishing
+export FILL_CELLS := sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 \
+  sky130_fd_sc_hd__fill_8
+export KLAYOUT_TECH := $(PLATFORM_DIR)/sky130hd.lyt
+export GDS_FILES := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+  $(MACROS:%=$(SRAM_DIR)/gds/%.gds)

@@ -1,10 +1,10 @@
-# Picture of the placed layout, drawn from the DEF
+# Picture of the layout, drawn from its DEF
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(MACRO_LEFS) {
   read_lef $lef
 }
-read_def $::env(FLOW_DIR)/place.def
+read_def $::env(PICTURE_DEF)
 
 # Cells are too small to draw at this scale, so the picture shows the
 # placement density in 40 um bins over the macro outlines, without metal.
