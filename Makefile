@@ -254,7 +254,7 @@ $(CHECKS_DIR)/models/%.v: $(SRAM_DIR)/verilog/%.v
 	@mkdir -p $(@D)
 	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
 
-.PHONY: xcheck scan-shift
+.PHONY: xcheck
 xcheck: $(CHECK_MODELS)
 	@rm -rf $(XCHECK_DIR)
 	@mkdir -p $(XCHECK_DIR)/case
@@ -283,6 +283,7 @@ $(SCAN_SHIFT_DIR)/pcc.v: $(SCAN_SHIFT_DEF) tests/scan/netlist.tcl $(MACRO_LEFS)
 	SCAN_SHIFT_DEF=$< SCAN_SHIFT_NETLIST=$@ openroad -no_init -no_splash -exit tests/scan/netlist.tcl \
 	  > $(SCAN_SHIFT_DIR)/netlist.log 2>&1 || { tail -n 20 $(SCAN_SHIFT_DIR)/netlist.log; exit 1; }
 
+.PHONY: scan-shift
 scan-shift: $(CHECK_MODELS) $(SCAN_SHIFT_NETLIST)
 	@mkdir -p $(SCAN_SHIFT_DIR)
 	@python3 tests/scan/chain_lengths.py "$(SCAN_SHIFT_CHAINS)" $(SCAN_SHIFT_NETLIST) $(SCAN_SHIFT_DIR)/lengths.f
