@@ -270,11 +270,11 @@ xcheck: $(CHECK_MODELS)
 	@grep -m1 'xcheck: .* unknown at' $(XCHECK_DIR)/case.log
 	@grep 'xcheck: FAIL, [0-9]* unknown control outputs after reset' $(XCHECK_DIR)/case.log
 
-# Scan shift through every chain of the stitched netlist. A chain file with
-# an empty chain must fail, and so must a netlist copy with chain 3 cut, on
+# Scan shift through every chain of the final netlist. A chain file with an
+# empty chain must fail, and so must a netlist copy with chain 3 cut, on
 # chain 3 alone.
 SCAN_SHIFT_DIR := $(CHECKS_DIR)/scan
-SCAN_SHIFT_DEF := $(FLOW_DIR)/stitch.def
+SCAN_SHIFT_DEF := $(FINAL_DEF)
 SCAN_SHIFT_NETLIST := $(SCAN_SHIFT_DIR)/pcc.v
 SCAN_SHIFT_CHAINS := $(SCAN_CHAIN_FILE)
 
@@ -290,12 +290,13 @@ scan-shift: $(CHECK_MODELS) $(SCAN_SHIFT_NETLIST)
 	@$(call SIM_RUN,$(SCAN_SHIFT_NETLIST) tests/scan/pcc_scan_tb.sv -f $(SCAN_SHIFT_DIR)/lengths.f,pcc_scan_tb,$(SCAN_SHIFT_DIR)/shift.log,1); \
 	  status=$$?; grep '^scan:\|ERROR\|FATAL' $(SCAN_SHIFT_DIR)/shift.log; \
 	  test $$status -eq 0 && grep -qx 'scan: PASS' $(SCAN_SHIFT_DIR)/shift.log
-	@python3 tests/cases/scan_chain_broken.py $(SCAN_SHIFT_NETLIST) "$(SCAN_SHIFT_CHAINS)" $(SCAN_SHIFT_DIR)/broken.v
-	@if $(call SIM_RUN,$(SCAN_SHIFT_DIR)/broken.v tests/scan/pcc_scan_tb.sv -f $(SCAN_SHIFT_DIR)/lengths.f,pcc_scan_tb,$(SCAN_SHIFT_DIR)/broken.log,1); then \
-	  echo "scan-shift passed a netlist with chain 3 cut"; exit 1; fi
+	@echo "scan-shift on tests/cases/scan_chain_empty.txt:"
 	@if python3 tests/scan/chain_lengths.py tests/cases/scan_chain_empty.txt $(SCAN_SHIFT_NETLIST) /dev/null \
 	  > $(SCAN_SHIFT_DIR)/empty.log; then echo "scan-shift passed tests/cases/scan_chain_empty.txt"; exit 1; fi
 	@grep -x 'scan: FAIL, chain 5 has length 0' $(SCAN_SHIFT_DIR)/empty.log
 	@echo "scan-shift on the netlist with chain 3 cut:"
+	@python3 tests/cases/scan_chain_broken.py $(SCAN_SHIFT_NETLIST) "$(SCAN_SHIFT_CHAINS)" $(SCAN_SHIFT_DIR)/broken.v
+	@if $(call SIM_RUN,$(SCAN_SHIFT_DIR)/broken.v tests/scan/pcc_scan_tb.sv -f $(SCAN_SHIFT_DIR)/lengths.f,pcc_scan_tb,$(SCAN_SHIFT_DIR)/broken.log,1); then \
+	  echo "scan-shift passed a netlist with chain 3 cut"; exit 1; fi
 	@grep -E '^scan: chain 3 |FAIL' $(SCAN_SHIFT_DIR)/broken.log
 	@test "$$(awk '/^scan: chain [0-9]+ length/ && $$(NF-1) != 0 {print $$3}' $(SCAN_SHIFT_DIR)/broken.log)" = 3
