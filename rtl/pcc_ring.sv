@@ -249,8 +249,14 @@ module pcc_ring #(
   end
 
   // forwarding register
-  always_ff @(posedge ring_clk or negedge ring_reset_n) begin
-    if (!ring_reset_n) begin
+  // The reset synchronizer sits on a scan chain, so test mode keeps its
+  // shifting output off the forwarding register's asynchronous reset.
+  logic forward_reset_n;
+
+  assign forward_reset_n = ring_reset_n | test_mode;
+
+  always_ff @(posedge ring_clk or negedge forward_reset_n) begin
+    if (!forward_reset_n) begin
       ring_out_valid <= 1'b0;
       ring_out_data <= 32'd0;
     end else begin
