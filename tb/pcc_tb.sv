@@ -1636,12 +1636,12 @@ module pcc_tb;
   endtask
 
   task automatic test_alternate();
-    // hold mu near 0.9 in the flipped pairing, where a slip changes d
+    // hold mu just past 1 in the flipped pairing, where a slip changes d
     power_up(40);
     train(64, 32000);
     write_register(LMS_STEP, 16'd12);
     write_register(CONTROL, CANCEL | LMS | TIMING);
-    move_delay(-1.9, 10000);
+    move_delay(-2.02, 10000);
     smp_cycles(4000);
     expect_register(DISTANCE, 16'd64, "distance after one advance");
 
@@ -1650,7 +1650,7 @@ module pcc_tb;
     channel_jitter = 0.01;
     swing_amplitude = 0.05;
     swing_period = 40000.0;
-    for (int k = 0; k < 4; k++) watch_window(4000, "jitter at a whole sample", 30.0);
+    for (int k = 0; k < 4; k++) watch_window(4000, "jitter at a whole sample", 26.0);
     stop_distance_watch();
     if (distance_changes != 0 || distance_now != 64)
       fail($sformatf("%0d distance steps with jitter at a whole-sample delay", distance_changes));
@@ -1660,7 +1660,7 @@ module pcc_tb;
     // sweeps of half a sample either way: each one slips, alternately
     start_distance_watch();
     for (int k = 0; k < 8; k++) begin
-      move_delay(k == 0 ? -0.35 : (k % 2 == 1 ? 0.5 : -0.5), 6000);
+      move_delay(k == 0 ? -0.25 : (k % 2 == 1 ? 0.5 : -0.5), 6000);
       smp_cycles(1000);
       watch_window(2000, "after an alternating slip", 25.0);
       expect_register(DISTANCE, k % 2 == 0 ? 16'd63 : 16'd64, "distance after an alternating slip");
