@@ -134,17 +134,17 @@ $(FLOW_DIR)/grt.odb: $(call hash,$(FLOW_DIR)/cts.odb $(FUNC_SDC) flow/corners.tc
 	$(call run,$(PNR_RUN) flow/grt.tcl,grt)
 
 # detailed route
-route_SETTINGS := FAST_LIB RC_RULES ROUTE_SEED DONT_USE_CELLS SETRC_FILE MIN_ROUTING_LAYER \
+route_SETTINGS := FAST_LIB RC_RULES_MAX RC_RULES_MIN ROUTE_SEED DONT_USE_CELLS SETRC_FILE MIN_ROUTING_LAYER \
   MAX_ROUTING_LAYER TOOL_VERSIONS
 $(FLOW_DIR)/route.odb: $(call hash,$(FLOW_DIR)/grt.odb $(FUNC_SDC) flow/corners.tcl flow/route.tcl \
-                         flow/report.tcl) $(HASH_DIR)/route.vars
+                         flow/extract.tcl flow/report.tcl) $(HASH_DIR)/route.vars
 	$(call run,$(PNR_RUN) flow/route.tcl,route)
 
 # ECO on the routed database
-eco_SETTINGS := FAST_LIB RC_RULES ROUTE_SEED SETUP_MARGIN HOLD_MARGIN DONT_USE_CELLS SETRC_FILE \
+eco_SETTINGS := FAST_LIB RC_RULES_MAX RC_RULES_MIN ROUTE_SEED SETUP_MARGIN HOLD_MARGIN DONT_USE_CELLS SETRC_FILE \
   TIE_CELL MIN_ROUTING_LAYER MAX_ROUTING_LAYER TOOL_VERSIONS
 $(FLOW_DIR)/eco.odb: $(call hash,$(FLOW_DIR)/route.odb $(FUNC_SDC) flow/corners.tcl flow/eco.tcl \
-                       flow/report.tcl) $(HASH_DIR)/eco.vars | $(REPORT_DIR)/clocks_route.rpt
+                       flow/extract.tcl flow/report.tcl) $(HASH_DIR)/eco.vars | $(REPORT_DIR)/clocks_route.rpt
 	$(call run,$(PNR_RUN) flow/eco.tcl,eco)
 
 # filler cells, final database and DEF
@@ -161,10 +161,12 @@ $(FINAL_GDS): $(FLOW_DIR)/$(TOP).odb flow/gds.py
 
 # Clock targets at every corner, after the tree and after routing. A miss
 # fails unless signoff/pending lists it.
-CLOCK_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+# Routed layouts are extracted with the RC rules of each corner.
+CLOCK_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 CLOCK_RUN := openroad -no_init -no_splash -exit
-clock_check = status=0; for corner in $(CLOCK_CORNERS); do \
-	  CLOCK_DEF=$(1) CLOCK_RC_RULES=$(3) CLOCK_CORNER=$$corner CLOCK_PENDING=signoff/pending \
+clock_check = status=0; for item in $(CLOCK_CORNERS); do corner=$$(echo $$item | cut -d: -f1); \
+	  rules=$(if $(3),$(RC_RULES_DIR)/rules.openrcx.sky130A.$$(echo $$item | cut -d: -f2).calibre); \
+	  CLOCK_DEF=$(1) CLOCK_RC_RULES=$$rules CLOCK_CORNER=$$corner CLOCK_PENDING=signoff/pending \
 	  CLOCK_TABLE=$(REPORT_DIR)/clocks_$(2)_$$corner.tsv \
 	  $(CLOCK_RUN) scripts/clock_report.tcl > $(LOG_DIR)/clocks_$(2)_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|CLOCK)' $(LOG_DIR)/clocks_$(2)_$$corner.log; \
@@ -174,7 +176,7 @@ $(REPORT_DIR)/clocks_cts.rpt: $(FLOW_DIR)/cts.odb scripts/clock_report.tcl signo
 	@$(call clock_check,$(FLOW_DIR)/cts.def,cts,)
 
 $(REPORT_DIR)/clocks_route.rpt: $(FLOW_DIR)/route.odb scripts/clock_report.tcl signoff/pending
-	@$(call clock_check,$(FLOW_DIR)/route.def,route,$(RC_RULES))
+	@$(call clock_check,$(FLOW_DIR)/route.def,route,extracted)
 
 # Each checkpoint's hash waits for the stage that writes it.
 $(call hash,$(NETLIST)): $(NETLIST)

@@ -9,7 +9,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock met3-$::env(MAX_ROUTING_LAYER)
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
-extract_parasitics -ext_model_file $::env(RC_RULES)
+set extract_stage route
+source flow/extract.tcl
 
 # Cells that stand stay where they are. Only new and resized cells move.
 set block [ord::get_db_block]
@@ -43,6 +44,7 @@ puts "Antenna violations after the ECO: [check_antennas -report_file $::env(REPO
 write_db $::env(FLOW_DIR)/eco.odb
 
 # reports
-extract_parasitics -ext_model_file $::env(RC_RULES)
+set extract_stage eco
+source flow/extract.tcl
 set report_stage eco
 source flow/report.tcl

@@ -18,6 +18,7 @@ write_db $::env(FLOW_DIR)/route.odb
 write_def $::env(FLOW_DIR)/route.def
 
 # reports
-extract_parasitics -ext_model_file $::env(RC_RULES)
+set extract_stage route
+source flow/extract.tcl
 set report_stage route
 source flow/report.tcl

@@ -47,7 +47,10 @@ if {[catch {
   read_sdc [setting FUNC_SDC]
   source [setting SETRC_FILE]
   if {[info exists ::env(CLOCK_RC_RULES)] && $::env(CLOCK_RC_RULES) ne ""} {
+    set spef [file rootname [setting CLOCK_TABLE]].spef
     extract_parasitics -ext_model_file $::env(CLOCK_RC_RULES)
+    write_spef $spef
+    read_spef $spef
   } else {
     estimate_parasitics -placement
   }
