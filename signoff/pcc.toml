@@ -6,10 +6,11 @@ design = "design.json"
 synth_dir = "build/synth"
 flow_dir = "build/flow"
 
-# The layout is placed so far; routing and the GDS come later.
+# the routed layout with its fill cells, and its stream
 [files]
 synth = "$synth_dir/pcc.v"
-def = "$flow_dir/place.def"
+def = "$flow_dir/pcc.def"
+gds = "$flow_dir/pcc.gds"
 
 [[mode]]
 name = "func"
