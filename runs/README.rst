@@ -1,13 +1,17 @@
 Runs
 ====
 
-Each run is ``make place`` (and ``make picture``) in a clean export of the
-commit named, so every figure belongs to committed files. Timing is at the
+Runs 1 to 3 are ``make place`` (and ``make picture``) in a clean export of
+the commit named, so every figure belongs to committed files. Run 4 is
+``make gds`` in the checkout at the commit named. Up to placement timing is at the
 slow corner (``ss_100C_1v60``, SRAMs on their typical view with the 10%
 derate of the constraints), with ideal clocks and wires estimated from the
 placement. Hold at that corner says little before the clock tree and is
 listed only for completeness. Overflow comes from the trial global route on
-met1 to met4 at the end of the placement stage. Figures that involve the
+met1 to met4 at the end of the placement stage. From run 4 on, figures at
+detailed route are on extracted wires (max RC at the slow corner, min RC
+at the fast one), hold is the worst over both corners, and DRC counts the
+router's violations. Figures that involve the
 SRAMs rest on their typical-only model and are estimates.
 
 .. list-table::
@@ -58,6 +62,18 @@ SRAMs rest on their typical-only model and are estimates.
      - 1,069,887
      - 62.6%
 
+   * - 4
+     - e1365a2
+     - 38 (RTL default)
+     - detailed route
+     - -1.121 (ring), +0.214 (smp)
+     - -178.19 (ring)
+     - +0.160
+     - 0
+     - 0
+     - 1,115,955
+     - 63.5%
+
 Cell area counts standard cells after placement, taps and macros aside.
 Utilization is cells, taps and macros over the core, as the sign-off
 placement check counts it.
@@ -69,10 +85,12 @@ Records
   full RTL.
 * ``02-num-taps.rst``: the tap count that brings synthesis nearest to
   90,000 cells.
+* ``04-route.rst``: scan chains, clock trees and the first routed layout.
 
 Run 3 repeats run 2 after the RTL default moved to 38 taps, and every
 figure came out the same. Its placed DEF passed the early sign-off
 (placement, constrained, sdc and exceptions).
 
-``layout.png`` is drawn by ``make picture`` from the placed DEF of run 3.
-It shows the placement density in 40 um bins over the macros.
+``layout.png`` is drawn by ``make picture`` from the final DEF of run 4.
+It shows the placement density in 40 um bins over the macros, filler cells
+included, so the rows read as nearly full.
