@@ -165,5 +165,22 @@ What was not checked
 --------------------
 
 Shift mode was not timed by the flow, and the scan chains were not
-simulated here. DRC and LVS of the stream were not run. The sign-off
-check of this layout is recorded in the run table's notes.
+simulated here. DRC and LVS of the stream were not run.
+
+Sign-off on this layout
+-----------------------
+
+``signoff run signoff/pcc.toml --only slack,electrical,clocks,routing,antenna``
+read the final DEF of this run::
+
+  PASS  antenna      1 of 1 items passed
+  PASS  electrical   19 of 19 items passed
+  FAIL  slack        41 of 42 items passed
+          fail setup/func/ss_100C_1v60: -1.1344 ns (at least 0), scan_en to u_ring.result_written[10]$_DFFE_PP_/SCE; 175 of 36283 endpoints miss, by 181 ns in all
+  PASS  routing      6 of 6 items passed
+  PASS  clocks       28 of 28 items passed
+  figures: wire_length_um=4.9995e+06 period_ns=9.09 setup_slack_ns=-1.1344 hold_slack_ns=0.15775
+
+The only miss is the ``scan_en`` bound to the ring flops described above,
+which sign-off reads 13 ps worse than the flow. Hold is met at every
+corner with 0.158 ns to spare, shift mode included.

@@ -65,7 +65,7 @@ SRAMs rest on their typical-only model and are estimates.
    * - 4
      - e1365a2
      - 38 (RTL default)
-     - detailed route
+     - GDS (after the ECO)
      - -1.121 (ring), +0.214 (smp)
      - -178.19 (ring)
      - +0.160
