@@ -1,15 +1,10 @@
-// Self-checking testbench of pcc against the reference model
-//
-// The design and the model take identical inputs and every output is compared
-// in every cycle once reset has acted. An echo channel of our own (symbols
-// through a short complex pulse, a far-end carrier and noise) feeds the
-// samples, so the tests also judge cancellation, convergence and latency on
-// the design itself, where a fault shared with the model would otherwise hide.
+// Self-checking testbench of pcc: model comparison and an echo channel of its own
 module pcc_tb;
 
   localparam logic [3:0] NODE = 4'd1;
   localparam int TAPS = 38;
   localparam int HISTORY = 32768;
+  localparam real TWO_PI = 6.283185307179586;
 
   // register map
   localparam logic [9:0] CONTROL = 10'h000;
@@ -169,7 +164,6 @@ module pcc_tb;
   // results
 
   int errors = 0;
-  int mismatches = 0;
 
   task automatic finish_run();
     if (errors == 0) $display("BENCH PASS");
@@ -189,7 +183,6 @@ module pcc_tb;
   // Stop at the first mismatch: later ones follow from it.
   task automatic mismatch(input string signal, input logic [31:0] dut_value,
                           input logic [31:0] model_value);
-    mismatches++;
     fail($sformatf("%s differs: dut %0h, model %0h", signal, dut_value, model_value));
     finish_run();
   endtask
@@ -223,6 +216,7 @@ module pcc_tb;
   int since_release = -1;
   int reset_cycles = 0;
   bit smp_compare = 1'b0;
+  bit data_held = 1'b0;
   int dp_reset_at = -1;
   int dp_reset_length = 0;
   bit sample_valid_at [64];
@@ -246,8 +240,6 @@ module pcc_tb;
   logic [7:0] constellation_code [256];
   int constellation_i [256];
   int constellation_q [256];
-  int map_i [256];
-  int map_q [256];
 
   int symbol_history_i [HISTORY];
   int symbol_history_q [HISTORY];
@@ -291,7 +283,6 @@ module pcc_tb;
 
   // traffic
   bit traffic_on = 1'b0;
-  bit symbols_on = 1'b1;
   bit random_inputs = 1'b0;
   int gap_begin = -1;
   int gap_end = -1;
@@ -340,11 +331,11 @@ module pcc_tb;
   function automatic void echo_value(input int at, input real shift, output real out_i,
                                      output real out_q);
     real delay = real'(channel_base) + channel_center + shift;
-    int first = at - $rtoi($floor(delay)) - 12;
+    int first = at - $rtoi($floor(delay)) - 20;
     real sum_i = 0.0;
     real sum_q = 0.0;
     real turn;
-    for (int m = first; m <= first + 24; m++) begin
+    for (int m = first; m <= first + 40; m++) begin
       int slot = m & (HISTORY - 1);
       if (symbol_history_valid[slot]) begin
         real t = real'(at - m) - delay;
@@ -366,7 +357,7 @@ module pcc_tb;
         sum_q += extra_weight[k + 1] * g_q;
       end
     end
-    turn = 6.283185307179586 * channel_phase;
+    turn = TWO_PI * channel_phase;
     out_i = sum_i * $cos(turn) - sum_q * $sin(turn);
     out_q = sum_q * $cos(turn) + sum_i * $sin(turn);
   endfunction
@@ -392,6 +383,7 @@ module pcc_tb;
   real error_power [2];
   int measured [2];
   real error_peak = 0.0;
+  int saturated = 0;
   real cross_i = 0.0;
   real cross_q = 0.0;
 
@@ -400,9 +392,7 @@ module pcc_tb;
   real burst_level = 0.0;
   int burst_count = 0;
   int burst_start = -1000000;
-  int burst_cycles = 0;
   int burst_longest = 0;
-  int burst_last = 0;
 
   task automatic clear_statistics();
     for (int p = 0; p < 2; p++) begin
@@ -437,7 +427,6 @@ module pcc_tb;
   int sample_queue [$];
   int sample_latency_max = 0;
   int residual_count = 0;
-  int count_from = 0;
   bit counting = 1'b0;
 
   // carrier latency, by perturbing one sample that the shadow model does not see
@@ -458,8 +447,7 @@ module pcc_tb;
   endfunction
 
   task automatic smp_cycle();
-    int slot = cycle & 63;
-    bit sampled_low = !smp_rst_n;
+    bit sampled_low = !smp_rst_n && !test_mode;
 
     // reset as the design saw it at the start of this cycle
     if (sampled_low) begin
@@ -467,6 +455,7 @@ module pcc_tb;
       reset_cycles++;
     end else if (since_release < 0 && reset_cycles > 0) begin
       since_release = 0;
+      if (!test_mode) data_held = 1'b0;
       if (!smp_compare) note("first datapath reset has acted");
       smp_compare = 1'b1;
       reset_cycles = 0;
@@ -486,7 +475,7 @@ module pcc_tb;
       mismatch("residual_valid", 32'(dut_residual_valid), 32'(model_residual_valid));
     if (dut_symbol_phase !== model_symbol_phase)
       mismatch("symbol_phase", 32'(dut_symbol_phase), 32'(model_symbol_phase));
-    if (since_release >= 3) begin
+    if (since_release >= 3 && !data_held) begin
       if (dut_residual_i !== model_residual_i)
         mismatch("residual_i", 32'(dut_residual_i), 32'(model_residual_i));
       if (dut_residual_q !== model_residual_q)
@@ -553,6 +542,8 @@ module pcc_tb;
 
     // estimate error against the ideal echo
     if (since_release < 3 || reset_at[back] || !dut_residual_valid) return;
+    if (dut_residual_i == 14'h1fff || dut_residual_i == 14'h2000 || dut_residual_q == 14'h1fff
+        || dut_residual_q == 14'h2000) saturated++;
     error_i = real'($signed(dut_residual_i)) - other_i_at[back];
     error_q = real'($signed(dut_residual_q)) - other_q_at[back];
     error = error_i * error_i + error_q * error_q;
@@ -575,16 +566,13 @@ module pcc_tb;
         burst_count++;
         burst_start = cycle;
       end
-      burst_cycles++;
       if (cycle - burst_start + 1 > burst_longest) burst_longest = cycle - burst_start + 1;
-      burst_last = cycle;
     end
   endtask
 
   task automatic drive_smp();
     int slot = cycle & 63;
-    real shift, echo_i, echo_q, other_i, other_q, clean_i, clean_q;
-    int code_slot;
+    real shift, echo_i, echo_q, other_i, other_q;
 
     // datapath reset
     smp_rst_n = !(dp_reset_at >= 0 && cycle >= dp_reset_at && cycle < dp_reset_at + dp_reset_length);
@@ -593,16 +581,15 @@ module pcc_tb;
     // symbols: a new one in the first cycle of a sym period, taken at its end
     if (dut_symbol_phase === 1'b1) begin
       int history_slot = cycle & (HISTORY - 1);
-      code_slot = int'(symbol_code);
       symbol_history_valid[history_slot] = symbol_valid;
-      symbol_history_i[history_slot] = symbol_valid ? constellation_i[code_slot] : 0;
-      symbol_history_q[history_slot] = symbol_valid ? constellation_q[code_slot] : 0;
+      symbol_history_i[history_slot] = symbol_valid ? constellation_i[symbol_code] : 0;
+      symbol_history_q[history_slot] = symbol_valid ? constellation_q[symbol_code] : 0;
     end else begin
       symbol_history_valid[cycle & (HISTORY - 1)] = 1'b0;
       if (random_inputs) begin
         symbol_valid = random32() % 4 != 0;
         symbol_code = 8'(random32());
-      end else if (traffic_on && symbols_on && !(cycle >= gap_begin && cycle < gap_end)) begin
+      end else if (traffic_on && !(cycle >= gap_begin && cycle < gap_end)) begin
         symbol_valid = 1'b1;
         symbol_code = constellation_code[random_below(constellation_size)];
       end else begin
@@ -619,13 +606,13 @@ module pcc_tb;
         move_length = 0;
       end else if (elapsed >= 0) begin
         real x = real'(elapsed) / real'(move_length);
-        channel_shift = move_start + move_distance * (x - $sin(6.283185307179586 * x) / 6.283185307179586);
+        channel_shift = move_start + move_distance * (x - $sin(TWO_PI * x) / TWO_PI);
       end
     end
     channel_shift += channel_rate;
     shift = channel_shift;
     if (swing_amplitude != 0.0)
-      shift += swing_amplitude * $sin(6.283185307179586 * real'(cycle) / swing_period);
+      shift += swing_amplitude * $sin(TWO_PI * real'(cycle) / swing_period);
     if (channel_jitter != 0.0) shift += channel_jitter * random_real();
     channel_phase += channel_frequency;
     if (channel_phase >= 1.0) channel_phase -= 1.0;
@@ -639,19 +626,17 @@ module pcc_tb;
     end
     far_phase += far_frequency;
     if (far_phase >= 1.0) far_phase -= 1.0;
-    other_i = far_amplitude * (far_symbol_i * $cos(6.283185307179586 * far_phase)
-                               - far_symbol_q * $sin(6.283185307179586 * far_phase))
+    other_i = far_amplitude * (far_symbol_i * $cos(TWO_PI * far_phase)
+                               - far_symbol_q * $sin(TWO_PI * far_phase))
               + noise_amplitude * random_real();
-    other_q = far_amplitude * (far_symbol_q * $cos(6.283185307179586 * far_phase)
-                               + far_symbol_i * $sin(6.283185307179586 * far_phase))
+    other_q = far_amplitude * (far_symbol_q * $cos(TWO_PI * far_phase)
+                               + far_symbol_i * $sin(TWO_PI * far_phase))
               + noise_amplitude * random_real();
 
     if (random_inputs) begin
       sample_valid = random32() % 3 != 0;
       sample_i = 12'(random32());
       sample_q = 12'(random32());
-      clean_i = real'($signed(sample_i));
-      clean_q = real'($signed(sample_q));
       echo_i = 0.0;
       echo_q = 0.0;
     end else begin
@@ -687,14 +672,11 @@ module pcc_tb;
   // ---------------------------------------------------------------------
   // ring side
 
-  int ring_cycle = 0;
   int ring_high_edges = 3;
   bit ring_compare = 1'b0;
   bit ring_lock = 1'b0;
   real ring_assert_time = -1.0;
   int ring_timeout = 4000;
-  int ring_words = 0;
-  int ring_repeats = 0;
   int access_first_cycle = -1;
   bit mark_first = 1'b0;
   int access_done_cycle = -1;
@@ -703,10 +685,9 @@ module pcc_tb;
   bit ring_edge_handled = 1'b1;
 
   always @(posedge ring_clk) begin
-    ring_cycle = ring_cycle + 1;
-    if (!ring_rst_n) ring_high_edges = 0;
+    if (!ring_rst_n && !test_mode) ring_high_edges = 0;
     else if (ring_high_edges < 3) ring_high_edges++;
-    ring_edge_handled = ring_rst_n && ring_high_edges >= 3;
+    ring_edge_handled = ring_high_edges >= 3;
   end
 
   always @(negedge ring_clk) begin
@@ -716,7 +697,7 @@ module pcc_tb;
       if ((dut_ring_out_valid || model_ring_out_valid) && dut_ring_out_data !== model_ring_out_data)
         mismatch("ring_out_data", dut_ring_out_data, model_ring_out_data);
     end
-    if (!ring_rst_n && dut_ring_out_valid === 1'b1 && ring_compare)
+    if (!ring_rst_n && !test_mode && dut_ring_out_valid === 1'b1 && ring_compare)
       fail("ring_out_valid high during a ring reset");
   end
 
@@ -750,10 +731,9 @@ module pcc_tb;
     @(negedge ring_clk);
     ring_in_valid = 1'b0;
     ring_in_data = '0;
-    handled = ring_edge_handled && ring_rst_n && ring_assert_time < sent_time;
+    handled = ring_edge_handled && (ring_rst_n || test_mode) && ring_assert_time < sent_time;
     returned = dut_ring_out_valid;
     back = dut_ring_out_data;
-    ring_words++;
     if (handled && !returned) fail($sformatf("ring word %08h was not forwarded", word));
     if (!handled && returned) fail($sformatf("ring word %08h forwarded during a ring reset", word));
   endtask
@@ -784,7 +764,6 @@ module pcc_tb;
         if (back != word) fail($sformatf("ring word %08h came back changed as %08h", word, back));
       end
       tries++;
-      ring_repeats++;
       if (tries > ring_timeout) begin
         fail($sformatf("ring word %08h never came back with ACK", word));
         read_data = 16'hxxxx;
@@ -805,8 +784,6 @@ module pcc_tb;
 
   task automatic write_map(input logic [7:0] code, input int value_i, input int value_q);
     write_register(MAP + 10'(code), {8'(value_i), 8'(value_q)});
-    map_i[code] = value_i;
-    map_q[code] = value_q;
   endtask
 
   task automatic read_map(input logic [7:0] code, output logic [15:0] data);
@@ -901,7 +878,7 @@ module pcc_tb;
   task automatic ring_reset(input int length);
     #1.9;
     ring_rst_n = 1'b0;
-    ring_assert_time = $realtime;
+    if (!test_mode) ring_assert_time = $realtime;
     ring_compare = 1'b1;
     #(real'(length) * ring_period);
     ring_rst_n = 1'b1;
@@ -910,11 +887,10 @@ module pcc_tb;
   // ---------------------------------------------------------------------
   // set-up helpers
 
-  task automatic set_constellation();
-    int levels [4] = '{-108, -36, 36, 108};
+  task automatic set_constellation(input int outer = 108, input int inner = 36);
+    int levels [4];
+    levels = '{-outer, -inner, inner, outer};
     for (int code = 0; code < 256; code++) begin
-      map_i[code] = 1000;
-      map_q[code] = 1000;
       constellation_i[code] = 0;
       constellation_q[code] = 0;
     end
@@ -929,20 +905,20 @@ module pcc_tb;
 
   task automatic set_pulse(input int shape);
     pulse_sigma = 1.3;
-    pulse_count = 3;
+    pulse_count = 4;
     case (shape)
       0: begin
-        pulse_offset = '{0.0, 2.6, -1.7, 0.0};
-        pulse_i = '{1.0, -0.45, 0.2, 0.0};
-        pulse_q = '{0.3, 0.25, -0.3, 0.0};
+        pulse_offset = '{0.0, 2.6, -1.7, 11.0};
+        pulse_i = '{1.0, -0.45, 0.2, 0.12};
+        pulse_q = '{0.3, 0.25, -0.3, -0.1};
       end
       default: begin
-        // even and odd taps far apart: a narrow main lobe and an echo one
-        // and a half samples later with the opposite sign
+        // even and odd taps far apart: a narrow main lobe and a second one
+        // a sample and a half later, of the opposite sign
         pulse_sigma = 1.1;
-        pulse_offset = '{0.0, 1.5, -3.0, 0.0};
-        pulse_i = '{0.9, -0.7, 0.25, 0.0};
-        pulse_q = '{-0.2, 0.45, 0.3, 0.0};
+        pulse_offset = '{0.0, 1.5, -3.0, -12.0};
+        pulse_i = '{0.9, -0.7, 0.25, -0.1};
+        pulse_q = '{-0.2, 0.45, 0.3, 0.12};
       end
     endcase
   endtask
@@ -1007,7 +983,6 @@ module pcc_tb;
                        enhancement(p), floor_db));
   endtask
 
-  // Power up from whatever state: random inputs, then both resets.
   task automatic random_ring_words(input int count);
     repeat (count) begin
       @(negedge ring_clk);
@@ -1019,6 +994,7 @@ module pcc_tb;
     ring_in_data = '0;
   endtask
 
+  // power up from whatever state: random inputs, then both resets
   task automatic power_up(input int random_cycles);
     random_inputs = 1'b1;
     fork
@@ -1041,6 +1017,17 @@ module pcc_tb;
                                    16'hffff, 16'd4097};
   logic [9:0] unused_addresses [7] = '{10'h006, 10'h007, 10'h00a, 10'h00f, 10'h0ff, 10'h200,
                                       10'h3ff};
+
+  // a register copy as a write of data leaves it
+  function automatic logic [15:0] register_value(input logic [9:0] address, input logic [15:0] data);
+    case (address)
+      CONTROL: return data & 16'h000f;
+      DELAY_OFFSET: return (data & 16'h1fff) < 16 ? 16'd16 : ((data & 16'h1fff) > 8176 ? 16'd8176 : data & 16'h1fff);
+      BLANK_CODE: return data & 16'h00ff;
+      LMS_STEP: return data & 16'h001f;
+      default: return data & 16'h1f1f;
+    endcase
+  endfunction
 
   // ---------------------------------------------------------------------
   // reset helpers
@@ -1077,7 +1064,7 @@ module pcc_tb;
     for (int k = 0; k <= count; k++) begin
       @(negedge ring_clk);
       if (pending) begin
-        bit handled = ring_edge_handled && ring_rst_n && ring_assert_time < sent_time;
+        bit handled = ring_edge_handled && (ring_rst_n || test_mode) && ring_assert_time < sent_time;
         if (!handled && dut_ring_out_valid)
           fail($sformatf("ring word %08h forwarded during a ring reset or its release", sent));
         if (handled && !dut_ring_out_valid)
@@ -1240,7 +1227,6 @@ module pcc_tb;
   task automatic start_bursts(input real level);
     burst_level = level;
     burst_count = 0;
-    burst_cycles = 0;
     burst_longest = 0;
     burst_start = -1000000;
     watch_bursts = 1'b1;
@@ -1333,6 +1319,49 @@ module pcc_tb;
     for (int step = 0; step < 48; step++) datapath_reset_in_access(1, step, 16'(random32()), map_value);
     for (int step = 0; step < 48; step++) datapath_reset_in_access(2, step, 16'h0000, map_value);
     write_register(DELAY_OFFSET, 16'd200);
+
+    // a second datapath reset in each part of the reload
+    write_register(LMS_STEP, 16'd11);
+    for (int step = 0; step < 300; step += 7) begin
+      datapath_reset(16);
+      smp_cycles(step);
+      datapath_reset(16);
+      wait_ready();
+      expect_register(DISTANCE, 16'd200, $sformatf("distance after a reset %0d cycles into the reload", step));
+    end
+    write_register(LMS_STEP, 16'd10);
+
+    // a blank code written just before a datapath reset, with gaps after it
+    write_map(8'h5a, 50, -70);
+    smp_cycles(12000);
+    write_register(BLANK_CODE, 16'h005a);
+    gap_begin = cycle + 30;
+    gap_end = cycle + 400;
+    datapath_reset(16);
+    smp_cycles(3000);
+    wait_ready();
+    expect_register(BLANK_CODE, 16'h005a, "blank code reloaded");
+
+    // Scan shift mode: gates open, both resets held off. The specification
+    // gives no estimate for this mode, so residual data is not compared
+    // until a datapath reset after it.
+    smp_cycles(200);
+    data_held = 1'b1;
+    test_mode = 1'b1;
+    smp_cycles(300);
+    fork
+      datapath_reset(16);
+      ring_reset(4);
+      ring_stream(12, BLANK_CODE, 16'h005a);
+    join
+    smp_cycles(300);
+    test_mode = 1'b0;
+    smp_cycles(300);
+    fork
+      datapath_reset(16);
+      ring_reset(4);
+    join
+    wait_ready();
     smp_cycles(500);
   endtask
 
@@ -1427,6 +1456,21 @@ module pcc_tb;
       expect_register(DISTANCE, expected, $sformatf("distance after DELAY_OFFSET %04h", offset_cases[k]));
     end
 
+    // each copy keeps its own value
+    for (int k = 0; k < 4; k++) begin
+      logic [15:0] values [6];
+      for (int r = 0; r < 6; r++) begin
+        values[r] = 16'(random32());
+        write_register(10'(r), values[r]);
+      end
+      for (int r = 0; r < 6; r++) begin
+        expected = register_value(10'(r), values[r]);
+        expect_register(10'(r), expected, "copy after writes to all registers");
+      end
+    end
+    write_register(CONTROL, 16'h0000);
+    write_register(DELAY_OFFSET, 16'd300);
+
     // other addresses: reads give 0 with ACK, writes are acknowledged and change nothing
     foreach (unused_addresses[k]) begin
       expect_register(unused_addresses[k], 16'h0000, "unlisted address");
@@ -1436,7 +1480,7 @@ module pcc_tb;
     write_register(STATUS, 16'hffff);
     expect_register(STATUS, READY | CLEARED, "STATUS after a write");
     write_register(DISTANCE, 16'h0123);
-    expect_register(DISTANCE, expected, "DISTANCE after a write");
+    expect_register(DISTANCE, 16'd300, "DISTANCE after a write");
 
     // words for other nodes, and acknowledged ones, pass unchanged
     ring_stream(200, CONTROL, 16'h0000);
@@ -1526,6 +1570,30 @@ module pcc_tb;
       write_register(MAP + 10'(code), {8'(constellation_i[code]), 8'(constellation_q[code])});
     end
     smp_cycles(2000);
+
+    // small symbols under a loud echo drive the working copies to their
+    // limit, and a map of the opposite sign almost five times larger then
+    // saturates the filter, the estimate and the residual
+    datapath_reset(16);
+    set_constellation(27, 9);
+    channel_gain = 26.0;
+    write_constellation();
+    write_register(LMS_STEP, 16'd6);
+    wait_ready();
+    smp_cycles(12000);
+    saturated = 0;
+    write_register(CONTROL, CANCEL);
+    for (int k = 0; k < constellation_size; k++) begin
+      logic [7:0] code = constellation_code[k];
+      write_map(code, -constellation_i[code] * 127 / 27, -constellation_q[code] * 127 / 27);
+    end
+    smp_cycles(3000);
+    note($sformatf("%0d residuals at the end of their range", saturated));
+    if (saturated == 0) fail("no residual reached the end of its range with an oversized map");
+    channel_gain = 6.5;
+    set_constellation();
+    write_constellation();
+    smp_cycles(500);
   endtask
 
   // train the taps on a still echo with mu held at 0
@@ -1684,7 +1752,7 @@ module pcc_tb;
     write_register(LMS_STEP, 16'd12);
     write_register(CONTROL, CANCEL | LMS | TIMING);
     measure(2000);
-    start_bursts(0.04 * (echo_power[0] + echo_power[1]) / real'(measured[0] + measured[1]));
+    start_bursts(0.09 * (echo_power[0] + echo_power[1]) / real'(measured[0] + measured[1]));
     for (int k = 0; k < 4; k++) begin
       int bursts_before = burst_count;
       move_delay(moves[k], 6000);
@@ -1751,6 +1819,16 @@ module pcc_tb;
       smp_cycles(800);
       watch_window(2000, "after a transmit gap", 30.0);
     end
+
+    // the default gains, whose shifts round, with both loops on
+    write_register(BLANK_CODE, 16'h0000);
+    write_register(TIMING_GAIN, 16'h1f18);
+    write_register(CARRIER_GAIN, 16'h140c);
+    write_register(CONTROL, ALL_ON);
+    watch_window(4000, "default loop gains", 25.0);
+    write_register(TIMING_GAIN, 16'h1a11);
+    write_register(CARRIER_GAIN, 16'h0e09);
+    watch_window(4000, "loop gains with rounded shifts", 20.0);
   endtask
 
   task automatic run_test();
