@@ -21,9 +21,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# test_mode is static and 0 in functional operation. scan_en stays free, so
-# the shift paths are timed, and repaired for hold, in this mode too.
+# test_mode is static and 0 in functional operation.
 set_case_analysis 0 [get_ports test_mode]
+
+# scan_en is 0 in functional operation. Sign-off holds it there, and times
+# the shift paths in the shift mode. The layout flow leaves it free, so that
+# the shift paths are repaired for hold in this mode too.
+set signoff_session [expr {[info exists ::env(SIGNOFF_MODE)] || [info exists ::SIGNOFF_MODE]}]
+if {$signoff_session} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
@@ -86,10 +93,13 @@ set_output_delay {*}$ring_outside -min 0.0 [get_ports {scan_out[7]}]
 set_max_delay -ignore_clock_latency 25.0 -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 
-# scan_en is 0 in functional operation and reaches the ring flops' scan
-# muxes from the smp budget. One smp cycle bounds that wiring.
-set_max_delay -ignore_clock_latency 9.09 -from [get_ports scan_en] -to [get_clocks ring]
-set_false_path -hold -from [get_ports scan_en] -to [get_clocks ring]
+# In the layout flow scan_en is free and reaches the ring flops' scan muxes
+# across clocks. It is static in this mode, so one sym period bounds only the
+# wiring. Sign-off holds scan_en at 0, where these paths do not exist.
+if {!$signoff_session} {
+  set_max_delay -ignore_clock_latency 18.18 -from [get_ports scan_en] -to [get_clocks ring]
+  set_false_path -hold -from [get_ports scan_en] -to [get_clocks ring]
+}
 
 # Ring crossings. Each is bounded at one sym period (18.18 ns) with no hold
 # check. The held words then settle long before the toggle that selects them
