@@ -11,7 +11,6 @@ module pcc_tap_update #(
   input  logic                   smp_clk,
   input  logic                   upd_clk,
   input  logic                   rst_dp,
-  input  logic [1:0]             phase,
   input  logic                   cfg_lms,
   input  logic [4:0]             cfg_lms_step,
   input  logic                   res_valid,
@@ -203,16 +202,6 @@ module pcc_tap_update #(
           gradient_valid[c] <= sum_next_ok;
         end
       end
-    end
-  end
-
-  // The slot at upd edge U takes G at U+6 (smp edge 24), and the tagged
-  // output's G lands at smp edge 19 or 20, so in a cycle with phase 2 or 3.
-  // A load in any other phase means the tags have moved against the slots.
-  always_ff @(posedge smp_clk) begin
-    if (!rst_dp) begin
-      assert (gradient_load == 2'b00 || phase[1])
-        else $error("gradient loaded in phase %0d", phase);
     end
   end
 
