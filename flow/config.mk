@@ -21,8 +21,11 @@ export THREADS := 8
 
 # Cells that the kit marks unusable for a plain digital block (probe,
 # bleeder, keep-alive and isolation cells).
+#
+# The smallest o21ai and and2 break npc.2 (0.27 um) when they stand one site
+# apart, which the placer allows, so we leave both out.
 export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
-  sky130_fd_sc_hd__lpflow_*
+  sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0
 
 # constraints
 export FUNC_SDC := constraints/func.sdc
