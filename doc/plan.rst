@@ -906,8 +906,32 @@ pipeline, except where a combinational path is stated.
 Floorplan
 ---------
 
-The core is sized at RTL freeze so that synthesized cells and macros fill 58%
-of it. The outline and its derivation are entered here at the freeze.
+The core is sized so that synthesized cells and macros fill 58% of it. The
+38-tap synthesis of run 3 has 888,236 um2 of standard cells and the ten
+macros 2,007,611 um2, so the core needs 2,895,847 / 0.58 = 4.993 mm2. Its
+height comes from the history stack: four macros of 446.46 um with three 60
+um channels between them and one above and below make 2,085.8 um, rounded up
+to 767 rows of 2.72 um. The width then follows from the area.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - 
+     - width (um)
+     - height (um)
+     - area (mm2)
+   * - core
+     - 2,393.84
+     - 2,086.24
+     - 4.994
+   * - die
+     - 2,414.08
+     - 2,108.00
+     - 5.089
+
+The aspect ratio is 1.15 (limit 1.6) and the die is under 7 mm2. After
+taps, scan, the clock tree and repair the routed layout of run 4 stands at
+63.5% utilization.
 
 The history macros stand in two columns of four along the east edge, next to
 the map. The coefficient macros stand side by side near the south edge, with

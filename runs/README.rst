@@ -73,6 +73,17 @@ SRAMs rest on their typical-only model and are estimates.
      - 0
      - 1,115,955
      - 63.5%
+   * - 5
+     - 54bf88e
+     - 38 (RTL default)
+     - whole sign-off run on run 4
+     - +0.442 (func, ss)
+     - 0
+     - +0.158 (ff)
+     - 0
+     - 0 router, 21 ``npc.2`` in the GDS
+     - 1,115,955
+     - 63.5%
 
 Cell area counts standard cells after placement, taps and macros aside.
 Utilization is cells, taps and macros over the core, as the sign-off
@@ -86,6 +97,7 @@ Records
 * ``02-num-taps.rst``: the tap count that brings synthesis nearest to
   90,000 cells.
 * ``04-route.rst``: scan chains, clock trees and the first routed layout.
+* ``05-signoff.rst``: the first whole sign-off run, on the layout of run 4.
 
 Run 3 repeats run 2 after the RTL default moved to 38 taps, and every
 figure came out the same. Its placed DEF passed the early sign-off
