@@ -1,11 +1,14 @@
 #!/usr/bin/env bash
 # Equivalence of a synthesized netlist of pcc with its RTL, by eqcheck
-# usage: tools/eqcheck.sh NETLIST STAGES_DIR OUT_DIR
+# usage: tools/eqcheck.sh NETLIST STAGES_DIR OUT_DIR [PORT...]
+# Each PORT (an output that layout rewired, such as scan_out) is taken off
+# the reference and off the copy of the netlist.
 set -euo pipefail
 
 netlist=$(realpath "$1")
 stages=$(realpath "$2")
 root=$(pwd)
+removed=("${@:4}")
 
 # eqcheck refuses paths through links and inputs in its own folder, so it
 # runs in the real folder with its inputs one level below.
@@ -13,6 +16,24 @@ work=$(realpath -m "$3")
 rm -rf "$work"
 mkdir -p "$work/in"
 cp "$netlist" "$work/in/net.v"
+for port in "${removed[@]}"; do
+  python3 - "$work/in/net.v" "$port" <<'EDIT'
+import re, sys
+path, port = sys.argv[1:]
+text = open(path).read()
+header, body = text.split(";", 1)
+kept = [name for name in re.split(r"\s*,\s*", header[header.index("(") + 1:header.rindex(")")].strip())
+        if name != port]
+if len(kept) == header.count(",") + 1:
+    sys.exit(f"no port {port} in the netlist")
+header = header[:header.index("(") + 1] + ",\n    ".join(kept) + ")"
+body, count = re.subn(r"^(\s*)output(\s+(\[[^]]*\]\s*)?)" + re.escape(port) + r"\s*;",
+                      r"\1wire\2" + port + ";", body, count=1, flags=re.M)
+if not count:
+    sys.exit(f"no output declaration of {port} in the netlist")
+open(path, "w").write(header + ";" + body)
+EDIT
+done
 cp -r "$stages" "$work/in/stages"
 
 cell_lib=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
@@ -26,6 +47,9 @@ mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("
 lib_args=()
 for lib in "${libs[@]}"; do
   lib_args+=(--lib "$lib")
+done
+for port in "${removed[@]}"; do
+  lib_args+=(--remove-port "$port")
 done
 gatesyn ref --top pcc "${lib_args[@]}" --findings "$work/in/ref.found" \
   -o "$work/in/ref.v" "${sources[@]/#/$root/}" > "$work/ref.log" 2>&1
