@@ -1,4 +1,4 @@
-# Floorplan and scan check of a placed pcc DEF against the floorplan targets
+# Floorplan and scan check of a placed or routed pcc DEF against the floorplan targets
 # and the flow's settings. Run in openroad with the flow's settings in the
 # environment (make exports them) and the DEF in CHECK_DEF.
 
@@ -317,11 +317,24 @@ if {[catch {
       continue
     }
     incr wired
+    # A path that starts on li1 under a via is the router's pin access, not
+    # a wire: only a segment between two points, or a patch, counts.
     set decoder [odb::dbWireDecoder]
     $decoder begin [$net getWire]
+    set last ""
     while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
       set layer [[$decoder getLayer] getName]
-      if {$layer ni $routing_layers} {
+      if {$step == $odb::dbWireDecoder_POINT || $step == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint] 0 1]
+        set wire [expr {$last ne "" && $point ne $last}]
+        set last $point
+      } else {
+        if {$step != $odb::dbWireDecoder_VIA && $step != $odb::dbWireDecoder_TECH_VIA} {
+          set last ""
+        }
+        set wire [expr {$step == $odb::dbWireDecoder_RECT}]
+      }
+      if {$wire && $layer ni $routing_layers} {
         lappend off_layers "net [$net getName] $layer"
         break
       }
