@@ -198,50 +198,6 @@ $(PICTURE): $(FLOW_DIR)/$(TOP).odb flow/picture.tcl
 	@mkdir -p $(@D)
 	$(call run,QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl,picture)
 
-# Continuous integration: the function checks, the flow as far as it goes
-# and the checks of what it built. Every step runs, and any that fails or
-# cannot run fails CI.
-CI_DIR := $(BUILD)/ci
-CI_THREADS := 4
-SIGNOFF_RUN := signoff run signoff/pcc.toml -j $(CI_THREADS) -D flow_dir=$(FLOW_DIR) -D synth_dir=$(SYNTH_DIR)
-CHECK_FLOORPLAN := openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
-
-# the tools' other make includes
-include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
-
-.PHONY: ci ci-function ci-mutants ci-flow ci-early ci-equiv ci-floorplan ci-floorplan-case
-ci:
-	@mkdir -p $(CI_DIR)
-	$(MAKE) -k ci-flow ci-function ci-mutants ci-early ci-equiv ci-floorplan ci-floorplan-case \
-	  THREADS=$(CI_THREADS)
-
-ci-flow:
-	$(MAKE) place
-
-ci-function: $(FLOW_DIR)/pdn.odb
-	$(SIGNOFF_RUN) --only lock,design,bench --out $(CI_DIR)/function
-
-ci-mutants: $(FLOW_DIR)/pdn.odb
-	$(SIGNOFF_RUN) --only mutants --out $(CI_DIR)/mutants
-
-ci-early: $(FLOW_DIR)/place.odb
-	$(SIGNOFF_RUN) --early $(FLOW_DIR)/place.def --out $(CI_DIR)/early
-
-ci-equiv: $(NETLIST)
-	$(EQUIV_RUN) $(CI_DIR)/equiv
-
-ci-floorplan: $(FLOW_DIR)/place.odb
-	CHECK_DEF=$(FLOW_DIR)/place.def CHECK_PENDING=signoff/pending \
-	  $(CHECK_FLOORPLAN) > $(CI_DIR)/floorplan.log 2>&1; \
-	  status=$$?; grep -E '^(PASS|FAIL|FLOORPLAN)' $(CI_DIR)/floorplan.log; exit $$status
-
-# The check must fail on a pin on the wrong edge, and name that pin alone.
-ci-floorplan-case: $(MACRO_LEFS)
-	@if CHECK_DEF=tests/cases/pin_on_wrong_edge.def NETLIST=/dev/null \
-	  $(CHECK_FLOORPLAN) > $(CI_DIR)/floorplan_case.log 2>&1; then \
-	  echo "the floorplan check passed tests/cases/pin_on_wrong_edge.def"; exit 1; fi
-	grep -x 'FAIL pins: 6 pins, misplaced: sample_i\[3\] on south (wanted west)' $(CI_DIR)/floorplan_case.log
-
 # Four-state reset check of the RTL, with the registers that are unreset on
 # purpose started from eight random draws. A copy of the RTL with one reset
 # taken out must fail it, naming an unknown output.
@@ -302,3 +258,93 @@ scan-shift: $(CHECK_MODELS) $(SCAN_SHIFT_NETLIST)
 	  echo "scan-shift passed a netlist with chain 3 cut"; exit 1; fi
 	@grep -E '^scan: chain 3 |FAIL' $(SCAN_SHIFT_DIR)/broken.log
 	@test "$$(awk '/^scan: chain [0-9]+ length/ && $$(NF-1) != 0 {print $$3}' $(SCAN_SHIFT_DIR)/broken.log)" = 3
+
+# Continuous integration: the function checks and the flow at full size
+# to the stream, with the checks of what it built. Every step runs, in its
+# own make, and any that fails or cannot run fails CI.
+CI_DIR := $(BUILD)/ci
+CI_THREADS := 4
+CI_SETTINGS := FLOW_DIR=$(CI_DIR)/flow SYNTH_DIR=$(CI_DIR)/synth CHECKS_DIR=$(CI_DIR)/checks \
+  THREADS=$(CI_THREADS)
+SIGNOFF_RUN := signoff run signoff/pcc.toml -j $(CI_THREADS) -D flow_dir=$(FLOW_DIR) -D synth_dir=$(SYNTH_DIR)
+CHECK_FLOORPLAN := openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+LAYOUT_GROUPS := routing,antenna,slack,electrical,clocks,placement,macros,grid
+
+# the tools' other make includes
+include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
+
+# Two lanes after the power grid: the RTL checks beside the flow and the
+# checks of its layout. The RTL lane reads the flow's files but never makes
+# them, so that no two makes write one hash file at once.
+CI_RTL_STEPS := ci-function ci-coverage ci-mutants ci-xcheck
+CI_LAYOUT_STEPS := ci-flow ci-early ci-floorplan ci-floorplan-case ci-layout ci-equiv ci-equiv-routed \
+  ci-scan-shift
+CI_STEPS := ci-prepare $(CI_RTL_STEPS) $(CI_LAYOUT_STEPS)
+
+ci_step = start=$$(date +%s); \
+  if $(MAKE) --no-print-directory $(1) $(CI_SETTINGS) > $(CI_DIR)/steps/$(1).log 2>&1; \
+  then result=passed; else result=failed; fi; \
+  seconds=$$(( $$(date +%s) - start )); \
+  { echo "== $(1)"; cat $(CI_DIR)/steps/$(1).log; \
+    printf '== %s %s in %d:%02d\n' $(1) $$result $$(( seconds / 60 )) $$(( seconds % 60 )); } | cut -c1-400; \
+  echo "$(1) $$result $$seconds" >> $(CI_DIR)/steps/results
+
+.PHONY: ci ci-prepare ci-function ci-coverage ci-mutants ci-xcheck ci-flow ci-early ci-floorplan \
+  ci-floorplan-case ci-layout ci-equiv ci-equiv-routed ci-scan-shift
+ci:
+	@rm -rf $(CI_DIR)/steps
+	@mkdir -p $(CI_DIR)/steps
+	@$(call ci_step,ci-prepare)
+	@for step in $(CI_RTL_STEPS); do $(call ci_step,$$step); done & \
+	  for step in $(CI_LAYOUT_STEPS); do $(call ci_step,$$step); done; wait
+	@echo "CI steps:"
+	@awk '{ printf "  %-18s %s %d:%02d\n", $$1, $$2, $$3 / 60, $$3 % 60 }' $(CI_DIR)/steps/results
+	@passed=$$(grep -c ' passed ' $(CI_DIR)/steps/results); \
+	  failed=$$(( $(words $(CI_STEPS)) - passed )); \
+	  echo "CI: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# synthesis, floorplan and power grid, whose feed points the sign-off
+# configuration reads, and the simulation models
+ci-prepare: $(FLOW_DIR)/pdn.odb $(CHECK_MODELS)
+
+ci-flow:
+	$(MAKE) gds
+
+ci-function: $(POWER_SOURCES)
+	$(SIGNOFF_RUN) --only lock,design,bench --out $(CI_DIR)/function
+
+ci-coverage: $(POWER_SOURCES)
+	$(SIGNOFF_RUN) --only coverage --out $(CI_DIR)/coverage
+
+ci-mutants: $(POWER_SOURCES)
+	$(SIGNOFF_RUN) --only mutants --out $(CI_DIR)/mutants
+
+ci-xcheck: xcheck
+
+ci-early: $(FLOW_DIR)/place.def
+	$(SIGNOFF_RUN) --early $< --out $(CI_DIR)/early
+
+# Checks of the routed layout. Each reads the final DEF as it stands and
+# never runs the flow again, so a failed flow is not retried by every step.
+ci-layout: $(FINAL_DEF)
+	$(SIGNOFF_RUN) --only $(LAYOUT_GROUPS) --out $(CI_DIR)/layout
+
+ci-equiv: $(NETLIST)
+	$(EQUIV_RUN) $(CI_DIR)/equiv
+
+ci-equiv-routed: $(SCAN_SHIFT_NETLIST)
+	$(call EQUIV_ROUTED_RUN,$(CI_DIR)/equiv_routed)
+
+ci-scan-shift: scan-shift
+
+ci-floorplan: $(FINAL_DEF) $(NETLIST)
+	CHECK_DEF=$(FINAL_DEF) CHECK_PENDING=signoff/pending \
+	  $(CHECK_FLOORPLAN) > $(CI_DIR)/floorplan.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|FLOORPLAN)' $(CI_DIR)/floorplan.log; exit $$status
+
+# The check must fail on a pin on the wrong edge, and name that pin alone.
+ci-floorplan-case: $(MACRO_LEFS)
+	@if CHECK_DEF=tests/cases/pin_on_wrong_edge.def NETLIST=/dev/null \
+	  $(CHECK_FLOORPLAN) > $(CI_DIR)/floorplan_case.log 2>&1; then \
+	  echo "the floorplan check passed tests/cases/pin_on_wrong_edge.def"; exit 1; fi
+	grep -x 'FAIL pins: 6 pins, misplaced: sample_i\[3\] on south (wanted west)' $(CI_DIR)/floorplan_case.log
