@@ -348,3 +348,26 @@ ci-floorplan-case: $(MACRO_LEFS)
 	  $(CHECK_FLOORPLAN) > $(CI_DIR)/floorplan_case.log 2>&1; then \
 	  echo "the floorplan check passed tests/cases/pin_on_wrong_edge.def"; exit 1; fi
 	grep -x 'FAIL pins: 6 pins, misplaced: sample_i\[3\] on south (wanted west)' $(CI_DIR)/floorplan_case.log
+
+# Sign-off: every level from a clean build to the stream, the whole
+# configuration, and the project's own checks. Every part runs, and any
+# that fails fails the target.
+SIGNOFF_DIR := $(BUILD)/signoff/pcc
+SIGNOFF_BUILD := FLOW_DIR=$(BUILD)/signoff/flow SYNTH_DIR=$(BUILD)/signoff/synth \
+  CHECKS_DIR=$(BUILD)/signoff/checks
+
+.PHONY: signoff
+signoff:
+	rm -rf $(BUILD)/signoff/flow $(BUILD)/signoff/synth $(BUILD)/signoff/checks
+	$(MAKE) gds $(SIGNOFF_BUILD)
+	status=0; \
+	signoff run signoff/pcc.toml -D flow_dir=$(BUILD)/signoff/flow -D synth_dir=$(BUILD)/signoff/synth \
+	  --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) -k xcheck scan-shift signoff-clocks $(SIGNOFF_BUILD) || status=1; \
+	exit $$status
+
+# clock targets on the final layout, extracted at every corner
+.PHONY: signoff-clocks
+signoff-clocks: $(REPORT_DIR)/clocks_final.rpt
+$(REPORT_DIR)/clocks_final.rpt: $(FINAL_DEF) scripts/clock_report.tcl signoff/pending
+	@$(call clock_check,$(FINAL_DEF),final,extracted)
