@@ -35,7 +35,7 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=resets", "+test=ring_resets", "+test=ring",
                  "+test=drift", "+test=window", "+test=alternate", "+test=slips",
-                 "+test=fraction", "+test=carrier"]
+                 "+test=fraction", "+test=carrier", "+test=scan"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/pcc_model.sv",

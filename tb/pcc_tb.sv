@@ -1342,26 +1342,6 @@ module pcc_tb;
     wait_ready();
     expect_register(BLANK_CODE, 16'h005a, "blank code reloaded");
 
-    // Scan shift mode: gates open, both resets held off. The specification
-    // gives no estimate for this mode, so residual data is not compared
-    // until a datapath reset after it.
-    smp_cycles(200);
-    data_held = 1'b1;
-    test_mode = 1'b1;
-    smp_cycles(300);
-    fork
-      datapath_reset(16);
-      ring_reset(4);
-      ring_stream(12, BLANK_CODE, 16'h005a);
-    join
-    smp_cycles(300);
-    test_mode = 1'b0;
-    smp_cycles(300);
-    fork
-      datapath_reset(16);
-      ring_reset(4);
-    join
-    wait_ready();
     smp_cycles(500);
   endtask
 
@@ -1831,6 +1811,39 @@ module pcc_tb;
     watch_window(4000, "loop gains with rounded shifts", 20.0);
   endtask
 
+  task automatic test_scan();
+    // Scan shift mode: gates open, both resets held off. The specification
+    // gives no estimate for this mode, so residual data is not compared
+    // until a datapath reset after it. The mode is entered in each phase.
+    power_up(40);
+    train(200, 8000);
+    for (int k = 0; k < 4; k++) begin
+      write_register(BLANK_CODE, 16'(k));
+      smp_cycles(k + 1);
+      data_held = 1'b1;
+      test_mode = 1'b1;
+      smp_cycles(500);
+      fork
+        datapath_reset(16);
+        ring_reset(4);
+        ring_stream(12, BLANK_CODE, 16'(k));
+      join
+      smp_cycles(300);
+      test_mode = 1'b0;
+      smp_cycles(300);
+      fork
+        datapath_reset(16);
+        ring_reset(4);
+      join
+      wait_ready();
+      check_defaults("after leaving scan shift mode");
+      write_constellation();
+      configure(200, 10, 0, 0, 2, 10);
+      write_register(CONTROL, CANCEL | LMS);
+      smp_cycles(3000);
+    end
+  endtask
+
   task automatic run_test();
     case (test_name)
       "workload": test_workload();
@@ -1843,6 +1856,7 @@ module pcc_tb;
       "slips": test_slips();
       "fraction": test_fraction();
       "carrier": test_carrier();
+      "scan": test_scan();
       default: fail({"no test named ", test_name});
     endcase
   endtask
