@@ -941,6 +941,14 @@ output datapath lies between the sample and residual pins. Every used macro
 face has a 60 um channel. Signals route on met1 to met4, and met5 carries
 power.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 2dfc660, with ``NUM_TAPS`` at 38 and the outline
+above. The bench then covers 97.9% of the RTL's lines and 96.9% of its
+branches. From here an RTL change needs a reason from a report, a review or
+a failing test, written in its commit.
+
 Sizing
 ------
 
