@@ -371,3 +371,29 @@ signoff:
 signoff-clocks: $(REPORT_DIR)/clocks_final.rpt
 $(REPORT_DIR)/clocks_final.rpt: $(FINAL_DEF) scripts/clock_report.tcl signoff/pending
 	@$(call clock_check,$(FINAL_DEF),final,extracted)
+
+# Hand-off views of the final layout: stream, abstract, netlist, SDC of each
+# mode, and SPEF and Liberty at each corner, with the RC rules of the clock
+# check. Each Liberty view is written in a session of its own, from the func
+# constraints without their driving cells.
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_MODEL_SDC := $(FLOW_DIR)/handoff_model.sdc
+HANDOFF_CORNERS := $(foreach item,$(CLOCK_CORNERS),$(firstword $(subst :, ,$(item))))
+HANDOFF_RC := $(foreach item,$(CLOCK_CORNERS),$(subst :, $(RC_RULES_DIR)/rules.openrcx.sky130A.,$(item)).calibre)
+HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v func.sdc shift.sdc $(TOP)_func_routed.sdc \
+  $(HANDOFF_CORNERS:%=$(TOP)_%.spef) $(HANDOFF_CORNERS:%=$(TOP)_%.lib)
+
+.PHONY: handoff
+handoff: $(FINAL_GDS) flow/handoff.tcl
+	@rm -rf $(HANDOFF_DIR)
+	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
+	cp $(FINAL_GDS) $(FUNC_SDC) constraints/shift.sdc $(HANDOFF_DIR)/
+	sed '/^ *set_driving_cell /d' $(FUNC_SDC) > $(HANDOFF_MODEL_SDC)
+	$(call run,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RC="$(HANDOFF_RC)" $(PNR_RUN) flow/handoff.tcl,handoff)
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call run,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_CORNER=$$corner HANDOFF_MODEL_SDC=$(HANDOFF_MODEL_SDC) \
+	    $(PNR_RUN) flow/handoff.tcl,handoff_$$corner); \
+	done
+	@status=0; for file in $(HANDOFF_FILES:%=$(HANDOFF_DIR)/%); do \
+	  test -s $$file || { echo "handoff: $$file is missing or empty"; status=1; }; done; \
+	  ls -l $(HANDOFF_DIR); exit $$status
