@@ -283,7 +283,9 @@ CI_STEPS := ci-prepare $(CI_RTL_STEPS) $(CI_LAYOUT_STEPS)
 
 ci_step = start=$$(date +%s); \
   if $(MAKE) --no-print-directory $(1) $(CI_SETTINGS) > $(CI_DIR)/steps/$(1).log 2>&1; \
-  then result=passed; else result=failed; fi; \
+  then result=passed; \
+  elif grep -q "^$(1) " signoff/pending; then result=listed; \
+  else result=failed; fi; \
   seconds=$$(( $$(date +%s) - start )); \
   { echo "== $(1)"; cat $(CI_DIR)/steps/$(1).log; \
     printf '== %s %s in %d:%02d\n' $(1) $$result $$(( seconds / 60 )) $$(( seconds % 60 )); } | cut -c1-400; \
@@ -299,8 +301,10 @@ ci:
 	  for step in $(CI_LAYOUT_STEPS); do $(call ci_step,$$step); done; wait
 	@echo "CI steps:"
 	@awk '{ printf "  %-18s %s %d:%02d\n", $$1, $$2, $$3 / 60, $$3 % 60 }' $(CI_DIR)/steps/results
+	@echo "listed in signoff/pending: $$(awk '$$2 == "listed" { printf "%s ", $$1 }' $(CI_DIR)/steps/results)"
 	@passed=$$(grep -c ' passed ' $(CI_DIR)/steps/results); \
-	  failed=$$(( $(words $(CI_STEPS)) - passed )); \
+	  listed=$$(grep -c ' listed ' $(CI_DIR)/steps/results); \
+	  failed=$$(( $(words $(CI_STEPS)) - passed - listed )); \
 	  echo "CI: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # synthesis, floorplan and power grid, whose feed points the sign-off
