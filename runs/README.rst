@@ -84,6 +84,17 @@ SRAMs rest on their typical-only model and are estimates.
      - 0 router, 21 ``npc.2`` in the GDS
      - 1,115,955
      - 63.5%
+   * - 6
+     - c6faba4
+     - 38 (RTL default)
+     - GDS, sign-off layout and timing groups
+     - +0.483 (func, ss)
+     - 0
+     - +0.141 (ff)
+     - 0
+     - 0
+     - 1,100,071
+     - 63.0%
 
 Cell area counts standard cells after placement, taps and macros aside.
 Utilization is cells, taps and macros over the core, as the sign-off
@@ -98,6 +109,7 @@ Records
   90,000 cells.
 * ``04-route.rst``: scan chains, clock trees and the first routed layout.
 * ``05-signoff.rst``: the first whole sign-off run, on the layout of run 4.
+* ``06-npc.rst``: the layout without the cells that broke ``npc.2``.
 
 Run 3 repeats run 2 after the RTL default moved to 38 taps, and every
 figure came out the same. Its placed DEF passed the early sign-off
