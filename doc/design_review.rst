@@ -6,7 +6,8 @@ reading only. Each fault below was shown with a worked case. The plan was
 then fixed as the last columns say, and the design specification carries the
 fixed behaviour. A second reading of the fixed plan found five more cases
 (rows 17 to 21). A row is closed only when the test or run that covers it
-exists and passes, and the status column says which of them has run.
+exists and passes. The status column names the bench run (``test=...``)
+or check that covers each row, at commit f340b20 for the bench.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ exists and passes, and the status column says which of them has run.
        given by ``-edges``. No multicycle path remains.
      - assertion in ``pcc_clocks`` (every run); generated clocks in the
        timing reports
-     - open
+     - closed: every bench run
    * - 2
      - Behind a counter and a clock mux the ``sym`` registers sat about
        1.7 ns after the counter's clock, so ``smp`` skew and crossing spread
@@ -38,7 +39,7 @@ exists and passes, and the status column says which of them has run.
        held open by ``test_mode`` in ``shift``, so one root serves all three
        clocks in both modes.
      - the latency, skew and spread script after the clock tree
-     - open
+     - open: met after routing in run 4 (0.175 ns), 0.449 ns spread in run 6
    * - 3
      - Holding the divider in reset stopped ``sym`` and ``upd``, so their
        synchronous resets never acted and working copies kept their
@@ -48,7 +49,7 @@ exists and passes, and the status column says which of them has run.
        reset length gives every ``upd`` register at least two edges.
      - bench reset runs at minimum length from a random start, on RTL and
        both netlists
-     - open
+     - closed: ``test=resets``, gate simulation in run 5
    * - 4
      - Under steady Doppler of one sign one map lookup per symbol could not
        feed the double shifts, so the read-ahead ran dry.
@@ -56,7 +57,7 @@ exists and passes, and the status column says which of them has run.
      - Two history reads (adjacent pointers lie in different macros) and two
        map lookups per symbol.
      - bench run with sustained advancing drift, bit for bit
-     - open
+     - closed: ``test=drift``
    * - 5
      - With the fraction at its wrap, slips alternate, and a rule of "every
        second slip moves the tap line" left the filter two samples off.
@@ -64,7 +65,7 @@ exists and passes, and the status column says which of them has run.
      - The shift count follows from direction and pairing (slip table of the
        design specification, corrected again in row 17).
      - bench run of alternating slips, two inside one interpolator window
-     - open
+     - closed: ``test=alternate`` (two slips cannot fall inside one window, since a slip stays pending until its mark reaches ``Y2``)
    * - 6
      - A GEO orbit's daily range change (about 7,700 symbols two-way) carried
        the read distance past either end of the history.
@@ -73,7 +74,7 @@ exists and passes, and the status column says which of them has run.
        refused and set ``WINDOW_LOW`` or ``WINDOW_HIGH``, and a
        ``DELAY_OFFSET`` write sets the distance.
      - bench runs drifting into each end, and an offset write under drift
-     - open
+     - closed: ``test=window``
    * - 7
      - A residual taken at each ``upd`` edge is always of one sample phase,
        so the taps of the other phase wandered (-9.2 dB on one phase against
@@ -83,7 +84,7 @@ exists and passes, and the status column says which of them has run.
        interpolator.
      - bench echo with different even and odd taps, residual power of both
        phases, also after an odd number of slips
-     - open
+     - closed: ``test=drift``
    * - 8
      - Two columns of four history macros with channels did not fit the
        planned core, and six macros kept a used pin face on the die edge.
@@ -91,7 +92,7 @@ exists and passes, and the status column says which of them has run.
      - Core of about 2,470 x 2,100 um, a 60 um channel on every used macro
        face, test pins on the south edge.
      - floorplan check in CI and the layout picture
-     - open
+     - closed: floorplan check in CI
    * - 9
      - The LMS needs the derotated residual, but the only rotator acts on
        the estimate; with a 10 kHz offset the taps diverged.
@@ -99,7 +100,7 @@ exists and passes, and the status column says which of them has run.
      - The update unit derotates each residual with the cosine and sine that
        rotated its estimate.
      - bench run with a carrier offset in which the taps converge
-     - open
+     - closed: ``test=carrier``
    * - 10
      - A ring reset 45 ns after a write's toggle let the datapath take the
        old value, the default or a mix of bits.
@@ -107,14 +108,14 @@ exists and passes, and the status column says which of them has run.
      - Held data and toggles are outside ``ring_rst_n``, and the datapath's
        last-seen toggle follows the request during its own reset.
      - bench ring reset in each cycle of a transfer
-     - open
+     - closed: ``test=ring_resets``
    * - 11
      - A ring-side copy of the map doubled its 4,096 flops.
      - medium
      - The map lives only in ``sym``, and a map read is fetched and answered
        on the master's repeat.
      - bench map read and write with the repeat
-     - open
+     - closed: ``test=ring``
    * - 12
      - A one-cycle slip strobe in the ``smp`` cycle that does not end on a
        ``sym`` edge was never seen while the fraction had already wrapped.
@@ -122,14 +123,14 @@ exists and passes, and the status column says which of them has run.
      - Every request into ``sym`` is held until a ``sym`` edge takes it, and
        the fraction steps only when the slipped data reaches the window.
      - bench slips whose wrap falls on each sample phase
-     - open
+     - open: about 25 slips at arbitrary phases match the model bit for bit, but no test proves both phases were hit
    * - 13
      - The sizing rule could pick an odd ``NUM_TAPS``, but the tap line and
        both trees are built on ``NUM_TAPS/2``.
      - medium
      - ``NUM_TAPS`` is even, checked at elaboration.
      - elaboration assertion in ``pcc``; the synthesis count
-     - open
+     - closed: elaboration assertion, synthesis at 38 taps
    * - 14
      - After a hold or a double shift the LMS paired residuals with a
        neighbouring symbol for the whole estimate pipeline (about 13
@@ -138,7 +139,7 @@ exists and passes, and the status column says which of them has run.
      - Residuals are ignored for 48 cycles after each applied slip and 128
        after an offset write.
      - bench slip runs, bit for bit
-     - open
+     - closed: slip runs, bit for bit
    * - 15
      - The carrier-loop count used two sets of end points, so its 10 cycles
        were 11.
@@ -146,14 +147,14 @@ exists and passes, and the status column says which of them has run.
      - Both bounds count from a port register to the first dependent residual
        leaving its register. The carrier loop is 10 cycles.
      - ``FIGURE carrier_latency_cycles`` against 12
-     - open
+     - closed: 10 cycles in ``test=workload``
    * - 16
      - Rebuilding a gap as silence needs a code whose map entry is zero.
      - low
      - The blank code's map entry must be zero, and a constellation that
        uses all 256 codes cannot mark a gap.
      - bench transmit gap with the blank code
-     - open
+     - closed: ``test=carrier``
    * - 17
      - The slip table moved the estimate by the wrong amount in all four
        cases. From the normal pairing with samples 0 and 1 sent, "shift
@@ -164,7 +165,7 @@ exists and passes, and the status column says which of them has run.
        retard from normal holds, the other two cases shift once.
      - bench slip runs checked against an ideal interpolated echo, not only
        the model
-     - open
+     - closed: ``test=slips``
    * - 18
      - An update from one residual ignores the interpolator. At a fraction of
        0.75 the weights -0.039, 0.273, 0.820 and -0.055 turn an alternating
@@ -174,7 +175,7 @@ exists and passes, and the status column says which of them has run.
        output, each weighted by the interpolator weight that the output had
        in that estimate.
      - bench LMS convergence at fractions 0.25, 0.5 and 0.75
-     - open
+     - closed: ``test=fraction``
    * - 19
      - A datapath reset caught an acknowledged map write in the
        synchronizer, so the write was lost with no copy to reload.
@@ -183,7 +184,7 @@ exists and passes, and the status column says which of them has run.
        once the datapath reports them done. A discarded access leaves no
        result, so the repeat starts it again.
      - bench datapath reset in each cycle of a map write
-     - open
+     - closed: ``test=resets``
    * - 20
      - The pairing, phase select and fraction all changed on one ``sym``
        edge, ahead of the slipped data, so the phase select reversed pairs
@@ -193,7 +194,7 @@ exists and passes, and the status column says which of them has run.
        phase select uses the pairing of the pair it outputs, and the
        fraction steps when the marked output reaches the window base.
      - bench residual through a slip, outside the ignored residuals
-     - open
+     - open: ``test=slips`` shows one large residual per advance at the port, inside the ignored residuals
    * - 21
      - Near a whole-sample delay with 0.01 sample of jitter the fraction
        wrapped back and forth, each slip costing an estimate error and a
@@ -202,4 +203,4 @@ exists and passes, and the status column says which of them has run.
      - The fraction runs from -1/8 to 9/8 before a slip, a quarter-sample
        hysteresis, and the interpolator table covers -1/4 to 5/4.
      - bench steady echo near a whole-sample delay with jitter
-     - open
+     - closed: ``test=alternate``
