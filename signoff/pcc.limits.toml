@@ -102,3 +102,20 @@ max = 4
 [[goal]]
 figure = "bench_carrier_latency_cycles"
 max = 12
+
+# outline, fixed at RTL freeze: the die that 58% utilization gave the
+# frozen RTL (2,414.08 x 2,108.00 um)
+[[goal]]
+figure = "die_area_um2"
+min = 5088000
+max = 5089000
+
+[[goal]]
+figure = "die_width_um"
+min = 2414.0
+max = 2414.2
+
+[[goal]]
+figure = "die_height_um"
+min = 2107.9
+max = 2108.1
