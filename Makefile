@@ -83,8 +83,8 @@ synth-units: $(NETLIST)
 	@grep 'FLOW-040' $(LOG_DIR)/synth_units.log
 
 # floorplan
-floorplan_SETTINGS := TECH_LEF SC_LEF TRACKS_FILE CORE_UTILIZATION MAX_ASPECT MACRO_CHANNEL \
-  MACRO_HALO CORE_MARGIN SITE TAP_CELL TAP_DISTANCE PIN_HOR_LAYER PIN_VER_LAYER \
+floorplan_SETTINGS := TECH_LEF SC_LEF TRACKS_FILE DIE_AREA CORE_AREA MACRO_CHANNEL \
+  MACRO_HALO SITE TAP_CELL TAP_DISTANCE PIN_HOR_LAYER PIN_VER_LAYER \
   HISTORY_MACRO COEF_MACRO TOOL_VERSIONS
 $(FLOW_DIR)/floorplan.odb: $(call hash,$(NETLIST) $(FUNC_SDC) flow/setup.tcl flow/floorplan.tcl) \
                            $(HASH_DIR)/floorplan.vars $(MACRO_LIBS) $(MACRO_LEFS)
@@ -346,12 +346,19 @@ ci-floorplan: $(FINAL_DEF) $(NETLIST)
 	  $(CHECK_FLOORPLAN) > $(CI_DIR)/floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|FLOORPLAN)' $(CI_DIR)/floorplan.log; exit $$status
 
-# The check must fail on a pin on the wrong edge, and name that pin alone.
+# The check must fail on a pin on the wrong edge, and name that pin alone,
+# and on an outline other than the frozen one.
 ci-floorplan-case: $(MACRO_LEFS)
 	@if CHECK_DEF=tests/cases/pin_on_wrong_edge.def NETLIST=/dev/null \
 	  $(CHECK_FLOORPLAN) > $(CI_DIR)/floorplan_case.log 2>&1; then \
 	  echo "the floorplan check passed tests/cases/pin_on_wrong_edge.def"; exit 1; fi
 	grep -x 'FAIL pins: 6 pins, misplaced: sample_i\[3\] on south (wanted west)' $(CI_DIR)/floorplan_case.log
+	@if CHECK_DEF=tests/cases/outline_wide.def NETLIST=/dev/null \
+	  $(CHECK_FLOORPLAN) > $(CI_DIR)/outline_case.log 2>&1; then \
+	  echo "the floorplan check passed tests/cases/outline_wide.def"; exit 1; fi
+	grep -x 'FAIL outline: die 0.0 0.0 2438.0 2108.0, core 10.12 10.88 2403.96 2097.12 (target die 0 0 2414.08 2108.00, core 10.12 10.88 2403.96 2097.12)' \
+	  $(CI_DIR)/outline_case.log
+	grep -x 'PASS pins: 6 pins, misplaced: none' $(CI_DIR)/outline_case.log
 
 # Sign-off: every level from a clean build to the stream, the whole
 # configuration, and the project's own checks. Every part runs, and any

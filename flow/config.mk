@@ -31,11 +31,12 @@ export DONT_USE_CELLS := sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 
 export FUNC_SDC := constraints/func.sdc
 
 # floorplan
-export CORE_UTILIZATION := 58
-export MAX_ASPECT := 1.6
+# The outline was fixed at RTL freeze (the design specification's Floorplan
+# section): 58% of the core for the frozen RTL's cells and macros.
+export DIE_AREA := 0 0 2414.08 2108.00
+export CORE_AREA := 10.12 10.88 2403.96 2097.12
 export MACRO_CHANNEL := 60
 export MACRO_HALO := 4
-export CORE_MARGIN := 10
 export SITE := unithd
 export TAP_CELL := sky130_fd_sc_hd__tapvpwrvgnd_1
 export TAP_DISTANCE := 14

@@ -48,9 +48,23 @@ set coef_master [[ord::get_db] findMaster $::env(COEF_MACRO)]
 set coef_width [microns [$coef_master getWidth]]
 set coef_height [microns [$coef_master getHeight]]
 
-# Core size. Synthesized cells and macros fill CORE_UTILIZATION percent of
-# the core. The height is that of the history stack (four macros with a
-# channel above, below and between them), in whole rows.
+# The outline is fixed. The core must still hold the history stack (four
+# macros with a channel above, below and between them) and lie on the
+# site and row grid, so a changed outline cannot pass unnoticed.
+lassign $::env(CORE_AREA) core_lx core_ly core_ux core_uy
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+set stack_height [expr {4 * $history_height + 5 * $channel}]
+if {$core_height < $stack_height} {
+  error "core height $core_height um is below the history stack's $stack_height um"
+}
+foreach {value pitch name} [list $core_lx $site_width "core x origin" $core_width $site_width "core width" \
+                                 $core_ly $row_height "core y origin" $core_height $row_height "core height"] {
+  if {abs($value / $pitch - round($value / $pitch)) > 1e-6} {
+    error "$name $value um is off the $pitch um grid"
+  }
+}
+
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -62,25 +76,11 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
-set core_height [expr {ceil((4 * $history_height + 5 * $channel) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set aspect [expr {max($core_width, $core_height) / min($core_width, $core_height)}]
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um (%.3f mm2), aspect %.2f" \
-  $cell_area $macro_area $core_width $core_height [expr {$core_width * $core_height / 1e6}] $aspect]
-if {$aspect > $::env(MAX_ASPECT)} {
-  error "core aspect $aspect is over $::env(MAX_ASPECT)"
-}
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-# The die margin is rounded up to whole sites and rows, so the core keeps
-# its size when the rows are laid.
-set core_lx [expr {ceil($::env(CORE_MARGIN) / $site_width) * $site_width}]
-set core_ly [expr {ceil($::env(CORE_MARGIN) / $row_height) * $row_height}]
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
-initialize_floorplan -site $::env(SITE) \
-  -die_area [list 0 0 [expr {$core_ux + $core_lx}] [expr {$core_uy + $core_ly}]] \
-  -core_area [list $core_lx $core_ly $core_ux $core_uy]
+initialize_floorplan -site $::env(SITE) -die_area $::env(DIE_AREA) -core_area $::env(CORE_AREA)
 source $::env(TRACKS_FILE)
 
 # Macro x positions snap down to the site grid, which only widens the

@@ -3,6 +3,8 @@
 # environment (make exports them) and the DEF in CHECK_DEF.
 
 # targets
+set target_die {0 0 2414.08 2108.00}
+set target_core {10.12 10.88 2403.96 2097.12}
 set target_utilization 58.0
 set utilization_margin 1.5
 set target_channel 60.0
@@ -119,6 +121,18 @@ if {[catch {
     }
   }
 
+  # outline, fixed at RTL freeze
+  set die_box [list [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]]
+  set core_box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+  set outline_ok 1
+  foreach value [concat $die_box $core_box] wanted [concat $target_die $target_core] {
+    if {abs($value - $wanted) > 0.001} {
+      set outline_ok 0
+    }
+  }
+  report outline $outline_ok [format "die %s, core %s (target die %s, core %s)" \
+    [join $die_box { }] [join $core_box { }] [join $target_die { }] [join $target_core { }]]
+
   # Utilization at the floorplan: synthesized cells and macros over the core.
   set netlist_area 0.0
   set netlist [open [setting NETLIST]]
@@ -133,11 +147,9 @@ if {[catch {
   }
   close $netlist
   set utilization [expr {100.0 * $netlist_area / $core_area}]
-  set setting_utilization [setting CORE_UTILIZATION]
-  report utilization [expr {$setting_utilization == $target_utilization
-    && abs($utilization - $target_utilization) <= $utilization_margin}] \
-    [format "%.1f%% of a %.0f x %.0f um core (target %.0f%%, setting %s)" $utilization \
-      [microns [$core dx]] [microns [$core dy]] $target_utilization $setting_utilization]
+  report utilization [expr {abs($utilization - $target_utilization) <= $utilization_margin}] \
+    [format "%.1f%% of a %.0f x %.0f um core (target %.0f%%)" $utilization \
+      [microns [$core dx]] [microns [$core dy]] $target_utilization]
 
   # Used macro faces: those that hold a signal pin, as placed.
   set faces_of {}

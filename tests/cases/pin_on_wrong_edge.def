@@ -3,9 +3,9 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN pcc ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 2347840 2108000 ) ;
-ROW ROW_0 unithd 10120 10880 N DO 5060 BY 1 STEP 460 0 ;
-ROW ROW_1 unithd 10120 2093840 FS DO 5060 BY 1 STEP 460 0 ;
+DIEAREA ( 0 0 ) ( 2414080 2108000 ) ;
+ROW ROW_0 unithd 10120 10880 N DO 5204 BY 1 STEP 460 0 ;
+ROW ROW_1 unithd 10120 2094400 FS DO 5204 BY 1 STEP 460 0 ;
 PINS 6 ;
     - residual_i[0] + NET residual_i[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
