@@ -332,6 +332,8 @@ module pcc #(
     .smp_clk          (smp_clk),
     .upd_clk          (upd_clk),
     .rst_dp           (rst_dp),
+    .phase            (phase),
+    .test_mode        (test_mode),
     .cfg_lms          (cfg_lms),
     .cfg_lms_step     (cfg_lms_step),
     .res_valid        (res_valid),

@@ -3,6 +3,9 @@
 // weights register takes the table row of the timing loop's mu. When a slip
 // mark moves from Y1 into Y2 the base of the window jumps by one sample, so at
 // that edge the row is taken from mu - 1 (advance) or mu + 1 (retard).
+// When an advance mark moves from Y0 into Y1 the window holds a gap of two
+// samples between Y2 and Y1, so at that edge the row is taken from the gap
+// table, with the index of mu and no slip offset.
 module pcc_interp
   import pcc_tables_pkg::*;
 (
@@ -43,16 +46,23 @@ module pcc_interp
   assign base_mark = window_mark[1];
 
   // table index
+  logic               gap_next;
   logic signed [11:0] index_wide;
   logic [7:0]         index;
   logic [47:0]        row;
 
+  // the advance mark moves from Y0 into Y1 at the next edge
+  assign gap_next = window_mark[0] == MARK_ADVANCE;
+
   always_comb begin
     index_wide = 12'($signed(mu[43:33])) + 12'sd32;
-    if (base_mark == MARK_ADVANCE) begin
-      index_wide = index_wide - 12'sd128;
-    end else if (base_mark[1]) begin
-      index_wide = index_wide + 12'sd128;
+    // the gap row takes the index of mu, without a slip offset
+    if (!gap_next) begin
+      if (base_mark == MARK_ADVANCE) begin
+        index_wide = index_wide - 12'sd128;
+      end else if (base_mark[1]) begin
+        index_wide = index_wide + 12'sd128;
+      end
     end
     if (index_wide < 12'sd0) begin
       index = 8'd0;
@@ -63,7 +73,7 @@ module pcc_interp
     end
   end
 
-  assign row = weight_row(index);
+  assign row = gap_next ? gap_weight_row(index) : weight_row(index);
 
   // window and weights
   always_ff @(posedge smp_clk) begin

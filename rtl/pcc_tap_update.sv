@@ -11,6 +11,10 @@ module pcc_tap_update #(
   input  logic                   smp_clk,
   input  logic                   upd_clk,
   input  logic                   rst_dp,
+  // phase and test_mode are read only by the simulation check of the
+  // gradient phase below
+  input  logic [1:0]             phase,
+  input  logic                   test_mode,
   input  logic                   cfg_lms,
   input  logic [4:0]             cfg_lms_step,
   input  logic                   res_valid,
@@ -204,6 +208,36 @@ module pcc_tap_update #(
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // The slot at upd edge U takes G at U+6 (smp edge 24), and the tagged
+  // output's G lands at smp edge 19 or 20, so in a cycle with phase 2 or 3.
+  // A load in any other phase means the tags have moved against the slots.
+  // That pairing is promised only in functional operation after a datapath
+  // reset taken with test_mode low, so test_mode disarms the check and only
+  // such a reset arms it again. Simulation only: no logic in synthesis.
+  logic phase_check_armed;
+
+  // a plain always, since the initial block writes the flag too
+  initial begin
+    phase_check_armed = 1'b0;
+  end
+
+  always @(posedge smp_clk) begin
+    if (test_mode) begin
+      phase_check_armed <= 1'b0;
+    end else if (rst_dp) begin
+      phase_check_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge smp_clk) begin
+    if (phase_check_armed && !rst_dp && !test_mode) begin
+      assert (gradient_load == 2'b00 || phase[1])
+        else $error("gradient loaded in phase %0d", phase);
+    end
+  end
+`endif
 
   // ---------------------------------------------------------------- upd
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write rtl/pcc_tables_pkg.sv: interpolator weights and the quarter sine."""
+"""Write rtl/pcc_tables_pkg.sv: interpolator weights, gap weights and the quarter sine."""
 import math
 import sys
 
@@ -21,6 +21,24 @@ def weights(index):
     )
 
 
+def gap_weights(index):
+    # Lagrange weights through offsets -1, 0, 2 and 3, for the cycle in which
+    # the advance mark is in Y1 and the gap lies between Y2 and Y1
+    v = index - 32
+    return (
+        round_half_away(-v * (v - 256) * (v - 384), 24576),
+        round_half_away((v + 128) * (v - 256) * (v - 384), 12288),
+        round_half_away(-(v + 128) * v * (v - 384), 12288),
+        round_half_away((v + 128) * v * (v - 256), 24576),
+    )
+
+
+def row_fields(w):
+    for x in w:
+        assert -2048 <= x <= 2047, "weight %d does not fit 12-bit signed" % x
+    return ", ".join("12'h%03x" % (x & 0xFFF) for x in w)
+
+
 def quarter_sine(index):
     return int(math.floor(1024.0 * math.sin(2.0 * math.pi * index / 1024.0) + 0.5))
 
@@ -35,10 +53,17 @@ def main():
     lines.append("  function automatic logic [47:0] weight_row(input logic [7:0] index);")
     lines.append("    case (index)")
     for index in range(192):
-        w = weights(index)
-        fields = ", ".join("12'h%03x" % (x & 0xFFF) for x in w)
-        lines.append("      8'd%d: weight_row = {%s};" % (index, fields))
+        lines.append("      8'd%d: weight_row = {%s};" % (index, row_fields(weights(index))))
     lines.append("      default: weight_row = 48'h0;")
+    lines.append("    endcase")
+    lines.append("  endfunction")
+    lines.append("")
+    lines.append("  // gap weights {w_m1, w_0, w_1, w_2} through offsets -1, 0, 2 and 3, 1024 is 1.0")
+    lines.append("  function automatic logic [47:0] gap_weight_row(input logic [7:0] index);")
+    lines.append("    case (index)")
+    for index in range(192):
+        lines.append("      8'd%d: gap_weight_row = {%s};" % (index, row_fields(gap_weights(index))))
+    lines.append("      default: gap_weight_row = 48'h0;")
     lines.append("    endcase")
     lines.append("  endfunction")
     lines.append("")
