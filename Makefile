@@ -120,7 +120,8 @@ $(FLOW_DIR)/stitch.odb: $(call hash,$(FLOW_DIR)/place.odb $(FUNC_SDC) flow/setup
 	$(call run,$(PNR_RUN) flow/stitch.tcl,stitch)
 
 # clock trees
-cts_SETTINGS := FAST_LIB CTS_MAX_SKEW SETUP_MARGIN HOLD_MARGIN DONT_USE_CELLS SETRC_FILE TIE_CELL \
+cts_SETTINGS := FAST_LIB CTS_BUFFERS CTS_ROOT_BUFFER CTS_MAX_SKEW CTS_CLUSTER_SIZE \
+  CTS_CLUSTER_DIAMETER CTS_TRUNK_LAYERS SETUP_MARGIN HOLD_MARGIN DONT_USE_CELLS SETRC_FILE TIE_CELL \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER TOOL_VERSIONS
 $(FLOW_DIR)/cts.odb: $(call hash,$(FLOW_DIR)/stitch.odb $(FUNC_SDC) flow/corners.tcl flow/cts.tcl \
                        flow/report.tcl) $(HASH_DIR)/cts.vars

@@ -66,8 +66,15 @@ export PLACE_SEED := 1
 export SCAN_CHAINS := 8
 export SCAN_PORT_BUFFER := sky130_fd_sc_hd__buf_2
 
-# clock tree and timing repair behind it
-export CTS_MAX_SKEW := 0.2
+# clock tree and timing repair behind it (the design specification's
+# Clock tree section derives these)
+export CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 \
+  sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
+export CTS_ROOT_BUFFER := sky130_fd_sc_hd__clkbuf_16
+export CTS_MAX_SKEW := 0.15
+export CTS_CLUSTER_SIZE := 40
+export CTS_CLUSTER_DIAMETER := 120
+export CTS_TRUNK_LAYERS := met3 met4
 export SETUP_MARGIN := 0.05
 export HOLD_MARGIN := 0.1
 

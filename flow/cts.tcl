@@ -7,10 +7,61 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock met3-$::env(MAX_ROUTING_LAYER)
 set_placement_padding -masters $::env(TIE_CELL) -left 1 -right 1
+set block [ord::get_db_block]
+
+# Divider gates to the centre of their own sinks. Placed as ordinary smp
+# sinks they sat near the clock port, so each divided tree had to span the
+# die from its west end.
+foreach name {u_clocks.u_sym_gate.u_cell u_clocks.u_upd_gate.u_cell} {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    error "no divider gate $name"
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr sinks
+  }
+  set old [$gate getBBox]
+  $gate setLocation [expr {round($sum_x / $sinks)}] [expr {round($sum_y / $sinks)}]
+  puts [format "Divider gate %s: %d sinks, from (%.1f, %.1f) to their centre (%.1f, %.1f) um" $name $sinks \
+    [expr {[$old xMin] / 1000.0}] [expr {[$old yMin] / 1000.0}] [expr {$sum_x / $sinks / 1000.0}] \
+    [expr {$sum_y / $sinks / 1000.0}]]
+}
+detailed_placement
 
 # One tree from smp_clk serves smp and, behind the divider gates, sym and
-# upd, so the skew limit holds across all three. ring has its own tree.
-clock_tree_synthesis -max_skew $::env(CTS_MAX_SKEW)
+# upd, so skew is held across all three. ring has its own tree. No skew is
+# spent on purpose, so the crossing registers of the three clocks stay
+# within the spread target.
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+  -max_skew $::env(CTS_MAX_SKEW) -may_skew 0 \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+
+# Trunk nets (those the tree builder gave a spaced rule) take double width
+# and spacing on met3 and met4, for less resistance and coupling on the
+# long runs to the macro columns.
+set trunk_rule {}
+foreach layer $::env(CTS_TRUNK_LAYERS) {
+  lappend trunk_rule $layer *2
+}
+create_ndr -name clock_trunk -width $trunk_rule -spacing $trunk_rule
+set trunks 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunks
+  }
+}
+puts "Clock trunk nets on the wide rule: $trunks"
 
 # The port budgets count from the registers' mean clock arrival, which the
 # constraints can only find once the tree stands.
