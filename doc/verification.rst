@@ -1,6 +1,193 @@
 Eurydome-PCC verification
 =========================
 
+Testbench
+---------
+
+The testbench (``tb/pcc_tb.sv``) drives ``pcc`` and the reference model
+(``tb/pcc_model.sv``) from the same inputs. The model is written from the
+design specification, register by register on the data path, and never from
+the RTL. In every ``smp`` cycle the bench compares ``residual_valid``,
+``symbol_phase`` and the residual data, and in every ring cycle the ring
+output. The first mismatch ends the run, because later ones follow from it.
+The model computes both interpolator tables from their Lagrange formulas, so
+the rows that the runs reach are checked against the generated tables too.
+
+The bench also builds an echo of its own. Each transmit symbol is spread by a
+sum of Gaussian pulses at a delay that follows the read distance, with a gain,
+a carrier phase and optional drift, jitter or smooth moves of the delay. A
+far-end carrier and noise can be added on top. The estimate error of a
+residual is the residual minus what was added to the echo, which is the
+ideal echo minus the cancelled estimate. The runs judge it per sample phase
+as the echo power over the error power (in dB), and around slips per
+residual.
+
+Runs
+~~~~
+
+Each run is chosen with ``+test=NAME``. All of them start from random inputs
+and apply both resets at their minimum length before use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 44 44
+
+   * - run
+     - stimulus
+     - checked besides the model
+   * - ``workload``
+     - all four controls on, far-end carrier, noise, a slow carrier offset
+       and drift, and one sample turned off the estimate's direction that a
+       shadow model does not see
+     - echo at least 20 dB below on each sample phase, and the three figures
+   * - ``resets``
+     - datapath resets in mid-traffic, in each of 48 cycles of an offset
+       write, a map write and a map read, and inside the reload
+     - defaults and pass-through after power-up, copies answered during the
+       reset, no acknowledge while not ready, the reload of every register,
+       the map kept, the taps learnt again
+   * - ``ring_resets``
+     - each reset alone, a ring reset under traffic and in each half ring
+       cycle of the same three transfers
+     - the datapath keeps its settings until the reload, no word forwarded
+       during a ring reset, every transfer acknowledged once done
+   * - ``ring``
+     - every register, unlisted addresses, words for other nodes, the whole
+       map, busy crossings, repeats, map rewrites under traffic and an
+       oversized map
+     - read data, clamping, ``BUSY``, forwarding, and residuals reaching
+       the end of their range
+   * - ``drift``
+     - different even and odd taps, then a steady advancing drift of
+       2e-4 sample per cycle
+     - echo at least 25 dB below on each sample phase, and a distance that
+       only falls
+   * - ``window``
+     - drift into each end of the read window, then an offset write
+     - ``WINDOW_LOW`` or ``WINDOW_HIGH`` set, the distance held at 16 or
+       8176, and both bits cleared by the write
+   * - ``alternate``
+     - jitter and a slow swing at a whole-sample delay, then eight sweeps of
+       half a sample either way
+     - no slip under jitter, one slip per sweep in alternate directions
+   * - ``slips``
+     - one slip of each kind with trained taps and the LMS and timing loop
+       on, then more moves until each direction has been requested in both
+       sample phases
+     - echo at least 28 dB below after each slip, the distance, the estimate
+       error bound and the phase cover (below)
+   * - ``fraction``
+     - the fraction held at 0.25, 0.5 and 0.75 with an echo that only
+       alternating taps can learn
+     - echo at least 28 dB below after convergence
+   * - ``carrier``
+     - different even and odd taps under a carrier offset of 1e-4 cycle per
+       sample, transmit gaps, the default and other loop gains
+     - echo at least 30 dB below, gaps rebuilt as silence with two blank
+       codes
+   * - ``scan``
+     - shift mode entered in each phase, with both resets inside it
+     - defaults after leaving the mode (residual data is not compared in
+       shift mode)
+
+Slips
+~~~~~
+
+We place each slip at the ``smp`` cycle that ends on the ``sym`` edge
+applying it, read from the model's request registers. Its window holds every
+residual from 60 cycles before to 60 cycles after that cycle. This covers the
+estimate pipeline from the read issue to the residual (21 cycles), the
+interpolator window (3 more) and the 48 ignored residuals, so every residual
+whose estimate the slip can touch is inside. Residuals outside every window
+are the steady state.
+
+From the reference measurement just after the timing loop is switched on to
+the end of the run, ``slips`` fails on any residual whose estimate error is
+larger than the estimate error bound of the design specification
+(*Eurydome-PCC design specification*, Ignored residuals), taken against the
+echo's RMS amplitude in that reference measurement. The check covers the
+steady state as well as the windows, and the loops may still ignore the
+residuals it judges. The run prints the largest error in each window and the
+cycle it falls in.
+
+The request of a slip is raised at the end of one ``smp`` cycle and is
+applied at the next ``sym`` edge, one or two cycles later. The run records
+``symbol_phase`` in the raising cycle and fails unless advances and retards
+have each been raised in both phases. The four planned slips of seed 1 miss
+a retard raised in phase 0, so the run keeps moving the delay by 1.25 samples
+(up to eight times, with lengths that differ) until all four combinations
+have been seen. Seed 1 needs two more moves, which bring three more slips.
+
+With seed 1 the errors are as follows. The figures in brackets are relative
+to the echo's RMS amplitude of 929 LSB.
+
+.. list-table::
+   :header-rows: 1
+
+   * - residuals
+     - without the gap table
+     - with the gap table
+   * - steady state, RMS
+     - 27.0 LSB (0.029)
+     - 27.0 LSB (0.029)
+   * - steady state, largest
+     - 161.7 LSB (0.174)
+     - 161.7 LSB (0.174)
+   * - advance from normal, largest
+     - 346.2 LSB (0.373) at +22
+     - 143.8 LSB (0.155) at +22
+   * - advance from flipped, largest
+     - 986.5 LSB (1.062) at +22
+     - 109.3 LSB (0.118) at +22
+   * - retard from normal, largest
+     - 126.5 LSB (0.136) at -44
+     - 126.5 LSB (0.136) at -44
+   * - retard from flipped, largest
+     - 86.0 LSB (0.093) at -52
+     - 86.0 LSB (0.093) at -52
+
+Only the residual at +22 changes, which is the estimate formed with the
+advance mark in ``Y1``. The retard peaks lie before the slip and belong to
+the steady state. Note that the advances reach only the gap table's rows
+near a fraction of 9/8 (176, 180 and 191 in the runs of seed 1), so the rest
+of that table is not exercised.
+
+Figures
+~~~~~~~
+
+``workload`` prints three figures, which the sign-off reads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - meaning
+     - value
+   * - ``residuals_per_kcycle``
+     - valid residuals per 1,000 ``smp`` cycles with a sample in every cycle
+     - 1000
+   * - ``sample_latency_cycles``
+     - the most cycles from a sample at the port to its residual
+     - 3
+   * - ``carrier_latency_cycles``
+     - cycles from a perturbed residual to the first residual that differs
+       from the shadow model's, which is the carrier loop's latency
+     - 10
+
+Running
+~~~~~~~
+
+The sign-off runs all eleven runs::
+
+    signoff run signoff/pcc.toml -D flow_dir=build/flow --only bench --out build/bench
+
+Its log folder holds the Verilator command for the build (``build.log.cmd``)
+and for each run (``run.test=NAME.log.cmd``). To repeat one run we build the
+same files with the same flags into a folder of our own and start the binary
+with ``+test=NAME``. ``+seed=N`` draws other stimulus with the same
+structure, and seed 1 is the one that the sign-off uses. Each run takes
+about a second.
+
 Four-state reset check
 ----------------------
 

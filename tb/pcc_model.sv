@@ -85,21 +85,30 @@ module pcc_model #(
     return value;
   endfunction
 
-  // tables, unpacked once
-  int weight_m1 [192];
-  int weight_0 [192];
-  int weight_1 [192];
-  int weight_2 [192];
+  // Interpolator weights are computed from their Lagrange formulas rather than
+  // taken from the table package, so a fault in the generated tables shows
+  // up as a mismatch. Table 1 is the gap table. Terms are w_m1, w_0, w_1, w_2.
+  int weight [2][192][4];
   int sine [257];
 
+  function automatic int round_away(input longint numerator, input longint denominator);
+    longint size = numerator < 0 ? -numerator : numerator;
+    longint rounded = (2 * size + denominator) / (2 * denominator);
+    return int'(numerator < 0 ? -rounded : rounded);
+  endfunction
+
   initial begin
-    logic [47:0] row;
+    longint v;
     for (int u = 0; u < 192; u++) begin
-      row = weight_row(8'(u));
-      weight_m1[u] = int'($signed(row[47:36]));
-      weight_0[u] = int'($signed(row[35:24]));
-      weight_1[u] = int'($signed(row[23:12]));
-      weight_2[u] = int'($signed(row[11:0]));
+      v = longint'(u) - 32;
+      weight[0][u][0] = round_away(-v * (v - 128) * (v - 256), 12288);
+      weight[0][u][1] = round_away((v + 128) * (v - 128) * (v - 256), 4096);
+      weight[0][u][2] = round_away(-(v + 128) * v * (v - 256), 4096);
+      weight[0][u][3] = round_away((v + 128) * v * (v - 128), 12288);
+      weight[1][u][0] = round_away(-v * (v - 256) * (v - 384), 24576);
+      weight[1][u][1] = round_away((v + 128) * (v - 256) * (v - 384), 12288);
+      weight[1][u][2] = round_away(-(v + 128) * v * (v - 384), 12288);
+      weight[1][u][3] = round_away((v + 128) * v * (v - 256), 24576);
     end
     for (int i = 0; i < 257; i++) sine[i] = int'(quarter_sine(9'(i)));
   end
@@ -254,6 +263,7 @@ module pcc_model #(
   int          window_q [4];
   int          window_mark [4];
   int          weight_index;
+  int          weight_table;
 
   int          interp_product [8];
   int          z_i;
@@ -344,6 +354,7 @@ module pcc_model #(
   int          derotated_q [32];
   logic        derotated_usable [32];
   int          weight_record [32];
+  int          table_record [32];
 
   // ---------------------------------------------------------------------
   // datapath: smp, sym and upd registers
@@ -666,13 +677,7 @@ module pcc_model #(
           usable = slot_lms[slot_pointer];
           for (int j = 0; j < 4; j++) begin
             record = (first + j) & 31;
-            index = weight_record[record];
-            case (j)
-              0: scaled = weight_2[index];
-              1: scaled = weight_1[index];
-              2: scaled = weight_0[index];
-              default: scaled = weight_m1[index];
-            endcase
+            scaled = weight[table_record[record]][weight_record[record]][3 - j];
             record = (first + j + 6) & 31;
             gradient_i += scaled * derotated_i[record];
             gradient_q += scaled * derotated_q[record];
@@ -732,6 +737,7 @@ module pcc_model #(
         window_mark[j] <= 0;
       end
       weight_index <= 32;
+      weight_table <= 0;
       for (int j = 0; j < 8; j++) interp_product[j] <= 0;
       z_i <= 0;
       z_q <= 0;
@@ -816,16 +822,13 @@ module pcc_model #(
       else if (sum > 191) index = 191;
       else index = int'(sum);
       weight_index <= index;
+      weight_table <= window_mark[0] == 1 ? 1 : 0;
 
       // interpolator products and estimate
-      interp_product[0] <= weight_m1[weight_index] * window_i[3];
-      interp_product[1] <= weight_0[weight_index] * window_i[2];
-      interp_product[2] <= weight_1[weight_index] * window_i[1];
-      interp_product[3] <= weight_2[weight_index] * window_i[0];
-      interp_product[4] <= weight_m1[weight_index] * window_q[3];
-      interp_product[5] <= weight_0[weight_index] * window_q[2];
-      interp_product[6] <= weight_1[weight_index] * window_q[1];
-      interp_product[7] <= weight_2[weight_index] * window_q[0];
+      for (int j = 0; j < 4; j++) begin
+        interp_product[j] <= weight[weight_table][weight_index][j] * window_i[3 - j];
+        interp_product[j + 4] <= weight[weight_table][weight_index][j] * window_q[3 - j];
+      end
       sum = longint'(interp_product[0]) + interp_product[1] + interp_product[2] + interp_product[3];
       z_i <= int'(saturate(round_shift(sum, 10), 16));
       sum = longint'(interp_product[4]) + interp_product[5] + interp_product[6] + interp_product[7];
@@ -955,6 +958,7 @@ module pcc_model #(
 
       // records for the gradient
       weight_record[cycle] <= weight_index;
+      table_record[cycle] <= weight_table;
       derotated_i[cycle] <= int'(round_shift(longint'(res_i) * residual_cos + longint'(res_q) * residual_sin, 10));
       derotated_q[cycle] <= int'(round_shift(longint'(res_q) * residual_cos - longint'(res_i) * residual_sin, 10));
       derotated_usable[cycle] <= res_valid && !ignore;

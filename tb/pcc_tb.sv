@@ -436,6 +436,122 @@ module pcc_tb;
   bit shadow_compare = 1'b0;
 
   // ---------------------------------------------------------------------
+  // slips and the estimate error around them
+  //
+  // A slip is placed at the cycle that ends on the sym edge applying it. Its
+  // window holds the residuals from SLIP_SPAN cycles before to SLIP_SPAN
+  // after, which covers the estimate pipeline (21 cycles), the window (3)
+  // and the ignored residuals (48). Residuals outside every window are the
+  // steady state.
+
+  localparam int SLIP_SPAN = 60;
+
+  // Estimate error bound: no judged residual, at a slip or in steady state,
+  // may be further from the ideal echo than 0.25 of the echo's RMS amplitude.
+  localparam real ESTIMATE_BOUND = 0.25;
+
+  typedef struct {
+    int  at;
+    bit  advance;
+    bit  flipped;
+    bit  raised_phase;
+    real peak;
+    int  peak_offset;
+  } slip_record;
+
+  slip_record slips [$];
+  bit request_before = 1'b0;
+  bit phase_before = 1'b0;
+  bit raised_phase = 1'b0;
+  bit slip_covered [2][2];
+
+  bit judging = 1'b0;
+  real error_bound = 0.0;
+  real error_at [128];
+  real echo_power_at [128];
+  bit recorded_at [128];
+  int steady_count = 0;
+  real steady_error_power = 0.0;
+  real steady_echo_power = 0.0;
+  real steady_peak = 0.0;
+  int steady_peak_at = 0;
+  int over_bound = 0;
+
+  function automatic string offset_text(input int offset);
+    if (offset < 0) return $sformatf("%0d", offset);
+    return $sformatf("+%0d", offset);
+  endfunction
+
+  function automatic string slip_name(input slip_record slip);
+    string direction = "retard";
+    string pairing = "normal";
+    if (slip.advance) direction = "advance";
+    if (slip.flipped) pairing = "flipped";
+    return {direction, " from ", pairing};
+  endfunction
+
+  // The request registers are read from the model. A request is first seen
+  // in the cycle after the one that raised it, and is applied in the first
+  // cycle that ends on a sym edge.
+  task automatic watch_slips();
+    bit request = model.slip_advance || model.slip_retard;
+    if (!smp_compare || since_release < 0 || test_mode) begin
+      request_before = 1'b0;
+      return;
+    end
+    if (request && !request_before) raised_phase = phase_before;
+    if (request && dut_symbol_phase === 1'b1) begin
+      slip_record slip;
+      slip.at = cycle;
+      slip.advance = model.slip_advance;
+      slip.flipped = model.pairing;
+      slip.raised_phase = raised_phase;
+      slip.peak = 0.0;
+      slip.peak_offset = 0;
+      slips.push_back(slip);
+      slip_covered[int'(slip.advance)][int'(raised_phase)] = 1'b1;
+    end
+    request_before = request;
+    phase_before = dut_symbol_phase;
+  endtask
+
+  // Judge each residual once every slip that could be near it is known.
+  task automatic judge_residual();
+    int at = cycle - SLIP_SPAN - 1;
+    int slot = at & 127;
+    int near = -1;
+    real size;
+    if (!recorded_at[slot]) return;
+    recorded_at[slot] = 1'b0;
+    size = error_at[slot];
+    foreach (slips[k])
+      if (at - slips[k].at <= SLIP_SPAN && slips[k].at - at <= SLIP_SPAN) near = k;
+    if (near < 0) begin
+      steady_count++;
+      steady_error_power += size * size;
+      steady_echo_power += echo_power_at[slot];
+      if (size > steady_peak) begin
+        steady_peak = size;
+        steady_peak_at = at;
+      end
+    end else if (size > slips[near].peak) begin
+      slips[near].peak = size;
+      slips[near].peak_offset = at - slips[near].at;
+    end
+    if (size > error_bound) begin
+      over_bound++;
+      if (over_bound <= 20) begin
+        if (near < 0)
+          fail($sformatf("estimate error %0.1f above the bound of %0.1f in cycle %0d, no slip near", size,
+                         error_bound, at));
+        else
+          fail($sformatf("estimate error %0.1f above the bound of %0.1f at cycle %s of the %s",
+                         size, error_bound, offset_text(at - slips[near].at), slip_name(slips[near])));
+      end
+    end
+  endtask
+
+  // ---------------------------------------------------------------------
   // falling edge of smp: check the outputs of the cycle, then drive inputs
 
   always @(negedge smp_clk) begin
@@ -465,7 +581,9 @@ module pcc_tb;
 
     compare_smp();
     check_ports();
+    watch_slips();
     watch_residual();
+    judge_residual();
     drive_smp();
   endtask
 
@@ -541,6 +659,7 @@ module pcc_tb;
     end
 
     // estimate error against the ideal echo
+    recorded_at[cycle & 127] = 1'b0;
     if (since_release < 3 || reset_at[back] || !dut_residual_valid) return;
     if (dut_residual_i == 14'h1fff || dut_residual_i == 14'h2000 || dut_residual_q == 14'h1fff
         || dut_residual_q == 14'h2000) saturated++;
@@ -549,6 +668,11 @@ module pcc_tb;
     error = error_i * error_i + error_q * error_q;
     echo = echo_i_at[back] * echo_i_at[back] + echo_q_at[back] * echo_q_at[back];
     p = int'(phase_at[back]);
+    if (judging) begin
+      error_at[cycle & 127] = $sqrt(error);
+      echo_power_at[cycle & 127] = echo;
+      recorded_at[cycle & 127] = 1'b1;
+    end
     if (measuring) begin
       echo_power[p] += echo;
       error_power[p] += error;
@@ -1720,6 +1844,23 @@ module pcc_tb;
                      distance_low, distance_high));
   endtask
 
+  function automatic bit slips_covered();
+    return slip_covered[0][0] && slip_covered[0][1] && slip_covered[1][0] && slip_covered[1][1];
+  endfunction
+
+  task automatic report_slips();
+    real echo = $sqrt(steady_echo_power / real'(steady_count));
+    note($sformatf("steady state: %0d residuals, echo RMS amplitude %0.1f, estimate error RMS %0.2f (%0.4f of the echo), largest %0.2f (%0.4f) in cycle %0d",
+                   steady_count, echo, $sqrt(steady_error_power / real'(steady_count)),
+                   $sqrt(steady_error_power / real'(steady_count)) / echo, steady_peak, steady_peak / echo,
+                   steady_peak_at));
+    if (over_bound > 0) note($sformatf("%0d residuals above the bound in all", over_bound));
+    foreach (slips[k])
+      note($sformatf("slip %0d in cycle %0d, %s, raised in phase %0d: largest estimate error %0.2f (%0.4f of the echo) at cycle %s",
+                     k, slips[k].at, slip_name(slips[k]), slips[k].raised_phase, slips[k].peak,
+                     slips[k].peak / echo, offset_text(slips[k].peak_offset)));
+  endtask
+
   task automatic test_slips();
     int expected [4] = '{64, 63, 64, 64};
     real moves [4] = '{-1.2, -1.0, 1.0, 1.0};
@@ -1733,6 +1874,9 @@ module pcc_tb;
     write_register(CONTROL, CANCEL | LMS | TIMING);
     measure(2000);
     start_bursts(0.09 * (echo_power[0] + echo_power[1]) / real'(measured[0] + measured[1]));
+    error_bound = ESTIMATE_BOUND * $sqrt((echo_power[0] + echo_power[1]) / real'(measured[0] + measured[1]));
+    note($sformatf("estimate error bound %0.1f", error_bound));
+    judging = 1'b1;
     for (int k = 0; k < 4; k++) begin
       int bursts_before = burst_count;
       move_delay(moves[k], 6000);
@@ -1745,6 +1889,25 @@ module pcc_tb;
     end
     if (burst_longest > 48) fail($sformatf("large estimate errors over %0d cycles around a slip", burst_longest));
     watch_bursts = 1'b0;
+
+    // Further moves until each direction has had its request raised in both
+    // sample phases. The phase falls where the fraction crosses its level,
+    // so the move lengths differ to move the crossing.
+    for (int k = 0; k < 8 && !slips_covered(); k++) begin
+      bit advance = !(slip_covered[1][0] && slip_covered[1][1]);
+      move_delay(advance ? -1.25 : 1.25, 8000 + 173 * k);
+      smp_cycles(2000);
+      note($sformatf("move %0d for the phase cover, %0d slips so far", k + 1, slips.size()));
+    end
+    smp_cycles(SLIP_SPAN + 2);
+    judging = 1'b0;
+    report_slips();
+    for (int phase = 0; phase < 2; phase++) begin
+      if (!slip_covered[1][phase])
+        fail($sformatf("no advance had its request raised in a cycle with symbol_phase %0d", phase));
+      if (!slip_covered[0][phase])
+        fail($sformatf("no retard had its request raised in a cycle with symbol_phase %0d", phase));
+    end
   endtask
 
   task automatic test_fraction();
