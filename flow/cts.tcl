@@ -29,10 +29,11 @@ foreach name {u_clocks.u_sym_gate.u_cell u_clocks.u_upd_gate.u_cell} {
     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
     incr sinks
   }
-  set old [$gate getBBox]
+  set from_x [expr {[[$gate getBBox] xMin] / 1000.0}]
+  set from_y [expr {[[$gate getBBox] yMin] / 1000.0}]
   $gate setLocation [expr {round($sum_x / $sinks)}] [expr {round($sum_y / $sinks)}]
   puts [format "Divider gate %s: %d sinks, from (%.1f, %.1f) to their centre (%.1f, %.1f) um" $name $sinks \
-    [expr {[$old xMin] / 1000.0}] [expr {[$old yMin] / 1000.0}] [expr {$sum_x / $sinks / 1000.0}] \
+    $from_x $from_y [expr {$sum_x / $sinks / 1000.0}] \
     [expr {$sum_y / $sinks / 1000.0}]]
 }
 detailed_placement

@@ -8,6 +8,18 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock met3-$::env(MAX_ROUTING_LAYER)
 
+# Each synchronizer's first stage drives its second stage by a bare wire,
+# so the settling time is not spent in buffers that repair would add.
+set block [ord::get_db_block]
+set held 0
+foreach inst [$block getInsts] {
+  if {[regexp {\.stage1(\\\[\d+\\\])?\$} [$inst getName]]} {
+    [[$inst findITerm Q] getNet] setDoNotTouch 1
+    incr held
+  }
+}
+puts "Synchronizer first-stage nets held: $held"
+
 # Every port that switches gets a buffer of its own, and every tie load a
 # tie cell of its own.
 buffer_ports

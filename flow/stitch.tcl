@@ -11,6 +11,16 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# The synchronizer nets that placement held take a scan load here, so they
+# are freed for the stitch and held again before the checkpoint.
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} {
+    $net setDoNotTouch 0
+    lappend held_nets $net
+  }
+}
+
 proc plain_name {inst} {
   return [string map {\\ {}} [$inst getName]]
 }
@@ -261,5 +271,8 @@ lassign [enable_tree [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet] 0] sin
 puts "Scan enable tree: $sinks sinks, $buffers buffers and inverters, $depth levels"
 
 # checkpoint
+foreach net $held_nets {
+  $net setDoNotTouch 1
+}
 write_db $::env(FLOW_DIR)/stitch.odb
 write_def $::env(FLOW_DIR)/stitch.def
