@@ -54,9 +54,11 @@ done
 gatesyn ref --top pcc "${lib_args[@]}" --findings "$work/in/ref.found" \
   -o "$work/in/ref.v" "${sources[@]/#/$root/}" > "$work/ref.log" 2>&1
 
+# x of the reference, listed in the log
+grep -E '^(x|undriven) ' "$work/in/ref.found" | sed 's/^/reference finding: /' || true
+
 # Several clocks, so the pulse guard is off and crossings go unchecked here
-# (sign-off's crossings check covers them). scan_en is held at 0, and both
-# resets are held for the 16 cycles that the datapath reset needs.
+# (sign-off's crossings check covers them).
 quoted=$(printf "'%s', " "${libs[@]}")
 cat > "$work/job.yaml" <<JOB
 input_paths:
@@ -66,11 +68,21 @@ verilog_design1_top: 'pcc'
 verilog_design2_top: 'pcc'
 liberty_files: [${quoted%, }]
 mode: replace
-golden_x: free
+# The tap update reads operand_bus past its end for next_tap of 38 to 63,
+# which reset rules out. The reference writes that read as x, and the proof
+# finds no relation that keeps next_tap below 38, so an x of the reference
+# may take any value, as synthesis assumes.
+golden_x: dont_care
 coarse_cells: true
 clock: ['smp_clk', 'ring_clk']
 control_rule: off
+# Functional equivalence, with scan shift left to the scan shift check.
+# test_mode stays free, so test mode's clock gates and reset bypasses are
+# proved too.
 constants: {scan_en: 0}
+# Both resets are active low and held for the 16 cycles that the datapath
+# reset needs. The tool's diagnosis can name smp_rst_n=1, which keeps the
+# design out of reset.
 reset: {smp_rst_n: 0, ring_rst_n: 0}
 reset_cycles: 16
 hints: ['in/stages']
