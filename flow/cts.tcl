@@ -70,7 +70,14 @@ set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
 
+# test_mode is held at 0 by case analysis, and the estimate gives its nets
+# no wire at all, yet the moved divider gates now read it from mid-die.
+# Its nets are freed for the slew repair alone.
+unset_case_analysis [get_ports test_mode]
+estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports test_mode]
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
