@@ -977,6 +977,111 @@ output datapath lies between the sample and residual pins. Every used macro
 face has a 60 um channel. Signals route on met1 to met4, and met5 carries
 power.
 
+Clock tree
+----------
+
+One tree from ``smp_clk`` serves ``smp`` and, behind the two divider gates,
+``sym`` and ``upd``. The targets are an insertion delay of at most 4.5 ns on
+each of the three, a skew of at most 0.6 ns within each, and a latency
+spread of at most 0.3 ns between the launch and capture registers of every
+crossing among them, at ss, tt and ff. The spread is the tightest: every
+``sym`` register that ``smp`` logic reads (and the other way round) must sit
+within 0.3 ns of its partner, so the three trees have to be one balanced
+tree, not three trees that each meet their own skew.
+
+The clock port stands on the west edge (at y = 1,685 um), with the sample
+and residual pins. Most sinks lie elsewhere:
+
+.. list-table:: Sinks after placement (run 8)
+   :header-rows: 1
+
+   * - clock
+     - registers and macro pins
+     - where
+   * - ``smp``
+     - 1,951
+     - output datapath and loops, west half
+   * - ``sym``
+     - 6,998, with both clock pins of the eight history SRAMs
+     - tap slices across the die, SRAM columns at the east edge
+   * - ``upd``
+     - 1,438, with both clock pins of the two coefficient SRAMs
+     - update unit and coefficient SRAMs, south-west
+   * - ``ring``
+     - 175
+     - ring node, south-west, its own tree from ``ring_clk``
+
+Placement puts the divider gates next to the clock port, since to the
+placer they are two ordinary ``smp`` sinks (both at x = 233 um in run 8). Each divided tree then had to cross the whole die from its west end,
+and the tree builder padded the ``smp`` branches to match. The clock step
+therefore finds each gate by name, averages the positions of the sinks on
+its output net, and moves the gate there before the tree is built: the
+``sym`` gate to (793, 1531) um and the ``upd`` gate to (667, 900) um in run
+8. The trunk from the port to the two gates and on to the macro columns is
+routed on met3 and met4 (clock routing layers) and the nets that the tree
+builder marks as trunk (20 in run 8) take a rule of double width and double
+spacing on both layers. Double width halves the resistance of the long
+runs, and double spacing keeps the coupling to signal wires, which the
+placement estimate cannot see, small enough that the tree keeps its
+balance after routing.
+
+The tree is built from ``clkbuf_8``, ``clkbuf_16``, ``clkinv_8`` and
+``clkinv_16`` only, with a ``clkbuf_16`` at the root. The stock choice also
+took data buffers, ``bufbuf`` cells and low-power clock inverters, whose
+delays scale differently from ss to ff, so a tree balanced at one corner
+drifted at the others. Sinks are clustered 40 to a leaf within 120 um. A
+leaf then drives about 0.1 pF and keeps a slew of about 0.17 ns at ss, and
+the tree needs fewer levels than with the stock 17 to 20 sinks a leaf. The
+skew limit is 0.15 ns, with no skew spent on purpose. Skew on purpose is
+what moved the history SRAMs' write clocks 0.45 ns ahead of the flops in
+run 6 and broke the spread target. 0.15 ns leaves the rest of the 0.3 ns
+spread for routing and extraction, which added up to about 0.15 ns on
+these trees.
+
+The SRAM clock pins are sinks of the same tree, each with a leaf driver of
+its own, because their two pins lie 500 um apart on opposite faces. After
+the tree, on placement estimates, the read clock of ``u_history.ram[5]`` is
+still the last ``sym`` arrival at every corner. After routing, on extracted
+wires, the SRAM pins are among the earliest. Both lie within the targets:
+
+.. list-table:: Clock targets of run 8 (worst of the three clocks, ns)
+   :header-rows: 1
+
+   * - stage, corner
+     - insertion (4.5)
+     - skew (0.6)
+     - spread (0.3)
+   * - tree, ss
+     - 4.029
+     - 0.354
+     - 0.276
+   * - tree, tt
+     - 2.365
+     - 0.225
+     - 0.203
+   * - tree, ff
+     - 1.663
+     - 0.161
+     - 0.176
+   * - routed, ss
+     - 3.721
+     - 0.312
+     - 0.232
+   * - routed, tt
+     - 2.058
+     - 0.185
+     - 0.155
+   * - routed, ff
+     - 1.382
+     - 0.124
+     - 0.129
+
+The figures come from ``scripts/clock_report.tcl``, which takes each
+register's arrival midway between its early and late values, as the port
+budgets do: after the tree on placement estimates, and on the final layout
+extracted with each corner's RC rules. The insertion delay keeps 0.47 ns of
+margin at ss after the tree and 0.78 ns after routing.
+
 RTL freeze
 ----------
 
