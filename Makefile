@@ -396,10 +396,11 @@ HANDOFF_FILES := $(TOP).gds $(TOP).lef $(TOP).v func.sdc shift.sdc $(TOP)_func_r
   $(HANDOFF_CORNERS:%=$(TOP)_%.spef) $(HANDOFF_CORNERS:%=$(TOP)_%.lib)
 
 .PHONY: handoff
-handoff: $(FINAL_GDS) flow/handoff.tcl
+handoff: $(FINAL_GDS) flow/handoff.tcl flow/handoff_pins.py
 	@rm -rf $(HANDOFF_DIR)
 	@mkdir -p $(HANDOFF_DIR) $(LOG_DIR)
-	cp $(FINAL_GDS) $(FUNC_SDC) constraints/shift.sdc $(HANDOFF_DIR)/
+	cp $(FUNC_SDC) constraints/shift.sdc $(HANDOFF_DIR)/
+	HANDOFF_DIR=$(HANDOFF_DIR) klayout -zz -r flow/handoff_pins.py
 	sed '/^ *set_driving_cell /d' $(FUNC_SDC) > $(HANDOFF_MODEL_SDC)
 	$(call run,HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_RC="$(HANDOFF_RC)" $(PNR_RUN) flow/handoff.tcl,handoff)
 	for corner in $(HANDOFF_CORNERS); do \

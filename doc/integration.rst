@@ -69,7 +69,9 @@ every file below is present and non-empty.
    * - file
      - content
    * - ``pcc.gds``
-     - the flow's stream, merged with the cell and SRAM layouts
+     - the flow's stream, merged with the cell and SRAM layouts, with every
+       port shape copied from the pin datatype (16) to the drawing datatype
+       (20), so that the top's router finds drawn metal at each port
    * - ``pcc.lef``
      - abstract with the signal pins on met2 and met3, ``VDD`` and ``VSS``
        on the met5 straps, obstructions over the whole block on met1 to met4
