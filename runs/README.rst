@@ -2,7 +2,7 @@ Runs
 ====
 
 Runs 1 to 3 are ``make place`` (and ``make picture``) in a clean export of
-the commit named, so every figure belongs to committed files. Run 4 is
+the commit named, so every figure belongs to committed files. Runs 4 to 8 are
 ``make gds`` in the checkout at the commit named. Up to placement timing is at the
 slow corner (``ss_100C_1v60``, SRAMs on their typical view with the 10%
 derate of the constraints), with ideal clocks and wires estimated from the
@@ -95,6 +95,28 @@ SRAMs rest on their typical-only model and are estimates.
      - 0
      - 1,100,071
      - 63.0%
+   * - 7
+     - 4123ee6
+     - 38 (RTL default)
+     - GDS, every sign-off group but the function checks
+     - +0.504 (func, ss)
+     - 0
+     - +0.144 (ff)
+     - 0
+     - 0
+     - 1,111,134
+     - 63.4%
+   * - 8
+     - fe9b029
+     - 38 (RTL default)
+     - GDS, whole sign-off run with ``--record``
+     - +0.596 (func, ss)
+     - 0
+     - +0.148 (ff)
+     - 0
+     - 0
+     - 1,108,217
+     - 63.4%
 
 Cell area counts standard cells after placement, taps and macros aside.
 Utilization is cells, taps and macros over the core, as the sign-off
@@ -110,11 +132,14 @@ Records
 * ``04-route.rst``: scan chains, clock trees and the first routed layout.
 * ``05-signoff.rst``: the first whole sign-off run, on the layout of run 4.
 * ``06-npc.rst``: the layout without the cells that broke ``npc.2``.
+* ``07-clock-tree.rst``: the fixed outline, the designed clock tree and a
+  slew miss on ``test_mode``.
+* ``08-signoff.rst``: the whole sign-off run on the final layout.
 
 Run 3 repeats run 2 after the RTL default moved to 38 taps, and every
 figure came out the same. Its placed DEF passed the early sign-off
 (placement, constrained, sdc and exceptions).
 
-``layout.png`` is drawn by ``make picture`` from the final DEF of run 4.
+``layout.png`` is drawn by ``make picture`` from the final DEF of run 8.
 It shows the placement density in 40 um bins over the macros, filler cells
 included, so the rows read as nearly full.
