@@ -56,4 +56,4 @@ change to the design or the draw.
      - 0.27% (4.9 mV)
    * - mutants caught, all and control
      - not run
-     - 25 of 30 and at least 70% of 20
+     - 25 of 30 (83.3%), control 19 of 20 (95%)
