@@ -35,11 +35,15 @@ or check that covers each row, at commit f340b20 for the bench.
        1.7 ns after the counter's clock, so ``smp`` skew and crossing spread
        could not both be met.
      - high
-     - ``sym`` and ``upd`` are ``sdlclkp`` gates placed as ``smp`` sinks and
-       held open by ``test_mode`` in ``shift``, so one root serves all three
-       clocks in both modes.
-     - the latency, skew and spread script after the clock tree
-     - open: met after routing in run 4 (0.175 ns), 0.449 ns spread in run 6
+     - ``sym`` and ``upd`` are ``sdlclkp`` gates held open by ``test_mode``
+       in ``shift``, so one root serves all three clocks in both modes. The
+       clock step moves each gate to the centre of its own sinks and builds
+       one balanced tree with no skew on purpose (design specification,
+       Clock tree).
+     - the latency, skew and spread script after the clock tree and on the
+       extracted final layout, at ss, tt and ff
+     - closed: run 8 meets all three targets at every corner after the tree
+       and after routing (spread 0.23 ns at ss, routed)
    * - 3
      - Holding the divider in reset stopped ``sym`` and ``upd``, so their
        synchronous resets never acted and working copies kept their
