@@ -52,11 +52,11 @@ and apply both resets at their minimum length before use.
      - the datapath keeps its settings until the reload, no word forwarded
        during a ring reset, every transfer acknowledged once done
    * - ``ring``
-     - every register, unlisted addresses, words for other nodes, the whole
-       map, busy crossings, repeats, map rewrites under traffic and an
-       oversized map
-     - read data, clamping, ``BUSY``, forwarding, and residuals reaching
-       the end of their range
+     - every register, unlisted addresses and aliases, words for other
+       nodes, the whole map, busy crossings, repeats, map rewrites under
+       traffic and an oversized map
+     - read data, clamping, ``BUSY``, forwarding, every copy after each
+       write, and tree sums and residuals beyond the end of their range
    * - ``drift``
      - different even and odd taps, then a steady advancing drift of
        2e-4 sample per cycle
@@ -82,13 +82,61 @@ and apply both resets at their minimum length before use.
      - echo at least 28 dB below after convergence
    * - ``carrier``
      - different even and odd taps under a carrier offset of 1e-4 cycle per
-       sample, transmit gaps, the default and other loop gains
+       sample, transmit gaps, the default and other loop gains, then
+       carrier shifts of 0 and 1
      - echo at least 30 dB below, gaps rebuilt as silence with two blank
        codes
    * - ``scan``
-     - shift mode entered in each phase, with both resets inside it
+     - shift mode entered in each phase, with both resets inside it, and
+       entered in each phase during the coefficient clear
      - defaults after leaving the mode (residual data is not compared in
-       shift mode)
+       shift mode), and ``CLEARED`` at the rate of an open ``upd`` gate
+
+Register copies
+~~~~~~~~~~~~~~~
+
+In ``ring`` every write to a register from 0x000 to 0x005 is followed by a
+read of all six copies. Each written value differs from every other copy in
+each field that it could reach (the low five bits, and bits 12:8 for the
+wide registers), so a write that also lands on a second copy is always
+seen. Writes to 0x006 to 0x00F, to the same low addresses with upper
+address bits set (0x04x, 0x20x, 0x38x), to another node and with ``ACK``
+already set must leave every copy as it was.
+
+Carrier gains
+~~~~~~~~~~~~~
+
+The last part of ``carrier`` runs 2,000 cycles each with ``CARRIER_GAIN``
+at KP 0, KP 1, KI 0 and KI 1. With a shift of 0 the term is ``err_c`` times
+2^8 with nothing added, and with a shift of 1 the rounding half is the one
+bit shifted out. Elsewhere the carrier loop runs only with shifts from 2 to
+20. With KI at 0 or 1 the loop loses lock, so only the model judges those
+residuals. With KP at 0 it holds the echo about 33 dB below.
+
+Shift mode
+~~~~~~~~~~
+
+Residual data is not compared in shift mode, so the one ``upd`` process whose
+timing the bench sees there is the coefficient clear, through
+``STATUS.CLEARED``. Both resets are held off in the mode, so ``scan``
+releases a datapath reset in functional mode, enters shift mode 4 to 7
+cycles later (one entry per phase) and polls ``STATUS``. With the ``upd``
+gate held open the clear writes one address per ``smp`` cycle, so
+``CLEARED`` must be read within 38 ``smp`` cycles and six ring cycles of
+entering the mode (645 ns), and must still be 0 at the first read. With seed
+1 it is read after 475 to 557 ns. A gate that passed only every fourth pulse
+would need about 1.3 us.
+
+Faults seen only during a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A register of the estimate path (a tree output or an interpolator product)
+that loads its data instead of zero while ``rst_dp`` is high cannot be seen
+at the ports. Its sources are cleared at the first edges of the reset, so it
+holds zero again within four ``smp`` cycles, well inside the minimum of 16.
+Even after a shorter reset the estimate would not show, because
+``CONTROL`` returns to its default, so cancellation and both loops stay off
+until the reload writes ``CONTROL`` hundreds of cycles later.
 
 Slips
 ~~~~~
@@ -151,6 +199,14 @@ advance mark in ``Y1``. The retard peaks lie before the slip and belong to
 the steady state. Note that the advances reach only the gap table's rows
 near a fraction of 9/8 (176, 180 and 191 in the runs of seed 1), so the rest
 of that table is not exercised.
+
+The rows below 32 (a fraction below 0) cannot be reached by any stimulus.
+An advance is requested only with ``mu`` at 9/8 or more, and the ignore
+counter is loaded with 48 at the edge that applies it, so the timing error
+is gated until the mark has passed ``Y2``. Apart from the few residuals
+already in the loop when the counter is loaded, ``mu`` can then move only by
+``omega`` (at most 2^-9 sample a cycle) until the gap row is loaded, and it
+stays above 1. These are the only rows where ``w_m1`` is positive.
 
 Figures
 ~~~~~~~

@@ -581,6 +581,7 @@ module pcc_tb;
 
     compare_smp();
     check_ports();
+    watch_tree();
     watch_slips();
     watch_residual();
     judge_residual();
@@ -615,6 +616,21 @@ module pcc_tb;
         fail($sformatf("residual_valid %0d but sample_valid was %0d three cycles before",
                        dut_residual_valid, sample_valid_at[back]));
     end
+  endtask
+
+  // tree sums beyond the range of a filter output, from the model's partial sums
+  int tree_saturations = 0;
+
+  function automatic bit beyond_output(input int sum);
+    int rounded = (sum + 32) >>> 6;
+    return rounded > 32767 || rounded < -32768;
+  endfunction
+
+  task automatic watch_tree();
+    if (since_release < 0 || test_mode) return;
+    if (beyond_output(model.partial_even_i) || beyond_output(model.partial_even_q)
+        || beyond_output(model.partial_odd_i) || beyond_output(model.partial_odd_q))
+      tree_saturations++;
   endtask
 
   task automatic watch_residual();
@@ -1519,6 +1535,74 @@ module pcc_tb;
     smp_cycles(200);
   endtask
 
+  logic [15:0] copies [6];
+
+  task automatic expect_copies(input string what);
+    for (int r = 0; r < 6; r++) expect_register(10'(r), copies[r], what);
+  endtask
+
+  // A write of value to one register, had it also landed on register other,
+  // would change a field of that copy.
+  function automatic bit shows_on(input logic [9:0] address, input logic [15:0] value, input int other);
+    bit wide = address == DELAY_OFFSET || address == TIMING_GAIN || address == CARRIER_GAIN;
+    if ((value & 16'h001f) == (copies[other] & 16'h001f)) return 1'b0;
+    if (wide && other >= 4 && (value & 16'h1f00) == (copies[other] & 16'h1f00)) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Every register address and its aliases in the upper address bits, each
+  // write followed by a read of all six copies. A written value differs from
+  // every other copy in each field it could reach, so a write that also
+  // lands on another copy always shows.
+  task automatic check_copies();
+    logic [9:0] address;
+    logic [15:0] value;
+    bit distinct;
+
+    for (int r = 0; r < 6; r++) begin
+      copies[r] = register_value(10'(r), 16'(random32()));
+      write_register(10'(r), copies[r]);
+    end
+    expect_copies("copies after a write to each register");
+
+    for (int round = 0; round < 4; round++) begin
+      for (int k = 0; k < 6; k++) begin
+        address = 10'((k + 2 * round) % 6);
+        do begin
+          value = register_value(address, 16'(random32()));
+          distinct = 1'b1;
+          for (int r = 0; r < 6; r++)
+            if (10'(r) != address && !shows_on(address, value, r)) distinct = 1'b0;
+        end while (!distinct);
+        copies[address] = value;
+        write_register(address, value);
+        expect_copies($sformatf("copies after a write of %04h to register %03h", value, address));
+      end
+    end
+
+    // aliases, read-only and unlisted registers, and words not for this node
+    for (int r = 0; r < 6; r++) begin
+      write_register(10'h040 | 10'(r), 16'(random32()));
+      write_register(10'h200 | 10'(r), 16'(random32()));
+      write_register(10'h380 | 10'(r), 16'(random32()));
+      expect_copies($sformatf("copies after writes to aliases of register %03h", r));
+    end
+    for (int a = 6; a < 16; a++) begin
+      write_register(10'(a), 16'(random32()));
+      expect_copies($sformatf("copies after a write to register %03h", a));
+    end
+    ring_acquire();
+    for (int r = 0; r < 6; r++) begin
+      logic [31:0] back;
+      bit returned, handled;
+      ring_pass(ring_word(1'b1, NODE + 4'd1, 10'(r), 16'(random32())), returned, back, handled);
+      ring_pass(ring_word(1'b1, NODE, 10'(r), 16'(random32())) | 32'h4000_0000, returned, back, handled);
+    end
+    ring_release();
+    ring_cycles(20);
+    expect_copies("copies after words not for this node");
+  endtask
+
   // one word for this node, and the word that came back
   task automatic single_word(input bit write, input logic [9:0] address, input logic [15:0] data,
                              output logic [31:0] back);
@@ -1560,18 +1644,8 @@ module pcc_tb;
       expect_register(DISTANCE, expected, $sformatf("distance after DELAY_OFFSET %04h", offset_cases[k]));
     end
 
-    // each copy keeps its own value
-    for (int k = 0; k < 4; k++) begin
-      logic [15:0] values [6];
-      for (int r = 0; r < 6; r++) begin
-        values[r] = 16'(random32());
-        write_register(10'(r), values[r]);
-      end
-      for (int r = 0; r < 6; r++) begin
-        expected = register_value(10'(r), values[r]);
-        expect_register(10'(r), expected, "copy after writes to all registers");
-      end
-    end
+    // each write lands on its own copy alone
+    check_copies();
     write_register(CONTROL, 16'h0000);
     write_register(DELAY_OFFSET, 16'd300);
 
@@ -1686,14 +1760,17 @@ module pcc_tb;
     wait_ready();
     smp_cycles(12000);
     saturated = 0;
+    tree_saturations = 0;
     write_register(CONTROL, CANCEL);
     for (int k = 0; k < constellation_size; k++) begin
       logic [7:0] code = constellation_code[k];
       write_map(code, -constellation_i[code] * 127 / 27, -constellation_q[code] * 127 / 27);
     end
     smp_cycles(3000);
-    note($sformatf("%0d residuals at the end of their range", saturated));
+    note($sformatf("%0d residuals at the end of their range, %0d cycles with a tree sum beyond a filter output",
+                   saturated, tree_saturations));
     if (saturated == 0) fail("no residual reached the end of its range with an oversized map");
+    if (tree_saturations == 0) fail("no tree sum went beyond the range of a filter output with an oversized map");
     channel_gain = 6.5;
     set_constellation();
     write_constellation();
@@ -1972,6 +2049,24 @@ module pcc_tb;
     write_register(TIMING_GAIN, 16'h1a11);
     write_register(CARRIER_GAIN, 16'h0e09);
     watch_window(4000, "loop gains with rounded shifts", 20.0);
+
+    // Shifts of 0 and 1, where the rounding half is 0 and 1/2 of the scaled
+    // error. The loop loses lock with the integrator unshifted, so only the
+    // model judges the residuals here.
+    write_register(TIMING_GAIN, 16'h1f18);
+    write_register(CONTROL, CANCEL | LMS | CARRIER);
+    write_register(CARRIER_GAIN, 16'h1400);
+    measure(2000);
+    report_enhancement("carrier KP shift 0");
+    write_register(CARRIER_GAIN, 16'h1401);
+    measure(2000);
+    report_enhancement("carrier KP shift 1");
+    write_register(CARRIER_GAIN, 16'h0010);
+    measure(2000);
+    report_enhancement("carrier KI shift 0");
+    write_register(CARRIER_GAIN, 16'h0110);
+    measure(2000);
+    report_enhancement("carrier KI shift 1");
   endtask
 
   task automatic test_scan();
@@ -2005,6 +2100,54 @@ module pcc_tb;
       write_register(CONTROL, CANCEL | LMS);
       smp_cycles(3000);
     end
+
+    // the coefficient clear, entered in each phase, finishes in shift mode
+    for (int k = 0; k < 4; k++) begin
+      clear_in_shift_mode(k + 4);
+      write_constellation();
+      configure(200, 10, 0, 0, 2, 10);
+      write_register(CONTROL, CANCEL | LMS);
+      smp_cycles(3000);
+    end
+  endtask
+
+  // With the upd gate held open the clear writes one address per smp cycle,
+  // so CLEARED must follow within NUM_TAPS smp cycles of entering shift mode.
+  // Six ring cycles more cover the status synchronizer and the polling.
+  task automatic clear_in_shift_mode(input int delay);
+    logic [15:0] status;
+    real entered;
+    real limit = real'(TAPS) * smp_period + 6.0 * ring_period;
+    int polls = 0;
+
+    write_register(CONTROL, 16'h0000);
+    datapath_reset(16);
+    smp_cycles(delay);
+    data_held = 1'b1;
+    test_mode = 1'b1;
+    entered = $realtime;
+    forever begin
+      read_register(STATUS, status);
+      if (polls == 0 && (status & CLEARED))
+        fail("CLEARED already set on entering shift mode, the clear was not seen");
+      polls++;
+      if (status & CLEARED) break;
+      if ($realtime - entered > 4.0 * limit) break;
+    end
+    note($sformatf("shift mode: CLEARED read %0.1f ns after entering, %0.1f ns allowed",
+                   $realtime - entered, limit));
+    if (!(status & CLEARED) || $realtime - entered > limit)
+      fail($sformatf("coefficient clear in shift mode took over %0.1f ns", limit));
+
+    smp_cycles(200);
+    test_mode = 1'b0;
+    smp_cycles(300);
+    fork
+      datapath_reset(16);
+      ring_reset(4);
+    join
+    wait_ready();
+    check_defaults("after a coefficient clear in shift mode");
   endtask
 
   task automatic run_test();
