@@ -117,6 +117,28 @@ SRAMs rest on their typical-only model and are estimates.
      - 0
      - 1,108,217
      - 63.4%
+   * - 9
+     - 25827d9
+     - 38 (RTL default)
+     - ``make signoff`` from a clean clone: GDS, whole sign-off run, own checks
+     - +0.596 (func, ss)
+     - 0
+     - +0.148 (ff)
+     - 0
+     - 0
+     - 1,108,217
+     - 63.4%
+   * - 10
+     - f0192c3
+     - 38 (RTL default)
+     - whole sign-off run on run 8's layout
+     - +0.596 (func, ss)
+     - 0
+     - +0.148 (ff)
+     - 0
+     - 0
+     - 1,108,217
+     - 63.4%
 
 Cell area counts standard cells after placement, taps and macros aside.
 Utilization is cells, taps and macros over the core, as the sign-off
@@ -134,7 +156,11 @@ Records
 * ``06-npc.rst``: the layout without the cells that broke ``npc.2``.
 * ``07-clock-tree.rst``: the fixed outline, the designed clock tree and a
   slew miss on ``test_mode``.
-* ``08-signoff.rst``: the whole sign-off run on the final layout.
+* ``08-signoff.rst``: the whole sign-off run on the final layout, with
+  ``--record``.
+* ``09-clean-signoff.rst``: ``make signoff`` from a clean checkout, and the
+  gate simulation miss of ``test=ring`` from random starts.
+* ``10-signoff.rst``: the last whole sign-off run, with that miss listed.
 
 Run 3 repeats run 2 after the RTL default moved to 38 taps, and every
 figure came out the same. Its placed DEF passed the early sign-off
