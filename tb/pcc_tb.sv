@@ -237,6 +237,15 @@ module pcc_tb;
   // channel_center for a read distance d and mu = 0.
 
   int constellation_size = 16;
+  // The specification leaves the map undefined after power-up and has the
+  // software write every entry it uses. The bench keeps that rule: it notes
+  // each entry written since time zero and the CONTROL and BLANK_CODE that
+  // its acknowledged writes left, and fails a run that turns cancellation or
+  // the LMS on while a code that its traffic sends, or the gap code, is
+  // unwritten.
+  bit map_written [256] = '{default: 1'b0};
+  logic [15:0] control_now = 16'h0000;
+  logic [7:0] blank_now = 8'h00;
   logic [7:0] constellation_code [256];
   int constellation_i [256];
   int constellation_q [256];
@@ -716,6 +725,10 @@ module pcc_tb;
 
     // datapath reset
     smp_rst_n = !(dp_reset_at >= 0 && cycle >= dp_reset_at && cycle < dp_reset_at + dp_reset_length);
+    if (!smp_rst_n) begin
+      control_now = 16'h0000;
+      blank_now = 8'h00;
+    end
     reset_at[slot] = !smp_rst_n || since_release < 0;
 
     // symbols: a new one in the first cycle of a sym period, taken at its end
@@ -899,6 +912,7 @@ module pcc_tb;
               || (write && back[15:0] != data))
             fail($sformatf("ring word %08h came back as %08h", word, back));
           read_data = back[15:0];
+          if (write) note_write(address, data);
           break;
         end
         if (back != word) fail($sformatf("ring word %08h came back changed as %08h", word, back));
@@ -912,6 +926,21 @@ module pcc_tb;
     end
     ring_release();
   endtask
+
+  // an acknowledged write, as the map rule above counts it
+  function automatic void note_write(input logic [9:0] address, input logic [15:0] data);
+    if (address[9:8] == 2'b01) map_written[address[7:0]] = 1'b1;
+    if (address == CONTROL) control_now = data & 16'h000f;
+    if (address == BLANK_CODE) blank_now = data[7:0];
+    if ((control_now & (CANCEL | LMS)) == 16'h0000) return;
+    if (!map_written[blank_now])
+      fail($sformatf("bench rule: CONTROL %04h with the gap code's map entry %02h unwritten since power-up",
+                     control_now, blank_now));
+    for (int k = 0; k < constellation_size; k++)
+      if (!map_written[constellation_code[k]])
+        fail($sformatf("bench rule: CONTROL %04h with map entry %02h unwritten since power-up",
+                       control_now, constellation_code[k]));
+  endfunction
 
   task automatic write_register(input logic [9:0] address, input logic [15:0] data);
     logic [15:0] ignored;
@@ -1624,6 +1653,12 @@ module pcc_tb;
     power_up(40);
     check_defaults("after power-up");
 
+    // The copy checks below turn cancellation and the LMS on with random
+    // gap codes, so every map entry is written first: the map is undefined
+    // after power-up, and the constellation and zero give model and device
+    // the same contents.
+    for (int code = 0; code < 256; code++) write_map(8'(code), constellation_i[code], constellation_q[code]);
+
     // bits not listed read 0, and DELAY_OFFSET is clamped
     write_register(CONTROL, 16'hfff0);
     expect_register(CONTROL, 16'h0000, "CONTROL written with unlisted bits");
@@ -2076,6 +2111,8 @@ module pcc_tb;
     power_up(40);
     train(200, 8000);
     for (int k = 0; k < 4; k++) begin
+      // the gap code's entry must be zero I/Q (design specification, Symbol map)
+      write_map(8'(k), 0, 0);
       write_register(BLANK_CODE, 16'(k));
       smp_cycles(k + 1);
       data_held = 1'b1;
