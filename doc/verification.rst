@@ -103,6 +103,26 @@ seen. Writes to 0x006 to 0x00F, to the same low addresses with upper
 address bits set (0x04x, 0x20x, 0x38x), to another node and with ``ACK``
 already set must leave every copy as it was.
 
+Symbol map after power-up
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The map is undefined after power-up, and the software must write every entry
+that it uses before cancellation or the LMS is turned on. The bench keeps to
+that rule and checks itself. It notes each map entry written since time zero
+and the ``CONTROL`` and ``BLANK_CODE`` values left by its acknowledged writes
+(both return to their defaults at a datapath reset). A run fails as soon as
+cancellation or the LMS is on while a code that the traffic sends, or the
+gap code, has an unwritten entry. ``ring`` therefore writes all 256 entries
+before its copy checks, which turn both on with random gap codes, and
+``scan`` writes a zero entry for each gap code that it sets.
+
+Without those writes, ``ring`` and ``scan`` fail the rule at cycles 1,083
+and 14,351. Before the rule existed, ``ring`` passed from zeros and from all
+ones but failed from random starts, in the RTL bench and in both gate
+simulations. The model and the device each map symbols through their own
+random contents, and the first LMS updates of taps 4 to 17 then differed by
+a few hundred LSB, which showed as a residual one LSB off near cycle 31,000.
+
 Carrier gains
 ~~~~~~~~~~~~~
 
