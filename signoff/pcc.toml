@@ -5,6 +5,7 @@ design = "design.json"
 [vars]
 synth_dir = "build/synth"
 flow_dir = "build/flow"
+handoff_dir = "build/handoff"
 
 # the routed layout with its fill cells, and its stream
 [files]
@@ -69,3 +70,12 @@ scheme = "static"
 from = ["scan_en"]
 modes = ["func"]
 reason = "scan_en is 0 in functional operation and changes only while the clocks are stopped between scan loads"
+
+# hand-off views committed in views/, written by make handoff
+[[rebuilt]]
+committed = "views/pcc.lef"
+built = "$handoff_dir/pcc.lef"
+
+[[rebuilt]]
+committed = "views/pcc_*.lib"
+built = "$handoff_dir/pcc_*.lib"
