@@ -2,7 +2,7 @@ Runs
 ====
 
 Runs 1 to 3 are ``make place`` (and ``make picture``) in a clean export of
-the commit named, so every figure belongs to committed files. Runs 4 to 8 are
+the commit named, so every figure belongs to committed files. Runs 4 to 8 and 11 are
 ``make gds`` in the checkout at the commit named. Up to placement timing is at the
 slow corner (``ss_100C_1v60``, SRAMs on their typical view with the 10%
 derate of the constraints), with ideal clocks and wires estimated from the
@@ -139,6 +139,17 @@ SRAMs rest on their typical-only model and are estimates.
      - 0
      - 1,108,217
      - 63.4%
+   * - 11
+     - 5bec13d (layout), c911063 (sign-off)
+     - 38 (RTL default)
+     - GDS, hand-off views, whole sign-off run with ``--record``: SIGNOFF PASS
+     - +0.596 (func, ss)
+     - 0
+     - +0.148 (ff)
+     - 0
+     - 0
+     - 1,108,217
+     - 63.4%
 
 Cell area counts standard cells after placement, taps and macros aside.
 Utilization is cells, taps and macros over the core, as the sign-off
@@ -160,12 +171,15 @@ Records
   ``--record``.
 * ``09-clean-signoff.rst``: ``make signoff`` from a clean checkout, and the
   gate simulation miss of ``test=ring`` from random starts.
-* ``10-signoff.rst``: the last whole sign-off run, with that miss listed.
+* ``10-signoff.rst``: a whole sign-off run with that miss listed.
+* ``11-signoff.rst``: the testbench fault behind that miss, and the whole
+  sign-off run that passed.
 
 Run 3 repeats run 2 after the RTL default moved to 38 taps, and every
 figure came out the same. Its placed DEF passed the early sign-off
 (placement, constrained, sdc and exceptions).
 
-``layout.png`` is drawn by ``make picture`` from the final DEF of run 8.
+``layout.png`` is drawn by ``make picture`` from the final database of run 11
+(the same picture as run 8's, byte for byte).
 It shows the placement density in 40 um bins over the macros, filler cells
 included, so the rows read as nearly full.
