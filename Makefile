@@ -470,3 +470,75 @@ handoff: $(FINAL_GDS) flow/handoff.tcl flow/routed_session.tcl flow/handoff_pins
 views:
 	@mkdir -p $(HANDOFF_VIEWS)
 	cp $(HANDOFF_COMMITTED:%=$(HANDOFF_DIR)/%) $(HANDOFF_VIEWS)/
+
+# Timing tables of the final layout for the integration notes. Each mode is
+# timed at each corner of the clock check in a session of its own,
+# constrained as sign-off constrains it, and the clock script runs once a
+# corner.
+TIMING_DIR := $(REPORT_DIR)/timing
+TIMING_MODES := func:$(FUNC_SDC) shift:constraints/shift.sdc
+TIMING_RUN := openroad -no_init -no_splash -threads 4 -exit
+TIMING_VIA_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+TIMING_CASE := tests/cases/timing_session_truncated.log
+
+.PHONY: timing-tables
+timing-tables: $(TIMING_DIR)/tables.rst
+
+# The clock script's exit status says only whether a clock target was met.
+# Whether it ran to the end is for the parser to judge.
+$(TIMING_DIR)/tables.rst: $(FINAL_DEF) $(MACRO_LIBS) $(MACRO_LEFS) $(foreach item,$(TIMING_MODES),$(lastword $(subst :, ,$(item)))) \
+                          scripts/timing_tables.tcl scripts/timing_tables.py scripts/clock_report.tcl $(TIMING_CASE)
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "timing-tables on $(TIMING_CASE):"
+	@if python3 scripts/timing_tables.py --log $(TIMING_CASE) > $(@D)/case.log 2>&1; then \
+	  echo "timing-tables passed $(TIMING_CASE)"; exit 1; fi
+	@grep -F 'timing_session_truncated.log: line not understood: WORST func tt_025C_1v80 hold' $(@D)/case.log
+	@for item in $(CLOCK_CORNERS); do \
+	  corner=$${item%%:*}; rules=$(RC_RULES_DIR)/rules.openrcx.sky130A.$${item##*:}.calibre; \
+	  for entry in $(TIMING_MODES); do \
+	    mode=$${entry%%:*}; log=$(@D)/$${mode}_$$corner.log; \
+	    echo "timing-tables: $$mode at $$corner"; \
+	    TIMING_DEF=$(FINAL_DEF) TIMING_MODE=$$mode TIMING_SDC=$${entry#*:} TIMING_CORNER=$$corner \
+	      TIMING_RC_RULES=$$rules TIMING_VIA_LEF=$(TIMING_VIA_LEF) TIMING_DIR=$(@D) \
+	      $(TIMING_RUN) scripts/timing_tables.tcl > $$log 2>&1 \
+	      || { grep -E '^(FAIL|\[ERROR)|not found' $$log || tail -n 20 $$log; exit 1; }; \
+	  done; \
+	  echo "timing-tables: clocks at $$corner"; \
+	  CLOCK_DEF=$(FINAL_DEF) CLOCK_RC_RULES=$$rules CLOCK_CORNER=$$corner CLOCK_PENDING=signoff/pending \
+	    CLOCK_TABLE=$(@D)/clocks_$$corner.tsv $(TIMING_RUN) scripts/clock_report.tcl > $(@D)/clocks_$$corner.log 2>&1; \
+	  rm -f $(@D)/clocks_$$corner.spef; \
+	done
+	@python3 scripts/timing_tables.py $(@D) --modes $(foreach item,$(TIMING_MODES),$(firstword $(subst :, ,$(item)))) \
+	  --corners $(foreach item,$(CLOCK_CORNERS),$(firstword $(subst :, ,$(item))))
+
+# Workload power by clock domain and SRAM macro, from the inputs of
+# sign-off's power check: its database of the final layout, the typical
+# parasitics, the port loads, its SRAM views and the workload's activity.
+# The clock domains come from the func constraints, in a session of their
+# own, because the power session takes no clock from them.
+POWER_DIR := $(REPORT_DIR)/power
+POWER_CORNER := tt_025C_1v80
+POWER_CELL_LIB := $(CELL_LIB_DIR)/sky130_fd_sc_hd__$(POWER_CORNER).lib
+POWER_INPUTS := $(SIGNOFF_DIR)/layout/final.odb $(SIGNOFF_DIR)/parasitics/$(POWER_CORNER).spef \
+  $(SIGNOFF_DIR)/power/ports.sdc $(SIGNOFF_DIR)/power/macro0.lib $(SIGNOFF_DIR)/power/macro1.lib \
+  $(SIGNOFF_DIR)/activity/activity.tcl $(SIGNOFF_DIR)/power/instances.tsv $(SIGNOFF_DIR)/report.json
+
+.PHONY: power-split
+power-split: $(POWER_DIR)/split.rst
+
+$(POWER_DIR)/split.rst: $(POWER_INPUTS) $(MACRO_LIBS) $(FUNC_SDC) scripts/power_split.tcl scripts/power_split.py \
+                        signoff/pcc.limits.toml
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "power-split: clock domains"
+	@POWER_STEP=domains POWER_DIR=$(@D) POWER_ODB=$(SIGNOFF_DIR)/layout/final.odb \
+	  POWER_LIBS="$(POWER_CELL_LIB) $(MACRO_LIBS)" POWER_SDC=$(FUNC_SDC) POWER_MODE=func POWER_CORNER=$(POWER_CORNER) \
+	  $(TIMING_RUN) scripts/power_split.tcl > $(@D)/domains.log 2>&1 || { tail -n 20 $(@D)/domains.log; exit 1; }
+	@echo "power-split: power"
+	@POWER_STEP=power POWER_DIR=$(@D) POWER_ODB=$(SIGNOFF_DIR)/layout/final.odb \
+	  POWER_LIBS="$(POWER_CELL_LIB) $(SIGNOFF_DIR)/power/macro0.lib $(SIGNOFF_DIR)/power/macro1.lib" \
+	  POWER_SPEF=$(SIGNOFF_DIR)/parasitics/$(POWER_CORNER).spef POWER_PORTS_SDC=$(SIGNOFF_DIR)/power/ports.sdc \
+	  POWER_ACTIVITY=$(SIGNOFF_DIR)/activity/activity.tcl \
+	  $(TIMING_RUN) scripts/power_split.tcl > $(@D)/power.log 2>&1 || { tail -n 20 $(@D)/power.log; exit 1; }
+	@python3 scripts/power_split.py $(@D) $(SIGNOFF_DIR) --limits signoff/pcc.limits.toml
