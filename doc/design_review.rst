@@ -42,8 +42,9 @@ or check that covers each row, at commit f340b20 for the bench.
        Clock tree).
      - the latency, skew and spread script after the clock tree and on the
        extracted final layout, at ss, tt and ff
-     - closed: run 8 meets all three targets at every corner after the tree
-       and after routing (spread 0.23 ns at ss, routed)
+     - closed: runs 8 and 11 (the same layout) meet all three targets at
+       every corner after the tree and after routing (spread 0.23 ns at ss,
+       routed)
    * - 3
      - Holding the divider in reset stopped ``sym`` and ``upd``, so their
        synchronous resets never acted and working copies kept their

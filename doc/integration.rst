@@ -1,24 +1,120 @@
 Eurydome-PCC integration notes
 ==============================
 
-``pcc`` is delivered as a hard block: GDS, LEF, Liberty at the three sky130hd
-corners, the routed netlist, SPEF and the SDC of each mode, all built by
-``make handoff`` from this repository. The ports and registers are in the
-interface specification (*Eurydome-PCC interface*), and the clocks and resets
-in the design specification (*Eurydome-PCC design specification*).
+``pcc`` is the paired-carrier echo canceller of the modem. It is delivered as
+one flat hard block of 2,414.08 x 2,108.00 um on sky130hd, with ten SRAM
+macros inside, its own ``sym`` and ``upd`` clocks and its own power grid up to
+met5. The chip team places it, feeds its straps on met5, routes to its pins
+and times it from the views that ``make handoff`` builds. The ports and
+registers are specified in *Eurydome-PCC interface*, and the clocks, resets
+and data path in *Eurydome-PCC design specification*.
+
+Figures below come from the final layout of run 11 (see the run table) unless
+a row names another run. Figures that involve the SRAMs rest on their
+typical-only Liberty view, with the 10% derate of the constraints, and are
+estimates.
+
+Ports
+-----
+
+Every signal pin touches the die edge. The sample side faces the west edge,
+the modulator the north edge, and the register ring and test ports the
+south edge. Nothing enters from the east, where the history macros stand.
+Budgets are the external delays of the func constraints, counted from the
+mean clock arrival at the block's registers (so the tree's insertion delay
+is already inside the block's share).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+     - position (um)
+     - clock
+     - budget outside the block (ns)
+   * - west
+     - ``smp_clk``, ``smp_rst_n``
+     - met3
+     - y 1,020 and 1,084
+     - 
+     - ``smp_rst_n`` as the samples
+   * - west
+     - ``sample_valid``, ``sample_i``, ``sample_q``
+     - met3
+     - y 840 to 871, ``sample_valid`` at 1,502
+     - ``smp``
+     - input max 4.1, min 0
+   * - west
+     - ``residual_valid``, ``residual_i``, ``residual_q``
+     - met3
+     - y 691 to 895, ``residual_valid`` at 1,494
+     - ``smp``
+     - output max 3.6, min 0
+   * - north
+     - ``symbol_valid``, ``symbol_code``
+     - met2
+     - x 1,112 to 1,128
+     - ``sym``
+     - input max 10.0, min 0
+   * - north
+     - ``symbol_phase``
+     - met2
+     - x 330
+     - ``smp``
+     - output max 3.6, min 0
+   * - south
+     - ``ring_clk``, ``ring_rst_n``
+     - met2
+     - x 117 and 137
+     - 
+     - ``ring_rst_n``: 25 ns wiring bound, no hold check
+   * - south
+     - ``ring_in_valid``, ``ring_in_data``
+     - met2
+     - x 118 to 179
+     - ``ring``
+     - input max 25.0, min 0
+   * - south
+     - ``ring_out_valid``, ``ring_out_data``
+     - met2
+     - x 123 to 162
+     - ``ring``
+     - output max 25.0, min 0
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - met2
+     - x 180 to 262
+     - ``smp`` (chain 7: ``ring``)
+     - as the samples and residuals in func, 10 ns in shift
+   * - west and east
+     - ``VDD``, ``VSS``
+     - met5
+     - 38 and 39 horizontal straps across the block
+     - 
+     - 
+
+The inputs assume a ``sky130_fd_sc_hd__buf_4`` driver and the outputs a load
+of 10 fF. The ring and test pins lie within 150 um of the south-west
+corner.
 
 Clocks
 ------
 
 ``smp_clk`` (110 MHz) comes from the modem clock generator and is the only
-clock the datapath needs. ``sym`` and ``upd`` are made inside the block by
-clock gates on the ``smp`` tree, so the chip sees them only through
+clock that the datapath needs. ``sym`` and ``upd`` are made inside the block
+by clock gates on the ``smp`` tree, so the chip sees them only through
 ``symbol_phase``. The modulator finds the block's ``sym`` edges from
 ``symbol_phase``: a ``sym`` edge ends every ``smp`` cycle in which
-``symbol_phase`` is high. It launches each symbol at one ``sym`` edge and the
-block takes it at the next, 18.18 ns later, of which 10 ns are the
-modulator's and the wiring's.
-``ring_clk`` (20 MHz) is asynchronous to ``smp_clk``.
+``symbol_phase`` is high. It launches each symbol at one ``sym`` edge and
+the block takes it at the next, 18.18 ns later, of which 10 ns are the
+modulator's and the wiring's. ``ring_clk`` (20 MHz) is asynchronous to
+``smp_clk``.
+
+The block's trees start at the pins, so the chip's clock tree must balance
+``smp_clk`` to the block against its own registers with the insertion delay
+that the timing section gives. The divided clocks follow ``smp`` within the
+spread given there, so nothing else needs to be balanced.
 
 Power-up and reset
 ------------------
@@ -33,12 +129,31 @@ Power-up and reset
    first sampled high.
 4. Poll ``STATUS`` until ``READY`` and ``CLEARED`` are 1.
 5. Write every map entry that the constellation uses, and make sure the
-   entry of ``BLANK_CODE`` is zero.
+   entry of ``BLANK_CODE`` is zero. The map is undefined after power-up.
 6. Write ``DELAY_OFFSET``, ``LMS_STEP`` and the loop gains, then
    ``CONTROL`` to start cancellation, adaptation and the loops.
 
-A datapath reset alone later keeps the map and restores the other registers
-from the ring side's copies, so step 5 need not be repeated.
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - kind
+     - minimum low time
+     - clears
+   * - ``smp_rst_n``
+     - synchronous to ``smp_clk``, registered once
+     - 16 ``smp`` cycles
+     - pointers, fill count, tap line, products, loops, interpolator, working
+       copies and the datapath copies of the registers; then every
+       coefficient is written to zero (``CLEARED``)
+   * - ``ring_rst_n``
+     - asynchronous assertion, release through two ``ring_clk`` stages
+     - 4 ``ring`` cycles
+     - the ring-side register copies and the forwarding register
+
+A datapath reset alone keeps the map and restores the other registers from
+the ring side's copies, so step 5 need not be repeated. A ring reset alone
+reloads the defaults into the datapath once it is released.
 
 Register ring
 -------------
@@ -47,77 +162,462 @@ Every word for this node must be repeated until it comes back with ``ACK``.
 Writes to the datapath registers complete in under a microsecond, and map and
 distance accesses need at least two passes of the word round the ring.
 
-Test
+Scan
 ----
 
-``test_mode`` is static. In scan shift it opens both divider gates and holds
-both resets inactive, and ``scan_en`` selects the scan path of every flop.
-The eight chains run from ``scan_in[k]`` to ``scan_out[k]``. ``scan_out`` is
-tied low until the chains are stitched in the layout flow.
+``test_mode`` and ``scan_en`` are static in functional operation and must be
+held at 0. For scan, stop the clocks, set ``test_mode`` to 1 (both divider
+gates open, both resets held off), then ``scan_en`` to 1, and shift at up to
+25 MHz on ``smp_clk`` and ``ring_clk`` together. Leave shift in the reverse
+order, and apply a datapath reset with ``test_mode`` at 0 before functional
+use.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - ports
+     - clock tree
+     - flops
+   * - 0, 1
+     - ``scan_in[0:1]`` to ``scan_out[0:1]``
+     - ``smp``
+     - 975, 976
+   * - 2 to 5
+     - ``scan_in[2:5]`` to ``scan_out[2:5]``
+     - ``sym``
+     - 1,745, 1,746, 1,745, 1,746
+   * - 6
+     - ``scan_in[6]`` to ``scan_out[6]``
+     - ``upd``
+     - 1,434
+   * - 7
+     - ``scan_in[7]`` to ``scan_out[7]``
+     - ``ring``
+     - 175
+
+Each chain keeps to one clock tree, so no lockup latch is needed. The
+chains are listed flop by flop in ``build/flow/scan_chains.txt``, which the
+flow writes.
+
+Power
+-----
+
+The grid is fed on met5 only. ``VDD`` has 38 horizontal straps and ``VSS``
+39, each 1.6 um wide, across the whole block, and the top must connect every
+strap at its west end (x = 1.6 um) or its east end (x = 2,412.5 um), or
+both, as the sign-off's static analysis assumes: 76 feed points for ``VDD``
+and 78 for ``VSS``. On the workload below each rail carries 80.1 mA, and no
+feed point carries more than 2.41 mA (``VDD``) or 1.97 mA (``VSS``). The
+static drop inside the block is 0.270% on ``VDD`` (4.86 mV) and 0.270% on
+``VSS`` (4.87 mV) with ideal supplies at the feed points. The 3% budget of
+the specification is this level's alone, so the chip grid up to the feed
+points is not allowed for in it.
+
+The workload power at the typical corner (``tt_025C_1v80``) is 144.2 mW on
+the bench run ``test=workload`` with all four controls on. The split below
+is made by ``make power-split`` from the same netlist, parasitics and
+activity as sign-off's power check, and its total equals sign-off's. Each
+register counts to the domain of its clock, each clock net and buffer to the
+clock that it carries, and each gate to the domain of the registers that it
+feeds. The SRAMs' power is the Liberty's internal power plus the figure
+that the specification's limits state for each macro (2.5 mW for a history
+macro, 2.0 mW for a coefficient macro), so it is an estimate, as is the
+whole total.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain or part
+     - registers (mW)
+     - clock network (mW)
+     - logic (mW)
+     - total (mW)
+   * - ``smp``
+     - 12.3
+     - 5.9
+     - 18.0
+     - 36.2
+   * - ``sym``
+     - 20.4
+     - 8.5
+     - 28.5
+     - 57.5
+   * - ``upd``
+     - 1.8
+     - 1.3
+     - 2.3
+     - 5.4
+   * - ``ring``
+     - 0.15
+     - 0.18
+     - 0.01
+     - 0.34
+   * - logic shared by two or more domains
+     - 
+     - 
+     - 1.9
+     - 1.9
+   * - history SRAMs (8, on ``sym``)
+     - 
+     - 
+     - 
+     - 36.6
+   * - coefficient SRAMs (2, on ``upd``)
+     - 
+     - 
+     - 
+     - 6.1
+   * - other cells (ports, ties, taps, fill)
+     - 
+     - 
+     - 0.1
+     - 0.1
+   * - total
+     - 
+     - 
+     - 
+     - 144.2
+
+Timing
+------
+
+The tables come from ``make timing-tables`` on the final layout. Each mode
+and corner is timed in a session of its own, with only that corner's
+Liberty loaded, wires extracted with that corner's RC rules (max at ss,
+nominal at tt, min at ff), propagated clocks, and the committed SDC read as
+sign-off reads it, with its 5% derate early and late. The register-by-register
+lists are left under ``build/flow/reports/timing``. The hold rows include
+removal checks.
+
+.. list-table:: Timing of the final layout by mode and corner
+   :header-rows: 1
+   :widths: 6 10 5 7 7 7 40 8
+
+   * - mode
+     - corner
+     - check
+     - WNS (ns)
+     - TNS (ns)
+     - failing endpoints
+     - worst path
+     - launch and capture clock
+   * - func
+     - ss_100C_1v60
+     - setup
+     - 0.596
+     - 0.000
+     - 0
+     - ``u_interp.weight[1][2]$_DFF_P_/Q`` to ``u_interp.product_i[1][17]$_DFF_P_/D``
+     - smp to smp
+   * - func
+     - ss_100C_1v60
+     - hold
+     - 0.519
+     - 0.000
+     - 0
+     - ``u_ring.u_ring_reset.sync_rst_n$_DFF_PP0_/Q`` to ``u_ring.ring_out_data[0]$_DFF_PP0_/RESET_B``
+     - ring to ring
+   * - func
+     - tt_025C_1v80
+     - setup
+     - 3.326
+     - 0.000
+     - 0
+     - ``smp_rst_n`` to ``u_clocks.phase[1]$_DFF_P_/D``
+     - smp to smp
+   * - func
+     - tt_025C_1v80
+     - hold
+     - 0.267
+     - 0.000
+     - 0
+     - ``u_ring.u_ring_reset.sync_rst_n$_DFF_PP0_/Q`` to ``u_ring.ring_out_data[12]$_DFF_PP0_/RESET_B``
+     - ring to ring
+   * - func
+     - ff_n40C_1v95
+     - setup
+     - 3.836
+     - 0.000
+     - 0
+     - ``smp_rst_n`` to ``u_clocks.phase[1]$_DFF_P_/D``
+     - smp to smp
+   * - func
+     - ff_n40C_1v95
+     - hold
+     - 0.148
+     - 0.000
+     - 0
+     - ``u_filter.product_q[0][22]$_DFF_P_/Q`` to ``u_filter.product_q[0][5]$_DFF_P_/SCD``
+     - sym to sym
+   * - shift
+     - ss_100C_1v60
+     - setup
+     - 6.481
+     - 0.000
+     - 0
+     - ``u_tap_update.slot_taken[11]$_DFF_P_/Q`` to ``u_tap_update.write_data_i[3]$_DFFE_PP_/D``
+     - upd to upd
+   * - shift
+     - ss_100C_1v60
+     - hold
+     - 0.593
+     - 0.000
+     - 0
+     - ``ring_in_data[31]`` to ``u_ring.ring_out_data[31]$_DFF_PP0_/D``
+     - ring to ring
+   * - shift
+     - tt_025C_1v80
+     - setup
+     - 14.632
+     - 0.000
+     - 0
+     - ``u_ring.request_address[4]$_DFFE_PP_/Q`` to ``u_ring.cfg_offset[6]$_DFFE_PP_/D``
+     - ring to sym
+   * - shift
+     - tt_025C_1v80
+     - hold
+     - 0.269
+     - 0.000
+     - 0
+     - ``ring_in_data[31]`` to ``u_ring.ring_out_data[31]$_DFF_PP0_/D``
+     - ring to ring
+   * - shift
+     - ff_n40C_1v95
+     - setup
+     - 15.965
+     - 0.000
+     - 0
+     - ``u_ring.request_address[4]$_DFFE_PP_/Q`` to ``u_ring.cfg_offset[6]$_DFFE_PP_/D``
+     - ring to sym
+   * - shift
+     - ff_n40C_1v95
+     - hold
+     - 0.148
+     - 0.000
+     - 0
+     - ``u_filter.product_q[0][22]$_DFF_P_/Q`` to ``u_filter.product_q[0][5]$_DFF_P_/SCD``
+     - sym to sym
+
+.. list-table:: Clock arrivals of the final layout by corner
+   :header-rows: 1
+   :widths: 10 5 7 8 7 14 14
+
+   * - corner
+     - clock
+     - register and SRAM clock pins
+     - insertion (ns)
+     - skew (ns)
+     - latency at smp and sym crossing registers (ns)
+     - latency at smp and upd crossing registers (ns)
+   * - ss_100C_1v60
+     - smp
+     - 1951
+     - 3.721
+     - 0.312
+     - 3.410 to 3.681
+     - 3.578 to 3.695
+   * - ss_100C_1v60
+     - sym
+     - 6998
+     - 3.690
+     - 0.310
+     - 3.380 to 3.690
+     -
+   * - ss_100C_1v60
+     - upd
+     - 1438
+     - 3.632
+     - 0.138
+     -
+     - 3.494 to 3.631
+   * - ss_100C_1v60
+     - ring
+     - 175
+     - 2.230
+     - 0.116
+     -
+     -
+   * - tt_025C_1v80
+     - smp
+     - 1951
+     - 2.053
+     - 0.185
+     - 1.869 to 2.027
+     - 1.964 to 2.035
+   * - tt_025C_1v80
+     - sym
+     - 6998
+     - 2.058
+     - 0.176
+     - 1.881 to 2.058
+     -
+   * - tt_025C_1v80
+     - upd
+     - 1438
+     - 2.023
+     - 0.095
+     -
+     - 1.928 to 2.022
+   * - tt_025C_1v80
+     - ring
+     - 175
+     - 1.248
+     - 0.072
+     -
+     -
+   * - ff_n40C_1v95
+     - smp
+     - 1951
+     - 1.353
+     - 0.124
+     - 1.229 to 1.334
+     - 1.293 to 1.340
+   * - ff_n40C_1v95
+     - sym
+     - 6998
+     - 1.382
+     - 0.119
+     - 1.263 to 1.382
+     -
+   * - ff_n40C_1v95
+     - upd
+     - 1438
+     - 1.353
+     - 0.070
+     -
+     - 1.283 to 1.353
+   * - ff_n40C_1v95
+     - ring
+     - 175
+     - 0.841
+     - 0.047
+     -
+     -
+
+The crossing registers are those that launch or capture on a path between
+``smp`` and ``sym`` or between ``smp`` and ``upd``. Their latencies, all
+three clocks together, lie within 0.32 ns of one another at ss, 0.19 ns at
+tt and 0.15 ns at ff. The divided clocks are balanced with ``smp`` inside
+the block, so only ``smp_clk`` and ``ring_clk`` need balancing against the
+chip's own registers, with the insertion delays above.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final layout into
 ``build/handoff``. It starts from the final database and stream of the flow,
-so it runs the flow first where that is out of date, and it fails unless
-every file below is present and non-empty.
+so it runs the flow first where that is out of date. It then checks the
+stream and abstract against the final DEF and compares each Liberty model
+with the block, and it fails unless every file is present and non-empty and
+both checks pass. The abstract and the three Liberty models are also
+committed in ``views/``. ``make views`` renews those copies, and sign-off
+holds them equal to the ones that a clean build gives.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - content
+     - left out
    * - ``pcc.gds``
-     - the flow's stream, merged with the cell and SRAM layouts, with every
-       port shape copied from the pin datatype (16) to the drawing datatype
-       (20), so that the top's router finds drawn metal at each port
+     - the merged stream, with every port as a pin shape (datatype 16), drawn
+       metal (20) and a text label of its name (5) on its layer, one label
+       for each met5 strap
+     - 
    * - ``pcc.lef``
-     - abstract with the signal pins on met2 and met3, ``VDD`` and ``VSS``
-       on the met5 straps, obstructions over the whole block on met1 to met4
-       and over the straps alone on met5
-   * - ``pcc.v``
-     - routed netlist without power pins
+     - outline, signal pins as placed on met2 and met3, ``VDD`` and ``VSS``
+       as the met5 straps, obstructions over the die on li1 to met4 with a
+       cutout of minimum spacing round each pin on met2 and met3
+     - no obstruction on met5, where the top routes between the straps
+   * - ``pcc.v``, ``pcc_pg.v``
+     - routed netlist, without and with supply pins
+     - fill, tap and diode cells appear without connections in ``pcc.v``
    * - ``pcc_<corner>.spef``
-     - extracted wires at each corner
+     - extracted wires at ss (max RC), tt (nominal) and ff (min RC)
+     - 
    * - ``pcc_<corner>.lib``
-     - timing model of the block as one cell, in the func mode
+     - timing model of the block as one cell, func mode
+     - see below
    * - ``func.sdc``, ``shift.sdc``
      - the committed constraints of both modes
-   * - ``pcc_func_routed.sdc``
-     - the func constraints as loaded on the routed layout, with propagated
-       clocks and the port budgets resolved against its clock tree
+     - 
+   * - ``pcc_func_routed.sdc``, ``pcc_shift_routed.sdc``
+     - each mode as loaded on the routed layout at ss, with propagated
+       clocks and the port budgets resolved against the clock tree
+     - 
 
-Each corner is extracted with the RC rules that the clock check uses.
+A cutout is only as wide as the layer's minimum spacing, because the router
+ran other nets between the pins near the edge. The top must therefore reach
+each pin with a straight wire from outside the outline, on the pin's layer.
+
+Liberty models
+--------------
+
+Each model is written in a session of its own with only its corner loaded,
+because with several corners loaded the fast model would take the slow
+clock-to-output and hide hold misses at the top. The models are written from
+a copy of ``func.sdc`` without ``set_driving_cell``, because the driving cell
+of the clock port would otherwise be counted into every arc. They hold
+``scan_en`` and ``test_mode`` at 0, so neither has an arc and the shift mode
+is not modelled. Shift timing at the top must use the netlist and SPEF.
+
+The comparison (``build/handoff/liberty_compare_<corner>.rpt``) times every
+port twice at each corner, once on the routed block with its SPEF and once on
+the model alone, with port delays of 0 and no uncertainty. The setup and hold
+requirements of all inputs but ``ring_rst_n`` agree within 0.1 ps. Two
+differences remain.
 
 .. list-table::
    :header-rows: 1
 
-   * - corner
-     - RC rules
-   * - ``ss_100C_1v60``
-     - max
-   * - ``tt_025C_1v80``
-     - nom
-   * - ``ff_n40C_1v95``
-     - min
+   * - what
+     - ss
+     - tt
+     - ff
+     - what the top must do
+   * - ``ring_rst_n``: the model has a recovery check against ``ring_clk``
+       in place of the 25 ns wiring bound
+     - -1.97 ns
+     - -1.09 ns
+     - -0.74 ns
+     - keep ``set_max_delay -ignore_clock_latency 25.0 -from ring_rst_n``
+       and ``set_false_path -hold`` on it, as ``func.sdc`` does
+   * - clock-to-output, model against block: the model leaves out the 5%
+       derate of the constraints
+     - -0.31 ns (max), +0.30 (min)
+     - -0.17, +0.16
+     - -0.11, +0.10
+     - derate the block instance by 5% early and late at the top, or keep
+       0.31 ns of margin on its outputs at ss
 
-The SRAMs have a typical Liberty view only, so every model uses it, with the
-10% derate of the constraints. Both the models and ``pcc_func_routed.sdc``
-hold ``scan_en`` and ``test_mode`` at 0, as sign-off does in the func mode.
+The ``sym`` inputs (``symbol_valid``, ``symbol_code``) have the right setup
+and hold values in the model, but they are related to ``smp_clk``, so a top
+that times them against a single ``smp`` period is pessimistic by one
+``smp`` period. ``func.sdc`` gives them one ``sym`` period.
 
-Each model is written in a session of its own with only its corner loaded.
-With several corners loaded, the fast model would take the slow corner's
-clock-to-output and hide hold misses at the top. The models are written from
-a copy of ``func.sdc`` without ``set_driving_cell``, because the driving cell
-of the clock port would otherwise be counted into every arc.
+``func.sdc`` has six exceptions given with ``-to`` or ``-through``, all on the
+ring crossings inside the block, which the model writer leaves out.
+``scripts/exception_ports.tcl`` shows that no port path falls under any of
+them (``build/handoff/func_exceptions.rpt``), so the models lose nothing
+there.
 
-The abstract writer closes met5 over the whole block even though only the
-power grid is there. We replace that obstruction with the straps, so the top
-can route met5 in the 51 um gaps between them.
+Known limits
+------------
 
-Note that the model writer leaves out exceptions given with ``-to`` or
-``-through`` and warns of it, so a model can be tighter than the block's
-sign-off. In ``func.sdc`` these are the ring crossings, which start and end
-at registers inside the block. We have not checked whether any port path
-falls under one of them.
+* Timing and power that involve the SRAMs rest on their typical-only
+  Liberty view with a 10% derate at every corner, and are estimates.
+* The Liberty models carry neither the ``ring_rst_n`` bound nor the 5%
+  derate on clock-to-output, and they model the func mode only (see above).
+* The abstract's pin cutouts allow only a straight approach on the pin's
+  layer from outside the outline.
+* Scan chains are stitched and shifted in simulation on the final netlist.
+  No test patterns or fault coverage are delivered.
+* After a transmit slip the estimate error of one residual can reach the
+  bound that the design specification gives (a quarter of the echo's RMS
+  amplitude). Over 40 random seeds one advance residual came out at 0.255,
+  just over the bound, and two seeds fell to 27.0 dB of echo suppression
+  right after a slip. The loops ignore these residuals, but the demodulator
+  sees them.
+* The symbol map is undefined after power-up. Software must write every
+  entry that it uses before it turns cancellation or the LMS on.

@@ -1044,7 +1044,7 @@ the tree, on placement estimates, the read clock of ``u_history.ram[5]`` is
 still the last ``sym`` arrival at every corner. After routing, on extracted
 wires, the SRAM pins are among the earliest. Both lie within the targets:
 
-.. list-table:: Clock targets of run 8 (worst of the three clocks, ns)
+.. list-table:: Clock targets of runs 8 and 11, the same layout (worst of the three clocks, ns)
    :header-rows: 1
 
    * - stage, corner
