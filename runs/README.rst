@@ -174,6 +174,8 @@ Records
 * ``10-signoff.rst``: a whole sign-off run with that miss listed.
 * ``11-signoff.rst``: the testbench fault behind that miss, and the whole
   sign-off run that passed.
+* ``timing.rst``: timing by mode and corner, and the clock table, of run
+  11's layout.
 
 Run 3 repeats run 2 after the RTL default moved to 38 taps, and every
 figure came out the same. Its placed DEF passed the early sign-off
