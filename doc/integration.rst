@@ -204,10 +204,10 @@ Power
 -----
 
 The grid is fed on met5 only. ``VDD`` has 38 horizontal straps and ``VSS``
-39, each 1.6 um wide, across the whole block, and the top must connect every
-strap at its west end (x = 1.6 um) or its east end (x = 2,412.5 um), or
-both, as the sign-off's static analysis assumes: 76 feed points for ``VDD``
-and 78 for ``VSS``. On the workload below each rail carries 80.1 mA, and no
+39, each 3.2 um wide at a pitch of 54.4 um, from die edge to die edge. The sign-off's static
+analysis feeds every strap at both ends (x = 1.6 um and x = 2,412.5 um),
+which gives 76 feed points for ``VDD`` and 78 for ``VSS``, so the top must
+connect both ends of every strap. On the workload below each rail carries 80.1 mA, and no
 feed point carries more than 2.41 mA (``VDD``) or 1.97 mA (``VSS``). The
 static drop inside the block is 0.270% on ``VDD`` (4.86 mV) and 0.270% on
 ``VSS`` (4.87 mV) with ideal supplies at the feed points. The 3% budget of
