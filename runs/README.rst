@@ -150,6 +150,18 @@ SRAMs rest on their typical-only model and are estimates.
      - 0
      - 1,108,217
      - 63.4%
+   * - 12
+     - a08b51b (``v1.0``)
+     - 38 (RTL default)
+     - release: ``make signoff`` from a clean clone, then the whole sign-off
+       with ``--release``: SIGNOFF PASS
+     - +0.596 (func, ss)
+     - 0
+     - +0.148 (ff)
+     - 0
+     - 0
+     - 1,108,217
+     - 63.4%
 
 Cell area counts standard cells after placement, taps and macros aside.
 Utilization is cells, taps and macros over the core, as the sign-off
@@ -174,6 +186,8 @@ Records
 * ``10-signoff.rst``: a whole sign-off run with that miss listed.
 * ``11-signoff.rst``: the testbench fault behind that miss, and the whole
   sign-off run that passed.
+* ``12-release.rst``: the release run of 1.0, ``make signoff`` from a clean
+  clone of the tag and the whole sign-off with ``--release``.
 * ``timing.rst``: timing by mode and corner, and the clock table, of run
   11's layout.
 
