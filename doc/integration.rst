@@ -95,7 +95,7 @@ is already inside the block's share).
      - 
 
 The inputs assume a ``sky130_fd_sc_hd__buf_4`` driver and the outputs a load
-of 10 fF. The ring and test pins lie within 150 um of the south-west
+of 10 fF. The ring and test pins lie 117 to 263 um from the south-west
 corner.
 
 Clocks
