@@ -5,6 +5,14 @@ import sys
 
 import pya
 
+
+# KLayout ends with status 0 and prints nothing on sys.exit(message), so a
+# stop prints its reason and exits with 1.
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
+
 top = os.environ["TOP"]
 lef_files = [os.environ["TECH_LEF"], os.environ["SC_LEF"]] + os.environ["MACRO_LEFS"].split()
 cell_files = os.environ["GDS_FILES"].split()
@@ -21,7 +29,7 @@ layout = pya.Layout()
 layout.read(os.environ["FINAL_DEF"], options)
 top_cell = layout.cell(top)
 if top_cell is None:
-    sys.exit(f"the DEF has no cell {top}")
+    fail(f"the DEF has no cell {top}")
 
 # Cells from the LEF are emptied and then filled from the kit's streams.
 # Vias stay as the DEF reader made them.
@@ -47,10 +55,10 @@ stream_top = output.create_cell(top)
 stream_top.copy_tree(top_cell)
 empty = [cell.name for cell in output.each_cell() if cell.is_empty() and cell.name != top]
 if empty:
-    sys.exit(f"cells without a layout: {' '.join(sorted(empty)[:20])}")
+    fail(f"cells without a layout: {' '.join(sorted(empty)[:20])}")
 orphans = [cell.name for cell in output.each_cell() if cell.name != top and cell.parent_cells() == 0]
 if orphans:
-    sys.exit(f"cells outside {top}: {' '.join(orphans[:20])}")
+    fail(f"cells outside {top}: {' '.join(orphans[:20])}")
 
 output.write(os.environ["FINAL_GDS"])
 print(f"Stream: {os.environ['FINAL_GDS']}, {output.cells()} cells")

@@ -8,6 +8,14 @@ import sys
 
 import pya
 
+
+# KLayout ends with status 0 and prints nothing on sys.exit(message), so a
+# stop prints its reason and exits with 1.
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
+
 METALS = ("met1", "met2", "met3", "met4", "met5")
 
 
@@ -31,7 +39,7 @@ def layer_map(path):
                         purposes.setdefault(metal, {})["label"] = (number, datatype)
     for metal in METALS:
         if set(purposes.get(metal, {})) != {"drawing", "pin", "label"}:
-            sys.exit(f"handoff: {path} gives no drawing, pin and label purpose for {metal}")
+            fail(f"handoff: {path} gives no drawing, pin and label purpose for {metal}")
     return purposes
 
 
@@ -58,7 +66,7 @@ def def_ports(path):
                 elif words[:1] == ["DIEAREA"]:
                     numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
                     if len(numbers) != 4:
-                        sys.exit(f"handoff: the DIEAREA of {path} is not a rectangle")
+                        fail(f"handoff: the DIEAREA of {path} is not a rectangle")
                     die = pya.Box(*numbers)
                 elif words[:1] == ["PINS"]:
                     inside = True
@@ -67,13 +75,13 @@ def def_ports(path):
             else:
                 text.append(line)
     if units is None or die is None or not text:
-        sys.exit(f"handoff: {path} has no UNITS, DIEAREA or PINS")
+        fail(f"handoff: {path} has no UNITS, DIEAREA or PINS")
     for statement in " ".join(text).split(";"):
         words = statement.replace("(", " ( ").replace(")", " ) ").split()
         if not words:
             continue
         if words[0] != "-":
-            sys.exit(f"handoff: cannot read the pin statement '{statement.strip()[:80]}'")
+            fail(f"handoff: cannot read the pin statement '{statement.strip()[:80]}'")
         name = words[1]
         shapes = []  # per port: (layer, box relative to the placement)
         placed = []
@@ -89,7 +97,7 @@ def def_ports(path):
                 shapes.append((layer, numbers))
                 index += 8
             elif word in ("POLYGON", "VIA"):
-                sys.exit(f"handoff: pin {name} has a {word} shape, which this script does not place")
+                fail(f"handoff: pin {name} has a {word} shape, which this script does not place")
             elif word in ("PLACED", "FIXED", "COVER"):
                 x, y, orientation = int(words[index + 2]), int(words[index + 3]), words[index + 5]
                 placed.append((x, y, orientation, shapes))
@@ -98,7 +106,7 @@ def def_ports(path):
             else:
                 index += 1
         if shapes or not placed:
-            sys.exit(f"handoff: pin {name} has a shape without a placement")
+            fail(f"handoff: pin {name} has a shape without a placement")
         for x, y, orientation, port_shapes in placed:
             for layer, (x1, y1, x2, y2) in port_shapes:
                 ax, ay = orient(x1, y1, orientation)
@@ -116,10 +124,10 @@ layout = pya.Layout()
 layout.read(os.environ["FINAL_GDS"])
 top = layout.cell(top_name)
 if top is None:
-    sys.exit("handoff: the stream has no cell " + top_name)
+    fail("handoff: the stream has no cell " + top_name)
 scale = units * layout.dbu
 if abs(scale - round(scale)) > 1e-9 or round(scale) != 1:
-    sys.exit(f"handoff: the DEF unit ({units} per um) differs from the stream's ({1 / layout.dbu} per um)")
+    fail(f"handoff: the DEF unit ({units} per um) differs from the stream's ({1 / layout.dbu} per um)")
 
 layers = {metal: {kind: layout.layer(*pair) for kind, pair in kinds.items()} for metal, kinds in purposes.items()}
 
@@ -130,7 +138,7 @@ labels = []
 for name in sorted(ports):
     for layer, box in ports[name]:
         if layer not in METALS:
-            sys.exit(f"handoff: port {name} has a shape on {layer}, not a metal")
+            fail(f"handoff: port {name} has a shape on {layer}, not a metal")
         expected[layer].add((box.left, box.bottom, box.right, box.top))
     seen = set()
     for layer, box in ports[name]:
@@ -147,12 +155,12 @@ for metal in METALS:
     present = set()
     for shape in pin_shapes.each():
         if not shape.is_box():
-            sys.exit(f"handoff: a {metal} pin shape is not a rectangle: {shape}")
+            fail(f"handoff: a {metal} pin shape is not a rectangle: {shape}")
         box = shape.box
         present.add((box.left, box.bottom, box.right, box.top))
     extra = present - expected[metal]
     if extra:
-        sys.exit(f"handoff: {len(extra)} {metal} pin shapes of the stream are no port of the DEF, first {sorted(extra)[0]}")
+        fail(f"handoff: {len(extra)} {metal} pin shapes of the stream are no port of the DEF, first {sorted(extra)[0]}")
     for key in sorted(expected[metal] - present):
         pin_shapes.insert(pya.Box(*key))
         added_pins += 1
