@@ -191,13 +191,32 @@ $(call hash,$(FLOW_DIR)/grt.odb): $(FLOW_DIR)/grt.odb
 $(call hash,$(FLOW_DIR)/route.odb): $(FLOW_DIR)/route.odb
 $(call hash,$(FLOW_DIR)/eco.odb): $(FLOW_DIR)/eco.odb
 
-# layout picture, drawn by OpenROAD from the routed DEF
+# layout pictures, drawn by OpenROAD and KLayout from the routed DEF
 export PICTURE := runs/layout.png
+export PICTURE_UNITS := runs/layout_units.png
+export PICTURE_CLOCKS := runs/layout_clocks.png
 export PICTURE_DEF := $(FINAL_DEF)
-picture: $(PICTURE)
+.PHONY: picture-units picture-clocks
+picture: $(PICTURE) $(PICTURE_UNITS) $(PICTURE_CLOCKS)
+picture-units: $(PICTURE_UNITS)
+picture-clocks: $(PICTURE_CLOCKS)
 $(PICTURE): $(FLOW_DIR)/$(TOP).odb flow/picture.tcl
 	@mkdir -p $(@D)
 	$(call run,QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl,picture)
+
+# An old picture is removed first, so that a run that writes none fails.
+PICTURE_RUN := QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r
+$(PICTURE_UNITS): $(FLOW_DIR)/$(TOP).odb flow/picture_units.py
+	@mkdir -p $(@D) && rm -f $@
+	$(call run,$(PICTURE_RUN) flow/picture_units.py,picture_units)
+	@grep '^UNIT' $(LOG_DIR)/picture_units.log
+	@test -s $@ || { echo "no picture was written to $@"; exit 1; }
+
+$(PICTURE_CLOCKS): $(FLOW_DIR)/$(TOP).odb flow/picture_clocks.py flow/picture_units.py $(FUNC_SDC)
+	@mkdir -p $(@D) && rm -f $@
+	$(call run,$(PICTURE_RUN) flow/picture_clocks.py,picture_clocks)
+	@grep '^CLOCK' $(LOG_DIR)/picture_clocks.log
+	@test -s $@ || { echo "no picture was written to $@"; exit 1; }
 
 # Four-state reset check of the RTL, with the registers that are unreset on
 # purpose started from eight random draws. A copy of the RTL with one reset

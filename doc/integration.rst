@@ -602,6 +602,32 @@ ring crossings inside the block, which the model writer leaves out.
 them (``build/handoff/func_exceptions.rpt``), so the models lose nothing
 there.
 
+Layout pictures
+---------------
+
+``make picture`` draws the layout pictures in ``runs/`` from the final DEF,
+here that of run 11. ``runs/layout_units.png`` (``make picture-units``)
+shows every standard cell in the colour of its unit, the SRAM macros by
+name and the signal pins where they meet the die edge, with the interface
+of each edge in the legend. Tap and fill cells are left out. A cell whose
+name keeps its RTL path (registers, macros, clock gates) belongs to the
+unit that the path begins with, and every other cell takes the unit of the
+nearest such cell in its fan-out, counted in cells, or failing that in its
+fan-in. Of the 112,061 cells drawn, the filter holds 53,228. The 29 grey
+ones are antenna diodes on nets from input pins, which have no named cell
+on either side.
+
+``runs/layout_clocks.png`` (``make picture-clocks``) shows the routed wires
+of the clock nets over the macro outlines. Each clock of the func
+constraints is traced from its port or gate output through buffers and
+inverters, which gives the ``smp`` tree from ``smp_clk``, the ``sym`` and
+``upd`` trees from the two divider gates (marked) and the ``ring`` tree,
+each in its own colour, and reaches every net that the DEF marks as a
+clock. Trunk wires, which have the non-default rule, are drawn thick, and
+all wires are drawn wider than routed so that they show at this scale. The
+sinks found agree with the clock table above, with the two gates as
+``smp`` sinks.
+
 Known limits
 ------------
 
