@@ -35,7 +35,8 @@
     "seconds": 40,
     "plusargs": ["+test=workload", "+test=resets", "+test=ring_resets", "+test=ring",
                  "+test=drift", "+test=window", "+test=alternate", "+test=slips",
-                 "+test=fraction", "+test=carrier", "+test=scan"]
+                 "+test=fraction", "+test=carrier", "+test=scan",
+                 "+test=slip_seeds +seeds=15,22,37"]
   },
   "spec": "doc/plan.rst",
   "model": "tb/pcc_model.sv",

@@ -76,6 +76,10 @@ and apply both resets at their minimum length before use.
        sample phases
      - echo at least 28 dB below after each slip, the distance, the estimate
        error bound and the phase cover (below)
+   * - ``slip_seeds``
+     - ``slips`` once for each seed of a list, each from a fresh bench state
+       and both resets
+     - as ``slips``, for every seed (below)
    * - ``fraction``
      - the fraction held at 0.25, 0.5 and 0.75 with an echo that only
        alternating taps can learn
@@ -228,6 +232,76 @@ already in the loop when the counter is loaded, ``mu`` can then move only by
 ``omega`` (at most 2^-9 sample a cycle) until the gap row is loaded, and it
 stays above 1. These are the only rows where ``w_m1`` is positive.
 
+Slips over several seeds
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``slip_seeds`` runs the procedure of ``slips`` once for each seed given with
+``+seeds=LIST``, a comma-separated list of seeds and ranges such as
+``15,22,37`` or ``3,8-12``. Each seed is judged exactly as ``slips`` judges
+it, against the same estimate error bound and the same 28 dB floor. Every
+failure names its seed, and the run ends with ``BENCH PASS`` only if every
+seed passed. At the end it prints one line per seed with the largest
+estimate error at a slip (in LSB and as a fraction of the echo's RMS
+amplitude, with the slip and the cycle) and the weakest sample phase of the
+four windows after the planned slips. The watchdog grows with the number of
+seeds, and a list that cannot be read fails the run before anything starts.
+
+The first seed starts at time zero. Before each later seed the bench applies
+both resets, puts back every variable that a test changes, clears its symbol
+history and reseeds its random numbers as ``slips`` does for that seed. The
+part then starts at the next multiple of 45.45 us, where the ``smp`` and ring
+edges stand as at time zero (5,000 ``smp`` cycles), and the ring clock starts
+again from that seed's offset. Times and cycles in a part count from its
+start, and a line before it gives the start in simulation time. Note that the
+divider phase runs through reset while the bench draws its random inputs by
+``symbol_phase``, so the resets are timed to leave the phase at 0 at the
+start. With the phase one cycle off, seeds 1 and 15 drew other symbols.
+
+A part prints the same lines as the run ``+test=slips +seed=N``, apart from
+the seed named in its failures. We checked this for seeds 1, 15, 22 and 37,
+each first and in a later place. The only lines that a later part lacks are
+the SRAM model's warnings of a write and a read at the same address in the
+first 330 ns. In a run of its own the design starts with the history's write
+and read pointers both at zero, so they meet in every ``sym`` cycle until the
+first datapath reset. In a later part they still hold their values from the
+resets before it.
+
+The sign-off runs ``slip_seeds`` with seeds 15, 22 and 37, at which ``slips``
+was seen to fail on the present RTL. Seeds 41 to 60 are kept apart as a
+held-out check. They are to be added to the list only once, after the design
+change that this run guards is final, and are not run before then.
+
+On the present RTL the run fails at all three seeds. Seed 1 is shown for
+comparison, and the fractions are of the echo's RMS amplitude in the steady
+state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - largest estimate error at a slip
+     - weakest window after a slip
+     - result
+   * - 1
+     - 143.8 LSB (0.155) at +22 of slip 0, advance from normal
+     - 28.4 dB, phase 0, advance from flipped
+     - passes
+   * - 15
+     - 236.6 LSB (0.255) at +22 of slip 4, advance from normal
+     - 32.0 dB, phase 0, retard from flipped
+     - fails the bound of 235.1 LSB
+   * - 22
+     - 127.2 LSB (0.138) at -38 of slip 2, retard from normal
+     - 28.0 dB, phase 0, advance from flipped
+     - fails the 28 dB floor
+   * - 37
+     - 163.5 LSB (0.177) at +22 of slip 0, advance from normal
+     - 27.0 dB, phase 0, retard from flipped
+     - fails the 28 dB floor
+
+Seed 15 fails at slip 4, the first slip of the moves for the phase cover.
+Seed 22 misses the floor by less than 0.05 dB, so its log shows 28.0 dB.
+
 Figures
 ~~~~~~~
 
@@ -253,7 +327,7 @@ Figures
 Running
 ~~~~~~~
 
-The sign-off runs all eleven runs::
+The sign-off runs all twelve runs::
 
     signoff run signoff/pcc.toml -D flow_dir=build/flow --only bench --out build/bench
 
@@ -262,7 +336,8 @@ and for each run (``run.test=NAME.log.cmd``). To repeat one run we build the
 same files with the same flags into a folder of our own and start the binary
 with ``+test=NAME``. ``+seed=N`` draws other stimulus with the same
 structure, and seed 1 is the one that the sign-off uses. Each run takes
-about a second.
+about a second and ``slip_seeds`` about three, so the twelve runs take
+12 s together, well inside the 40 s that the sign-off allows.
 
 Four-state reset check
 ----------------------

@@ -171,19 +171,35 @@ module pcc_tb;
     $finish;
   endtask
 
+  // Inside a slip_seeds part, failures name the seed and time counts from
+  // the part's start.
+  string seed_label = "";
+  real time_origin = 0.0;
+
+  // The difference is taken in whole picoseconds, so that the times print
+  // as in a run of that seed alone. $realtime is read into a variable
+  // first, because the simulator truncates it to whole nanoseconds inside
+  // the cast.
+  function automatic real run_time();
+    real now = $realtime;
+    if (time_origin == 0.0) return now;
+    return real'(longint'(now * 1000.0) - longint'(time_origin * 1000.0)) / 1000.0;
+  endfunction
+
   function automatic void fail(input string message);
     errors++;
-    $display("BENCH FAIL %0.2f ns cycle %0d: %s", $realtime, cycle, message);
+    $display("BENCH FAIL %0.2f ns cycle %0d: %s%s", run_time(), cycle, seed_label, message);
   endfunction
 
   function automatic void note(input string message);
-    $display("%0.2f ns cycle %0d: %s", $realtime, cycle, message);
+    $display("%0.2f ns cycle %0d: %s", run_time(), cycle, message);
   endfunction
 
   // Stop at the first mismatch: later ones follow from it.
   task automatic mismatch(input string signal, input logic [31:0] dut_value,
                           input logic [31:0] model_value);
     fail($sformatf("%s differs: dut %0h, model %0h", signal, dut_value, model_value));
+    report_seeds();
     finish_run();
   endtask
 
@@ -206,6 +222,19 @@ module pcc_tb;
   // uniform in [-1, 1)
   function automatic real random_real();
     return real'($signed(random32())) / 2147483648.0;
+  endfunction
+
+  // each test and seed draws its own stimulus
+  function automatic void seed_random(input int number, input string name);
+    random_state = 64'h9e3779b97f4a7c15 ^ (64'(number) * 64'h2545f4914f6cdd1d);
+    for (int k = 0; k < name.len(); k++)
+      random_state = (random_state ^ 64'(name[k])) * 64'h100000001b3;
+    if (random_state == 0) random_state = 1;
+  endfunction
+
+  // the ring clock starts at an offset that no simple ratio gives
+  function automatic real draw_ring_offset();
+    return 3.0 + 41.0 * (real'(random32() % 10000) / 10000.0);
   endfunction
 
   // ---------------------------------------------------------------------
@@ -485,6 +514,11 @@ module pcc_tb;
   real steady_peak = 0.0;
   int steady_peak_at = 0;
   int over_bound = 0;
+
+  // the weakest sample phase of the windows after the planned slips
+  real lowest_window = 0.0;
+  int lowest_phase = 0;
+  string lowest_case = "";
 
   function automatic string offset_text(input int offset);
     if (offset < 0) return $sformatf("%0d", offset);
@@ -836,6 +870,20 @@ module pcc_tb;
   real access_done_time = -1.0;
 
   bit ring_edge_handled = 1'b1;
+
+  // The ring clock runs from ring_offset after its start until
+  // ring_generation moves on, and then stops low so that no edge is lost.
+  int ring_generation = 0;
+
+  task automatic ring_clock();
+    int generation = ring_generation;
+    #(ring_offset);
+    forever begin
+      #(ring_period / 2.0);
+      if (generation != ring_generation && !ring_clk) break;
+      ring_clk = ~ring_clk;
+    end
+  endtask
 
   always @(posedge ring_clk) begin
     if (!ring_rst_n && !test_mode) ring_high_edges = 0;
@@ -1989,11 +2037,18 @@ module pcc_tb;
     error_bound = ESTIMATE_BOUND * $sqrt((echo_power[0] + echo_power[1]) / real'(measured[0] + measured[1]));
     note($sformatf("estimate error bound %0.1f", error_bound));
     judging = 1'b1;
+    lowest_window = 1.0e9;
     for (int k = 0; k < 4; k++) begin
       int bursts_before = burst_count;
       move_delay(moves[k], 6000);
       smp_cycles(3000);
       watch_window(2000, cases[k], 28.0);
+      for (int p = 0; p < 2; p++)
+        if (measured[p] > 0 && enhancement(p) < lowest_window) begin
+          lowest_window = enhancement(p);
+          lowest_phase = p;
+          lowest_case = cases[k];
+        end
       expect_register(DISTANCE, 16'(expected[k]), cases[k]);
       note($sformatf("%s: %0d bursts of large error, longest %0d cycles", cases[k], burst_count - bursts_before,
                      burst_longest));
@@ -2021,6 +2076,290 @@ module pcc_tb;
         fail($sformatf("no retard had its request raised in a cycle with symbol_phase %0d", phase));
     end
   endtask
+
+  // ---------------------------------------------------------------------
+  // slips over a list of seeds
+
+  typedef struct {
+    int    seed;
+    int    errors;
+    real   echo;
+    real   peak;
+    int    peak_slip;
+    int    peak_offset;
+    string peak_name;
+    real   lowest;
+    int    lowest_phase;
+    string lowest_case;
+  } seed_result;
+
+  string seeds_text = "";
+  int seed_list [$];
+  seed_result seed_results [$];
+  bit seeds_reported = 1'b0;
+
+  // +seeds=LIST: seeds and ranges, such as 15,22,37 or 3,8-12
+  function automatic bit parse_seeds(input string text);
+    int first = -1;
+    int number = -1;
+    seed_list.delete();
+    for (int k = 0; k <= text.len(); k++) begin
+      byte c = k < text.len() ? text[k] : 8'h2c;
+      if (c >= "0" && c <= "9" && number < 100000) begin
+        if (number < 0) number = 0;
+        number = number * 10 + int'(c - "0");
+      end else if (c == "-" && first < 0 && number >= 0) begin
+        first = number;
+        number = -1;
+      end else if (c == "," && number >= 0) begin
+        if (first < 0) first = number;
+        if (number < first) return 1'b0;
+        for (int value = first; value <= number; value++) seed_list.push_back(value);
+        first = -1;
+        number = -1;
+      end else begin
+        return 1'b0;
+      end
+    end
+    return seed_list.size() > 0;
+  endfunction
+
+  function automatic string run_header(input string name);
+    return $sformatf("test %s, seed %0d, smp period %0.3f ns, ring period %0.1f ns, offset %0.3f ns",
+                     name, seed, smp_period, ring_period, ring_offset);
+  endfunction
+
+  // smp and ring edges fall together again after this many ns
+  function automatic real common_period();
+    longint smp_ps = 2 * longint'(smp_period * 500.0);
+    longint ring_ps = 2 * longint'(ring_period * 500.0);
+    longint a = smp_ps;
+    longint b = ring_ps;
+    while (b != 0) begin
+      longint rest = a % b;
+      a = b;
+      b = rest;
+    end
+    return real'(smp_ps / a * ring_ps) / 1000.0;
+  endfunction
+
+  // smp falling edges after now, up to and including the one at time t
+  function automatic int falling_edges_to(input real t);
+    return $rtoi($ceil((t - $realtime) / smp_period - 1.0e-6));
+  endfunction
+
+  // every bench variable that a test changes, back to its value at time zero
+  task automatic reset_bench();
+    // ports
+    smp_rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    sample_valid = 1'b0;
+    sample_i = '0;
+    sample_q = '0;
+    shadow_sample_i = '0;
+    shadow_sample_q = '0;
+    symbol_valid = 1'b0;
+    symbol_code = '0;
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    // smp bookkeeping
+    cycle = 0;
+    since_release = -1;
+    reset_cycles = 0;
+    smp_compare = 1'b0;
+    data_held = 1'b0;
+    dp_reset_at = -1;
+    dp_reset_length = 0;
+    expect_passthrough = 1'b0;
+    passthrough_checked = 0;
+
+    // map rule, channel and traffic
+    map_written = '{default: 1'b0};
+    control_now = 16'h0000;
+    blank_now = 8'h00;
+    channel_base = 152;
+    channel_center = 16.0;
+    channel_shift = 0.0;
+    channel_rate = 0.0;
+    channel_jitter = 0.0;
+    channel_gain = 6.5;
+    channel_frequency = 0.0;
+    channel_phase = 0.0;
+    far_amplitude = 0.0;
+    far_frequency = 0.013;
+    far_phase = 0.0;
+    far_symbol_i = 1.0;
+    far_symbol_q = 1.0;
+    noise_amplitude = 0.0;
+    extra_on = 1'b0;
+    move_start = 0.0;
+    move_distance = 0.0;
+    move_begin = 0;
+    move_length = 0;
+    swing_amplitude = 0.0;
+    swing_period = 1.0;
+    traffic_on = 1'b0;
+    random_inputs = 1'b0;
+    gap_begin = -1;
+    gap_end = -1;
+    clipped = 0;
+
+    // statistics and figures
+    measuring = 1'b0;
+    saturated = 0;
+    watch_bursts = 1'b0;
+    burst_level = 0.0;
+    burst_count = 0;
+    burst_start = -1000000;
+    burst_longest = 0;
+    latency_on = 1'b0;
+    sample_queue.delete();
+    sample_latency_max = 0;
+    residual_count = 0;
+    counting = 1'b0;
+    perturb_at = -1;
+    perturbed_cycle = -1;
+    carrier_latency = -1;
+    shadow_compare = 1'b0;
+    tree_saturations = 0;
+
+    // slips and the estimate error
+    slips.delete();
+    request_before = 1'b0;
+    phase_before = 1'b0;
+    raised_phase = 1'b0;
+    slip_covered = '{default: '{default: 1'b0}};
+    judging = 1'b0;
+    error_bound = 0.0;
+    error_at = '{default: 0.0};
+    echo_power_at = '{default: 0.0};
+    recorded_at = '{default: 1'b0};
+    steady_count = 0;
+    steady_error_power = 0.0;
+    steady_echo_power = 0.0;
+    steady_peak = 0.0;
+    steady_peak_at = 0;
+    over_bound = 0;
+
+    // ring side
+    ring_high_edges = 3;
+    ring_compare = 1'b0;
+    ring_lock = 1'b0;
+    ring_assert_time = -1.0;
+    ring_timeout = 4000;
+    access_first_cycle = -1;
+    mark_first = 1'b0;
+    access_done_cycle = -1;
+    access_done_time = -1.0;
+    ring_edge_handled = 1'b1;
+    watch_distance = 1'b0;
+    distance_now = -1;
+    distance_changes = 0;
+    distance_low = 1 << 20;
+    distance_high = -1;
+
+    clear_bench();
+  endtask
+
+  // Start the next seed's part at a time where smp and ring edges line up
+  // as at time zero, with the bench as it was at time zero.
+  task automatic restart_bench();
+    // Both resets, timed so that the divider phase is 0 at the start as at
+    // power-up. The phase counter runs through reset and loads 0 at the edge
+    // after the release, and the bench draws its random inputs by
+    // symbol_phase, so a phase one cycle off changes the stimulus.
+    int lead = 18 + 4 * 250;
+    real align = common_period();
+    real start = align * $ceil(($realtime + 2.0 * real'(lead) * smp_period) / align);
+    logic [63:0] state;
+
+    smp_cycles(falling_edges_to(start) - lead);
+    fork
+      datapath_reset(16);
+      ring_reset(4);
+    join
+    wait_ready();
+    if (falling_edges_to(start) < 20) fail("no time left to stop the ring clock before the next seed");
+    ring_generation++;
+    smp_cycles(falling_edges_to(start));
+
+    // Draw the seed's ring offset now and keep its random state aside:
+    // this cycle's falling edge may still draw from the old state.
+    state = random_state;
+    seed_random(seed, "slips");
+    ring_offset = draw_ring_offset();
+    {state, random_state} = {random_state, state};
+    fork
+      ring_clock();
+    join_none
+    time_origin = $realtime;
+    $display("%0.2f ns: seed %0d starts here, and its times and cycles count from here", $realtime, seed);
+    $display("%0.2f ns cycle 0: %s", run_time(), run_header("slips"));
+
+    // between this falling edge and the next rising one
+    #(smp_period / 4.0);
+    reset_bench();
+    random_state = state;
+  endtask
+
+  task automatic test_slip_seeds();
+    foreach (seed_list[k]) begin
+      seed_result result;
+      int errors_before = errors;
+
+      seed = seed_list[k];
+      seed_label = $sformatf("seed %0d: ", seed);
+      if (k == 0) note(run_header("slips"));
+      else restart_bench();
+      test_slips();
+
+      result.seed = seed;
+      result.errors = errors - errors_before;
+      result.echo = steady_count > 0 ? $sqrt(steady_echo_power / real'(steady_count)) : 0.0;
+      result.peak = 0.0;
+      result.peak_slip = -1;
+      foreach (slips[j])
+        if (slips[j].peak > result.peak) begin
+          result.peak = slips[j].peak;
+          result.peak_slip = j;
+          result.peak_offset = slips[j].peak_offset;
+          result.peak_name = slip_name(slips[j]);
+        end
+      result.lowest = lowest_window;
+      result.lowest_phase = lowest_phase;
+      result.lowest_case = lowest_case;
+      seed_results.push_back(result);
+    end
+    report_seeds();
+  endtask
+
+  // one line per seed, once, also when a mismatch or the watchdog ends the run
+  function automatic void report_seeds();
+    if (seed_list.size() == 0 || seeds_reported) return;
+    seeds_reported = 1'b1;
+    foreach (seed_list[k]) begin
+      seed_result result;
+      string slip_text = "no slip";
+      string unit = "errors";
+      if (k >= seed_results.size()) begin
+        $display("seed %0d FAIL: %s", seed_list[k], k == seed_results.size() ? "stopped before its end" : "not run");
+        continue;
+      end
+      result = seed_results[k];
+      if (result.peak_slip >= 0)
+        slip_text = $sformatf("%0.2f LSB (%0.4f of the echo RMS %0.1f) at cycle %s of slip %0d, %s", result.peak,
+                              result.peak / result.echo, result.echo, offset_text(result.peak_offset),
+                              result.peak_slip, result.peak_name);
+      if (result.errors == 1) unit = "error";
+      $display("seed %0d %s: largest estimate error at a slip %s; lowest window after a slip %0.1f dB in phase %0d, %s; %0d %s",
+               result.seed, result.errors == 0 ? "PASS" : "FAIL", slip_text, result.lowest, result.lowest_phase,
+               result.lowest_case, result.errors, unit);
+    end
+  endfunction
 
   task automatic test_fraction();
     real fractions [3] = '{0.25, 0.5, 0.75};
@@ -2197,6 +2536,7 @@ module pcc_tb;
       "window": test_window();
       "alternate": test_alternate();
       "slips": test_slips();
+      "slip_seeds": test_slip_seeds();
       "fraction": test_fraction();
       "carrier": test_carrier();
       "scan": test_scan();
@@ -2207,21 +2547,8 @@ module pcc_tb;
   // ---------------------------------------------------------------------
   // run
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("period_ns=%f", smp_period));
-    random_state = 64'h9e3779b97f4a7c15 ^ (64'(seed) * 64'h2545f4914f6cdd1d);
-    for (int k = 0; k < test_name.len(); k++)
-      random_state = (random_state ^ 64'(test_name[k])) * 64'h100000001b3;
-    if (random_state == 0) random_state = 1;
-
-    // the ring clock starts at an offset that no simple ratio gives
-    ring_offset = 3.0 + 41.0 * (real'(random32() % 10000) / 10000.0);
-    shadow_on = test_name == "workload";
-    note($sformatf("test %s, seed %0d, smp period %0.3f ns, ring period %0.1f ns, offset %0.3f ns",
-                   test_name, seed, smp_period, ring_period, ring_offset));
-
+  // history, per-cycle records, channel and statistics as at time zero
+  task automatic clear_bench();
     for (int k = 0; k < HISTORY; k++) begin
       symbol_history_i[k] = 0;
       symbol_history_q[k] = 0;
@@ -2246,16 +2573,46 @@ module pcc_tb;
     set_constellation();
     set_pulse(0);
     clear_statistics();
+  endtask
+
+  initial begin
+    string stimulus;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", smp_period));
+    stimulus = test_name;
+
+    // slip_seeds starts with the first seed's slips stimulus
+    if (test_name == "slip_seeds") begin
+      void'($value$plusargs("seeds=%s", seeds_text));
+      if (!parse_seeds(seeds_text)) begin
+        seed_list.delete();
+        fail($sformatf("slip_seeds needs +seeds=LIST, such as 15,22,37 or 3,8-12, not '%s'", seeds_text));
+      end else begin
+        seed = seed_list[0];
+        watchdog_us *= real'(seed_list.size());
+      end
+      stimulus = "slips";
+    end
+    seed_random(seed, stimulus);
+    ring_offset = draw_ring_offset();
+    shadow_on = test_name == "workload";
+    if (test_name == "slip_seeds")
+      note($sformatf("test slip_seeds, seeds %s, smp period %0.3f ns, ring period %0.1f ns", seeds_text,
+                     smp_period, ring_period));
+    else
+      note(run_header(test_name));
+
+    clear_bench();
 
     fork
       forever #(smp_period / 2.0) smp_clk = ~smp_clk;
-      begin
-        #(ring_offset);
-        forever #(ring_period / 2.0) ring_clk = ~ring_clk;
-      end
+      ring_clock();
       begin
         #(watchdog_us * 1000.0);
         fail("watchdog: the run did not finish");
+        report_seeds();
         finish_run();
       end
     join_none
