@@ -5,7 +5,8 @@ The plan was reviewed before design work against the statement of work, by
 reading only. Each fault below was shown with a worked case. The plan was
 then fixed as the last columns say, and the design specification carries the
 fixed behaviour. A second reading of the fixed plan found five more cases
-(rows 17 to 21). A row is closed only when the test or run that covers it
+(rows 17 to 21), and runs of the slip checks over more seeds after release
+1.0 found two (rows 22 and 23). A row is closed only when the test or run that covers it
 exists and passes. The status column names the bench run (``test=...``)
 or check that covers each row, at commit f340b20 for the bench.
 
@@ -202,7 +203,9 @@ or check that covers each row, at commit f340b20 for the bench.
        estimate point the weights come from the gap table (Lagrange
        weights through the window's actual offsets).
      - bench residual through a slip against the estimate error bound
-     - closed at the sign-off seed: the advance residual fell from 1.06 to 0.155 of the echo RMS (bound 0.25). Over 40 seeds one advance residual (seed 15) is 0.2546, so the bound has little margin there
+     - reopened: with the Lagrange gap weights the advance residual fell
+       from 1.06 to 0.155 of the echo RMS at seed 1 (bound 0.25), but seed
+       15 gives 0.255. Open until ``test=slip_seeds`` passes (rows 22, 23)
    * - 21
      - Near a whole-sample delay with 0.01 sample of jitter the fraction
        wrapped back and forth, each slip costing an estimate error and a
@@ -212,3 +215,26 @@ or check that covers each row, at commit f340b20 for the bench.
        hysteresis, and the interpolator table covers -1/4 to 5/4.
      - bench steady echo near a whole-sample delay with jitter
      - closed: ``test=alternate``
+   * - 22
+     - At an advance the estimate point lies 1/8 sample from the unformed
+       output, and a cubic through the outputs at -1, 0, 2 and 3 misses the
+       echo there by up to 0.255 of its RMS amplitude (seed 15, at the
+       bound of 0.25). The error depends on the symbols around the gap, so
+       seeds differ only by where the slips fall.
+     - medium
+     - The gap table holds least-squares weights for a smooth echo, with a
+       Gaussian autocorrelation 1.3 samples wide, in place of the Lagrange
+       weights. The change goes in as the functional ECO of release 1.1.
+     - bench ``test=slip_seeds`` (the estimate error bound at every slip)
+     - open
+   * - 23
+     - The timing error took the residual cut to 8 bits (``r >>> 6``), which
+       is only 0 or -1 once the echo is cancelled. The timing loop then
+       followed its own quantization noise, with 0.05 to 0.07 sample RMS of
+       fraction error, and the window after a slip fell to 28.0 dB (seed 22)
+       and 27.0 dB (seed 37) against the bench's 28 dB.
+     - medium
+     - Each timing error product takes the whole residual and is rounded to
+       a 64th. The change goes in as the functional ECO of release 1.1.
+     - bench ``test=slip_seeds`` (the 28 dB window after every slip)
+     - open

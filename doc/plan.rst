@@ -432,13 +432,24 @@ cycles the window then holds a gap of two samples. While the advance mark is
 in ``Y1`` the gap lies between ``Y2`` and ``Y1``, where the estimate point
 lies, and the window's outputs stand at offsets -1, 0, 2 and 3. The weights
 of that cycle come from a second table of 192 entries (the gap table), with
-the same index and rounding, holding the Lagrange weights through those
-offsets:
+the same index. Across a gap of two samples a cubic through the four outputs
+is a poor guess, so the gap table holds the least-squares weights for a
+smooth echo instead. We model the echo's autocorrelation as
+``rho(t) = exp(-t^2 / (4 s^2))`` with ``s = 1.3`` samples, which is the
+autocorrelation of a Gaussian pulse of that width under random symbols. With
+the offsets ``t_j`` = -1, 0, 2, 3 and the point ``x = v / 128``, entry ``u``
+holds the solution of
 
-* ``w_m1 = -v (v - 256) (v - 384) / 24576``
-* ``w_0 = (v + 128) (v - 256) (v - 384) / 12288``
-* ``w_1 = -(v + 128) v (v - 384) / 12288``
-* ``w_2 = (v + 128) v (v - 256) / 24576``
+``sum over k of rho(t_j - t_k) w_k = rho(t_j - x)``, for j = 0 to 3
+
+times 1024, rounded to the nearest integer with halves away from zero, in
+the order ``w_m1``, ``w_0``, ``w_1``, ``w_2``. The system is well conditioned
+and no entry lies within 0.001 of a rounding boundary, so any solution in
+double precision gives the same table. At ``x = 9/8``, where advances read
+it, the entry is -245, 662, 854, -280. For Gaussian pulses from 0.9 to 1.6
+samples wide these weights give 13 to 38% less error at ``x = 1.15`` than the
+Lagrange weights through the same offsets, which the table held before (the
+design review table, row 22).
 
 The gap table's row is loaded at the edge that moves the advance mark from
 ``Y0`` into ``Y1``, with the index of ``mu``, since the fraction steps only
@@ -458,9 +469,15 @@ rate ``omega`` a 32-bit register in the same units per sample cycle. The
 timing error for residual ``r`` is formed from the rotated estimates on either
 side of the one that ``r`` cancelled (``zr`` one cycle later minus ``zr`` one
 cycle earlier, 17 bits, arithmetically shifted right by 9 to 8 bits) and
-``r`` shifted right by 6 to 8 bits:
+the full residual ``r``. Each product of ``r`` (14 bits) and ``d8`` is
+rounded to a 64th, that is 32 is added and the sum shifted right
+arithmetically by 6, which leaves 16 bits:
 
-``err_t = r8_i d8_i + r8_q d8_q`` (17 bits)
+``err_t = round(r_i d8_i / 64) + round(r_q d8_q / 64)`` (17 bits)
+
+A residual that was cut to 8 bits before the product would be almost always
+0 or -1 once the echo is cancelled, and the timing loop would then follow its
+own quantization noise (the design review table, row 23).
 
 .. list-table::
    :header-rows: 1
