@@ -1,0 +1,241 @@
+Functional ECO
+==============
+
+A functional change after layout freeze goes into release 1.0's final
+database as a netlist patch, so that the signed-off layout stays as it is
+wherever the change does not reach. The RTL change is kept as patches in
+``eco/*.patch`` (``patch -p1`` format, against ``rtl/``, ``tb/`` and
+``scripts/tables.py``). The frozen sources, constraints and flow scripts are
+never edited, and ``make gds`` still rebuilds 1.0.
+
+The ECO synthesizes the patched RTL with the flow's own script and settings,
+finds the registers whose next state changed, and copies their new logic
+into 1.0's final database. The old logic that then drives nothing is taken
+out. Only the new cells move, and only the nets whose pins changed are
+routed again. From the routed database on, the flow's own timing ECO,
+filler and stream steps run unchanged.
+
+Running it
+----------
+
+The base must be built first (``make gds``). Then::
+
+    make eco-gds
+
+builds every stage into ``build/eco``. ``ECO_DIR`` moves the folder and
+``ECO_PATCHES`` names other patches, for example a trial::
+
+    make eco-gds ECO_DIR=build/eco_try ECO_PATCHES=build/eco_try/try.patch
+
+Each stage leaves a checkpoint in ``ECO_DIR`` and runs again only when the
+content of one of its inputs or settings has changed, as in the flow. Logs
+and the wall time of each stage are in ``ECO_DIR/logs``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - checkpoint
+     - work
+   * - ``eco-source``
+     - ``src/patches.txt``
+     - copy of ``rtl/``, ``tb/`` and ``design.json`` with the patches applied
+   * - ``eco-synth``
+     - ``synth/pcc.v``
+     - synthesis of the patched RTL, with its stages and register record
+   * - ``eco-patch``
+     - ``cones/plan.txt``, ``flow/route.odb``
+     - changed registers, new logic placed and routed in 1.0's database
+   * - ``eco-timing``
+     - ``flow/eco.odb``
+     - the flow's timing ECO on the routed database
+   * - ``eco-finish``
+     - ``flow/pcc.odb``, ``flow/pcc.def``
+     - filler cells and the final DEF
+   * - ``eco-gds``
+     - ``flow/pcc.gds``
+     - stream, and the report of what was touched
+   * - ``eco-report``
+     - ``flow/reports/eco_touched.rpt``
+     - cells and nets changed against 1.0
+
+A patch must apply without fuzz, and a patch of ``scripts/tables.py`` must
+carry the table package that the patched script writes, or ``eco-source``
+stops.
+
+Finding the changed logic
+-------------------------
+
+The two netlists are compared register by register, since registers keep
+their RTL names. Each next-state pin (every signal input of a register,
+clock gate or macro but its clock) gets a signature of the logic that
+drives it: gate functions without drive strength, buffers passed through,
+and leaves named by register, macro pin, port or constant. Net and gate
+names play no part.
+
+Synthesis of the patched RTL also restructures logic that the patch did
+not touch. In the trial below, 9,655 pins had a new structure and the same
+function. A pin whose structure differs is therefore simulated in both
+netlists with the same 65,536 pseudo-random vectors at its named leaves,
+and it counts as changed only if the responses differ. Simulation cannot
+prove that two cones agree, so ``eco-equiv`` proves the result.
+
+The stage stops if a register, clock gate or macro stands in only one
+netlist (a new flop would have to join a scan chain), if a register changes
+type, or if the logic of an output port changes. The report
+``flow/reports/eco_registers.rpt`` lists the changed registers with the
+size of their new and old cones.
+
+Patching the database
+---------------------
+
+``eco/patch.tcl`` works on ``build/flow/pcc.odb``, after ``eco-patch`` has
+checked 1.0's final DEF against ``eco/base_def.sha256``:
+
+1. Filler cells go, and an incremental global route starts.
+2. The union of the changed cones is built with names that start with
+   ``eco_``. Register leaves take the Q net of the base register (a scan flop
+   whose functional pin is D), port leaves the net behind the port buffer,
+   and each constant a tie cell of its own.
+3. Each changed pin moves to its new logic. Base cells that then drive
+   nothing are removed, again and again, except macros, registers, clock
+   cells, taps and dont_touch cells. Diodes on a removed net go with it.
+4. The new cells are placed by the placer, timing driven, at the flow's
+   placement density, with every standing cell locked, and then legalized.
+5. The wires of every net whose pins changed are removed, and those nets
+   are routed again.
+6. Electrical and setup repair of the new logic follow on extracted wires,
+   with another route after each round, until the routed setup slack
+   reaches the flow's setup margin (at most seven rounds, and a positive
+   slack is accepted). Synthesis leaves the cone unbuffered and at its
+   smallest sizes, and the first routed slack of the trial was -3.1 ns.
+7. Antennas are repaired if any are found. The stage fails unless the
+   router reports no DRC violation.
+
+Checks
+------
+
+Each check must also fail on a bad input, which it makes itself or takes
+from ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - check
+     - bad input
+   * - ``eco-base-check``
+     - the base DEF has the sha256 of release 1.0
+     - a copy of the DEF with byte 1000 changed
+   * - ``eco-equiv``
+     - the netlist written from the ECO's final DEF is equivalent to the
+       patched RTL, with the flow's routed-netlist settings
+     - ``eco-equiv-base``: 1.0's netlist against the patched RTL, about
+       15 minutes
+   * - ``eco-scan``
+     - every chain of the ECO's DEF holds the flops of 1.0's stitch in the
+       same order, and a shift through the chains passes
+     - the chain file with flops 6 and 7 of chain 3 swapped
+   * - ``eco-cases``
+     - ``eco-source`` stops on a stale patch, ``eco-patch`` on a register
+       that only one netlist holds
+     - ``tests/cases/eco_stale.patch``, and the new netlist with
+       ``u_interp.weight[2][11]`` renamed
+
+The equivalence check runs in the patched copy of the sources, because its
+reference is built from the files that ``design.json`` names there.
+
+Trial run
+---------
+
+The trial patch moved the gap table of ``scripts/tables.py`` a sixteenth of
+a sample late (Lagrange weights through offsets -1, 0, 2 and 3 at
+v/128 + 1/16) and regenerated the table package. It was run at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - changed registers
+     - 47 of the 48 ``u_interp.weight`` bits (bit 11 of weight 2 is the
+       same in both tables)
+   * - new logic, old logic removed
+     - 1,268 cells, 1,647 cells (with the buffers and diodes of layout)
+   * - cells added by the patch, by the timing ECO
+     - 1,435 (167 of them by repair), 9 hold buffers
+   * - cells resized by the patch, by the timing ECO
+     - 7 (five of them registers at the cone's ends), 3
+   * - standing cells moved
+     - 1 (a register that repair made larger)
+   * - nets rerouted
+     - 363 (0.30 % of 1.0's routed nets), and 1,646 removed, 1,444 new
+   * - 1.0's cells unchanged
+     - 98.99 % with fill and taps, 98.52 % without
+   * - 1.0's routed nets unchanged
+     - 98.36 %
+   * - router DRC, antenna violations, placement
+     - 0, 0, clean
+   * - equivalence with the patched RTL
+     - proved in 70 s, and 1.0's netlist not proved (no answer after
+       880 s)
+   * - scan chains
+     - the same flops in the same order, and the shift passes
+
+Slack of the trial at the corners that the timing ECO reports (setup at the
+slow corner, hold at the fast one), in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - setup 1.0
+     - setup ECO
+     - hold 1.0
+     - hold ECO
+   * - smp
+     - 0.425
+     - 0.058
+     - 0.153
+     - 0.155
+   * - sym
+     - 0.738
+     - 0.738
+     - 0.155
+     - 0.155
+   * - upd
+     - 1.550
+     - 1.544
+     - 0.171
+     - 0.171
+   * - ring
+     - 6.631
+     - 6.631
+     - 0.162
+     - 0.162
+
+The worst path of smp now runs from ``u_timing_loop.mu`` into the new
+logic. The new gap table is slower than the old one (synthesis estimated
+0.09 ns to spare against 0.25 ns), and the ECO does not reach the slack
+that 1.0's full placement gave that cone. A sign-off run on the ECO's
+layout was not made.
+
+Stage times at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - wall time
+   * - sources, synthesis, cones
+     - 1 s, 10 s, 15 s
+   * - patch (seven rounds of repair and route)
+     - 115 s
+   * - timing ECO, fill, stream
+     - 24 s, 1 s, 19 s
+   * - report of what was touched
+     - 13 s
+   * - ``eco-equiv``, ``eco-equiv-base``
+     - 70 s, 15 min
+   * - ``eco-scan``, ``eco-base-check``, ``eco-cases``
+     - 24 s, 1 s, 5 s
