@@ -224,6 +224,7 @@ $(PICTURE_CLOCKS): $(FLOW_DIR)/$(TOP).odb flow/picture_clocks.py flow/picture_un
 CHECKS_DIR := $(BUILD)/checks
 CHECK_MODELS := $(MACROS:%=$(CHECKS_DIR)/models/%.v)
 XCHECK_DIR := $(CHECKS_DIR)/xcheck
+XCHECK_RTL := rtl
 XCHECK_CASE := tests/cases/xcheck_waiting_unreset.patch
 XCHECK_SEEDS := 1 2 3 4 5 6 7 8
 
@@ -237,11 +238,11 @@ xcheck: $(CHECK_MODELS)
 	@rm -rf $(XCHECK_DIR)
 	@mkdir -p $(XCHECK_DIR)/case
 	@for seed in $(XCHECK_SEEDS); do \
-	  $(call SIM_RUN,$(RTL_FILES) tests/xcheck/pcc_xcheck_tb.sv,pcc_xcheck_tb,$(XCHECK_DIR)/rtl_$$seed.log,$$seed); \
+	  $(call SIM_RUN,$(RTL_FILES:rtl/%=$(XCHECK_RTL)/%) tests/xcheck/pcc_xcheck_tb.sv,pcc_xcheck_tb,$(XCHECK_DIR)/rtl_$$seed.log,$$seed); \
 	  status=$$?; echo "seed $$seed:"; grep '^xcheck:\|ERROR\|FATAL' $(XCHECK_DIR)/rtl_$$seed.log; \
 	  test $$status -eq 0 && grep -qx 'xcheck: PASS' $(XCHECK_DIR)/rtl_$$seed.log || exit 1; \
 	done
-	@cp -r rtl $(XCHECK_DIR)/case/ && patch -s -p1 -d $(XCHECK_DIR)/case < $(XCHECK_CASE)
+	@cp -r $(XCHECK_RTL) $(XCHECK_DIR)/case/rtl && patch -s -p1 -d $(XCHECK_DIR)/case < $(XCHECK_CASE)
 	@if $(call SIM_RUN,$(RTL_FILES:%=$(XCHECK_DIR)/case/%) tests/xcheck/pcc_xcheck_tb.sv,pcc_xcheck_tb,$(XCHECK_DIR)/case.log,1); then \
 	  echo "xcheck passed $(XCHECK_CASE)"; exit 1; fi
 	@echo "xcheck on the RTL with $(XCHECK_CASE):"
@@ -286,18 +287,28 @@ CI_DIR := $(BUILD)/ci
 CI_THREADS := 4
 CI_SETTINGS := FLOW_DIR=$(CI_DIR)/flow SYNTH_DIR=$(CI_DIR)/synth CHECKS_DIR=$(CI_DIR)/checks \
   THREADS=$(CI_THREADS)
-SIGNOFF_RUN := signoff run signoff/pcc.toml -j $(CI_THREADS) -D flow_dir=$(FLOW_DIR) -D synth_dir=$(SYNTH_DIR)
+# Release 1.1 is signed off on the ECO's layout (signoff/pcc.toml), whose
+# base is release 1.0's layout (signoff/pcc_base.toml). The ECO's patched
+# sources stay in build/eco/src, where eco/design.json names them.
+SIGNOFF_RUN = signoff run signoff/pcc.toml -j $(CI_THREADS) -D base_dir=$(FLOW_DIR) -D views_dir=$(VIEWS_DIR) \
+  -D eco_dir=$(ECO_DIR)
+BASE_SIGNOFF_RUN = signoff run signoff/pcc_base.toml -j $(CI_THREADS) -D flow_dir=$(FLOW_DIR) -D synth_dir=$(SYNTH_DIR) \
+  -D views_dir=$(VIEWS_DIR)
 CHECK_FLOORPLAN := openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 LAYOUT_GROUPS := routing,antenna,slack,electrical,clocks,placement,macros,grid
 
-# the tools' other make includes
+# the tools' other make includes, and the functional ECO of release 1.1
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
+# A make that works on the ECO's layout itself leaves the ECO's rules out.
+ifeq ($(ECO_LAYOUT_RUN),)
+include eco/eco.mk
+endif
 
 # Two lanes after the power grid: the RTL checks beside the flow and the
 # checks of its layout. The RTL lane reads the flow's files but never makes
 # them, so that no two makes write one hash file at once.
 CI_RTL_STEPS := ci-function ci-coverage ci-mutants ci-xcheck
-CI_LAYOUT_STEPS := ci-flow ci-early ci-floorplan ci-floorplan-case ci-layout ci-equiv ci-equiv-routed \
+CI_LAYOUT_STEPS := ci-flow ci-eco-base ci-early ci-floorplan ci-floorplan-case ci-layout ci-equiv ci-equiv-routed \
   ci-scan-shift
 CI_STEPS := ci-prepare $(CI_RTL_STEPS) $(CI_LAYOUT_STEPS)
 
@@ -311,7 +322,7 @@ ci_step = start=$$(date +%s); \
     printf '== %s %s in %d:%02d\n' $(1) $$result $$(( seconds / 60 )) $$(( seconds % 60 )); } | cut -c1-400; \
   echo "$(1) $$result $$seconds" >> $(CI_DIR)/steps/results
 
-.PHONY: ci ci-prepare ci-function ci-coverage ci-mutants ci-xcheck ci-flow ci-early ci-floorplan \
+.PHONY: ci ci-prepare ci-function ci-coverage ci-mutants ci-xcheck ci-flow ci-eco-base ci-early ci-floorplan \
   ci-floorplan-case ci-layout ci-equiv ci-equiv-routed ci-scan-shift
 ci:
 	@rm -rf $(CI_DIR)/steps
@@ -329,10 +340,12 @@ ci:
 
 # synthesis, floorplan and power grid, whose feed points the sign-off
 # configuration reads, and the simulation models
-ci-prepare: $(FLOW_DIR)/pdn.odb $(CHECK_MODELS)
+ci-prepare: $(FLOW_DIR)/pdn.odb $(CHECK_MODELS) $(ECO_SOURCE)
 
 ci-flow:
-	$(MAKE) gds
+	$(MAKE) gds eco-gds
+
+ci-eco-base: eco-base-check
 
 ci-function: $(POWER_SOURCES)
 	$(SIGNOFF_RUN) --only lock,design,bench --out $(CI_DIR)/function
@@ -343,26 +356,25 @@ ci-coverage: $(POWER_SOURCES)
 ci-mutants: $(POWER_SOURCES)
 	$(SIGNOFF_RUN) --only mutants --out $(CI_DIR)/mutants
 
-ci-xcheck: xcheck
+ci-xcheck:
+	$(MAKE) xcheck XCHECK_RTL=$(ECO_SRC)/rtl
 
 ci-early: $(FLOW_DIR)/place.def
-	$(SIGNOFF_RUN) --early $< --out $(CI_DIR)/early
+	$(BASE_SIGNOFF_RUN) --early $< --out $(CI_DIR)/early
 
 # Checks of the routed layout. Each reads the final DEF as it stands and
 # never runs the flow again, so a failed flow is not retried by every step.
-ci-layout: $(FINAL_DEF)
-	$(SIGNOFF_RUN) --only $(LAYOUT_GROUPS) --out $(CI_DIR)/layout
+ci-layout: $(ECO_FINAL_DEF)
+	$(SIGNOFF_RUN) --only $(LAYOUT_GROUPS),frozen,goals --out $(CI_DIR)/layout
 
-ci-equiv: $(NETLIST)
-	$(EQUIV_RUN) $(CI_DIR)/equiv
+ci-equiv: eco-equiv-synth
 
-ci-equiv-routed: $(SCAN_SHIFT_NETLIST)
-	$(call EQUIV_ROUTED_RUN,$(CI_DIR)/equiv_routed)
+ci-equiv-routed: eco-equiv
 
-ci-scan-shift: scan-shift
+ci-scan-shift: eco-scan
 
-ci-floorplan: $(FINAL_DEF) $(NETLIST)
-	CHECK_DEF=$(FINAL_DEF) CHECK_PENDING=signoff/pending \
+ci-floorplan: $(ECO_FINAL_DEF) $(ECO_NETLIST)
+	CHECK_DEF=$(ECO_FINAL_DEF) NETLIST=$(ECO_NETLIST) CHECK_PENDING=signoff/pending \
 	  $(CHECK_FLOORPLAN) > $(CI_DIR)/floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|FLOORPLAN)' $(CI_DIR)/floorplan.log; exit $$status
 
@@ -387,15 +399,50 @@ SIGNOFF_DIR := $(BUILD)/signoff/pcc
 SIGNOFF_BUILD := FLOW_DIR=$(BUILD)/signoff/flow SYNTH_DIR=$(BUILD)/signoff/synth \
   CHECKS_DIR=$(BUILD)/signoff/checks HANDOFF_DIR=$(BUILD)/signoff/handoff HANDOFF_WORK=$(BUILD)/signoff/handoff_work
 
+# The ECO's patched sources must stand in build/eco/src, where
+# eco/design.json names them, so the ECO keeps its folder here too.
+# SIGNOFF_FLAGS=--release makes this the release run.
 .PHONY: signoff
 signoff:
-	rm -rf $(BUILD)/signoff/flow $(BUILD)/signoff/synth $(BUILD)/signoff/checks $(BUILD)/signoff/handoff
-	$(MAKE) gds handoff $(SIGNOFF_BUILD)
+	rm -rf $(BUILD)/signoff/flow $(BUILD)/signoff/synth $(BUILD)/signoff/checks $(BUILD)/signoff/handoff $(ECO_DIR)
+	$(MAKE) gds eco-gds eco-handoff $(SIGNOFF_BUILD)
 	status=0; \
-	signoff run signoff/pcc.toml -D flow_dir=$(BUILD)/signoff/flow -D synth_dir=$(BUILD)/signoff/synth \
-	  -D handoff_dir=$(BUILD)/signoff/handoff --out $(SIGNOFF_DIR) || status=1; \
-	$(MAKE) -k xcheck scan-shift signoff-clocks $(SIGNOFF_BUILD) || status=1; \
+	signoff run signoff/pcc.toml $(SIGNOFF_FLAGS) -D base_dir=$(BUILD)/signoff/flow -D views_dir=$(BUILD)/signoff/flow/views \
+	  -D eco_dir=$(ECO_DIR) --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) -k eco-base-check eco-xcheck eco-scan eco-clocks $(SIGNOFF_BUILD) || status=1; \
 	exit $$status
+
+# Checks, views, tables and pictures of the ECO's layout, with the targets
+# above run on the ECO's folders. The base's macro views serve.
+ECO_ON_LAYOUT := ECO_LAYOUT_RUN=1 FLOW_DIR=$(ECO_FLOW) VIEWS_DIR=$(VIEWS_DIR) REPORT_DIR=$(ECO_REPORTS) \
+  LOG_DIR=$(ECO_LOGS) -o $(ECO_FLOW)/$(TOP).odb -o $(ECO_FINAL_GDS)
+
+.PHONY: eco-equiv-synth eco-handoff eco-views eco-xcheck eco-clocks eco-timing-tables eco-power-split eco-pictures
+eco-equiv-synth: $(ECO_SOURCE) $(ECO_NETLIST)
+	(cd $$(realpath $(ECO_SRC)) && \
+	  $(let NETLIST SYNTH_DIR,$(abspath $(ECO_NETLIST)) $(abspath $(ECO_SYNTH)),$(EQUIV_RUN)) $(abspath $(ECO_DIR)/equiv_synth))
+
+eco-handoff: $(ECO_FINAL_GDS)
+	$(MAKE) handoff $(ECO_ON_LAYOUT) HANDOFF_DIR=$(ECO_DIR)/handoff HANDOFF_WORK=$(ECO_DIR)/handoff_work
+
+eco-views:
+	$(MAKE) views HANDOFF_DIR=$(ECO_DIR)/handoff
+
+eco-xcheck: $(ECO_SOURCE)
+	$(MAKE) xcheck XCHECK_RTL=$(ECO_SRC)/rtl CHECKS_DIR=$(ECO_DIR)/checks
+
+eco-clocks:
+	$(MAKE) signoff-clocks $(ECO_ON_LAYOUT) FINAL_DEF=$(ECO_FINAL_DEF)
+
+eco-timing-tables:
+	$(MAKE) timing-tables $(ECO_ON_LAYOUT) FINAL_DEF=$(ECO_FINAL_DEF)
+
+eco-power-split:
+	$(MAKE) power-split $(ECO_ON_LAYOUT)
+
+eco-pictures:
+	rm -f $(PICTURE) $(PICTURE_UNITS) $(PICTURE_CLOCKS)
+	$(MAKE) picture $(ECO_ON_LAYOUT)
 
 # clock targets on the final layout, extracted at every corner
 .PHONY: signoff-clocks
@@ -495,7 +542,7 @@ views:
 # constrained as sign-off constrains it, and the clock script runs once a
 # corner.
 TIMING_DIR := $(REPORT_DIR)/timing
-TIMING_MODES := func:$(FUNC_SDC) shift:constraints/shift.sdc
+TIMING_MODES := func:$(FUNC_SDC) shift:constraints/shift.sdc func_plain:$(FUNC_SDC)
 TIMING_RUN := openroad -no_init -no_splash -threads 4 -exit
 TIMING_VIA_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 TIMING_CASE := tests/cases/timing_session_truncated.log

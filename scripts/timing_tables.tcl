@@ -86,10 +86,14 @@ if {[catch {
   read_spef $stem.spef
 
   # constraints, with sign-off's mode variables and the tree built
+  # The mode func_plain reads the func constraints as an integrator does,
+  # without those variables, so scan_en is free there.
   set ::clock_tree_built 1
-  foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner SIGNOFF_ROLE $role] {
-    set ::$name $value
-    set ::env($name) $value
+  if {$mode ne "func_plain"} {
+    foreach {name value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner SIGNOFF_ROLE $role] {
+      set ::$name $value
+      set ::env($name) $value
+    }
   }
   if {[catch {source $sdc} message]} {
     set line ?
