@@ -422,8 +422,9 @@ foreach inst [$block getInsts] {
 for {set round 1} {$round <= 8} {incr round} {
   source flow/extract.tcl
   set slack [worst_slack -max]
-  puts [format "ECO setup slack, round %d: %.3f ns" $round $slack]
-  if {$slack >= $::env(SETUP_MARGIN) || $round == 8} {
+  set slews [sta::max_slew_violation_count]
+  puts [format "ECO setup slack, round %d: %.3f ns, %d slew violations" $round $slack $slews]
+  if {($slack >= $::env(SETUP_MARGIN) && $slews == 0) || $round == 8} {
     break
   }
   set standing {}
@@ -433,7 +434,9 @@ for {set round 1} {$round <= 8} {incr round} {
     }
   }
   global_route -start_incremental
-  repair_design
+  # Sign-off's extraction read one new net 5% slower than this session's,
+  # so the new logic is repaired to 10% inside the slew limit.
+  repair_design -slew_margin 10
   repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
   foreach inst $standing {
     $inst setPlacementStatus LOCKED
@@ -444,8 +447,8 @@ for {set round 1} {$round <= 8} {incr round} {
   global_route -end_incremental
   set violations [route $reports/patch_drc.rpt]
 }
-if {$slack < 0} {
-  error [format "setup slack is %.3f ns after seven repairs" $slack]
+if {$slack < 0 || $slews > 0} {
+  error [format "setup slack is %.3f ns with %d slew violations after seven repairs" $slack $slews]
 }
 set repaired 0
 foreach inst [$block getInsts] {
