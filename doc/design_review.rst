@@ -8,7 +8,8 @@ fixed behaviour. A second reading of the fixed plan found five more cases
 (rows 17 to 21), and runs of the slip checks over more seeds after release
 1.0 found two (rows 22 and 23). A row is closed only when the test or run that covers it
 exists and passes. The status column names the bench run (``test=...``)
-or check that covers each row, at commit f340b20 for the bench.
+or check that covers each row, at commit f340b20 for the bench and, for
+rows 20, 22 and 23, on release 1.1's sources (run 14).
 
 .. list-table::
    :header-rows: 1
@@ -203,9 +204,10 @@ or check that covers each row, at commit f340b20 for the bench.
        estimate point the weights come from the gap table (Lagrange
        weights through the window's actual offsets).
      - bench residual through a slip against the estimate error bound
-     - reopened: with the Lagrange gap weights the advance residual fell
-       from 1.06 to 0.155 of the echo RMS at seed 1 (bound 0.25), but seed
-       15 gives 0.255. Open until ``test=slip_seeds`` passes (rows 22, 23)
+     - closed in release 1.1: with the Lagrange gap weights of release 1.0
+       the advance residual fell from 1.06 to 0.155 of the echo RMS at seed
+       1 (bound 0.25), but seed 15 gave 0.255. With rows 22 and 23,
+       ``test=slip_seeds`` passes at seeds 15, 22, 37 and 41 to 60
    * - 21
      - Near a whole-sample delay with 0.01 sample of jitter the fraction
        wrapped back and forth, each slip costing an estimate error and a
@@ -226,7 +228,9 @@ or check that covers each row, at commit f340b20 for the bench.
        Gaussian autocorrelation 1.3 samples wide, in place of the Lagrange
        weights. The change goes in as the functional ECO of release 1.1.
      - bench ``test=slip_seeds`` (the estimate error bound at every slip)
-     - open
+     - closed in release 1.1: at seeds 15, 22, 37 and 41 to 60 the largest
+       slip error is 0.177 of the echo RMS (seed 51), and seed 15's fell
+       from 0.255 to 0.110
    * - 23
      - The timing error took the residual cut to 8 bits (``r >>> 6``), which
        is only 0 or -1 once the echo is cancelled. The timing loop then
@@ -237,4 +241,6 @@ or check that covers each row, at commit f340b20 for the bench.
      - Each timing error product takes the whole residual and is rounded to
        a 64th. The change goes in as the functional ECO of release 1.1.
      - bench ``test=slip_seeds`` (the 28 dB window after every slip)
-     - open
+     - closed in release 1.1: the weakest window after a slip is 33.7 dB
+       (seed 43), and seeds 22 and 37 rose from 28.0 and 27.0 dB to 38.3
+       and 34.9 dB

@@ -286,7 +286,9 @@ The tables come from ``make timing-tables`` on the final layout. Each mode
 and corner is timed in a session of its own, with only that corner's
 Liberty loaded, wires extracted with that corner's RC rules (max at ss,
 nominal at tt, min at ff), propagated clocks, and the committed SDC read as
-sign-off reads it, with its 5% derate early and late. The register-by-register
+sign-off reads it, with its 5% derate early and late. The mode
+``func_plain`` reads ``func.sdc`` without sign-off's mode variables, as an
+integrator's tools do (see Hand-off views). The register-by-register
 lists are left under ``build/flow/reports/timing``. The hold rows include
 removal checks.
 
@@ -540,12 +542,21 @@ holds them equal to the ones that a clean build gives.
      - timing model of the block as one cell, func mode
      - see below
    * - ``func.sdc``, ``shift.sdc``
-     - the committed constraints of both modes
-     - 
+     - the committed constraints of both modes, which the integrator takes
+     - see below
    * - ``pcc_func_routed.sdc``, ``pcc_shift_routed.sdc``
      - each mode as loaded on the routed layout at ss, with propagated
        clocks and the port budgets resolved against the clock tree
      - 
+
+The integrator takes ``func.sdc`` and ``shift.sdc`` as committed. Note that
+``func.sdc`` reads differently at sign-off and in the layout flow. Sign-off
+sets its mode variables, and the file then holds ``scan_en`` at 0. Read
+without them, as a top's tools read it, ``scan_en`` stays free, its shift
+paths are timed in func mode, and a bound of one ``sym`` period applies from
+``scan_en`` to the ring flops. ``make timing-tables`` times both readings on
+the final layout at ss, tt and ff (modes ``func`` and ``func_plain`` in the
+tables below), and both pass with the same worst setup and hold slack.
 
 A cutout is only as wide as the layer's minimum spacing, because the router
 ran other nets between the pins near the edge. The top must therefore reach
@@ -639,11 +650,19 @@ Known limits
   layer from outside the outline.
 * Scan chains are stitched and shifted in simulation on the final netlist.
   No test patterns or fault coverage are delivered.
-* After a transmit slip the estimate error of one residual can reach the
-  bound that the design specification gives (a quarter of the echo's RMS
-  amplitude). Over 40 random seeds one advance residual came out at 0.255,
-  just over the bound, and two seeds fell to 27.0 dB of echo suppression
-  right after a slip. The loops ignore these residuals, but the demodulator
-  sees them.
+* At a transmit slip the estimate error of one residual is larger than in
+  steady state, because one filter output is missing across an advance. In
+  release 1.1 the worst over 23 bench seeds is 0.177 of the echo's RMS
+  amplitude, against the design specification's bound of 0.25, and the
+  echo is at least 33.7 dB down in the windows after a slip. Release 1.0
+  reached 0.255 and 27.0 dB (design review, rows 22 and 23). The loops
+  ignore these residuals, but the demodulator sees them.
+* The gap weights assume a smooth echo (a Gaussian autocorrelation 1.3
+  samples wide). An echo with much more energy near half the sample rate
+  will see a larger error at an advance than the figures above.
+* The carrier loop's phase error still takes the residual cut to 8 bits, as
+  the timing error did before release 1.1. With the carrier loop on, its
+  phase may follow that quantization noise in the same way. No bench run
+  shows a miss from it, and release 1.1 leaves it as it was.
 * The symbol map is undefined after power-up. Software must write every
   entry that it uses before it turns cancellation or the LMS on.

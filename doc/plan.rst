@@ -594,7 +594,10 @@ residual (the estimate minus the echo that it cancels, as a complex
 magnitude) stays within a quarter of the echo's RMS amplitude, at slips as in
 steady state. We took the bound from the testbench's steady state, whose
 largest error over 40 seeds is 0.21 of the echo RMS amplitude (0.17 at the
-seed that sign-off runs). Without the gap table an advance gave up to 1.35.
+seed that sign-off runs). Without the gap table an advance gave up to 1.35,
+and with Lagrange weights in it up to 0.255. With the least-squares weights
+and the full-residual timing error the largest over seeds 15, 22, 37 and 41
+to 60 is 0.177.
 
 Tap update
 ~~~~~~~~~~

@@ -266,12 +266,13 @@ and read pointers both at zero, so they meet in every ``sym`` cycle until the
 first datapath reset. In a later part they still hold their values from the
 resets before it.
 
-The sign-off runs ``slip_seeds`` with seeds 15, 22 and 37, at which ``slips``
-was seen to fail on the present RTL. Seeds 41 to 60 are kept apart as a
-held-out check. They are to be added to the list only once, after the design
-change that this run guards is final, and are not run before then.
+Release 1.0's sign-off (``design.json``) runs ``slip_seeds`` with seeds 15,
+22 and 37, at which ``slips`` was seen to fail on its RTL. Release 1.1's
+(``eco/design.json``) adds seeds 41 to 60, which were kept apart as a
+held-out check while the change was worked out. They were first run once,
+on the final patches of release 1.1, and every one passed.
 
-On the present RTL the run fails at all three seeds. Seed 1 is shown for
+On release 1.0's RTL the run fails at all three seeds. Seed 1 is shown for
 comparison, and the fractions are of the echo's RMS amplitude in the steady
 state.
 
@@ -301,6 +302,33 @@ state.
 
 Seed 15 fails at slip 4, the first slip of the moves for the phase cover.
 Seed 22 misses the floor by less than 0.05 dB, so its log shows 28.0 dB.
+
+On release 1.1's sources (``make eco-source``) every seed passes. The worst
+of seeds 41 to 60 are shown.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - largest estimate error at a slip
+     - weakest window after a slip
+   * - 15
+     - 102.1 LSB (0.110) at +22 of slip 4, retard from normal
+     - 37.9 dB, phase 1, retard from flipped
+   * - 22
+     - 93.3 LSB (0.101) at +22 of slip 7, retard from flipped
+     - 38.3 dB, phase 0, retard from flipped
+   * - 37
+     - 100.1 LSB (0.108) at +22 of slip 3, retard from flipped
+     - 34.9 dB, phase 1, advance from normal
+   * - 51
+     - 0.177 at +22, retard from flipped
+     - 36.7 dB
+   * - 43
+     - 0.113 at +5, retard from flipped
+     - 33.7 dB
+
+The run with all 23 seeds takes about 18 s of the bench's 40.
 
 Figures
 ~~~~~~~
