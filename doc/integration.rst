@@ -617,16 +617,17 @@ Layout pictures
 ---------------
 
 ``make picture`` draws the layout pictures in ``runs/`` from the final DEF,
-here that of run 11. ``runs/layout_units.png`` (``make picture-units``)
-shows every standard cell in the colour of its unit, the SRAM macros by
-name and the signal pins where they meet the die edge, with the interface
-of each edge in the legend. Tap and fill cells are left out. A cell whose
-name keeps its RTL path (registers, macros, clock gates) belongs to the
-unit that the path begins with, and every other cell takes the unit of the
-nearest such cell in its fan-out, counted in cells, or failing that in its
-fan-in. Of the 112,061 cells drawn, the filter holds 53,228. The 29 grey
-ones are antenna diodes on nets from input pins, which have no named cell
-on either side.
+and ``make eco-pictures`` from the ECO's final DEF, which the committed
+pictures show (release 1.1, run 14). ``runs/layout_units.png`` (``make
+picture-units``) shows every standard cell in the colour of its unit, the
+SRAM macros by name and the signal pins where they meet the die edge, with
+the interface of each edge in the legend. Tap and fill cells are left out. A
+cell whose name keeps its RTL path (registers, macros, clock gates) belongs
+to the unit that the path begins with, and every other cell takes the unit
+of the nearest such cell in its fan-out, counted in cells, or failing that
+in its fan-in. Of the 112,404 cells drawn, the filter holds 53,230. The 29
+grey ones are antenna diodes on nets from input pins, which have no named
+cell on either side.
 
 ``runs/layout_clocks.png`` (``make picture-clocks``) shows the routed wires
 of the clock nets over the macro outlines. Each clock of the func
