@@ -9,8 +9,10 @@ and times it from the views that ``make handoff`` builds. The ports and
 registers are specified in *Eurydome-PCC interface*, and the clocks, resets
 and data path in *Eurydome-PCC design specification*.
 
-Figures below come from the final layout of run 11 (see the run table) unless
-a row names another run. Figures that involve the SRAMs rest on their
+Figures below come from release 1.1's final layout, the ECO's (run 14),
+for the power split and the timing and clock tables. The power grid, its
+feed points and the currents per point are release 1.0's (run 11). The ECO
+leaves the grid as it was and adds 1.0 mW to the workload power. Figures that involve the SRAMs rest on their
 typical-only Liberty view, with the 10% derate of the constraints, and are
 estimates.
 
@@ -214,7 +216,7 @@ static drop inside the block is 0.270% on ``VDD`` (4.86 mV) and 0.270% on
 the specification is this level's alone, so the chip grid up to the feed
 points is not allowed for in it.
 
-The workload power at the typical corner (``tt_025C_1v80``) is 144.2 mW on
+The workload power at the typical corner (``tt_025C_1v80``) is 145.2 mW on
 the bench run ``test=workload`` with all four controls on. The split below
 is made by ``make power-split`` from the same netlist, parasitics and
 activity as sign-off's power check, and its total equals sign-off's. Each
@@ -234,10 +236,10 @@ whole total.
      - logic (mW)
      - total (mW)
    * - ``smp``
-     - 12.3
-     - 5.9
-     - 18.0
-     - 36.2
+     - 12.4
+     - 6.0
+     - 18.9
+     - 37.2
    * - ``sym``
      - 20.4
      - 8.5
@@ -277,7 +279,7 @@ whole total.
      - 
      - 
      - 
-     - 144.2
+     - 145.2
 
 Timing
 ------
@@ -307,10 +309,10 @@ removal checks.
    * - func
      - ss_100C_1v60
      - setup
-     - 0.596
+     - 0.165
      - 0.000
      - 0
-     - ``u_interp.weight[1][2]$_DFF_P_/Q`` to ``u_interp.product_i[1][17]$_DFF_P_/D``
+     - ``u_timing_loop.d8_q[1]$_DFF_P_/Q`` to ``u_timing_loop.product_q[14]$_DFF_P_/D``
      - smp to smp
    * - func
      - ss_100C_1v60
@@ -323,7 +325,7 @@ removal checks.
    * - func
      - tt_025C_1v80
      - setup
-     - 3.326
+     - 3.288
      - 0.000
      - 0
      - ``smp_rst_n`` to ``u_clocks.phase[1]$_DFF_P_/D``
@@ -339,7 +341,7 @@ removal checks.
    * - func
      - ff_n40C_1v95
      - setup
-     - 3.836
+     - 3.815
      - 0.000
      - 0
      - ``smp_rst_n`` to ``u_clocks.phase[1]$_DFF_P_/D``
@@ -400,6 +402,54 @@ removal checks.
      - 0
      - ``u_filter.product_q[0][22]$_DFF_P_/Q`` to ``u_filter.product_q[0][5]$_DFF_P_/SCD``
      - sym to sym
+   * - func_plain
+     - ss_100C_1v60
+     - setup
+     - 0.165
+     - 0.000
+     - 0
+     - ``u_timing_loop.d8_q[1]$_DFF_P_/Q`` to ``u_timing_loop.product_q[14]$_DFF_P_/D``
+     - smp to smp
+   * - func_plain
+     - ss_100C_1v60
+     - hold
+     - 0.519
+     - 0.000
+     - 0
+     - ``u_ring.u_ring_reset.sync_rst_n$_DFF_PP0_/Q`` to ``u_ring.ring_out_data[0]$_DFF_PP0_/RESET_B``
+     - ring to ring
+   * - func_plain
+     - tt_025C_1v80
+     - setup
+     - 2.645
+     - 0.000
+     - 0
+     - ``scan_en`` to ``u_carrier_loop.table_sin[5]$_DFF_P_/SCE``
+     - smp to smp
+   * - func_plain
+     - tt_025C_1v80
+     - hold
+     - 0.267
+     - 0.000
+     - 0
+     - ``u_ring.u_ring_reset.sync_rst_n$_DFF_PP0_/Q`` to ``u_ring.ring_out_data[12]$_DFF_PP0_/RESET_B``
+     - ring to ring
+   * - func_plain
+     - ff_n40C_1v95
+     - setup
+     - 3.408
+     - 0.000
+     - 0
+     - ``scan_en`` to ``u_carrier_loop.table_sin[5]$_DFF_P_/SCE``
+     - smp to smp
+   * - func_plain
+     - ff_n40C_1v95
+     - hold
+     - 0.148
+     - 0.000
+     - 0
+     - ``u_filter.product_q[0][22]$_DFF_P_/Q`` to ``u_filter.product_q[0][5]$_DFF_P_/SCD``
+     - sym to sym
 
 .. list-table:: Clock arrivals of the final layout by corner
    :header-rows: 1
@@ -415,24 +465,24 @@ removal checks.
    * - ss_100C_1v60
      - smp
      - 1951
-     - 3.721
-     - 0.312
-     - 3.410 to 3.681
-     - 3.578 to 3.695
+     - 3.770
+     - 0.357
+     - 3.414 to 3.725
+     - 3.581 to 3.697
    * - ss_100C_1v60
      - sym
      - 6998
-     - 3.690
+     - 3.692
      - 0.310
-     - 3.380 to 3.690
+     - 3.382 to 3.692
      -
    * - ss_100C_1v60
      - upd
      - 1438
-     - 3.632
+     - 3.635
      - 0.138
      -
-     - 3.494 to 3.631
+     - 3.496 to 3.634
    * - ss_100C_1v60
      - ring
      - 175
@@ -443,44 +493,44 @@ removal checks.
    * - tt_025C_1v80
      - smp
      - 1951
-     - 2.053
-     - 0.185
-     - 1.869 to 2.027
-     - 1.964 to 2.035
+     - 2.079
+     - 0.209
+     - 1.871 to 2.049
+     - 1.966 to 2.036
    * - tt_025C_1v80
      - sym
      - 6998
      - 2.058
      - 0.176
-     - 1.881 to 2.058
+     - 1.882 to 2.058
      -
    * - tt_025C_1v80
      - upd
      - 1438
-     - 2.023
+     - 2.024
      - 0.095
      -
-     - 1.928 to 2.022
+     - 1.929 to 2.023
    * - tt_025C_1v80
      - ring
      - 175
      - 1.248
-     - 0.072
+     - 0.071
      -
      -
    * - ff_n40C_1v95
      - smp
      - 1951
-     - 1.353
-     - 0.124
-     - 1.229 to 1.334
-     - 1.293 to 1.340
+     - 1.367
+     - 0.137
+     - 1.230 to 1.344
+     - 1.294 to 1.340
    * - ff_n40C_1v95
      - sym
      - 6998
-     - 1.382
+     - 1.383
      - 0.119
-     - 1.263 to 1.382
+     - 1.263 to 1.383
      -
    * - ff_n40C_1v95
      - upd
@@ -488,7 +538,7 @@ removal checks.
      - 1.353
      - 0.070
      -
-     - 1.283 to 1.353
+     - 1.284 to 1.353
    * - ff_n40C_1v95
      - ring
      - 175
