@@ -162,6 +162,42 @@ SRAMs rest on their typical-only model and are estimates.
      - 0
      - 1,108,217
      - 63.4%
+   * - 13
+     - 3ca65bd
+     - 38
+     - analysis: slips run at seeds 1, 15, 22 and 37 with a probe, and
+       three fixes tried on the model
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 14
+     - aaa99f4 (ECO), 903e1d5 (sign-off)
+     - 38
+     - functional ECO on run 11's layout, whole sign-off with
+       ``--record``: SIGNOFF PASS
+     - +0.164 (func, ss)
+     - 0
+     - +0.148 (ff)
+     - 0
+     - 0
+     - 1,113,310
+     - 63.5%
+   * - 15
+     - cd94384 (``v1.1``)
+     - 38
+     - release: ``make signoff`` with ``--release`` from a clean clone:
+       SIGNOFF PASS
+     - +0.164 (func, ss)
+     - 0
+     - +0.148 (ff)
+     - 0
+     - 0
+     - 1,113,310
+     - 63.5%
 
 Cell area counts standard cells after placement, taps and macros aside.
 Utilization is cells, taps and macros over the core, as the sign-off
@@ -188,14 +224,21 @@ Records
   sign-off run that passed.
 * ``12-release.rst``: the release run of 1.0, ``make signoff`` from a clean
   clone of the tag and the whole sign-off with ``--release``.
+* ``13-slip-cause.rst``: the cause of the slip misses at seeds 15, 22 and
+  37, split into parts with the reference model, and three fixes tried.
+* ``14-eco-signoff.rst``: the functional ECO of release 1.1 on release 1.0's
+  layout, and its whole sign-off with ``--record``.
+* ``15-release.rst``: the release run of 1.1, ``make signoff`` with
+  ``--release`` from a clean clone of the tag.
 * ``timing.rst``: timing by mode and corner, and the clock table, of run
-  11's layout.
+  14's layout (release 1.1).
 
 Run 3 repeats run 2 after the RTL default moved to 38 taps, and every
 figure came out the same. Its placed DEF passed the early sign-off
 (placement, constrained, sdc and exceptions).
 
-``layout.png`` is drawn by ``make picture`` from the final database of run 11
-(the same picture as run 8's, byte for byte).
+``layout.png``, ``layout_units.png`` (cells by unit) and
+``layout_clocks.png`` (clock wires) are drawn by ``make eco-pictures`` from
+the ECO's final database of run 14.
 It shows the placement density in 40 um bins over the macros, filler cells
 included, so the rows read as nearly full.
