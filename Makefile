@@ -364,8 +364,10 @@ ci-early: $(FLOW_DIR)/place.def
 
 # Checks of the routed layout. Each reads the final DEF as it stands and
 # never runs the flow again, so a failed flow is not retried by every step.
+# The goal group stays out, because its formulas read the bench's and the
+# size check's figures, which only the whole sign-off run measures.
 ci-layout: $(ECO_FINAL_DEF)
-	$(SIGNOFF_RUN) --only $(LAYOUT_GROUPS),frozen,goals --out $(CI_DIR)/layout
+	$(SIGNOFF_RUN) --only $(LAYOUT_GROUPS),frozen --out $(CI_DIR)/layout
 
 ci-equiv: eco-equiv-synth
 
