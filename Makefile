@@ -161,22 +161,23 @@ $(FINAL_GDS): $(FLOW_DIR)/$(TOP).odb flow/gds.py
 	$(call run,klayout -zz -r flow/gds.py,gds)
 
 # Clock targets at every corner, after the tree and after routing. A miss
-# fails unless signoff/pending lists it.
+# fails unless the pending list (signoff/pending) holds it.
 # Routed layouts are extracted with the RC rules of each corner.
 CLOCK_CORNERS := ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 CLOCK_RUN := openroad -no_init -no_splash -exit
+CLOCK_PENDING := signoff/pending
 clock_check = status=0; for item in $(CLOCK_CORNERS); do corner=$$(echo $$item | cut -d: -f1); \
 	  rules=$(if $(3),$(RC_RULES_DIR)/rules.openrcx.sky130A.$$(echo $$item | cut -d: -f2).calibre); \
-	  CLOCK_DEF=$(1) CLOCK_RC_RULES=$$rules CLOCK_CORNER=$$corner CLOCK_PENDING=signoff/pending \
+	  CLOCK_DEF=$(1) CLOCK_RC_RULES=$$rules CLOCK_CORNER=$$corner CLOCK_PENDING=$(CLOCK_PENDING) \
 	  CLOCK_TABLE=$(REPORT_DIR)/clocks_$(2)_$$corner.tsv \
 	  $(CLOCK_RUN) scripts/clock_report.tcl > $(LOG_DIR)/clocks_$(2)_$$corner.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|CLOCK)' $(LOG_DIR)/clocks_$(2)_$$corner.log; \
 	done > $@.new; cat $@.new; test $$status -eq 0 && mv $@.new $@
 
-$(REPORT_DIR)/clocks_cts.rpt: $(FLOW_DIR)/cts.odb scripts/clock_report.tcl signoff/pending
+$(REPORT_DIR)/clocks_cts.rpt: $(FLOW_DIR)/cts.odb scripts/clock_report.tcl $(CLOCK_PENDING)
 	@$(call clock_check,$(FLOW_DIR)/cts.def,cts,)
 
-$(REPORT_DIR)/clocks_route.rpt: $(FLOW_DIR)/route.odb scripts/clock_report.tcl signoff/pending
+$(REPORT_DIR)/clocks_route.rpt: $(FLOW_DIR)/route.odb scripts/clock_report.tcl $(CLOCK_PENDING)
 	@$(call clock_check,$(FLOW_DIR)/route.def,route,extracted)
 
 # Each checkpoint's hash waits for the stage that writes it.
@@ -449,7 +450,7 @@ eco-pictures:
 # clock targets on the final layout, extracted at every corner
 .PHONY: signoff-clocks
 signoff-clocks: $(REPORT_DIR)/clocks_final.rpt
-$(REPORT_DIR)/clocks_final.rpt: $(FINAL_DEF) scripts/clock_report.tcl signoff/pending
+$(REPORT_DIR)/clocks_final.rpt: $(FINAL_DEF) scripts/clock_report.tcl $(CLOCK_PENDING)
 	@$(call clock_check,$(FINAL_DEF),final,extracted)
 
 # Hand-off views of the final layout: stream, abstract, netlist with and

@@ -207,3 +207,20 @@ eco-cases: $(ECO_NETLIST)
 	  > $(ECO_CASES)/cones.log; then echo "eco cones passed a renamed register"; exit 1; fi
 	@grep '^eco cones' $(ECO_CASES)/cones.log
 	@grep -qx 'eco cones: only in $(ECO_CASES)/renamed.v: u_interp.weight_spare$$_DFF_P_' $(ECO_CASES)/cones.log
+
+# The same change laid out anew from synthesis, for comparison with the ECO.
+# It keeps release 1.0's outline, floorplan, clock tree design and flow
+# settings, and takes the patched RTL. Its clock misses stand in its own
+# pending list so that the flow goes on to the final layout, where the
+# sign-off's timing, clock and routing groups judge it.
+ECO_ANEW := $(ECO_DIR)/anew
+.PHONY: eco-anew
+eco-anew: $(ECO_SOURCE)
+	$(MAKE) --no-print-directory finish ECO_LAYOUT_RUN=1 RTL_FILES="$(ECO_RTL_FILES)" \
+	  SYNTH_DIR=$(ECO_ANEW)/synth FLOW_DIR=$(ECO_ANEW)/flow CLOCK_PENDING=eco/anew_pending
+	signoff run signoff/pcc_base.toml -j $(CI_THREADS) -D flow_dir=$(ECO_ANEW)/flow -D synth_dir=$(ECO_ANEW)/synth \
+	  -D views_dir=$(ECO_ANEW)/flow/views --only slack,clocks,routing --out $(ECO_ANEW)/signoff \
+	  > $(ECO_ANEW)/signoff.log 2>&1 || true
+	@grep -E '^(PASS|FAIL|ERROR) ' $(ECO_ANEW)/signoff.log; grep '^SIGNOFF ' $(ECO_ANEW)/signoff.log
+	@head -n 12 $(ECO_ANEW)/flow/reports/route.rpt
+	@cat $(ECO_ANEW)/flow/reports/clocks_cts.rpt $(ECO_ANEW)/flow/reports/clocks_route.rpt | grep -E '^(FAIL|CLOCK)'
