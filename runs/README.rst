@@ -198,6 +198,19 @@ SRAMs rest on their typical-only model and are estimates.
      - 0
      - 1,113,310
      - 63.5%
+   * - 16
+     - 47aa764
+     - 38
+     - comparison: release 1.1's RTL laid out anew (``make eco-anew``),
+       sign-off's slack, clocks and routing groups pass, the
+       specification's clock targets missed at ss
+     - +0.369 (func, ss)
+     - 0
+     - +0.143 (ff)
+     - 0
+     - 0
+     - 1,093,928
+     - 63.1%
 
 Cell area counts standard cells after placement, taps and macros aside.
 Utilization is cells, taps and macros over the core, as the sign-off
@@ -230,6 +243,8 @@ Records
   layout, and its whole sign-off with ``--record``.
 * ``15-release.rst``: the release run of 1.1, ``make signoff`` with
   ``--release`` from a clean clone of the tag.
+* ``16-anew.rst``: release 1.1's RTL laid out anew from synthesis, against
+  the ECO.
 * ``timing.rst``: timing by mode and corner, and the clock table, of run
   14's layout (release 1.1).
 
