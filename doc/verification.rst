@@ -330,6 +330,21 @@ of seeds 41 to 60 are shown.
 
 The run with all 23 seeds takes about 18 s of the bench's 40.
 
+Slip probe
+~~~~~~~~~~
+
+``make slip-cause`` binds a probe (``tests/probe``) into the unchanged bench
+and runs ``slips`` at seeds 1, 15, 22 and 37. It rebuilds each residual from
+the model's window, weights, rotation and sample to the LSB, fits the offset
+of the filter outputs against the bench's echo channel on 70 steady
+residuals, and splits the error of each advance residual and of each window
+after a slip into the taps, the interpolation, the fraction, the carrier and
+the rounding. It fails when a residual does not rebuild or the parts do not
+add up within the rounding, and it runs the case with every weight row one
+off, which must fail. ``PROBE_SRC=build/eco/src`` runs it on release 1.1's
+sources. It is a measurement, not a pass or fail of the design: the bench's
+own verdicts are only copied into its tables.
+
 Figures
 ~~~~~~~
 

@@ -3,7 +3,9 @@ Run 13: cause of the slip misses at seeds 15, 22 and 37
 
 Run 13 is ``+test=slips`` at seeds 1, 15, 22 and 37 on release 1.0's RTL
 (commit 3ca65bd), with a probe in a copy of the testbench that was not
-committed. For every residual near a slip and for the windows after each
+committed. The probe was written again later as ``tests/probe``, bound
+into the unchanged bench, and ``make slip-cause`` reproduces both tables
+(see Reproduction below). For every residual near a slip and for the windows after each
 slip, the probe took the model's interpolator window, weights and fraction
 at the residual's estimate and the bench's own echo channel, which gives the
 echo at any delay. It fitted the offset of the filter outputs against the
@@ -169,3 +171,30 @@ Gaussian pulses from 0.9 to 1.6 samples wide they give 13 to 38% less
 error than the Lagrange weights at a fraction of 1.15, by a calculation
 with that autocorrelation, so they do not depend on the bench's exact
 pulse.
+
+Reproduction
+------------
+
+``make slip-cause`` at commit 78d39c7 builds the bench with the probe in
+``tests/probe`` bound into it and runs ``+test=slips`` at the four seeds.
+It rebuilds every residual from its window, weights, rotation and sample to
+the LSB and fails when one does not rebuild or when the parts do not add up
+within the rounding. Taking every weight row one off makes it fail (the
+target runs that case each time)::
+
+  slip-cause: FAIL in cycle 35209: residual of cycle 35208 does not rebuild from its window (table 0, row 33)
+
+On release 1.0's sources it gives the figures above to within 0.003 of the
+echo and 0.1 dB. The advance errors read slightly higher (0.255 for seed
+15, slip 4) because the new probe divides by the bench's steady-state echo
+RMS, the figure that the bench's own bound uses, where the first one took
+the RMS of the 2,000 cycles before the slip (0.252). Its fraction error is
+the estimate point less the true delay, the opposite sign to the table
+above, and the windows' offset is fitted just before each window. Every
+large advance residual reads the gap table at row 176.
+
+With ``PROBE_SRC=build/eco/src`` (after ``make eco-source``) it runs on
+release 1.1's sources. There the largest advance residual is 0.116 (seed
+1), the interpolation part of a gap residual is at most 0.114, and the
+weakest window is 34.1 dB (seed 1, advance from flipped) with a fraction
+error of at most 0.027 sample RMS. CI runs both.

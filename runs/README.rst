@@ -238,7 +238,8 @@ Records
 * ``12-release.rst``: the release run of 1.0, ``make signoff`` from a clean
   clone of the tag and the whole sign-off with ``--release``.
 * ``13-slip-cause.rst``: the cause of the slip misses at seeds 15, 22 and
-  37, split into parts with the reference model, and three fixes tried.
+  37, split into parts with the reference model, and three fixes tried;
+  ``make slip-cause`` reproduces its tables.
 * ``14-eco-signoff.rst``: the functional ECO of release 1.1 on release 1.0's
   layout, and its whole sign-off with ``--record``.
 * ``15-release.rst``: the release run of 1.1, ``make signoff`` with
