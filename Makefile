@@ -308,10 +308,13 @@ endif
 # the probe behind the slip cause of run 13
 include tests/probe/probe.mk
 
+# the datapath reset check of the RTL
+include tests/reset_clear/reset_clear.mk
+
 # Two lanes after the power grid: the RTL checks beside the flow and the
 # checks of its layout. The RTL lane reads the flow's files but never makes
 # them, so that no two makes write one hash file at once.
-CI_RTL_STEPS := ci-function ci-coverage ci-mutants ci-xcheck ci-probe
+CI_RTL_STEPS := ci-function ci-coverage ci-mutants ci-xcheck ci-probe ci-reset-clear
 CI_LAYOUT_STEPS := ci-flow ci-eco-base ci-early ci-floorplan ci-floorplan-case ci-layout ci-equiv ci-equiv-routed \
   ci-scan-shift
 CI_STEPS := ci-prepare $(CI_RTL_STEPS) $(CI_LAYOUT_STEPS)
@@ -327,7 +330,7 @@ ci_step = start=$$(date +%s); \
   echo "$(1) $$result $$seconds" >> $(CI_DIR)/steps/results
 
 .PHONY: ci ci-prepare ci-function ci-coverage ci-mutants ci-xcheck ci-flow ci-eco-base ci-early ci-floorplan \
-  ci-floorplan-case ci-layout ci-equiv ci-equiv-routed ci-scan-shift ci-probe
+  ci-floorplan-case ci-layout ci-equiv ci-equiv-routed ci-scan-shift ci-probe ci-reset-clear
 ci:
 	@rm -rf $(CI_DIR)/steps
 	@mkdir -p $(CI_DIR)/steps
@@ -368,6 +371,10 @@ ci-xcheck:
 ci-probe:
 	$(MAKE) slip-cause
 	$(MAKE) slip-cause PROBE_SRC=$(ECO_SRC)
+
+ci-reset-clear:
+	$(MAKE) reset-clear
+	$(MAKE) reset-clear RESET_CLEAR_SRC=$(ECO_SRC)
 
 ci-early: $(FLOW_DIR)/place.def
 	$(BASE_SIGNOFF_RUN) --early $< --out $(CI_DIR)/early
