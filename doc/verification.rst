@@ -162,6 +162,26 @@ Even after a shorter reset the estimate would not show, because
 ``CONTROL`` returns to its default, so cancellation and both loops stay off
 until the reload writes ``CONTROL`` hundreds of cycles later.
 
+The datapath reset check (``make reset-clear``, ``tests/reset_clear``)
+therefore looks inside. It is bound into ``pcc`` and names RTL registers,
+so it runs on the RTL beside the sign-off. Because ``rst_dp`` is an
+``smp`` register and the divider phase runs through the reset, it holds every ``smp`` register of
+the estimate path at its reset value from the first ``smp`` edge with
+``rst_dp`` high, the tap line and filter registers from the second, and the
+update unit's working copies from the fourth. These are the filter outputs,
+products, partial sums and tree outputs, the interpolator window, weights,
+products and estimate, the rotator and carrier loop state (``theta``,
+frequency, cosine at 1024 and sine), and the timing loop's ``mu`` and
+``omega``. It runs ``resets`` and ``scan``, 1 to 2 s each, and fails if no
+reset lasted four ``smp`` edges. A copy of the filter with ``tree_i``
+loading during the reset fails it two edges in (``u_filter.tree_i[0] is
+261, not 0``), and so does the interpolator with ``product_i`` loading,
+while the bench alone passes both. These are the faults of the sign-off's
+two reset survivors (a tree output and an interpolator product that load
+during the reset). The sign-off's mutation check cannot take this checker
+as a second bench, because it simulates the design flattened, where the
+RTL's hierarchical names do not exist, so the two stay survivors there.
+
 Slips
 ~~~~~
 
@@ -231,6 +251,18 @@ is gated until the mark has passed ``Y2``. Apart from the few residuals
 already in the loop when the counter is loaded, ``mu`` can then move only by
 ``omega`` (at most 2^-9 sample a cycle) until the gap row is loaded, and it
 stays above 1. These are the only rows where ``w_m1`` is positive.
+
+A bound over every setting gives the same. The gap row is loaded 16 or 17
+``smp`` edges after the request, and in each edge ``mu`` moves by at most
+``omega`` (2^-9 sample) and the proportional term (2^-8 sample), so by at
+most 0.1 sample in all. The row loaded is therefore 163 or above, and the
+clamp keeps it at 191 or below. In every row from 32 to 191, ``w_m1`` lies
+between -512 and 0 in both releases (-169 to -141 in the reachable rows of
+release 1.0, -264 to -218 in release 1.1's), so its bit 9 is 1 or the
+weight is 0. A mutant that holds that bit at 1 on every read changes only
+rows 0 to 32, which no stimulus reaches, and survives for that reason. In
+the bench's runs of release 1.1 the gap row was 176 a hundred times and
+179 and 191 once each.
 
 Slips over several seeds
 ~~~~~~~~~~~~~~~~~~~~~~~~
