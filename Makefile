@@ -312,11 +312,14 @@ include tests/probe/probe.mk
 include tests/reset_clear/reset_clear.mk
 
 # Two lanes after the power grid: the RTL checks beside the flow and the
-# checks of its layout. The RTL lane reads the flow's files but never makes
-# them, so that no two makes write one hash file at once.
+# checks of its layout. Once the flow is done, the sign-off's layout groups
+# run beside the other layout checks. The RTL lane and the layout groups
+# read the flow's files but never make them, so that no two makes write one
+# hash file at once.
 CI_RTL_STEPS := ci-function ci-coverage ci-mutants ci-xcheck ci-probe ci-reset-clear
-CI_LAYOUT_STEPS := ci-flow ci-eco-base ci-early ci-floorplan ci-floorplan-case ci-layout ci-equiv ci-equiv-routed \
-  ci-scan-shift
+CI_BUILD_STEPS := ci-flow ci-eco-base
+CI_CHECK_STEPS := ci-early ci-floorplan ci-floorplan-case ci-equiv ci-equiv-routed ci-scan-shift
+CI_LAYOUT_STEPS := $(CI_BUILD_STEPS) ci-layout $(CI_CHECK_STEPS)
 CI_STEPS := ci-prepare $(CI_RTL_STEPS) $(CI_LAYOUT_STEPS)
 
 ci_step = start=$$(date +%s); \
@@ -336,7 +339,9 @@ ci:
 	@mkdir -p $(CI_DIR)/steps
 	@$(call ci_step,ci-prepare)
 	@for step in $(CI_RTL_STEPS); do $(call ci_step,$$step); done & \
-	  for step in $(CI_LAYOUT_STEPS); do $(call ci_step,$$step); done; wait
+	  { for step in $(CI_BUILD_STEPS); do $(call ci_step,$$step); done; \
+	    $(call ci_step,ci-layout) & \
+	    for step in $(CI_CHECK_STEPS); do $(call ci_step,$$step); done; wait; }; wait
 	@echo "CI steps:"
 	@awk '{ printf "  %-18s %s %d:%02d\n", $$1, $$2, $$3 / 60, $$3 % 60 }' $(CI_DIR)/steps/results
 	@echo "listed in signoff/pending: $$(awk '$$2 == "listed" { printf "%s ", $$1 }' $(CI_DIR)/steps/results)"
@@ -383,7 +388,8 @@ ci-early: $(FLOW_DIR)/place.def
 # never runs the flow again, so a failed flow is not retried by every step.
 # The goal group stays out, because its formulas read the bench's and the
 # size check's figures, which only the whole sign-off run measures.
-ci-layout: $(ECO_FINAL_DEF)
+ci-layout:
+	@test -s $(ECO_FINAL_DEF) || { echo "ci-layout: no final DEF at $(ECO_FINAL_DEF)"; exit 1; }
 	$(SIGNOFF_RUN) --only $(LAYOUT_GROUPS),frozen --out $(CI_DIR)/layout
 
 ci-equiv: eco-equiv-synth
