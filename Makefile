@@ -340,7 +340,7 @@ ci:
 	@$(call ci_step,ci-prepare)
 	@for step in $(CI_RTL_STEPS); do $(call ci_step,$$step); done & \
 	  { for step in $(CI_BUILD_STEPS); do $(call ci_step,$$step); done; \
-	    $(call ci_step,ci-layout) & \
+	    ( $(call ci_step,ci-layout) ) & \
 	    for step in $(CI_CHECK_STEPS); do $(call ci_step,$$step); done; wait; }; wait
 	@echo "CI steps:"
 	@awk '{ printf "  %-18s %s %d:%02d\n", $$1, $$2, $$3 / 60, $$3 % 60 }' $(CI_DIR)/steps/results
