@@ -3,6 +3,13 @@
 # synthesis
 SYNTH_RUN := gatesyn tools/synth.tcl
 
+# a metal-only patch, mapped onto the kinds of the spare cells
+METAL_MAP_RUN := gatesyn tools/spare_map.tcl
+
+# Options of the metal-only route: the router's antenna cure adds diodes
+# unless it is held to metal bridges.
+METAL_ROUTE_OPTIONS := -bridge_antennas
+
 # floorplan, power grid, scan swap and placement
 PNR_RUN := laypnr -exit
 
