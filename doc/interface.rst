@@ -239,7 +239,8 @@ Registers
      - read only
    * - 0x009
      - ``DISTANCE``
-     - [12:0] read distance ``d``
+     - [12:0] read distance ``d``, [13] ``TIMING_LOCK``, [14]
+       ``CARRIER_LOCK``
      - 
      - read only, fetched
    * - 0x100 + code
@@ -260,6 +261,21 @@ design specification) and are cleared by a ``DELAY_OFFSET`` write.
 datapath reset. ``BUSY`` is 1 while a transfer is on the crossing. These bits
 pass two-stage synchronizers, so they lag the datapath by two or three
 ``ring_clk`` cycles.
+
+``DISTANCE.TIMING_LOCK`` and ``DISTANCE.CARRIER_LOCK`` are 1 while the lock
+detector of the timing loop or of the carrier loop finds its loop in lock
+(design specification, Lock detectors). Each is 0 after either reset, while
+its ``CONTROL`` bit is 0, and for at least 255 residuals after the loop is
+turned on. They come with the distance in the fetched read, as the datapath
+had them when it answered, and never while ``READY`` is 0, since a fetch
+waits for ``READY``. Software reads ``DISTANCE`` and turns the LMS on, or
+reports the canceller as converged, once the bit of each loop that it runs
+is 1; a bit that returns to 0 means that its loop has lost lock (a carrier
+step or a delay step beyond what the loop follows), and the ``DISTANCE``
+read that shows it is the time to turn the LMS off and wait for the bit
+again. Release 1.3 adds the two bits in the layout of release 1.2 without
+changing its base layers. ``STATUS`` is answered by the ring side, which
+has no spare register there, so the bits come with the distance instead.
 
 Register accesses
 ~~~~~~~~~~~~~~~~~

@@ -573,6 +573,61 @@ cosine and sine are ``(Q[256-i], Q[i])``, ``(-Q[i], Q[256-i])``,
 The phase error is gated like the timing error. With the carrier loop off,
 ``freq_int`` and ``freq`` hold and ``theta`` keeps advancing by ``freq``.
 
+Lock detectors
+~~~~~~~~~~~~~~
+
+Each loop has a lock detector on its own phase-detector error, ``err_t`` or
+``err_c``, over the samples that the loop uses: those with the loop on and a
+residual that is valid and not ignored, whose error is not gated. We call
+these the counted samples. A counted error is small when
+``-16 <= err < 16`` and large otherwise. The detector keeps an 8-bit level
+in ``sym``, so it looks at one sample of every two. A small error raises the
+level by 1 and a large error lowers it by 2, both within 0 to 255. The flag
+is set when the level reaches 255 and cleared when it reaches 0, so the
+whole range of the level is the hysteresis. A sample that does not count
+leaves the level alone, and so an ignored stretch after a slip or an offset
+write changes nothing: a slip is tracking, not a loss of lock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - lock detector
+   * - end of cycle +2 (with ``prop`` and ``inc``)
+     - the counted mark and the small mark of the sample, in ``smp``
+   * - every ``sym`` edge
+     - the level, from the two marks as they stand; the flag, set if the
+       level stands at 255 and cleared if it stands at 0
+
+``rst_dp`` or the loop's ``CONTROL`` bit at 0 clears the marks at every
+``smp`` edge and the level and the flag at every ``sym`` edge, so a flag is
+0 after either reset and with its loop off, and stays 0 for at least 255
+``sym`` cycles after the loop is turned on.
+
+The numbers come from the errors that the testbench's runs produce. In
+steady state (taps converged, the estimate error 20 dB below the echo) 99.6%
+of the timing errors and 87% of the carrier errors are small, so the level
+climbs. Out of lock (before convergence, during a carrier beat and after a
+delay step beyond what the timing loop follows) only 31% and 36% are small,
+and the level falls whenever fewer than two thirds are. A product detector
+gives small errors in many samples even far from lock, so a run of small
+errors proves little: with a run of 64 small errors to set the flag and 64
+large ones to clear it, the flag set before convergence and never cleared
+after a delay step. Over the errors logged in every run, with every second
+sample taken, the flag never set out of lock and never cleared in steady
+state. It set within 7,048 ``smp`` cycles of the start of steady state
+(the carrier loop under the far-end signal of the ``workload`` run) and
+cleared within 664 cycles of a loss of lock. The thresholds are absolute:
+with a far-end carrier near the echo's own level, a locked carrier loop may
+not reach the top.
+
+The level runs at half the sample rate because release 1.3 builds the
+detectors from spare cells (Spare cells). Their logic is spread over some
+twenty clusters, and the level's carry logic could not close a 9.09 ns
+cycle across them. The marks stay in ``smp`` beside the error. The flags
+go to the register bank in ``sym``, which returns them with the distance
+(Datapath register bank).
+
 Ignored residuals
 ~~~~~~~~~~~~~~~~~
 
@@ -815,13 +870,13 @@ synchronizer takes a new toggle. The bank works at the next two edges.
    * - S + 2, answer
      - ``offset_load`` and ``map_write`` 0; acknowledge toggle takes the
        last-seen toggle; done flag 1 (0 for a refused ``CONTROL`` reload);
-       read data ``map_read_data`` for a map read, ``distance`` for a
-       distance read, 0 otherwise; ready flag set by an applied ``CONTROL``
-       reload
+       read data ``map_read_data`` for a map read, ``distance`` and the two
+       lock flags for a distance read, 0 otherwise; ready flag set by an
+       applied ``CONTROL`` reload
 
 ``cfg_*`` change at S + 1, and the map writes its entry at S + 2, the edge
-that ends the cycle with ``map_write`` high. ``distance`` is returned as it
-stands before S + 2.
+that ends the cycle with ``map_write`` high. ``distance`` and the lock flags
+are returned as they stand before S + 2.
 
 At every ``sym`` edge with ``rst_dp`` high, the last-seen toggle takes the
 synchronized request toggle, the ready and reload-open flags,
