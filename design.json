@@ -13,6 +13,7 @@
     "rtl/pcc_tap_line.sv",
     "rtl/pcc_filter.sv",
     "rtl/pcc_interp.sv",
+    "rtl/pcc_lock_detect.sv",
     "rtl/pcc_carrier_loop.sv",
     "rtl/pcc_timing_loop.sv",
     "rtl/pcc_cancel.sv",

@@ -71,6 +71,8 @@ module pcc #(
   logic        window_low;
   logic        window_high;
   logic        coef_cleared;
+  logic        timing_lock;
+  logic        carrier_lock;
 
   // history read stage (sym t+1)
   logic [7:0]  read_code [2];
@@ -175,7 +177,9 @@ module pcc #(
     .distance       (distance),
     .window_low     (window_low),
     .window_high    (window_high),
-    .coef_cleared   (coef_cleared)
+    .coef_cleared   (coef_cleared),
+    .timing_lock    (timing_lock),
+    .carrier_lock   (carrier_lock)
   );
 
   pcc_history u_history (
@@ -272,6 +276,7 @@ module pcc #(
 
   pcc_carrier_loop u_carrier_loop (
     .smp_clk        (smp_clk),
+    .sym_clk        (sym_clk),
     .rst_dp         (rst_dp),
     .cfg_carrier    (cfg_carrier),
     .cfg_carrier_kp (cfg_carrier_kp),
@@ -285,11 +290,13 @@ module pcc #(
     .zr_i           (zr_i),
     .zr_q           (zr_q),
     .residual_cos   (residual_cos),
-    .residual_sin   (residual_sin)
+    .residual_sin   (residual_sin),
+    .lock           (carrier_lock)
   );
 
   pcc_timing_loop u_timing_loop (
     .smp_clk       (smp_clk),
+    .sym_clk       (sym_clk),
     .rst_dp        (rst_dp),
     .phase         (phase),
     .cfg_timing    (cfg_timing),
@@ -309,7 +316,8 @@ module pcc #(
     .slip_retard   (slip_retard),
     .ignore        (ignore),
     .window_low    (window_low),
-    .window_high   (window_high)
+    .window_high   (window_high),
+    .lock          (timing_lock)
   );
 
   pcc_cancel u_cancel (

@@ -7,6 +7,7 @@ module pcc_carrier_loop
   import pcc_tables_pkg::*;
 (
   input  logic        smp_clk,
+  input  logic        sym_clk,
   input  logic        rst_dp,
   input  logic        cfg_carrier,
   input  logic [4:0]  cfg_carrier_kp,
@@ -22,10 +23,15 @@ module pcc_carrier_loop
   output logic [15:0] zr_i,
   output logic [15:0] zr_q,
   output logic [11:0] residual_cos,
-  output logic [11:0] residual_sin
+  output logic [11:0] residual_sin,
+  output logic        lock
 );
 
   localparam logic signed [11:0] ONE = 12'sd1024;
+
+  localparam int CARRIER_LOCK_SMALL_BITS = 4;
+  localparam int CARRIER_LOCK_LEVEL_BITS = 8;
+  localparam int CARRIER_LOCK_DOWN       = 2;
 
   // rotated estimate that each residual cancelled, top bits only
   logic signed [7:0] zr8_i [2];
@@ -94,6 +100,21 @@ module pcc_carrier_loop
       inc <= 24'((33'(error_scaled) + half_ki) >>> cfg_carrier_ki);
     end
   end
+
+  // lock detector
+  pcc_lock_detect #(
+    .SMALL_BITS (CARRIER_LOCK_SMALL_BITS),
+    .LEVEL_BITS (CARRIER_LOCK_LEVEL_BITS),
+    .DOWN       (CARRIER_LOCK_DOWN)
+  ) u_lock (
+    .smp_clk (smp_clk),
+    .sym_clk (sym_clk),
+    .rst     (rst_dp),
+    .enable  (cfg_carrier),
+    .counted (usable),
+    .error   (error),
+    .lock    (lock)
+  );
 
   // loop filter (+3)
   logic [23:0] freq_int;

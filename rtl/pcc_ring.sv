@@ -38,7 +38,9 @@ module pcc_ring #(
   input  logic [12:0] distance,
   input  logic        window_low,
   input  logic        window_high,
-  input  logic        coef_cleared
+  input  logic        coef_cleared,
+  input  logic        timing_lock,
+  input  logic        carrier_lock
 );
 
   // register addresses
@@ -488,7 +490,7 @@ module pcc_ring #(
         if (answer_map) begin
           response_data <= map_read_data;
         end else if (answer_distance) begin
-          response_data <= {3'd0, distance};
+          response_data <= {1'b0, carrier_lock, timing_lock, distance};
         end else begin
           response_data <= 16'd0;
         end

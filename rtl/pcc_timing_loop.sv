@@ -6,6 +6,7 @@
 // reaches the base of the interpolator window.
 module pcc_timing_loop (
   input  logic        smp_clk,
+  input  logic        sym_clk,
   input  logic        rst_dp,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]  phase,
@@ -27,7 +28,8 @@ module pcc_timing_loop (
   output logic        slip_retard,
   output logic        ignore,
   output logic        window_low,
-  output logic        window_high
+  output logic        window_high,
+  output logic        lock
 );
 
   // mark 2'b01 is an advance, and a retard has bit 1 set (2'b10 or 2'b11)
@@ -41,6 +43,10 @@ module pcc_timing_loop (
   localparam logic signed [43:0] RETARD_BELOW   = -(44'sd1 <<< 37);
   localparam logic [7:0]         IGNORE_SLIP    = 8'd48;
   localparam logic [7:0]         IGNORE_OFFSET  = 8'd128;
+
+  localparam int TIMING_LOCK_SMALL_BITS = 4;
+  localparam int TIMING_LOCK_LEVEL_BITS = 8;
+  localparam int TIMING_LOCK_DOWN       = 2;
 
   // sym events, acted on once
   logic sym_edge_next;
@@ -130,6 +136,21 @@ module pcc_timing_loop (
       inc <= 33'((34'(error_scaled) + half_ki) >>> cfg_timing_ki);
     end
   end
+
+  // lock detector
+  pcc_lock_detect #(
+    .SMALL_BITS (TIMING_LOCK_SMALL_BITS),
+    .LEVEL_BITS (TIMING_LOCK_LEVEL_BITS),
+    .DOWN       (TIMING_LOCK_DOWN)
+  ) u_lock (
+    .smp_clk (smp_clk),
+    .sym_clk (sym_clk),
+    .rst     (rst_dp),
+    .enable  (cfg_timing),
+    .counted (usable),
+    .error   (error),
+    .lock    (lock)
+  );
 
   // omega and mu (+3)
   logic signed [31:0] omega;
