@@ -325,8 +325,10 @@ LAYOUT_GROUPS := routing,antenna,slack,electrical,clocks,placement,macros,grid
 # the tools' other make includes, and the ECO stage for the next change
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 # A make that works on the ECO's layout itself leaves the ECO's rules out.
+include eco/base.mk
 ifeq ($(ECO_LAYOUT_RUN),)
 include eco/eco.mk
+include eco/metal.mk
 endif
 
 # the probe behind the slip cause of run 13

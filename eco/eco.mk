@@ -13,7 +13,7 @@ ECO_SOURCE := $(ECO_SRC)/patches.txt
 ECO_RTL_FILES := $(RTL_FILES:%=$(ECO_SRC)/%)
 ECO_NETLIST := $(ECO_SYNTH)/$(TOP).v
 ECO_PLAN := $(ECO_DIR)/cones/plan.txt
-ECO_BASE_DB := $(FLOW_DIR)/$(TOP).odb
+ECO_BASE_DB := $(BASE_DB)
 ECO_BASE_OK := $(ECO_DIR)/base_def.ok
 ECO_FINAL_DEF := $(ECO_FLOW)/$(TOP).def
 ECO_FINAL_GDS := $(ECO_FLOW)/$(TOP).gds
@@ -72,16 +72,16 @@ $(call eco_hash,$(ECO_NETLIST)): $(ECO_NETLIST)
 # Registers whose next state changed, and the new logic for them, from the
 # base netlist and the new one
 eco_cones_SETTINGS := SLOW_LIB SC_LEF MACRO_LIBS MACRO_LEFS
-$(ECO_PLAN): $(call eco_hash,$(NETLIST) $(ECO_NETLIST) eco/cones.py) $(ECO_HASH)/cones.vars
+$(ECO_PLAN): $(call eco_hash,$(BASE_NETLIST) $(ECO_NETLIST) eco/cones.py) $(ECO_HASH)/cones.vars
 	@mkdir -p $(@D) $(ECO_REPORTS)
-	$(call eco_run,python3 eco/cones.py --base $(NETLIST) --new $(ECO_NETLIST) \
+	$(call eco_run,python3 eco/cones.py --base $(BASE_NETLIST) --new $(ECO_NETLIST) \
 	  --liberty $(SLOW_LIB) $(MACRO_LIBS) --lef $(SC_LEF) $(MACRO_LEFS) \
 	  --plan $@ --report $(ECO_REPORTS)/eco_registers.rpt,cones)
 	@grep '^eco cones' $(ECO_LOGS)/cones.log
 
 # The patch goes into the signed-off database only.
-$(ECO_BASE_OK): $(call eco_hash,$(FINAL_DEF)) eco/base_def.sha256 eco/base_check.sh
-	@eco/base_check.sh $(FINAL_DEF) eco/base_def.sha256
+$(ECO_BASE_OK): $(call eco_hash,$(BASE_DEF)) eco/base_def.sha256 eco/base_check.sh
+	@eco/base_check.sh $(BASE_DEF) eco/base_def.sha256
 	@cp $< $@
 
 # new logic in the base database, placed and routed
@@ -121,9 +121,9 @@ $(call eco_hash,$(ECO_FINAL_DEF)): $(ECO_FLOW)/$(TOP).odb
 
 # cells and nets that the ECO changed, from the patch and from the timing
 # repair, against the base final DEF
-$(ECO_REPORTS)/eco_touched.rpt: $(call eco_hash,$(FINAL_DEF) $(ECO_FLOW)/route.def $(ECO_FINAL_DEF) \
+$(ECO_REPORTS)/eco_touched.rpt: $(call eco_hash,$(BASE_DEF) $(ECO_FLOW)/route.def $(ECO_FINAL_DEF) \
                                   eco/touched.py eco/def_reader.py)
-	$(call eco_run,python3 -B eco/touched.py --base $(FINAL_DEF) --patch $(ECO_FLOW)/route.def \
+	$(call eco_run,python3 -B eco/touched.py --base $(BASE_DEF) --patch $(ECO_FLOW)/route.def \
 	  --final $(ECO_FINAL_DEF) --report $@,touched)
 	@cat $(ECO_LOGS)/touched.log
 
@@ -132,9 +132,9 @@ $(call eco_hash,$(ECO_FLOW)/route.def): $(ECO_FLOW)/route.odb
 # The base check must also fail on a copy of the DEF with one byte changed.
 ECO_BAD_DEF := $(ECO_DIR)/base_check/$(TOP).def
 eco-base-check: $(ECO_BASE_OK)
-	@eco/base_check.sh $(FINAL_DEF) eco/base_def.sha256
+	@eco/base_check.sh $(BASE_DEF) eco/base_def.sha256
 	@mkdir -p $(dir $(ECO_BAD_DEF))
-	@cp $(FINAL_DEF) $(ECO_BAD_DEF)
+	@cp $(BASE_DEF) $(ECO_BAD_DEF)
 	@byte=$$(dd if=$(ECO_BAD_DEF) bs=1 skip=1000 count=1 status=none); \
 	  if [ "$$byte" = X ]; then byte=Y; else byte=X; fi; \
 	  printf $$byte | dd of=$(ECO_BAD_DEF) bs=1 seek=1000 conv=notrunc status=none
@@ -155,9 +155,9 @@ $(ECO_EQUIV)/$(TOP).v: $(call eco_hash,$(ECO_FINAL_DEF)) tests/scan/netlist.tcl
 	@mkdir -p $(@D)
 	@$(call eco_netlist,$(ECO_FINAL_DEF),$@)
 
-$(ECO_EQUIV)/base.v: $(call eco_hash,$(FINAL_DEF)) tests/scan/netlist.tcl
+$(ECO_EQUIV)/base.v: $(call eco_hash,$(BASE_DEF)) tests/scan/netlist.tcl
 	@mkdir -p $(@D)
-	@$(call eco_netlist,$(FINAL_DEF),$@)
+	@$(call eco_netlist,$(BASE_DEF),$@)
 
 eco_equiv = (cd $$(realpath $(ECO_SRC)) && \
   $(let SCAN_SHIFT_NETLIST SYNTH_DIR,$(abspath $(1)) $(abspath $(ECO_SYNTH)),$(call EQUIV_ROUTED_RUN,$(abspath $(2)))))
@@ -172,22 +172,33 @@ eco-equiv-base: $(ECO_EQUIV)/base.v $(ECO_SOURCE) $(ECO_NETLIST)
 	@if $(call eco_equiv,$(ECO_EQUIV)/base.v,$(ECO_EQUIV)/base); then \
 	  echo "the base netlist passed against the patched RTL"; exit 1; fi
 
-# Scan chains of the ECO's final DEF against the base stitch, flop by flop,
-# and a shift through them. A chain file with two flops of chain 3 swapped
-# must fail on chain 3 alone.
+# Scan chains of the ECO's final DEF against the base stitch, flop by flop
+# and through the lockup latches, and a shift through them. A chain file
+# with two flops of chain 3 swapped must fail on chain 3 alone, and so must
+# a copy of the DEF without chain 0's lockup latch on chain 0.
 ECO_SCAN := $(ECO_DIR)/scan
 eco-scan: $(call eco_hash,$(ECO_FINAL_DEF))
-	@mkdir -p $(ECO_SCAN)
-	@python3 -B eco/scan_order.py $(ECO_FINAL_DEF) $(SCAN_CHAIN_FILE) | tee $(ECO_SCAN)/order.log | tail -n 9
-	@grep -qx 'scan: PASS, 8 chains as stitched' $(ECO_SCAN)/order.log
-	@awk '$$1 == 3 { word = $$10; $$10 = $$11; $$11 = word } { print }' $(SCAN_CHAIN_FILE) > $(ECO_SCAN)/swapped.txt
-	@echo "eco-scan on a chain file with flops 6 and 7 of chain 3 swapped:"
-	@if python3 -B eco/scan_order.py $(ECO_FINAL_DEF) $(ECO_SCAN)/swapped.txt > $(ECO_SCAN)/swapped.log; then \
-	  echo "eco-scan passed a chain file with two flops swapped"; exit 1; fi
-	@grep -E 'differs|FAIL' $(ECO_SCAN)/swapped.log
-	@test "$$(grep -c differs $(ECO_SCAN)/swapped.log)" = 1 && grep -q '^scan: chain 3 differs from flop 6 ' $(ECO_SCAN)/swapped.log
+	$(call scan_order_check,$(ECO_FINAL_DEF),$(BASE_CHAINS),$(ECO_SCAN),eco-scan)
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_DEF=$(ECO_FINAL_DEF) SCAN_SHIFT_DIR=$(ECO_SCAN)/shift \
 	  CHECKS_DIR=$(ECO_DIR)/checks
+
+# chains of a DEF against the base's stitch, and the two bad cases
+scan_order_check = @mkdir -p $(3); \
+  python3 -B eco/scan_order.py $(1) $(2) | tee $(3)/order.log | tail -n 9; \
+  grep -qx 'scan: PASS, 8 chains as stitched' $(3)/order.log; \
+  awk '$$1 == 3 { word = $$10; $$10 = $$11; $$11 = word } { print }' $(2) > $(3)/swapped.txt; \
+  echo "$(4) on a chain file with flops 6 and 7 of chain 3 swapped:"; \
+  if python3 -B eco/scan_order.py $(1) $(3)/swapped.txt > $(3)/swapped.log; then \
+    echo "$(4) passed a chain file with two flops swapped"; exit 1; fi; \
+  grep -E 'differs|FAIL' $(3)/swapped.log; \
+  test "$$(grep -c differs $(3)/swapped.log)" = 1 && grep -q '^scan: chain 3 differs from flop 6 ' $(3)/swapped.log; \
+  python3 tests/cases/scan_lockup_missing.py $(1) $(3)/lockup_missing.def; \
+  if python3 -B eco/scan_order.py $(3)/lockup_missing.def $(2) > $(3)/lockup_missing.log; then \
+    echo "$(4) passed a chain without its lockup latch"; exit 1; fi; \
+  grep -E 'differs|stitch has|FAIL' $(3)/lockup_missing.log; \
+  test "$$(grep -c differs $(3)/lockup_missing.log)" = 1 && \
+    grep -q '^scan:   the stitch has latch:scan_lockup_0_smp there' $(3)/lockup_missing.log; \
+  rm $(3)/lockup_missing.def
 
 # The stages must stop on a patch that applies only with fuzz, and on a
 # register that only one of the netlists holds.
@@ -202,7 +213,7 @@ eco-cases: $(ECO_NETLIST)
 	@echo "eco cones on the new netlist with u_interp.weight[2][11] renamed:"
 	@sed 's/^\(  [a-z0-9_]* \)\\u_interp\.weight\[2\]\[11\]\$$_DFF_P_ /\1\\u_interp.weight_spare$$_DFF_P_ /' \
 	  $(ECO_NETLIST) > $(ECO_CASES)/renamed.v
-	@if python3 eco/cones.py --base $(NETLIST) --new $(ECO_CASES)/renamed.v --liberty $(SLOW_LIB) $(MACRO_LIBS) \
+	@if python3 eco/cones.py --base $(BASE_NETLIST) --new $(ECO_CASES)/renamed.v --liberty $(SLOW_LIB) $(MACRO_LIBS) \
 	  --lef $(SC_LEF) $(MACRO_LEFS) --plan $(ECO_CASES)/plan.txt --report $(ECO_CASES)/registers.rpt \
 	  > $(ECO_CASES)/cones.log; then echo "eco cones passed a renamed register"; exit 1; fi
 	@grep '^eco cones' $(ECO_CASES)/cones.log
@@ -222,7 +233,7 @@ eco-equiv-synth: $(ECO_SOURCE) $(ECO_NETLIST)
 ECO_SIGNOFF_DIR := $(ECO_DIR)/signoff/pcc_eco
 eco-signoff: $(ECO_FINAL_GDS)
 	$(MAKE) eco-handoff
-	signoff run signoff/pcc_eco.toml $(SIGNOFF_FLAGS) -D base_dir=$(FLOW_DIR) -D views_dir=$(VIEWS_DIR) \
+	signoff run signoff/pcc_eco.toml $(SIGNOFF_FLAGS) -D base_dir=$(BASE_FLOW) -D views_dir=$(BASE_VIEWS) \
 	  -D eco_dir=$(ECO_DIR) --out $(ECO_SIGNOFF_DIR)
 
 eco-handoff: $(ECO_FINAL_GDS)

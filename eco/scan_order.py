@@ -12,9 +12,23 @@ from def_reader import read_def
 BUFFER_RE = re.compile(r"__(buf|bufbuf|clkbuf|dlygate|dlymetal|clkdlybuf)\w*_\d+$")
 INVERTER_RE = re.compile(r"__(inv|clkinv|bufinv)_\d+$")
 
+# A lockup latch (D in, Q out) stands where a chain changes clock tree. The
+# chain file names it latch:NAME among the flops.
+LATCH_RE = re.compile(r"__dlxtn_\d+$")
+LATCH_PREFIX = "latch:"
+
 
 def plain(name):
     return name.replace("\\", "")
+
+
+def is_latch(element):
+    return element.startswith(LATCH_PREFIX)
+
+
+def tally(elements):
+    latches = sum(1 for element in elements if is_latch(element))
+    return len(elements) - latches, latches
 
 
 def main():
@@ -32,8 +46,9 @@ def main():
             loads[name].append((inst, pin))
 
     def next_stop(net):
-        """The scan inputs and scan_out ports that a net reaches through
-        buffers and inverters, with an odd count of inverters marked."""
+        """The scan inputs, lockup latch inputs and scan_out ports that a
+        net reaches through buffers and inverters, with an odd count of
+        inverters marked."""
         found = []
         queue = [(net, 0)]
         seen = set()
@@ -48,6 +63,8 @@ def main():
                         found.append(("port" if not inverted else "inverted", pin))
                 elif pin == "SCD":
                     found.append(("flop" if not inverted else "inverted", inst))
+                elif pin == "D" and (inst, "Q") in net_of and LATCH_RE.search(cells[inst][0]):
+                    found.append(("latch" if not inverted else "inverted", inst))
                 elif pin == "A" and (inst, "Y") in net_of and INVERTER_RE.search(cells[inst][0]):
                     queue.append((net_of[(inst, "Y")], 1 - inverted))
                 elif pin == "A" and (inst, "X") in net_of and BUFFER_RE.search(cells[inst][0]):
@@ -65,18 +82,31 @@ def main():
     for chain in sorted(expected):
         traced = []
         stop = next_stop(net_of[("PIN", f"scan_in[{chain}]")])
-        while len(stop) == 1 and stop[0][0] == "flop" and len(traced) <= len(expected[chain]):
-            traced.append(plain(stop[0][1]))
-            stop = next_stop(net_of.get((stop[0][1], "Q"), ""))
+        while len(stop) == 1 and stop[0][0] in ("flop", "latch") and len(traced) <= len(expected[chain]):
+            kind, inst = stop[0]
+            traced.append(plain(inst) if kind == "flop" else LATCH_PREFIX + plain(inst))
+            stop = next_stop(net_of.get((inst, "Q"), ""))
         ends = stop == [("port", f"scan_out[{chain}]")]
+        flops, latches = tally(traced)
         if traced == expected[chain] and ends:
-            print(f"scan: chain {chain} has its {len(traced)} flops in the stitched order")
+            passed = [f"{element[len(LATCH_PREFIX):]} after flop {tally(traced[:index])[0]}"
+                      for index, element in enumerate(traced) if is_latch(element)]
+            print(f"scan: chain {chain} has its {flops} flops in the stitched order"
+                  + (f", through {', '.join(passed)}" if passed else ""))
             continue
         failures += 1
         first = next((i for i, (a, b) in enumerate(zip(traced, expected[chain])) if a != b),
                      min(len(traced), len(expected[chain])))
-        print(f"scan: chain {chain} differs from flop {first} on: {len(traced)} flops traced, "
-              f"{len(expected[chain])} stitched, {'ends' if ends else 'does not end'} at scan_out[{chain}]")
+        stitched_flops, stitched_latches = tally(expected[chain])
+        print(f"scan: chain {chain} differs from flop {tally(expected[chain][:first])[0]} on: "
+              f"{flops} flops and {latches} latches traced, {stitched_flops} and {stitched_latches} stitched, "
+              f"{'ends' if ends else 'does not end'} at scan_out[{chain}]")
+        wanted = expected[chain][first] if first < len(expected[chain]) else "scan_out"
+        if first < len(traced):
+            found = f"has {traced[first]}"
+        else:
+            found = "reaches " + (" and ".join(f"{kind} {plain(name)}" for kind, name in stop) or "nothing")
+        print(f"scan:   the stitch has {wanted} there, the DEF {found}")
     if failures or not expected:
         print(f"scan: FAIL, {failures} of {len(expected)} chains differ from {args.chains}")
         return 1
