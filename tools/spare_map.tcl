@@ -12,6 +12,12 @@ foreach define $env(METAL_DEFINES) {
 }
 read_rtl -top $env(METAL_TOP) {*}$defines {*}$env(METAL_RTL)
 
-synthesize -goal area
+# Built for area unless a period is given: every gate of the patch takes a
+# spare cell, and fewer gates sit closer together.
+if {[info exists env(METAL_MAP_PERIOD)] && $env(METAL_MAP_PERIOD) ne ""} {
+  synthesize -period $env(METAL_MAP_PERIOD)
+} else {
+  synthesize -goal area
+}
 write_netlist -flat $out/patch.v
 report_cell_usage > $out/cells.rpt
