@@ -265,8 +265,8 @@ pass two-stage synchronizers, so they lag the datapath by two or three
 ``DISTANCE.TIMING_LOCK`` and ``DISTANCE.CARRIER_LOCK`` are 1 while the lock
 detector of the timing loop or of the carrier loop finds its loop in lock
 (design specification, Lock detectors). Each is 0 after either reset, while
-its ``CONTROL`` bit is 0, and for at least 255 residuals after the loop is
-turned on. They come with the distance in the fetched read, as the datapath
+its ``CONTROL`` bit is 0, and for at least 1,020 ``smp`` cycles after the
+loop is turned on. They come with the distance in the fetched read, as the datapath
 had them when it answered, and never while ``READY`` is 0, since a fetch
 waits for ``READY``. Software reads ``DISTANCE`` and turns the LMS on, or
 reports the canceller as converged, once the bit of each loop that it runs

@@ -581,9 +581,9 @@ Each loop has a lock detector on its own phase-detector error, ``err_t`` or
 residual that is valid and not ignored, whose error is not gated. We call
 these the counted samples. A counted error is small when
 ``-16 <= err < 16`` and large otherwise. The detector keeps an 8-bit level
-in ``sym``, so it looks at one sample of every two. A small error raises the
-level by 1 and a large error lowers it by 2, both within 0 to 255. The flag
-is set when the level reaches 255 and cleared when it reaches 0, so the
+in ``upd``, so it looks at one sample of every four. A small error raises
+the level by 1 and a large error lowers it by 2, both within 0 to 255. The
+flag is set when the level reaches 255 and cleared when it reaches 0, so the
 whole range of the level is the hysteresis. A sample that does not count
 leaves the level alone, and so an ignored stretch after a slip or an offset
 write changes nothing: a slip is tracking, not a loss of lock.
@@ -594,15 +594,23 @@ write changes nothing: a slip is tracking, not a loss of lock.
    * - edge
      - lock detector
    * - end of cycle +2 (with ``prop`` and ``inc``)
-     - the counted mark and the small mark of the sample, in ``smp``
-   * - every ``sym`` edge
-     - the level, from the two marks as they stand; the flag, set if the
-       level stands at 255 and cleared if it stands at 0
+     - the marks of the sample, in ``smp``: counted, clear (1 while
+       ``rst_dp`` is high or the loop's ``CONTROL`` bit is 0), and the small
+       test in two halves (bits 16 to 10 and bits 9 to 4 of the error, each
+       all ones or all zeros)
+   * - every ``upd`` edge
+     - the marks taken into ``upd``, the halves joined into the small mark
+       (both all ones or both all zeros); the level and the flag, both
+       cleared if the clear mark taken at the edge before is 1, and
+       otherwise the level from the counted and small marks taken at the edge
+       before, and the flag set if the level stands at 255 and cleared if it
+       stands at 0
 
-``rst_dp`` or the loop's ``CONTROL`` bit at 0 clears the marks at every
-``smp`` edge and the level and the flag at every ``sym`` edge, so a flag is
-0 after either reset and with its loop off, and stays 0 for at least 255
-``sym`` cycles after the loop is turned on.
+``rst_dp`` or the loop's ``CONTROL`` bit at 0 clears the counted and small
+marks at every ``smp`` edge, and the level and the flag follow within two
+``upd`` edges, so a flag is 0 after either reset and with its loop off, and
+stays 0 for at least 255 ``upd`` cycles (1,020 ``smp`` cycles) after the
+loop is turned on.
 
 The numbers come from the errors that the testbench's runs produce. In
 steady state (taps converged, the estimate error 20 dB below the echo) 99.6%
@@ -613,20 +621,24 @@ and the level falls whenever fewer than two thirds are. A product detector
 gives small errors in many samples even far from lock, so a run of small
 errors proves little: with a run of 64 small errors to set the flag and 64
 large ones to clear it, the flag set before convergence and never cleared
-after a delay step. Over the errors logged in every run, with every second
-sample taken, the flag never set out of lock and never cleared in steady
-state. It set within 7,048 ``smp`` cycles of the start of steady state
-(the carrier loop under the far-end signal of the ``workload`` run) and
-cleared within 664 cycles of a loss of lock. The thresholds are absolute:
-with a far-end carrier near the echo's own level, a locked carrier loop may
-not reach the top.
+after a delay step. Over the errors logged in every run, with every fourth
+sample taken (each of the four phases tried), the flag never set out of
+lock and never cleared in steady state. It set within 9,956 ``smp`` cycles
+of the start of steady state (the carrier loop under the far-end signal of
+the ``workload`` run) and cleared within 1,200 cycles of a loss of lock.
+The thresholds are absolute: with a far-end carrier near the echo's own
+level, a locked carrier loop may not reach the top.
 
-The level runs at half the sample rate because release 1.3 builds the
-detectors from spare cells (Spare cells). Their logic is spread over some
-twenty clusters, and the level's carry logic could not close a 9.09 ns
-cycle across them. The marks stay in ``smp`` beside the error. The flags
-go to the register bank in ``sym``, which returns them with the distance
-(Datapath register bank).
+The level runs at a quarter of the sample rate because release 1.3 builds
+the detectors from spare cells (Spare cells). Their logic is spread over
+some forty clusters, and the level's carry paths took over 20 ns across
+them, where a ``sym`` cycle has 18.2. The marks stay in ``smp`` beside the
+error and are taken into ``upd`` before the level logic, so that every path
+of that logic starts at an ``upd`` register and has a whole ``upd`` cycle.
+The clear is a mark too, because ``rst_dp`` reaches the far clusters late.
+The flags go to the register bank in ``sym``, which returns them with the
+distance (Datapath register bank); every ``upd`` edge is a ``sym`` edge, so
+they need no synchronizer.
 
 Ignored residuals
 ~~~~~~~~~~~~~~~~~

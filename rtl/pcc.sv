@@ -276,7 +276,7 @@ module pcc #(
 
   pcc_carrier_loop u_carrier_loop (
     .smp_clk        (smp_clk),
-    .sym_clk        (sym_clk),
+    .upd_clk        (upd_clk),
     .rst_dp         (rst_dp),
     .cfg_carrier    (cfg_carrier),
     .cfg_carrier_kp (cfg_carrier_kp),
@@ -296,7 +296,7 @@ module pcc #(
 
   pcc_timing_loop u_timing_loop (
     .smp_clk       (smp_clk),
-    .sym_clk       (sym_clk),
+    .upd_clk       (upd_clk),
     .rst_dp        (rst_dp),
     .phase         (phase),
     .cfg_timing    (cfg_timing),

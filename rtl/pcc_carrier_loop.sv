@@ -7,7 +7,7 @@ module pcc_carrier_loop
   import pcc_tables_pkg::*;
 (
   input  logic        smp_clk,
-  input  logic        sym_clk,
+  input  logic        upd_clk,
   input  logic        rst_dp,
   input  logic        cfg_carrier,
   input  logic [4:0]  cfg_carrier_kp,
@@ -108,7 +108,7 @@ module pcc_carrier_loop
     .DOWN       (CARRIER_LOCK_DOWN)
   ) u_lock (
     .smp_clk (smp_clk),
-    .sym_clk (sym_clk),
+    .upd_clk (upd_clk),
     .rst     (rst_dp),
     .enable  (cfg_carrier),
     .counted (usable),

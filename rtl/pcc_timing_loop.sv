@@ -6,7 +6,7 @@
 // reaches the base of the interpolator window.
 module pcc_timing_loop (
   input  logic        smp_clk,
-  input  logic        sym_clk,
+  input  logic        upd_clk,
   input  logic        rst_dp,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]  phase,
@@ -144,7 +144,7 @@ module pcc_timing_loop (
     .DOWN       (TIMING_LOCK_DOWN)
   ) u_lock (
     .smp_clk (smp_clk),
-    .sym_clk (sym_clk),
+    .upd_clk (upd_clk),
     .rst     (rst_dp),
     .enable  (cfg_timing),
     .counted (usable),
