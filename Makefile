@@ -21,8 +21,13 @@ export MACRO_LIBS := $(MACROS:%=$(VIEWS_DIR)/%.lib)
 export MACRO_LEFS := $(MACROS:%=$(VIEWS_DIR)/%.lef)
 export POWER_SOURCES := $(FLOW_DIR)/power_sources.toml
 
+# release 1.2's layout, the base of release 1.3, rebuilt from its commit
+include eco/base.mk
+
 .PHONY: all synth synth-units floorplan pdn scan place stitch cts grt route eco finish gds picture FORCE
-all: gds
+# The release is release 1.2's base with the metal-only change (eco/metal.mk).
+# gds lays the head's RTL out anew, which no release uses.
+all: base metal-layout
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -56,6 +61,8 @@ $(HASH_DIR)/%.vars: FORCE
 
 .PRECIOUS: $(HASH_DIR)/%.sha $(HASH_DIR)/%.vars
 
+$(call hash,$(BASE_CHOICES)): $(BASE_CHOICES)
+
 # macro views
 # Run-time copies: the Liberty loses the SRAMs' 0.04 ns slew limit on address
 # and mask pins, which no cell meets, and the LEF gains a gate area on every
@@ -70,10 +77,10 @@ $(VIEWS_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
 
 # synthesis
 synth_SETTINGS := TOP SLOW_LIB DONT_USE_CELLS MACROS NUM_TAPS TOOL_VERSIONS
-$(NETLIST): $(call hash,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl) $(HASH_DIR)/synth.vars \
+$(NETLIST): $(call hash,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(BASE_CHOICES)) $(HASH_DIR)/synth.vars \
             $(MACRO_LIBS) $(MACRO_LEFS)
 	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
-	$(call run,$(SYNTH_RUN),synth)
+	$(call run,SYNTH_LIKE=$(BASE_CHOICES) $(SYNTH_RUN),synth)
 	@grep 'FLOW-040' $(LOG_DIR)/synth.log
 
 # cell count by unit, from a build that keeps the units apart
@@ -210,9 +217,9 @@ $(PICTURE): $(FLOW_DIR)/$(TOP).odb flow/picture.tcl
 
 # An old picture is removed first, so that a run that writes none fails.
 PICTURE_RUN := QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r
-$(PICTURE_UNITS): $(FLOW_DIR)/$(TOP).odb flow/picture_units.py
+$(PICTURE_UNITS): $(FLOW_DIR)/$(TOP).odb flow/picture_units.py $(SPARE_USED)
 	@mkdir -p $(@D) && rm -f $@
-	$(call run,$(PICTURE_RUN) flow/picture_units.py,picture_units)
+	$(call run,SPARE_USED=$(SPARE_USED) $(PICTURE_RUN) flow/picture_units.py,picture_units)
 	@grep '^UNIT' $(LOG_DIR)/picture_units.log
 	@test -s $@ || { echo "no picture was written to $@"; exit 1; }
 
@@ -290,18 +297,21 @@ scan-shift: $(CHECK_MODELS) $(SCAN_SHIFT_NETLIST)
 SPARE_CHECK_DIR := $(CHECKS_DIR)/spares
 SPARE_RUN := openroad -no_init -no_splash -exit
 SPARE_CASE := tests/cases/spare_live_input.tcl
+# connection file of a metal-only change on the layout, if any
+SPARE_USED ?=
 
 .PHONY: spare-check
 spare-check:
 	@test -s $(FINAL_DEF) || { echo "spare-check: no final DEF at $(FINAL_DEF)"; exit 1; }
 	@mkdir -p $(SPARE_CHECK_DIR)
-	@SPARE_DEF=$(FINAL_DEF) SPARE_RPT=$(REPORT_DIR)/spares.rpt $(SPARE_RUN) scripts/spare_report.tcl \
+	@SPARE_DEF=$(FINAL_DEF) SPARE_RPT=$(REPORT_DIR)/spares.rpt SPARE_USED=$(SPARE_USED) $(SPARE_RUN) scripts/spare_report.tcl \
 	  > $(SPARE_CHECK_DIR)/final.log 2>&1; status=$$?; grep -E '^(spare_report|FAIL)' $(SPARE_CHECK_DIR)/final.log; \
 	  test $$status -eq 0 && grep -qx 'spare_report: PASS' $(SPARE_CHECK_DIR)/final.log
 	@echo "spare-check on the final DEF changed by $(SPARE_CASE):"
 	@SPARE_DEF=$(FINAL_DEF) SPARE_CASE_DEF=$(SPARE_CHECK_DIR)/case.def $(SPARE_RUN) $(SPARE_CASE) \
 	  > $(SPARE_CHECK_DIR)/case_def.log 2>&1 || { tail -n 20 $(SPARE_CHECK_DIR)/case_def.log; exit 1; }
-	@if SPARE_DEF=$(SPARE_CHECK_DIR)/case.def SPARE_RPT=$(REPORT_DIR)/spares.rpt $(SPARE_RUN) scripts/spare_report.tcl \
+	@if SPARE_DEF=$(SPARE_CHECK_DIR)/case.def SPARE_RPT=$(REPORT_DIR)/spares.rpt SPARE_USED=$(SPARE_USED) \
+	  $(SPARE_RUN) scripts/spare_report.tcl \
 	  > $(SPARE_CHECK_DIR)/case.log 2>&1; then echo "spare-check passed $(SPARE_CASE)"; exit 1; fi
 	@grep -x 'FAIL spare_c1_xor2 (sky130_fd_sc_hd__xor2_1) is missing' $(SPARE_CHECK_DIR)/case.log
 	@grep '^FAIL spare_c0_nand2a/A is on net .*, not on a spare tie LO$$' $(SPARE_CHECK_DIR)/case.log
@@ -315,17 +325,21 @@ CI_DIR := $(BUILD)/ci
 # simulations fit beside the flow. The layout does not depend on the count.
 CI_THREADS := 4
 CI_FLOW_THREADS := 8
-CI_SETTINGS := FLOW_DIR=$(CI_DIR)/flow SYNTH_DIR=$(CI_DIR)/synth CHECKS_DIR=$(CI_DIR)/checks \
-  THREADS=$(CI_FLOW_THREADS)
-SIGNOFF_RUN = signoff run signoff/pcc.toml -j $(CI_THREADS) -D flow_dir=$(FLOW_DIR) -D synth_dir=$(SYNTH_DIR) \
-  -D views_dir=$(VIEWS_DIR)
+CI_SETTINGS := SYNTH_DIR=$(CI_DIR)/synth CHECKS_DIR=$(CI_DIR)/checks METAL_DIR=$(CI_DIR)/metal \
+  BASE_DIR=$(CI_DIR)/base THREADS=$(CI_FLOW_THREADS)
+# The release's layout is release 1.2's base with the metal-only change, so
+# the layout steps read the metal folder. The RTL steps take the feed points
+# from the base, whose power grid is built first.
+SIGNOFF_RUN = signoff run signoff/pcc.toml -j $(CI_THREADS) -D flow_dir=$(METAL_FLOW) -D synth_dir=$(SYNTH_DIR) \
+  -D views_dir=$(METAL_FLOW)/views -D base_flow=$(BASE_FLOW)
+SIGNOFF_RTL_RUN = signoff run signoff/pcc.toml -j $(CI_THREADS) -D flow_dir=$(BASE_FLOW) -D synth_dir=$(SYNTH_DIR) \
+  -D views_dir=$(BASE_VIEWS) -D base_flow=$(BASE_FLOW)
 CHECK_FLOORPLAN := openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 LAYOUT_GROUPS := routing,antenna,slack,electrical,clocks,placement,macros,grid
 
 # the tools' other make includes, and the ECO stage for the next change
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
 # A make that works on the ECO's layout itself leaves the ECO's rules out.
-include eco/base.mk
 ifeq ($(ECO_LAYOUT_RUN),)
 include eco/eco.mk
 include eco/metal.mk
@@ -345,7 +359,7 @@ include tests/reset_clear/reset_clear.mk
 CI_RTL_STEPS := ci-function ci-coverage ci-mutants ci-xcheck ci-probe ci-reset-clear
 CI_BUILD_STEPS := ci-flow ci-eco-base
 CI_CHECK_STEPS := ci-early ci-floorplan ci-floorplan-case ci-abstract ci-spares ci-equiv ci-equiv-routed \
-  ci-scan-shift
+  ci-scan-shift ci-metal-cases ci-masks
 CI_LAYOUT_STEPS := $(CI_BUILD_STEPS) ci-layout $(CI_CHECK_STEPS)
 CI_STEPS := ci-prepare $(CI_RTL_STEPS) $(CI_LAYOUT_STEPS)
 
@@ -360,7 +374,8 @@ ci_step = start=$$(date +%s); \
   echo "$(1) $$result $$seconds" >> $(CI_DIR)/steps/results
 
 .PHONY: ci ci-prepare ci-function ci-coverage ci-mutants ci-xcheck ci-flow ci-eco-base ci-early ci-floorplan \
-  ci-floorplan-case ci-abstract ci-spares ci-layout ci-equiv ci-equiv-routed ci-scan-shift ci-probe ci-reset-clear
+  ci-floorplan-case ci-abstract ci-spares ci-layout ci-equiv ci-equiv-routed ci-scan-shift ci-probe ci-reset-clear \
+  ci-metal-cases ci-masks
 ci:
 	@rm -rf $(CI_DIR)/steps
 	@mkdir -p $(CI_DIR)/steps
@@ -377,24 +392,27 @@ ci:
 	  failed=$$(( $(words $(CI_STEPS)) - passed - listed )); \
 	  echo "CI: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# synthesis, floorplan and power grid, whose feed points the sign-off
-# configuration reads, and the simulation models
-ci-prepare: $(FLOW_DIR)/pdn.odb $(CHECK_MODELS)
+# synthesis of the RTL, the base's power grid, whose feed points the
+# sign-off configuration reads, and the simulation models
+ci-prepare: $(NETLIST) $(CHECK_MODELS)
+	$(MAKE) base-pdn
 
+# release 1.2's layout from its commit, and the metal-only change on it
 ci-flow:
-	$(MAKE) gds
+	$(MAKE) base
+	$(MAKE) metal-layout
 
-# The rebuilt final DEF must be the released one, byte for byte.
+# The rebuilt base DEF must be the released one, byte for byte.
 ci-eco-base: eco-base-check
 
-ci-function: $(POWER_SOURCES)
-	$(SIGNOFF_RUN) --only lock,design,bench --out $(CI_DIR)/function
+ci-function:
+	$(SIGNOFF_RTL_RUN) --only lock,design,bench --out $(CI_DIR)/function
 
-ci-coverage: $(POWER_SOURCES)
-	$(SIGNOFF_RUN) --only coverage --out $(CI_DIR)/coverage
+ci-coverage:
+	$(SIGNOFF_RTL_RUN) --only coverage --out $(CI_DIR)/coverage
 
-ci-mutants: $(POWER_SOURCES)
-	$(SIGNOFF_RUN) --only mutants --out $(CI_DIR)/mutants
+ci-mutants:
+	$(SIGNOFF_RTL_RUN) --only mutants --out $(CI_DIR)/mutants
 
 ci-xcheck:
 	$(MAKE) xcheck
@@ -405,35 +423,43 @@ ci-probe:
 ci-reset-clear:
 	$(MAKE) reset-clear
 
-ci-early: $(FLOW_DIR)/place.def
-	$(SIGNOFF_RUN) --early $< --out $(CI_DIR)/early
+ci-early:
+	$(SIGNOFF_RTL_RUN) --early $(BASE_FLOW)/place.def --out $(CI_DIR)/early
 
 # Checks of the routed layout. Each reads the final DEF as it stands and
 # never runs the flow again, so a failed flow is not retried by every step.
 # The goal group stays out, because its formulas read the bench's and the
 # size check's figures, which only the whole sign-off run measures.
 ci-layout:
-	@test -s $(FINAL_DEF) || { echo "ci-layout: no final DEF at $(FINAL_DEF)"; exit 1; }
+	@test -s $(METAL_FINAL_DEF) || { echo "ci-layout: no final DEF at $(METAL_FINAL_DEF)"; exit 1; }
 	$(SIGNOFF_RUN) --only $(LAYOUT_GROUPS) --out $(CI_DIR)/layout
 
 ci-equiv:
 	@test -s $(NETLIST) || { echo "ci-equiv: no netlist at $(NETLIST)"; exit 1; }
 	$(EQUIV_RUN) $(CI_DIR)/equiv
 
-ci-equiv-routed: $(SCAN_SHIFT_NETLIST)
+ci-equiv-routed:
+	$(MAKE) ci-equiv-routed-layout $(METAL_ON_LAYOUT)
+
+.PHONY: ci-equiv-routed-layout
+ci-equiv-routed-layout: $(SCAN_SHIFT_NETLIST)
 	$(call EQUIV_ROUTED_RUN,$(CI_DIR)/equiv_routed)
 
-ci-scan-shift: scan-shift
+ci-scan-shift: metal-scan
+
+ci-metal-cases: metal-cases
+
+ci-masks: metal-masks
 
 # the committed abstract against release 1.1's pins and outline
 ci-abstract:
 	$(MAKE) abstract-check ABSTRACT_LEF=$(HANDOFF_VIEWS)/$(TOP).lef
 
-ci-spares: spare-check
+ci-spares: metal-spares
 
 ci-floorplan: $(NETLIST)
-	@test -s $(FINAL_DEF) || { echo "ci-floorplan: no final DEF at $(FINAL_DEF)"; exit 1; }
-	CHECK_DEF=$(FINAL_DEF) NETLIST=$(NETLIST) CHECK_PENDING=signoff/pending \
+	@test -s $(METAL_FINAL_DEF) || { echo "ci-floorplan: no final DEF at $(METAL_FINAL_DEF)"; exit 1; }
+	CHECK_DEF=$(METAL_FINAL_DEF) NETLIST=$(NETLIST) CHECK_PENDING=signoff/pending \
 	  $(CHECK_FLOORPLAN) > $(CI_DIR)/floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|FLOORPLAN)' $(CI_DIR)/floorplan.log; exit $$status
 
@@ -450,8 +476,8 @@ ci-floorplan-case: $(MACRO_LEFS)
 	grep -x 'FAIL outline: die 0.0 0.0 2438.0 2108.0, core 10.12 10.88 2403.96 2097.12 (target die 0 0 2414.08 2108.00, core 10.12 10.88 2403.96 2097.12)' \
 	  $(CI_DIR)/outline_case.log
 	grep -x 'PASS pins: 6 pins, misplaced: none' $(CI_DIR)/outline_case.log
-	@test -s $(FLOW_DIR)/stitch.def || { echo "ci-floorplan-case: no stitched DEF at $(FLOW_DIR)/stitch.def"; exit 1; }
-	python3 tests/cases/scan_lockup_missing.py $(FLOW_DIR)/stitch.def $(CI_DIR)/scan_lockup_missing.def
+	@test -s $(BASE_FLOW)/stitch.def || { echo "ci-floorplan-case: no stitched DEF at $(BASE_FLOW)/stitch.def"; exit 1; }
+	python3 tests/cases/scan_lockup_missing.py $(BASE_FLOW)/stitch.def $(CI_DIR)/scan_lockup_missing.def
 	@if CHECK_DEF=$(CI_DIR)/scan_lockup_missing.def NETLIST=/dev/null \
 	  $(CHECK_FLOORPLAN) > $(CI_DIR)/lockup_case.log 2>&1; then \
 	  echo "the floorplan check passed a chain without its lockup latch"; exit 1; fi
@@ -462,19 +488,26 @@ ci-floorplan-case: $(MACRO_LEFS)
 # that fails fails the target. SIGNOFF_FLAGS=--release makes this the
 # release run.
 SIGNOFF_DIR := $(BUILD)/signoff/pcc
-SIGNOFF_BUILD := FLOW_DIR=$(BUILD)/signoff/flow SYNTH_DIR=$(BUILD)/signoff/synth \
-  CHECKS_DIR=$(BUILD)/signoff/checks HANDOFF_DIR=$(BUILD)/signoff/handoff HANDOFF_WORK=$(BUILD)/signoff/handoff_work \
+SIGNOFF_METAL := $(BUILD)/signoff/metal
+SIGNOFF_BUILD := SYNTH_DIR=$(BUILD)/signoff/synth CHECKS_DIR=$(BUILD)/signoff/checks \
+  HANDOFF_DIR=$(BUILD)/signoff/handoff HANDOFF_WORK=$(BUILD)/signoff/handoff_work METAL_DIR=$(SIGNOFF_METAL) \
   ECO_DIR=$(BUILD)/signoff/eco
 
+# The base is rebuilt from its commit only where its folder is missing or
+# stale, and its DEF must be the released one either way.
 .PHONY: signoff
 signoff:
-	rm -rf $(BUILD)/signoff/flow $(BUILD)/signoff/synth $(BUILD)/signoff/checks $(BUILD)/signoff/handoff \
-	  $(BUILD)/signoff/eco
-	$(MAKE) gds handoff $(SIGNOFF_BUILD)
+	rm -rf $(BUILD)/signoff/synth $(BUILD)/signoff/checks $(BUILD)/signoff/handoff $(BUILD)/signoff/handoff_work \
+	  $(SIGNOFF_METAL) $(BUILD)/signoff/eco
+	$(MAKE) synth base $(SIGNOFF_BUILD)
+	$(MAKE) metal-layout metal-masks $(SIGNOFF_BUILD)
+	$(MAKE) metal-handoff $(SIGNOFF_BUILD)
 	status=0; \
-	signoff run signoff/pcc.toml $(SIGNOFF_FLAGS) -D flow_dir=$(BUILD)/signoff/flow -D synth_dir=$(BUILD)/signoff/synth \
-	  -D views_dir=$(BUILD)/signoff/flow/views -D handoff_dir=$(BUILD)/signoff/handoff --out $(SIGNOFF_DIR) || status=1; \
-	$(MAKE) -k eco-base-check xcheck scan-shift signoff-clocks spare-check abstract-check $(SIGNOFF_BUILD) || status=1; \
+	signoff run signoff/pcc.toml $(SIGNOFF_FLAGS) -D flow_dir=$(SIGNOFF_METAL)/flow -D synth_dir=$(BUILD)/signoff/synth \
+	  -D views_dir=$(SIGNOFF_METAL)/flow/views -D handoff_dir=$(BUILD)/signoff/handoff -D base_flow=$(BASE_FLOW) \
+	  --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) -k eco-base-check xcheck metal-scan metal-cases metal-clocks metal-spares abstract-check $(SIGNOFF_BUILD) \
+	  || status=1; \
 	exit $$status
 
 # Pins and outline of an abstract against release 1.1's, which the top was

@@ -1,22 +1,99 @@
-Functional ECO
-==============
+ECO stages
+==========
 
-A functional change after layout freeze goes into the current release's
-final database as a netlist patch, so that the signed-off layout stays as
-it is wherever the change does not reach. The RTL change is kept as patches
+A change after layout freeze goes into a release's final layout, so that
+the signed-off layout stays as it is wherever the change does not reach.
+There are two modes. The metal-only mode connects spare cells that the base
+layers already hold, and changes the metal and via masks alone. The
+cell-adding mode copies the changed logic into the database as new cells,
+which needs new base layers. Both start from release 1.2's final layout,
+which ``eco/base.mk`` rebuilds from release 1.2's own commit (taken from
+history by its id, so a clone without tags builds it) and checks against
+``eco/base_def.sha256``.
+
+Metal-only change
+-----------------
+
+Release 1.3 is made in this mode: the lock detectors of the two loops and
+the lock bits of ``DISTANCE`` (``eco/lock``). A fix consists of three files
+in its folder (``METAL_FIX``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``patch.sv``
+     - the new logic as RTL, with ports for what it reads from the base and
+       what it drives, and the design's own modules where it can use them
+   * - ``taps.txt``
+     - for each port, the base net (a register, a pin or a function that
+       simulation finds), the clock tree of its flops, or the base pin that
+       it drives
+   * - ``fix.mk``
+     - the patch's top and files, and the values it takes from the RTL
+
+The stages, each with a checkpoint in ``METAL_DIR`` that runs again only
+when the content of an input or a setting changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - work
+   * - ``metal-map``
+     - synthesis of the patch onto the cell kinds of the spare clusters,
+       flops as plain flops
+   * - ``metal-taps``
+     - the base nets of each port: a register and its buffered copies, or
+       every net whose response to 1,024 pseudo-random vectors equals the
+       expression (or its complement)
+   * - ``metal-assign``
+     - each cell of the patch on a spare of its kind or of a stand-in (an
+       ``a21oi`` with one input tied is a ``nand2``), each flop on a spare
+       flop of the named clock tree, by annealing on wire length with the
+       nets of faster clocks weighted up; then a spare buffer on every net
+       longer than 200 um that a patch cell drives; the connection file and
+       a report of the spares used and left
+   * - ``metal-patch``
+     - the connections applied to the base database: only pins of spare
+       cells change, apart from base inputs that move onto a new net; spare
+       ties that lose their loads and base nets whose wires on li1 or met1
+       cover a spare pin of the patch are routed again
+   * - ``metal-route``
+     - the changed nets routed on met1 to met4 with every other net held as
+       fixed shapes, spliced into the patched DEF, then a design-rule check
+       of the whole die and an antenna check of the changed nets; antennas
+       are cured by metal bridges only
+   * - ``metal-report``
+     - ``eco/metal_check.py``: cells (fill and taps included) and every net
+       outside the changed list against the base, byte for byte
+   * - ``metal-gds``, ``metal-layout``
+     - stream, database and the base files that the checks read beside the
+       DEF
+   * - ``metal-masks``
+     - ``eco/mask_diff.py``: the GDS layers that differ from the base's, and
+       every cell placement compared
+   * - ``metal-scan``
+     - the chains of the base's stitch, through the lockup latches, and a
+       shift through every chain
+   * - ``metal-cases``
+     - the bad inputs of the patch step and of the check
+
+No cell is added, removed, moved or resized, so timing repair after the
+route can use spare cells and wiring only. Sign-off's own ``[frozen]``
+check judges the result against release 1.2's DEF
+(``signoff/pcc.toml``).
+
+Cell-adding change
+------------------
+
+Release 1.1 was made in this mode on release 1.0's layout (runs 14 and 15),
+and its patches were folded into the sources for release 1.2, which was
+laid out anew. The trial and figures below come from that first use, so
+"1.0" in them names the base of the time. The RTL change is kept as patches
 in ``eco/*.patch`` (``patch -p1`` format, against ``rtl/``, ``tb/`` and
-``scripts/tables.py``). The released sources, constraints and flow scripts
-are never edited, and ``make gds`` still rebuilds the release. At the head
-there is no patch: ``eco/base_def.sha256`` holds the sha256 of release
-1.2's final DEF, and every change that follows starts there.
-
-Release 1.1 was made with this stage on release 1.0's layout (runs 14 and
-15), and its patches were folded into the sources for release 1.2, which
-was laid out anew. The trial and figures below come from that first use, so
-"1.0" in them names the base of the time. Release 1.2 adds spare cells to
-the base layers (the design specification, Spare cells). The patch script
-does not use them yet: it places new cells, so a change made with it needs
-new base layers. A metal-only change must connect spare cells instead.
+``scripts/tables.py``). There is no such patch at the head.
 
 The ECO synthesizes the patched RTL with the flow's own script and settings,
 finds the registers whose next state changed, and copies their new logic
@@ -25,10 +102,10 @@ out. Only the new cells move, and only the nets whose pins changed are
 routed again. From the routed database on, the flow's own timing ECO,
 filler and stream steps run unchanged.
 
-Running it
-----------
+Running the cell-adding mode
+----------------------------
 
-The base must be built first (``make gds``). Then::
+The base must be built first (``make base``). Then::
 
     make eco-gds
 

@@ -32,12 +32,17 @@ base_make = env -u MAKEFLAGS -u MFLAGS -u GNUMAKEFLAGS -u NUM_TAPS -u COUNT_UNIT
   $(strip $(foreach v,$(.VARIABLES),$(if $(filter command line,$(origin $(v))),-u $(v)))) \
   make --no-print-directory -C $(BASE_SRC) THREADS=$(BASE_THREADS)
 
-.PHONY: base base-source
+.PHONY: base base-source base-pdn
 base: base-source
 	$(base_make) gds
 	@status=0; for file in $(BASE_FILES); do \
 	  test -s $$file || { echo "base: $$file is missing or empty"; status=1; }; done; exit $$status
 	@eco/base_check.sh $(BASE_DEF) eco/base_def.sha256
+
+# the base's power grid alone, whose feed points the sign-off runs of the
+# RTL read while the rest of the base is built
+base-pdn: base-source
+	$(base_make) pdn
 
 # The tree is unpacked beside src, and only files whose content differs are
 # copied into it. Unchanged files keep their dates, because the inner make
@@ -65,3 +70,23 @@ base_export = { \
     test -e $(BASE_EXPORT)/$$file || { rm $(BASE_SRC)/$$file && echo "base: removed $$file"; }; \
   done && \
   rm -rf $(BASE_EXPORT) && echo $(BASE_COMMIT) > $(BASE_STAMP); }
+
+# How release 1.2's synthesis built its operators, so that synthesis of the
+# head builds them alike and its netlist can be proved against the layout.
+# The same run must give release 1.2's netlist byte for byte, or the
+# choices are not that netlist's.
+BASE_CHOICE_DIR := $(BASE_DIR)/choices
+BASE_CHOICES := $(BASE_CHOICE_DIR)/choices.txt
+$(BASE_CHOICES): tools/synth.tcl | base
+	@rm -rf $(BASE_CHOICE_DIR)
+	@mkdir -p $(BASE_CHOICE_DIR)
+	@files="$$(cd $(BASE_SRC) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"; \
+	  SYNTH_DIR=$(BASE_CHOICE_DIR) RTL_FILES="$$(for file in $$files; do printf '%s ' $(BASE_SRC)/$$file; done)" \
+	  SYNTH_SDC=$(BASE_SRC)/$(FUNC_SDC) MACRO_LIBS="$(MACROS:%=$(BASE_VIEWS)/%.lib)" \
+	  MACRO_LEFS="$(MACROS:%=$(BASE_VIEWS)/%.lef)" SYNTH_CHOICES=$@.new SYNTH_LIKE= \
+	  $(SYNTH_RUN) > $(BASE_CHOICE_DIR)/synth.log 2>&1 || { tail -n 20 $(BASE_CHOICE_DIR)/synth.log; exit 1; }
+	@cmp -s $(BASE_CHOICE_DIR)/$(TOP).v $(BASE_NETLIST) || \
+	  { echo "base choices: the netlist differs from release 1.2's $(BASE_NETLIST)"; exit 1; }
+	@mv $@.new $@
+	@echo "base choices: $@ from release 1.2's synthesis"
+

@@ -17,9 +17,10 @@ METAL_REPORTS := $(METAL_DIR)/reports
 
 # The patch is mapped onto the cells of the spare clusters. A flop is
 # mapped to a plain flop and then takes a spare scan flop.
-SPARE_GATES := nand2_1 nor2_1 and2_1 or2_1 a21oi_1 o21ai_1 inv_2 inv_8 buf_2 mux2_1 xor2_1
+SPARE_GATES := nand2_1 nor2_1 and2_1 or2_1 inv_2 inv_8 buf_2 mux2_1 xor2_1
 SPARE_KINDS := $(SPARE_GATES:%=sky130_fd_sc_hd__%) sky130_fd_sc_hd__dfxtp_1
-METAL_REACH := 450
+METAL_REACH := 700
+METAL_MAP_PERIOD :=
 
 METAL_BASE_OK := $(METAL_DIR)/base_def.ok
 METAL_PATCHED_DEF := $(METAL_DIR)/patch.def
@@ -57,11 +58,12 @@ $(METAL_HASH)/%.vars: FORCE
 .PRECIOUS: $(METAL_HASH)/%.sha $(METAL_HASH)/%.vars
 
 # patch RTL onto the spare cells' kinds
-metal_map_SETTINGS := METAL_TOP METAL_RTL METAL_DEFINES SPARE_KINDS SLOW_LIB TOOL_VERSIONS
+metal_map_SETTINGS := METAL_TOP METAL_RTL METAL_DEFINES SPARE_KINDS METAL_MAP_PERIOD SLOW_LIB TOOL_VERSIONS
 $(METAL_MAP_DIR)/patch.v: $(call metal_hash,$(METAL_RTL) tools/spare_map.tcl) $(METAL_HASH)/map.vars
 	@mkdir -p $(@D)
 	$(call metal_run,METAL_MAP_DIR=$(METAL_MAP_DIR) METAL_TOP=$(METAL_TOP) METAL_RTL="$(METAL_RTL)" \
-	  METAL_DEFINES="$(METAL_DEFINES)" SPARE_KINDS="$(SPARE_KINDS)" $(METAL_MAP_RUN),map)
+	  METAL_DEFINES="$(METAL_DEFINES)" SPARE_KINDS="$(SPARE_KINDS)" METAL_MAP_PERIOD=$(METAL_MAP_PERIOD) \
+	  $(METAL_MAP_RUN),map)
 	@sed -n '/cells$$/,/^$$/p' $(METAL_MAP_DIR)/cells.rpt
 
 # base nets for the patch's ports
@@ -205,6 +207,39 @@ $(METAL_FINAL_GDS): $(call metal_hash,$(METAL_FINAL_DEF) flow/gds.py) $(METAL_HA
 	@grep '^Stream' $(METAL_LOGS)/gds.log
 
 $(call metal_hash,$(METAL_FINAL_DEF)): $(METAL_FINAL_DEF)
+
+# the place-and-route tool's database of the layout, for the hand-off views
+METAL_FINAL_DB := $(METAL_FLOW)/$(TOP).odb
+metal_db_SETTINGS := TOOL_VERSIONS
+$(METAL_FINAL_DB): $(call metal_hash,$(METAL_FINAL_DEF) eco/metal_db.tcl) $(METAL_HASH)/db.vars
+	$(call metal_run,METAL_FINAL_DEF=$(METAL_FINAL_DEF) METAL_FINAL_DB=$@ \
+	  MACRO_LEFS="$(MACROS:%=$(METAL_FLOW)/views/%.lef)" $(PNR_RUN) eco/metal_db.tcl,db)
+
+# Checks, views, tables and pictures of the release's layout: the flow's
+# own targets run on its folder, which holds the base's macro views.
+METAL_ON_LAYOUT := ECO_LAYOUT_RUN=1 FLOW_DIR=$(METAL_FLOW) REPORT_DIR=$(METAL_FLOW)/reports LOG_DIR=$(METAL_LOGS) \
+  SPARE_USED=$(METAL_PATCH) -o $(METAL_FINAL_DB) -o $(METAL_FINAL_GDS)
+.PHONY: metal-layout metal-handoff metal-clocks metal-spares metal-timing-tables metal-power-split metal-pictures
+metal-layout: $(METAL_FINAL_GDS) $(METAL_FINAL_DB) $(METAL_TOUCHED)
+
+metal-handoff: metal-layout
+	$(MAKE) handoff $(METAL_ON_LAYOUT)
+
+metal-clocks: metal-layout
+	$(MAKE) signoff-clocks $(METAL_ON_LAYOUT)
+
+metal-spares: metal-layout
+	$(MAKE) spare-check $(METAL_ON_LAYOUT)
+
+metal-timing-tables: metal-layout
+	$(MAKE) timing-tables $(METAL_ON_LAYOUT)
+
+metal-power-split: metal-layout
+	$(MAKE) power-split $(METAL_ON_LAYOUT)
+
+metal-pictures: metal-layout
+	rm -f $(PICTURE) $(PICTURE_UNITS) $(PICTURE_CLOCKS)
+	$(MAKE) picture $(METAL_ON_LAYOUT)
 
 # Masks that the change draws anew: the release's stream against the base's,
 # layer by layer, and every cell placement of the base layers compared

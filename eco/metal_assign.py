@@ -37,8 +37,21 @@ SUBSTITUTES = {
     HD + "inv_2": [(HD + "inv_2", {"A": "A"}), (HD + "inv_8", {"A": "A"}), (HD + "xor2_1", {"A": "A", "B": "1"}),
                    (HD + "nand2_1", {"A": "A", "B": "1"}), (HD + "nor2_1", {"A": "A", "B": "0"})],
     HD + "buf_2": [(HD + "buf_2", {"A": "A"}), (HD + "buf_8", {"A": "A"})],
+    HD + "buf_8": [(HD + "buf_8", {"A": "A"}), (HD + "buf_2", {"A": "A"})],
 }
 OUTPUTS = {"X", "Y"}
+
+# A spare gate is small and drives its wire slowly, so the cost of a net
+# grows with the square of its length beyond this many um: two short nets
+# are better than one long one.
+LONG_NET = 150.0
+
+# a net that a patch cell drives over more than this many um gets a buffer
+BUFFER_AT = 200.0
+
+# um from the middle of the base nets that it reads, within which the cone
+# of a flop on the fastest clock is kept
+FAST_REACH = 250.0
 
 
 def fail(message):
@@ -143,7 +156,8 @@ def main():
             gates["tap_inverter " + port] = ("sky130_fd_sc_hd__inv_2", {"A": source, "Y": port})
 
     # spare flops on the named clock, one root for each clock port
-    wanted_roots = dict(clock_ports)
+    wanted_roots = {port: clock["root"] for port, clock in clock_ports.items()}
+    periods = {port: clock["period"] for port, clock in clock_ports.items()}
 
     # Candidates: spares of the same cell (or of a like one) within reach of
     # the patch's fixed points.
@@ -166,13 +180,29 @@ def main():
     for name, spare in spares.items():
         if within(spare):
             if FLOP_RE.search(spare["master"]):
-                free["flop " + spare["clock"]].append(name)
+                enable = "__sedf" in spare["master"]
+                free["flop " + spare["clock"] + (" enable" if enable else "")].append(name)
             else:
                 free[spare["master"]].append(name)
 
+    def kinds_of_master(master):
+        return [kind for kind, _ in SUBSTITUTES.get(master, [(master, None)])]
+
+    def driver_pin(cell, net):
+        if cell in flops:
+            return flops[cell][1].get("Q") == net
+        master, pins = gates[cell]
+        return any(value == net and pin in OUTPUTS for pin, value in pins.items())
+
     def kinds(name):
         if name in flops:
-            return ["flop " + wanted_roots[flops[name][1]["CLK"]]]
+            # An enable flop's setup time is several times a plain flop's,
+            # so a flop on the fastest clock never takes one.
+            port = flops[name][1]["CLK"]
+            plain = "flop " + wanted_roots[port]
+            if periods[port] == min(periods.values()):
+                return [plain]
+            return [plain, plain + " enable"]
         master = gates[name][0]
         return [kind for kind, _ in SUBSTITUTES.get(master, [(master, None)])]
 
@@ -204,6 +234,40 @@ def main():
         return []
 
     anchors = {net: fixed_points(net) for net in members}
+
+    # A net weighs more in the cone of a flop on a faster clock: the cube
+    # of the slowest period over the period of the fastest flop it feeds.
+    driven_by = {}
+    for cell, (master, pins) in gates.items():
+        for pin, net in pins.items():
+            if pin in OUTPUTS:
+                driven_by[net] = cell
+    slowest = max(periods.values())
+    fastest = min(periods.values())
+    weight = defaultdict(lambda: 1.0)
+    fast_points = {}
+    for cell, (master, pins) in flops.items():
+        factor = (slowest / periods[pins["CLK"]]) ** 3
+        stack = [pins["D"]]
+        seen = set()
+        cone = {cell}
+        points = []
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            weight[net] = max(weight[net], factor)
+            if 0 < len(anchors.get(net, [])) <= 64:
+                points += anchors[net]
+            if net in driven_by:
+                cone.add(driven_by[net])
+                stack += [value for pin, value in gates[driven_by[net]][1].items() if pin not in OUTPUTS]
+        # The cone of a flop on the fastest clock stays near the base nets
+        # that it reads, where its whole cycle is spent.
+        if periods[pins["CLK"]] == fastest and points:
+            for member in cone:
+                fast_points.setdefault(member, []).extend(points)
     assignment = {}
 
     def cost(net, moved=None):
@@ -220,7 +284,8 @@ def main():
             return 0.0
         xs = [x for x, _ in points]
         ys = [y for _, y in points]
-        return max(xs) - min(xs) + max(ys) - min(ys)
+        length = max(xs) - min(xs) + max(ys) - min(ys)
+        return weight[net] * (length + length * length / LONG_NET)
 
     def pins_of_cell(cell):
         master, pins = gates[cell] if cell in gates else flops[cell]
@@ -240,12 +305,22 @@ def main():
         return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
     # A stand-in costs a little, so the cell itself is taken where it is near.
+    middles = {cell: (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+               for cell, points in fast_points.items()}
+
+    def near_middle(cell, spare):
+        return cell not in middles or math.dist(spares[spare]["at"], middles[cell]) <= FAST_REACH
+
     used = set()
     order = sorted(list(gates) + list(flops),
-                   key=lambda cell: (-sum(0 < len(anchors[net]) <= 64 for net in pins_of_cell(cell)), cell))
+                   key=lambda cell: (cell not in middles, -sum(0 < len(anchors[net]) <= 64 for net in pins_of_cell(cell)),
+                                     cell))
     for cell in order:
         point = target(cell)
-        choices = [(rank, spare) for rank, kind in enumerate(kinds(cell)) for spare in free[kind] if spare not in used]
+        choices = [(rank, spare) for rank, kind in enumerate(kinds(cell)) for spare in free[kind]
+                   if spare not in used and near_middle(cell, spare)]
+        if not choices:
+            choices = [(rank, spare) for rank, kind in enumerate(kinds(cell)) for spare in free[kind] if spare not in used]
         if not choices:
             fail(f"no free spare for {cell} ({kinds(cell)[0]}) within {args.reach} um")
         _, best = min(choices, key=lambda choice: math.dist(spares[choice[1]]["at"], point) + 40.0 * choice[0])
@@ -253,9 +328,17 @@ def main():
         used.add(best)
 
     allowed = {cell: {spare for kind in kinds(cell) for spare in free[kind]} for cell in assignment}
+    for cell in middles:
+        near = {spare for spare in allowed[cell] if near_middle(cell, spare)}
+        if assignment[cell] in near:
+            allowed[cell] = near
 
     def compatible(cell, spare):
         return spare in allowed[cell]
+
+    def half_perimeter(net):
+        cost_value = cost(net) / weight[net]
+        return LONG_NET * (math.sqrt(1.0 + 4.0 * cost_value / LONG_NET) - 1.0) / 2.0
 
     def total():
         return sum(cost(net) for net in members)
@@ -284,9 +367,11 @@ def main():
             return spares[assignment[cell]]["at"]
         return (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
-    steps = 60000
-    temperature = 100.0
-    cooling = (0.5 / temperature) ** (1.0 / steps)
+    # The temperature starts at half the mean cost of a net, so that the
+    # weights of the faster clocks do not freeze the search.
+    steps = 200000
+    temperature = 0.5 * before / max(1, len(members))
+    cooling = (1.0 / 2000.0) ** (1.0 / steps)
     for step in range(steps):
         cell = random_source.choice(cells_list)
         radius = 60.0 + 400.0 * (1.0 - step / steps)
@@ -324,42 +409,86 @@ def main():
         temperature *= cooling
 
     # then moves and swaps while the wire length falls
-    for _ in range(10):
-        improved = False
-        for cell in cells_list:
-            nets_here = set(pins_of_cell(cell))
-            best = None
-            for spare in allowed_list[cell]:
-                current_spare = assignment[cell]
-                if spare == current_spare:
-                    continue
-                other = spare_owner.get(spare)
-                if other is not None and not compatible(other, current_spare):
-                    continue
-                touched = nets_here | (set(pins_of_cell(other)) if other else set())
-                old_cost = sum(cost(net) for net in touched)
-                assignment[cell] = spare
-                if other is not None:
-                    assignment[other] = current_spare
-                gain = old_cost - sum(cost(net) for net in touched)
-                assignment[cell] = current_spare
-                if other is not None:
-                    assignment[other] = spare
-                if gain > 1e-6 and (best is None or gain > best[0]):
-                    best = (gain, spare, other)
-            if best:
-                _, spare, other = best
-                current_spare = assignment[cell]
-                assignment[cell] = spare
-                spare_owner[spare] = cell
-                if other is not None:
-                    assignment[other] = current_spare
-                    spare_owner[current_spare] = other
-                else:
-                    del spare_owner[current_spare]
-                improved = True
-        if not improved:
+    def polish():
+        for _ in range(10):
+            improved = False
+            for cell in cells_list:
+                nets_here = set(pins_of_cell(cell))
+                best = None
+                for spare in allowed_list[cell]:
+                    current_spare = assignment[cell]
+                    if spare == current_spare:
+                        continue
+                    other = spare_owner.get(spare)
+                    if other is not None and not compatible(other, current_spare):
+                        continue
+                    touched = nets_here | (set(pins_of_cell(other)) if other else set())
+                    old_cost = sum(cost(net) for net in touched)
+                    assignment[cell] = spare
+                    if other is not None:
+                        assignment[other] = current_spare
+                    gain = old_cost - sum(cost(net) for net in touched)
+                    assignment[cell] = current_spare
+                    if other is not None:
+                        assignment[other] = spare
+                    if gain > 1e-6 and (best is None or gain > best[0]):
+                        best = (gain, spare, other)
+                if best:
+                    _, spare, other = best
+                    current_spare = assignment[cell]
+                    assignment[cell] = spare
+                    spare_owner[spare] = cell
+                    if other is not None:
+                        assignment[other] = current_spare
+                        spare_owner[current_spare] = other
+                    else:
+                        del spare_owner[current_spare]
+                    improved = True
+            if not improved:
+                break
+
+    polish()
+
+    # Buffers: a long net that a patch cell drives gets a spare buffer next
+    # to its driver, which then drives only the buffer, and the buffer takes
+    # the loads. The spare gates are small, and a long wire on one of them
+    # costs nanoseconds.
+    buffered = 0
+    for net in sorted(members, key=half_perimeter, reverse=True):
+        if half_perimeter(net) < BUFFER_AT or net in port_nets or net in ("1'b0", "1'b1"):
+            continue
+        drivers = [cell for cell in members[net] if driver_pin(cell, net)]
+        loads = [cell for cell in members[net] if cell not in drivers]
+        if len(drivers) != 1 or len(loads) < 2:
+            continue
+        driver = drivers[0]
+        choices = [(rank, spare) for rank, kind in enumerate(kinds_of_master(HD + "buf_8"))
+                   for spare in free[kind] if spare not in spare_owner]
+        if not choices:
             break
+        at = spares[assignment[driver]]["at"]
+        _, spare = min(choices, key=lambda choice: math.dist(spares[choice[1]]["at"], at) + 40.0 * choice[0])
+        buffer = f"buffer {net}"
+        output = f"{net} buffered"
+        gates[buffer] = (HD + "buf_8", {"A": net, "X": output})
+        for cell in loads:
+            pins = gates[cell][1] if cell in gates else flops[cell][1]
+            for pin in [pin for pin, value in pins.items() if value == net]:
+                pins[pin] = output
+        members[output] = set(loads) | {buffer}
+        members[net] = {driver, buffer}
+        anchors[output] = anchors[net]
+        weight[output] = weight[net]
+        anchors[net] = []
+        if net in drives:
+            drives[output] = drives.pop(net)
+        assignment[buffer] = spare
+        spare_owner[spare] = buffer
+        allowed[buffer] = {name for kind in kinds(buffer) for name in free[kind]}
+        allowed_list[buffer] = sorted(allowed[buffer])
+        cells_list.append(buffer)
+        buffered += 1
+    polish()
     after = total()
 
     # the tap nets nearest to their loads
@@ -423,9 +552,10 @@ def main():
     used_count = Counter(spares[s]["master"] for s in assignment.values())
     all_count = Counter(spare["master"] for spare in spares.values())
     with open(args.report, "w") as handle:
-        handle.write(f"spare cells used: {len(assignment)} ({len(gates)} gates, {len(flops)} flops) "
+        handle.write(f"spare cells used: {len(assignment)} ({len(gates)} gates, {buffered} of them buffers, {len(flops)} flops) "
                      f"of {len(spares)}, in {len(set(spares[s]['cluster'] for s in assignment.values()))} clusters\n")
-        handle.write(f"wire length estimate (HPWL): {before:.0f} um first, {after:.0f} um placed\n\n")
+        handle.write(f"wire cost (half perimeter, and its square over {LONG_NET:.0f} um): {before:.0f} first, "
+                     f"{after:.0f} placed; half perimeter {sum(half_perimeter(net) for net in members):.0f} um\n\n")
         handle.write(f"{'cell':32} {'base':>6} {'in reach':>9} {'used':>6} {'left':>6}\n")
         for master in sorted(all_count):
             handle.write(f"{master:32} {all_count[master]:6d} {reach_count[master]:9d} {used_count[master]:6d} "
@@ -435,12 +565,16 @@ def main():
             spare = assignment[cell]
             x, y = spares[spare]["at"]
             handle.write(f"{cell:48} {spare:24} c{spares[spare]['cluster']:<3d} {x:8.1f} {y:8.1f}\n")
+        handle.write("\nlongest nets (half perimeter um: cells)\n")
+        for net in sorted(members, key=half_perimeter, reverse=True)[:15]:
+            handle.write(f"{half_perimeter(net):7.0f} {net}: {' '.join(sorted(members[net]))}\n")
         handle.write("\ntaps\n")
         for port in sorted(tap_choice):
             handle.write(f"{port:24} {tap_choice[port]}\n")
-    print(f"metal assign: {len(gates)} gates and {len(flops)} flops on spares of "
+    print(f"metal assign: {len(gates)} gates ({buffered} buffers) and {len(flops)} flops on spares of "
           f"{len(set(spares[s]['cluster'] for s in assignment.values()))} clusters, "
-          f"wire estimate {before:.0f} -> {after:.0f} um")
+          f"wire cost {before:.0f} -> {after:.0f}, half perimeter {sum(half_perimeter(net) for net in members):.0f} um, "
+          f"longest net {max(half_perimeter(net) for net in members):.0f} um")
 
 
 if __name__ == "__main__":

@@ -126,11 +126,17 @@ def main():
                 fail(f"no base pin {what}")
             result["drives"][port] = [found[0], pin]
         elif kind == "clock":
-            result["clocks"][port] = what
+            period, _, root = what.partition(" ")
+            try:
+                result["clocks"][port] = {"period": float(period), "root": root.strip()}
+            except ValueError:
+                fail(f"clock tap {port} needs a period and a root: {what}")
         else:
-            if not port.endswith("[*]"):
-                fail(f"expression tap {port} must be a bus")
             values = vectors(what)
+            if not port.endswith("[*]"):
+                response = sum(1 << vector for vector, value in enumerate(values) if value & 1)
+                result["ports"][port] = candidates(response, port)
+                continue
             for bit in range(args.bits):
                 response = 0
                 for vector, value in enumerate(values):

@@ -24,6 +24,7 @@ UNITS = (
 )
 UNASSIGNED = "#9a9a9a"
 SPARE_FILL = "#ffe600"
+USED_FILL = "#e4002b"
 MACRO_FILL = "#f2f2f2"
 INK = "#202020"
 
@@ -278,6 +279,12 @@ class Picture:
         self.painter.drawPolygon(pya.QPolygonF([pya.QPointF(x, y - size - 1), pya.QPointF(x + size, y),
                                                 pya.QPointF(x, y + size + 1), pya.QPointF(x - size, y)]))
 
+    def used(self, x, y, size=3):
+        """Dot of a spare cell that a metal-only change connected."""
+        self.painter.setPen(pya.QColor(INK))
+        self.painter.setBrush(pya.QBrush(pya.QColor(USED_FILL)))
+        self.painter.drawEllipse(pya.QPointF(x, y), size, size)
+
     def marker(self, x, y, ring, radius=7):
         pen = pya.QPen(pya.QColor(ring))
         pen.setWidthF(3)
@@ -440,6 +447,19 @@ def main():
         clusters[re.sub(r"^(spare_c\d+)_.*", r"\1", name)].append(((x1 + x2) / 2, (y1 + y2) / 2))
     print(f"UNIT spare {len(spares)} in {len(clusters)} clusters")
 
+    # spares that a metal-only change connected, from its connection file
+    used = set()
+    if os.environ.get("SPARE_USED"):
+        with open(os.environ["SPARE_USED"]) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) == 4 and words[0] == "connect" and words[1].startswith("spare_"):
+                    used.add(words[1])
+        missing = used - set(spares)
+        if missing:
+            fail(f"used spares not in the DEF: {' '.join(sorted(missing))}")
+    print(f"UNIT spare used {len(used)}")
+
     # cells and macros
     picture = Picture(design.die, 700, 150, 70, 250, 80)
     layers = {prefix: picture.layer(fill) for prefix, _, fill in UNITS}
@@ -457,6 +477,9 @@ def main():
     for centres in clusters.values():
         px, py = picture.point(sum(x for x, _ in centres) / len(centres), sum(y for _, y in centres) / len(centres))
         picture.spare(px, py)
+    for name in sorted(used):
+        x1, y1, x2, y2 = design.box(name, masters)
+        picture.used(*picture.point((x1 + x2) / 2, (y1 + y2) / 2))
 
     for name in macros:
         x1, y1, x2, y2 = design.box(name, masters)
@@ -482,6 +505,11 @@ def main():
     picture.spare(x + 6, y + 8)
     picture.text("spare cells", x + 20, y)
     picture.text(f"{len(spares):,}", x + 170, y, align="right")
+    if used:
+        y += 19
+        picture.used(x + 6, y + 8)
+        picture.text("spares connected", x + 20, y)
+        picture.text(f"{len(used):,}", x + 170, y, align="right")
     y += 34
     picture.text("Die edges", x, y, size=15, bold=True)
     y += 26

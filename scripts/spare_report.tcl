@@ -1,6 +1,8 @@
 # Spare cells of a pcc layout against the spare report of placement
 # Run as: SPARE_DEF=X.def SPARE_RPT=spares.rpt openroad -no_init -no_splash -exit scripts/spare_report.tcl
-# (or SPARE_ODB=X.odb in the place and route tool, which wrote it)
+# (or SPARE_ODB=X.odb in the place and route tool, which wrote it). With
+# SPARE_USED=FILE, the spares that a metal-only change connects: the file's
+# "connect INSTANCE PIN NET" lines name them.
 
 set problems {}
 proc problem {text} {
@@ -164,6 +166,18 @@ set status [catch {
   }
   set enable_port [setting SCAN_ENABLE_PORT scan_en]
 
+  # spares that a metal-only change took
+  set used [dict create]
+  if {[setting SPARE_USED ""] ne ""} {
+    set file [open $::env(SPARE_USED)]
+    while {[gets $file line] >= 0} {
+      if {[regexp {^connect\s+(spare_\S+)\s} $line -> name]} {
+        dict set used $name 1
+      }
+    }
+    close $file
+  }
+
   # spare report of placement: mix, clusters and the reach limit
   set mix {}
   set clusters {}
@@ -222,7 +236,11 @@ set status [catch {
   }
 
   # pins
+  # A spare that the change took keeps its clock and scan pins; its other
+  # inputs must all be connected and a gate's output must drive a load.
   set flops 0
+  set used_count [dict create]
+  set unused_count [dict create]
   dict for {name inst} $found {
     set master [[$inst getMaster] getName]
     if {$master eq $tie_master} {
@@ -230,13 +248,20 @@ set status [catch {
     }
     set flop [regexp {__s(e)?df} $master]
     incr flops $flop
+    set taken [dict exists $used $name]
+    dict incr [expr {$taken ? "used_count" : "unused_count"}] $master
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} {
         continue
       }
       set pin [[$iterm getMTerm] getName]
       if {[$iterm isOutputSignal]} {
-        if {$flop} {
+        if {$taken} {
+          set net [$iterm getNet]
+          if {!$flop && ($net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2)} {
+            problem "$name/$pin is open, but the change uses $name"
+          }
+        } elseif {$flop} {
           foreach end [ends_of $iterm] {
             if {![regexp {/SCD sky130_fd_sc_hd__s(e)?df} $end] && ![string match "port scan_out*" $end]} {
               problem "$name/$pin drives $end, not a scan input"
@@ -264,6 +289,10 @@ set status [catch {
         lassign [source_of $iterm 1] source inverted
         if {![regexp {/Q sky130_fd_sc_hd__s(e)?df} $source] && ![string match "port scan_in*" $source]} {
           problem "$name/SCD comes from $source, not from a scan output"
+        }
+      } elseif {$taken} {
+        if {[$iterm getNet] eq "NULL"} {
+          problem "$name/$pin is unconnected, but the change uses $name"
         }
       } else {
         set message [tie_problem $iterm [expr {$pin in {RESET_B SET_B} ? "HI" : "LO"}]]
@@ -362,6 +391,17 @@ set status [catch {
   puts [format "spare_report: %d spare cells (%d flops, %d of them resized) in %d clusters, %d expected" \
     $total $flops $resized [llength $clusters] [dict size $expected]]
   puts [format "spare_report: reach %.1f um at (%.1f, %.1f), limit %s um" $reach {*}$reach_at $limit]
+  dict for {name _} $used {
+    if {![dict exists $found $name]} {
+      problem "$name is used by the change but is no spare of the report"
+    }
+  }
+  foreach master [lsort [dict keys $unused_count]] {
+    set taken [expr {[dict exists $used_count $master] ? [dict get $used_count $master] : 0}]
+    puts [format "spare_report: %-28s used %3d, left %4d" $master $taken [dict get $unused_count $master]]
+  }
+  puts [format "spare_report: %d spares used by the change, %d left (ties not counted)" \
+    [tcl::mathop::+ 0 {*}[dict values $used_count]] [tcl::mathop::+ 0 {*}[dict values $unused_count]]]
 } message]
 
 if {$status} {

@@ -1,14 +1,16 @@
-# Release 1.2: the block laid out anew by the flow from rtl/, at release
-# 1.1's outline, floorplan and pins. The flow's power grid step writes the
-# feed points (power.sources).
+# Release 1.3: release 1.2's base layers, with the lock detectors of the two
+# loops connected from spare cells in metal and vias only. The base is
+# rebuilt from release 1.2's commit (eco/base.mk), and its power grid
+# writes the feed points (power.sources).
 include = ["signoff/pcc.limits.toml", "$flow_dir/power_sources.toml", "signoff/pcc.common.toml"]
 design = "design.json"
 
 [vars]
 synth_dir = "build/synth"
-flow_dir = "build/flow"
+flow_dir = "build/metal/flow"
+base_flow = "build/base/src/build/flow"
 handoff_dir = "build/handoff"
-views_dir = "build/flow/views"
+views_dir = "build/metal/flow/views"
 
 # the routed layout with its fill cells, and its stream
 [files]
@@ -31,3 +33,11 @@ built = "$handoff_dir/pcc_*.lib"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "scan lockup latches (sky130_fd_sc_hd__dlxtn) that the stitch adds where a chain passes from one clock tree to the next"
+
+# Only metal and via masks may change: every cell of release 1.2, fill and
+# taps included, stays where it is, and so do the ports, pins, outline and
+# clock trees.
+[frozen]
+start = "$base_flow/pcc.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "release 1.3 is a metal-only change on release 1.2's base layers, made from its spare cells"

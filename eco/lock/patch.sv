@@ -4,7 +4,7 @@
 // own module, so the patch holds no copy of the design's logic.
 module lock_patch (
   input  logic        smp_clk,
-  input  logic        sym_clk,
+  input  logic        upd_clk,
   input  logic        rst_dp,
   input  logic        cfg_timing,
   input  logic        cfg_carrier,
@@ -12,7 +12,7 @@ module lock_patch (
   input  logic        carrier_usable,
   input  logic [16:0] timing_error,
   input  logic [16:0] carrier_error,
-  input  logic        answer_pending,
+  input  logic        answer_enable,
   input  logic        answer_map,
   input  logic        answer_distance,
   input  logic        response_13,
@@ -31,7 +31,7 @@ module lock_patch (
     .DOWN       (`TIMING_DOWN)
   ) u_timing_lock (
     .smp_clk (smp_clk),
-    .sym_clk (sym_clk),
+    .upd_clk (upd_clk),
     .rst     (rst_dp),
     .enable  (cfg_timing),
     .counted (timing_usable),
@@ -45,7 +45,7 @@ module lock_patch (
     .DOWN       (`CARRIER_DOWN)
   ) u_carrier_lock (
     .smp_clk (smp_clk),
-    .sym_clk (sym_clk),
+    .upd_clk (upd_clk),
     .rst     (rst_dp),
     .enable  (cfg_carrier),
     .counted (carrier_usable),
@@ -54,8 +54,9 @@ module lock_patch (
   );
 
   // The base answers a distance read with 0 in bits 13 and 14, so the old
-  // next state of those bits is kept and the flags are ORed in.
-  assign distance_answer = answer_pending && !answer_map && answer_distance;
+  // next state of those bits is kept and the flags are ORed in. The bank
+  // answers while an answer is pending and rst_dp is low.
+  assign distance_answer = answer_enable && !answer_map && answer_distance;
   assign response_13_next = response_13 || (distance_answer && timing_lock);
   assign response_14_next = response_14 || (distance_answer && carrier_lock);
 

@@ -4,17 +4,17 @@
 #   expr E     a net whose response equals E, a Python expression over the
 #              registers' values: s(NAME, BITS) signed, u(NAME, BITS)
 #              unsigned, b(NAME) one bit
-#   clock R    the port's flops must be on the clock tree whose root is R
-#              (a port, or the clock gate that drives the tree)
+#   clock P R  the port's flops must be on the clock tree whose root is R
+#              (a port, or the clock gate that drives the tree), of period P ns
 # Outputs: drive I/P, the base pin that the port's net then drives.
-smp_clk           clock  port smp_clk
-sym_clk           clock  cell u_clocks.u_sym_gate.u_cell
+smp_clk           clock  9.09 port smp_clk
+upd_clk           clock  36.36 cell u_clocks.u_upd_gate.u_cell
 rst_dp            reg    u_clocks.rst_dp
 cfg_timing        reg    u_ring.cfg_timing
 cfg_carrier       reg    u_ring.cfg_carrier
 timing_usable     reg    u_timing_loop.usable
 carrier_usable    reg    u_carrier_loop.usable
-answer_pending    reg    u_ring.answer_pending
+answer_enable     expr   b('u_ring.answer_pending') * (1 - b('u_clocks.rst_dp'))
 answer_map        reg    u_ring.answer_map
 answer_distance   reg    u_ring.answer_distance
 response_13       pin    u_ring.response_data[13]/D
