@@ -39,17 +39,7 @@ read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 # divider clock gates
 set_dont_touch [get_cells {u_clocks.u_sym_gate.u_cell u_clocks.u_upd_gate.u_cell}]
 
-# After a change of the text, the operators are built as in the released
-# netlist where they are the same, so that its layout can be proved against
-# the new netlist (report_choices of that run, -like here).
-set like {}
-if {[info exists env(SYNTH_LIKE)] && $env(SYNTH_LIKE) ne ""} {
-  set like [list -like $env(SYNTH_LIKE)]
-}
-synthesize -stages $out/stages -removed $out/removed.tsv {*}$like
-if {[info exists env(SYNTH_CHOICES)] && $env(SYNTH_CHOICES) ne ""} {
-  report_choices > $env(SYNTH_CHOICES)
-}
+synthesize -stages $out/stages -removed $out/removed.tsv
 
 # netlist and reports
 write_netlist -flat -paths $out/$env(TOP).v
