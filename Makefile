@@ -61,8 +61,6 @@ $(HASH_DIR)/%.vars: FORCE
 
 .PRECIOUS: $(HASH_DIR)/%.sha $(HASH_DIR)/%.vars
 
-$(call hash,$(BASE_CHOICES)): $(BASE_CHOICES)
-
 # macro views
 # Run-time copies: the Liberty loses the SRAMs' 0.04 ns slew limit on address
 # and mask pins, which no cell meets, and the LEF gains a gate area on every
@@ -77,10 +75,10 @@ $(VIEWS_DIR)/%.lef: $(SRAM_DIR)/lef/%.lef
 
 # synthesis
 synth_SETTINGS := TOP SLOW_LIB DONT_USE_CELLS MACROS NUM_TAPS TOOL_VERSIONS
-$(NETLIST): $(call hash,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(BASE_CHOICES)) $(HASH_DIR)/synth.vars \
+$(NETLIST): $(call hash,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl) $(HASH_DIR)/synth.vars \
             $(MACRO_LIBS) $(MACRO_LEFS)
 	@mkdir -p $(SYNTH_DIR) $(LOG_DIR)
-	$(call run,SYNTH_LIKE=$(BASE_CHOICES) $(SYNTH_RUN),synth)
+	$(call run,$(SYNTH_RUN),synth)
 	@grep 'FLOW-040' $(LOG_DIR)/synth.log
 
 # cell count by unit, from a build that keeps the units apart
@@ -330,7 +328,7 @@ CI_SETTINGS := SYNTH_DIR=$(CI_DIR)/synth CHECKS_DIR=$(CI_DIR)/checks METAL_DIR=$
 # The release's layout is release 1.2's base with the metal-only change, so
 # the layout steps read the metal folder. The RTL steps take the feed points
 # from the base, whose power grid is built first.
-SIGNOFF_RUN = signoff run signoff/pcc.toml -j $(CI_THREADS) -D flow_dir=$(METAL_FLOW) -D synth_dir=$(SYNTH_DIR) \
+SIGNOFF_RUN = signoff run signoff/pcc.toml -j $(CI_THREADS) -D flow_dir=$(METAL_FLOW) -D synth_dir=$(METAL_DIR)/synth \
   -D views_dir=$(METAL_FLOW)/views -D base_flow=$(BASE_FLOW)
 SIGNOFF_RTL_RUN = signoff run signoff/pcc.toml -j $(CI_THREADS) -D flow_dir=$(BASE_FLOW) -D synth_dir=$(SYNTH_DIR) \
   -D views_dir=$(BASE_VIEWS) -D base_flow=$(BASE_FLOW)
@@ -503,7 +501,7 @@ signoff:
 	$(MAKE) metal-layout metal-masks $(SIGNOFF_BUILD)
 	$(MAKE) metal-handoff $(SIGNOFF_BUILD)
 	status=0; \
-	signoff run signoff/pcc.toml $(SIGNOFF_FLAGS) -D flow_dir=$(SIGNOFF_METAL)/flow -D synth_dir=$(BUILD)/signoff/synth \
+	signoff run signoff/pcc.toml $(SIGNOFF_FLAGS) -D flow_dir=$(SIGNOFF_METAL)/flow -D synth_dir=$(SIGNOFF_METAL)/synth \
 	  -D views_dir=$(SIGNOFF_METAL)/flow/views -D handoff_dir=$(BUILD)/signoff/handoff -D base_flow=$(BASE_FLOW) \
 	  --out $(SIGNOFF_DIR) || status=1; \
 	$(MAKE) -k eco-base-check xcheck metal-scan metal-cases metal-clocks metal-spares abstract-check $(SIGNOFF_BUILD) \

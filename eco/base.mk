@@ -70,23 +70,3 @@ base_export = { \
     test -e $(BASE_EXPORT)/$$file || { rm $(BASE_SRC)/$$file && echo "base: removed $$file"; }; \
   done && \
   rm -rf $(BASE_EXPORT) && echo $(BASE_COMMIT) > $(BASE_STAMP); }
-
-# How release 1.2's synthesis built its operators, so that synthesis of the
-# head builds them alike and its netlist can be proved against the layout.
-# The same run must give release 1.2's netlist byte for byte, or the
-# choices are not that netlist's.
-BASE_CHOICE_DIR := $(BASE_DIR)/choices
-BASE_CHOICES := $(BASE_CHOICE_DIR)/choices.txt
-$(BASE_CHOICES): tools/synth.tcl | base
-	@rm -rf $(BASE_CHOICE_DIR)
-	@mkdir -p $(BASE_CHOICE_DIR)
-	@files="$$(cd $(BASE_SRC) && python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')"; \
-	  SYNTH_DIR=$(BASE_CHOICE_DIR) RTL_FILES="$$(for file in $$files; do printf '%s ' $(BASE_SRC)/$$file; done)" \
-	  SYNTH_SDC=$(BASE_SRC)/$(FUNC_SDC) MACRO_LIBS="$(MACROS:%=$(BASE_VIEWS)/%.lib)" \
-	  MACRO_LEFS="$(MACROS:%=$(BASE_VIEWS)/%.lef)" SYNTH_CHOICES=$@.new SYNTH_LIKE= \
-	  $(SYNTH_RUN) > $(BASE_CHOICE_DIR)/synth.log 2>&1 || { tail -n 20 $(BASE_CHOICE_DIR)/synth.log; exit 1; }
-	@cmp -s $(BASE_CHOICE_DIR)/$(TOP).v $(BASE_NETLIST) || \
-	  { echo "base choices: the netlist differs from release 1.2's $(BASE_NETLIST)"; exit 1; }
-	@mv $@.new $@
-	@echo "base choices: $@ from release 1.2's synthesis"
-

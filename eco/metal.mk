@@ -11,6 +11,7 @@ METAL_BASE_DB ?= $(BASE_DB)
 METAL_BASE_SUM ?= eco/base_def.sha256
 METAL_MAP_DIR := $(METAL_DIR)/map
 METAL_PATCH ?= $(METAL_DIR)/connections.txt
+METAL_SYNTH := $(METAL_DIR)/synth/$(TOP).v
 METAL_HASH := $(METAL_DIR)/hash
 METAL_LOGS := $(METAL_DIR)/logs
 METAL_REPORTS := $(METAL_DIR)/reports
@@ -80,7 +81,7 @@ metal_assign_SETTINGS := METAL_REACH
 $(METAL_PATCH): $(call metal_hash,$(METAL_MAP_DIR)/patch.v $(METAL_DIR)/taps.json $(METAL_BASE_DEF) \
                         eco/metal_assign.py) $(METAL_HASH)/assign.vars
 	@mkdir -p $(METAL_REPORTS)
-	$(call metal_run,python3 -B eco/metal_assign.py --patch $(METAL_MAP_DIR)/patch.v --taps $(METAL_DIR)/taps.json \
+	$(call metal_run,PYTHONHASHSEED=0 python3 -B eco/metal_assign.py --patch $(METAL_MAP_DIR)/patch.v --taps $(METAL_DIR)/taps.json \
 	  --def $(METAL_BASE_DEF) --liberty $(METAL_LIBERTY) --lef $(METAL_LEF) --reach $(METAL_REACH) \
 	  --out $@ --report $(METAL_REPORTS)/spares_used.rpt,assign)
 	@cat $(METAL_LOGS)/assign.log
@@ -220,7 +221,7 @@ $(METAL_FINAL_DB): $(call metal_hash,$(METAL_FINAL_DEF) eco/metal_db.tcl) $(META
 METAL_ON_LAYOUT := ECO_LAYOUT_RUN=1 FLOW_DIR=$(METAL_FLOW) REPORT_DIR=$(METAL_FLOW)/reports LOG_DIR=$(METAL_LOGS) \
   SPARE_USED=$(METAL_PATCH) -o $(METAL_FINAL_DB) -o $(METAL_FINAL_GDS)
 .PHONY: metal-layout metal-handoff metal-clocks metal-spares metal-timing-tables metal-power-split metal-pictures
-metal-layout: $(METAL_FINAL_GDS) $(METAL_FINAL_DB) $(METAL_TOUCHED)
+metal-layout: $(METAL_FINAL_GDS) $(METAL_FINAL_DB) $(METAL_TOUCHED) $(METAL_SYNTH)
 
 metal-handoff: metal-layout
 	$(MAKE) handoff $(METAL_ON_LAYOUT)
@@ -262,3 +263,23 @@ metal-scan: $(METAL_FINAL_DEF)
 	$(call scan_order_check,$(METAL_FINAL_DEF),$(METAL_BASE_FLOW)/scan_chains.txt,$(METAL_SCAN),metal-scan)
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_DEF=$(METAL_FINAL_DEF) SCAN_SHIFT_DIR=$(METAL_SCAN)/shift \
 	  CHECKS_DIR=$(METAL_DIR)/checks
+
+# The change at synthesis level, the netlist that sign-off proves the layout
+# against: release 1.2's synthesized netlist with the mapped patch merged in,
+# on that netlist's own nets. A full synthesis of the head builds the
+# datapath's multipliers anew, which the proof leaves undecided.
+.PHONY: metal-synth
+metal-synth: $(METAL_SYNTH)
+
+$(METAL_DIR)/synth_taps.json: $(call metal_hash,$(BASE_NETLIST) $(METAL_FIX)/taps.txt eco/metal_taps.py eco/metal_netlist.py eco/cones.py)
+	$(call metal_run,python3 -B eco/metal_taps.py --base $(BASE_NETLIST) --taps $(METAL_FIX)/taps.txt \
+	  --liberty $(METAL_LIBERTY) --lef $(METAL_LEF) --out $@,synth_taps)
+	@cat $(METAL_LOGS)/synth_taps.log
+
+$(METAL_SYNTH): $(call metal_hash,$(BASE_NETLIST) $(METAL_MAP_DIR)/patch.v $(METAL_DIR)/synth_taps.json eco/metal_synth.py)
+	@mkdir -p $(@D)
+	$(call metal_run,python3 -B eco/metal_synth.py --base $(BASE_NETLIST) --patch $(METAL_MAP_DIR)/patch.v \
+	  --taps $(METAL_DIR)/synth_taps.json --names $(METAL_NAMES) --out $@,synth)
+	@cat $(METAL_LOGS)/synth.log
+
+$(call metal_hash,$(METAL_DIR)/synth_taps.json): $(METAL_DIR)/synth_taps.json

@@ -345,8 +345,8 @@ def main():
 
     # Annealing: a cell moves to a free spare that can serve it, or swaps
     # with a cell whose spare it can take, and a longer wire is taken with a
-    # chance that falls as the search cools. The seed is fixed, so a run
-    # repeats exactly.
+    # chance that falls as the search cools. The seed is fixed, and sums run
+    # in a fixed order, so a run repeats exactly (with PYTHONHASHSEED set).
     before = total()
     random_source = random.Random(1)
     spare_owner = {spare: cell for cell, spare in assignment.items()}
@@ -505,7 +505,7 @@ def main():
         tap_choice[port] = min(port_nets[port], key=distance)
 
     # connection file
-    lines = [f"# written by eco/metal_assign.py from {args.patch}"]
+    lines = ["# written by eco/metal_assign.py"]
     net_name = {}
     for net in members:
         if net in tap_choice:

@@ -6,13 +6,14 @@ include = ["signoff/pcc.limits.toml", "$flow_dir/power_sources.toml", "signoff/p
 design = "design.json"
 
 [vars]
-synth_dir = "build/synth"
+synth_dir = "build/metal/synth"
 flow_dir = "build/metal/flow"
 base_flow = "build/base/src/build/flow"
 handoff_dir = "build/handoff"
 views_dir = "build/metal/flow/views"
 
-# the routed layout with its fill cells, and its stream
+# the routed layout with its fill cells, and its stream; the synthesized
+# netlist is release 1.2's with the change merged in (eco/metal_synth.py)
 [files]
 synth = "$synth_dir/pcc.v"
 def = "$flow_dir/pcc.def"
