@@ -180,7 +180,7 @@ ECO_SCAN := $(ECO_DIR)/scan
 eco-scan: $(call eco_hash,$(ECO_FINAL_DEF))
 	$(call scan_order_check,$(ECO_FINAL_DEF),$(BASE_CHAINS),$(ECO_SCAN),eco-scan)
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_DEF=$(ECO_FINAL_DEF) SCAN_SHIFT_DIR=$(ECO_SCAN)/shift \
-	  CHECKS_DIR=$(ECO_DIR)/checks
+	  SCAN_SHIFT_CHAINS=$(BASE_CHAINS) CHECKS_DIR=$(ECO_DIR)/checks
 
 # chains of a DEF against the base's stitch, and the two bad cases
 scan_order_check = @mkdir -p $(3); \

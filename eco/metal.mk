@@ -262,7 +262,7 @@ METAL_SCAN := $(METAL_DIR)/scan
 metal-scan: $(METAL_FINAL_DEF)
 	$(call scan_order_check,$(METAL_FINAL_DEF),$(METAL_BASE_FLOW)/scan_chains.txt,$(METAL_SCAN),metal-scan)
 	$(MAKE) --no-print-directory scan-shift SCAN_SHIFT_DEF=$(METAL_FINAL_DEF) SCAN_SHIFT_DIR=$(METAL_SCAN)/shift \
-	  CHECKS_DIR=$(METAL_DIR)/checks
+	  SCAN_SHIFT_CHAINS=$(METAL_FLOW)/scan_chains.txt CHECKS_DIR=$(METAL_DIR)/checks
 
 # The change at synthesis level, the netlist that sign-off proves the layout
 # against: release 1.2's synthesized netlist with the mapped patch merged in,
