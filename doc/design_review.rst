@@ -306,3 +306,59 @@ rows 20, 22 and 23, on release 1.1's sources (run 14).
      - Repair after global route aims at 0.35 ns.
      - sign-off slack group
      - closed in release 1.2 (run 18)
+   * - 30
+     - Nothing told software whether the timing and carrier loops hold
+       lock, which it needs before it turns the LMS on or reports the
+       canceller as converged.
+     - high
+     - A lock detector on each loop's own phase-detector error (design
+       specification, Lock detectors), with the flags in ``DISTANCE`` bits
+       13 and 14, built in release 1.3 from the spare cells of release
+       1.2's base layers in metal and vias only.
+     - bench (lock checks in every run that turns a loop on, carrier and
+       delay steps beyond tracking), targeted lock mutants, sign-off
+       frozen, equiv, rtl and slack groups on the metal-only layout
+     - open: the layout meets timing and the frozen, equivalence and
+       layout checks, but 280 pins exceed the 0.75 ns slew limit at ss
+       (row 33)
+   * - 31
+     - ``STATUS`` is answered by the ring side from synchronized copies,
+       and release 1.2's base has no spare flop on the ring tree, so the
+       flags could not reach ``STATUS`` through a two-stage synchronizer.
+       A fetched ``STATUS`` read would have changed the read timing of
+       every run and hidden ``BUSY`` while ready.
+     - medium
+     - The flags come with the fetched ``DISTANCE`` read, which already
+       crosses by the response handshake (interface specification,
+       Registers).
+     - bench: the model's ring words, lock bits included, against the
+       design's
+     - closed in release 1.3 as a deviation: the bits are not in
+       ``STATUS``
+   * - 32
+     - A run of small errors, the first detector rule, set the flag before
+       convergence (runs of up to 149 small errors while the estimate is
+       still near zero) and never cleared it after a delay step (runs of
+       at most 39 large errors out of lock), because both phase detectors
+       are products and give small errors in a quarter to a half of their
+       samples even far from lock.
+     - high
+     - A leaky level (+1 for a small error, -2 for a large one, 8 bits,
+       flag at the top and cleared at zero), which follows the share of
+       small errors; over the logged errors of every run it never set out
+       of lock nor cleared in steady state.
+     - bench lock checks; the statistics of the logged errors
+     - closed in release 1.3
+   * - 33
+     - Spare gates are the smallest drives of the library. The detectors
+       take 377 spare cells over some 45 clusters on a 200 um grid, so 184
+       of their nets cross clusters, and 103 of those are driven by a
+       one-drive gate, which cannot hold a 0.75 ns slew over 200 um at
+       ss. The clusters within reach have 30 buffers and 32 strong
+       inverters left.
+     - high
+     - None in the base layers. The next base should hold more strong
+       drivers (buf_8, inv_8) per cluster, or a smaller detector must be
+       found; see Known limits of the integration notes.
+     - sign-off electrical group
+     - open

@@ -44,10 +44,12 @@ OUTPUTS = {"X", "Y"}
 # A spare gate is small and drives its wire slowly, so the cost of a net
 # grows with the square of its length beyond this many um: two short nets
 # are better than one long one.
-LONG_NET = 150.0
+LONG_NET = 80.0
 
-# a net that a patch cell drives over more than this many um gets a buffer
-BUFFER_AT = 200.0
+# A net that a patch cell drives over more than this many um gets a spare
+# buffer within BUFFER_NEAR um of its driver, where there is one.
+BUFFER_AT = 90.0
+BUFFER_NEAR = 120.0
 
 # um from the middle of the base nets that it reads, within which the cone
 # of a flop on the fastest clock is kept
@@ -459,7 +461,7 @@ def main():
             continue
         drivers = [cell for cell in members[net] if driver_pin(cell, net)]
         loads = [cell for cell in members[net] if cell not in drivers]
-        if len(drivers) != 1 or len(loads) < 2:
+        if len(drivers) != 1 or not loads:
             continue
         driver = drivers[0]
         choices = [(rank, spare) for rank, kind in enumerate(kinds_of_master(HD + "buf_8"))
@@ -468,25 +470,48 @@ def main():
             break
         at = spares[assignment[driver]]["at"]
         _, spare = min(choices, key=lambda choice: math.dist(spares[choice[1]]["at"], at) + 40.0 * choice[0])
-        buffer = f"buffer {net}"
         output = f"{net} buffered"
-        gates[buffer] = (HD + "buf_8", {"A": net, "X": output})
+        stages = []
+        if math.dist(spares[spare]["at"], at) <= BUFFER_NEAR:
+            stages.append((f"buffer {net}", HD + "buf_8", {"A": net, "X": output}, spare))
+        else:
+            # two inverters, the second a strong one, where no buffer is near
+            first = [name for name in free[HD + "inv_2"] + free[HD + "inv_8"] if name not in spare_owner]
+            second = [name for name in free[HD + "inv_8"] if name not in spare_owner]
+            if not first or not second:
+                continue
+            near_first = min(first, key=lambda name: math.dist(spares[name]["at"], at))
+            near_second = min([name for name in second if name != near_first],
+                              key=lambda name: math.dist(spares[name]["at"], at), default=None)
+            if near_second is None or max(math.dist(spares[near_first]["at"], at),
+                                          math.dist(spares[near_second]["at"], at)) > BUFFER_NEAR:
+                continue
+            middle_net = f"{net} inverted"
+            stages.append((f"buffer {net} first", HD + "inv_2", {"A": net, "Y": middle_net}, near_first))
+            stages.append((f"buffer {net}", HD + "inv_8", {"A": middle_net, "Y": output}, near_second))
         for cell in loads:
             pins = gates[cell][1] if cell in gates else flops[cell][1]
             for pin in [pin for pin, value in pins.items() if value == net]:
                 pins[pin] = output
-        members[output] = set(loads) | {buffer}
-        members[net] = {driver, buffer}
+        last = stages[-1][0]
+        members[output] = set(loads) | {last}
+        members[net] = {driver, stages[0][0]}
+        if len(stages) == 2:
+            members[stages[0][2]["Y"]] = {stages[0][0], last}
+            anchors[stages[0][2]["Y"]] = []
+            weight[stages[0][2]["Y"]] = weight[net]
         anchors[output] = anchors[net]
         weight[output] = weight[net]
         anchors[net] = []
         if net in drives:
             drives[output] = drives.pop(net)
-        assignment[buffer] = spare
-        spare_owner[spare] = buffer
-        allowed[buffer] = {name for kind in kinds(buffer) for name in free[kind]}
-        allowed_list[buffer] = sorted(allowed[buffer])
-        cells_list.append(buffer)
+        for cell, master, pins, spare in stages:
+            gates[cell] = (master, pins)
+            assignment[cell] = spare
+            spare_owner[spare] = cell
+            allowed[cell] = {name for kind in kinds(cell) for name in free[kind]}
+            allowed_list[cell] = sorted(allowed[cell])
+            cells_list.append(cell)
         buffered += 1
     polish()
     after = total()
