@@ -162,6 +162,21 @@ Every word for this node must be repeated until it comes back with ``ACK``.
 Writes to the datapath registers complete in under a microsecond, and map and
 distance accesses need at least two passes of the word round the ring.
 
+Lock status
+~~~~~~~~~~~
+
+From release 1.3 a ``DISTANCE`` read returns ``TIMING_LOCK`` in bit 13 and
+``CARRIER_LOCK`` in bit 14 beside the distance (interface specification,
+Registers). Software that turns a loop on waits for its bit before it turns
+the LMS on or reports the canceller as converged: after the loop is turned
+on a bit takes at least 1,020 ``smp`` cycles to set, and in the bench's runs
+it set within 10,000 cycles of convergence. A bit that returns to 0 means a
+loss of lock (a carrier or delay step beyond what the loop follows, cleared
+within 1,200 cycles); software should then turn the LMS off and wait for the
+bit again, because a beating carrier drives the taps away from the echo.
+Note that a software that only reads ``DISTANCE[12:0]`` sees no change, and
+that ``STATUS`` carries no lock bit.
+
 Scan
 ----
 
@@ -218,6 +233,12 @@ only (design specification, Spare cells). Their inputs are tied through a
 tie cell of each cluster and their outputs are open, so they draw leakage
 only. The spare flops are clocked and scan tested like the other
 registers. The top needs to do nothing about them.
+
+Release 1.3 connects 377 of them (see the README and runs/20-metal.rst for
+the counts by kind and cluster) and changes the masks mcon, met1, via, met2,
+via2, met3, via3 and met4 only. The other masks of release 1.2 stand, every
+cell of the base layers is where it was, and the pins and outline equal
+release 1.1's.
 
 Power
 -----
@@ -731,9 +752,16 @@ Known limits
 * In func timing at sign-off the worst setup path (+0.229 ns at ss) is the
   scan input behind chain 7's lockup latch, timed between the unrelated
   ``ring`` and ``smp`` edges. It carries no data in functional operation.
-* The spare cells have not been used in a trial fix. The ECO stage's patch
-  script places new cells, so a metal-only fix must connect spares by
-  hand or by a script still to be written.
+* Release 1.3's metal-only layout misses the 0.75 ns slew limit at 280
+  pins at ss (101 at tt, 10 at ff), all on the lock detectors' spare-cell
+  nets that cross between clusters: the spares are of the smallest drive,
+  and the clusters near the detectors hold too few buffers and strong
+  inverters (design review, row 33). Its timing is met at every corner.
+* The equivalence check of the metal-only layout goes against release 1.2's
+  synthesized netlist with the patch merged. A full synthesis of the head
+  rebuilds the datapath's multipliers, and the check leaves hundreds of
+  their registers undecided; the layout is proved against the RTL by the
+  rtl check.
 * At a transmit slip the estimate error of one residual is larger than in
   steady state, because one filter output is missing across an advance.
   Since release 1.1 the worst over 23 bench seeds is 0.177 of the echo's RMS
