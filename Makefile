@@ -349,12 +349,15 @@ include tests/probe/probe.mk
 # the datapath reset check of the RTL
 include tests/reset_clear/reset_clear.mk
 
+# targeted mutants of the lock detectors
+include tests/mutants/mutants.mk
+
 # Two lanes after the power grid: the RTL checks beside the flow and the
 # checks of its layout. Once the flow is done, the sign-off's layout groups
 # run beside the other layout checks. The RTL lane and the layout groups
 # read the flow's files but never make them, so that no two makes write one
 # hash file at once.
-CI_RTL_STEPS := ci-function ci-coverage ci-mutants ci-xcheck ci-probe ci-reset-clear
+CI_RTL_STEPS := ci-function ci-coverage ci-mutants ci-lock-mutants ci-xcheck ci-probe ci-reset-clear
 CI_BUILD_STEPS := ci-flow ci-eco-base
 CI_CHECK_STEPS := ci-early ci-floorplan ci-floorplan-case ci-abstract ci-spares ci-equiv ci-equiv-routed \
   ci-scan-shift ci-metal-cases ci-masks
@@ -373,7 +376,7 @@ ci_step = start=$$(date +%s); \
 
 .PHONY: ci ci-prepare ci-function ci-coverage ci-mutants ci-xcheck ci-flow ci-eco-base ci-early ci-floorplan \
   ci-floorplan-case ci-abstract ci-spares ci-layout ci-equiv ci-equiv-routed ci-scan-shift ci-probe ci-reset-clear \
-  ci-metal-cases ci-masks
+  ci-metal-cases ci-masks ci-lock-mutants
 ci:
 	@rm -rf $(CI_DIR)/steps
 	@mkdir -p $(CI_DIR)/steps
