@@ -49,6 +49,20 @@ module pcc_model #(
   localparam int WINDOW_MIN = 16;
   localparam int WINDOW_MAX = 8176;
 
+  // lock detectors: small error limit as a power of two, level width and
+  // the step down of the level on an error that is not small
+  localparam int TIMING_LOCK_SMALL = 4;
+  localparam int TIMING_LOCK_LEVEL = 8;
+  localparam int TIMING_LOCK_DOWN = 2;
+  localparam int CARRIER_LOCK_SMALL = 4;
+  localparam int CARRIER_LOCK_LEVEL = 8;
+  localparam int CARRIER_LOCK_DOWN = 2;
+
+  // +no_lock answers DISTANCE with both lock bits at 0, as a design
+  // without the detectors does
+  bit lock_hidden;
+  initial lock_hidden = $test$plusargs("no_lock");
+
   assign scan_out = 8'h00;
 
   // arithmetic helpers
@@ -77,6 +91,43 @@ module pcc_model #(
 
   function automatic int entry_q(input logic [15:0] entry);
     return int'($signed(entry[7:0]));
+  endfunction
+
+  // A lock detector marks each sample in smp, takes the marks into upd and
+  // keeps its level there, so the level sees the sample that stands in the
+  // marks at an upd edge, one of every four, an upd cycle later. A counted
+  // small error raises the level by one and any other counted error lowers
+  // it by DOWN, both saturating. The flag sets at the top of the level and
+  // clears at the bottom, one upd edge after the level gets there. A clear
+  // mark empties both.
+  typedef struct packed {
+    logic clear;
+    logic counted;
+    logic small_error;
+  } lock_marks;
+
+  function automatic lock_marks lock_mark(input logic clear, input logic counted, input int error,
+                                          input int small_bits);
+    lock_marks marks;
+    marks.clear = clear;
+    marks.counted = !clear && counted;
+    marks.small_error = !clear && error >= -(1 << small_bits) && error < (1 << small_bits);
+    return marks;
+  endfunction
+
+  function automatic void lock_step(input lock_marks marks, input int level_bits, input int down,
+                                    inout logic lock, inout int level);
+    int top = (1 << level_bits) - 1;
+    if (marks.clear) begin
+      lock = 1'b0;
+      level = 0;
+      return;
+    end
+    if (level == top) lock = 1'b1;
+    if (level == 0) lock = 1'b0;
+    if (!marks.counted) return;
+    if (marks.small_error) level = level == top ? top : level + 1;
+    else level = level < down ? 0 : level - down;
   endfunction
 
   function automatic int clamp_offset(input int value);
@@ -361,6 +412,10 @@ module pcc_model #(
   int          carrier_product_a;
   int          carrier_product_b;
   logic        carrier_usable;
+  lock_marks   carrier_marks;
+  lock_marks   carrier_marks_upd;
+  logic        carrier_lock;
+  int          carrier_level;
   int          carrier_prop;
   int          carrier_inc;
   int          freq_int;
@@ -376,6 +431,10 @@ module pcc_model #(
   int          timing_product_i;
   int          timing_product_q;
   logic        timing_usable;
+  lock_marks   timing_marks;
+  lock_marks   timing_marks_upd;
+  logic        timing_lock;
+  int          timing_level;
   longint      timing_prop;
   longint      timing_inc;
   longint      omega;
@@ -454,6 +513,8 @@ module pcc_model #(
     longint update_q;
     longint coef_next_i;
     longint coef_next_q;
+    logic   lock;
+    int     level;
 
     cycle <= cycle + 5'd1;
 
@@ -491,7 +552,8 @@ module pcc_model #(
           response_done <= answer_done;
           case (answer_kind)
             ANSWER_MAP: response_data <= symbol_map[map_address];
-            ANSWER_DISTANCE: response_data <= 16'(distance);
+            ANSWER_DISTANCE: response_data <= {1'b0, carrier_lock && !lock_hidden, timing_lock && !lock_hidden,
+                                               distance};
             default: response_data <= 16'h0000;
           endcase
           if (answer_ready) ready <= 1'b1;
@@ -781,6 +843,22 @@ module pcc_model #(
       end
     end
 
+    // lock levels and flags
+    if (upd_edge) begin
+      lock = timing_lock;
+      level = timing_level;
+      lock_step(timing_marks_upd, TIMING_LOCK_LEVEL, TIMING_LOCK_DOWN, lock, level);
+      timing_lock <= lock;
+      timing_level <= level;
+      timing_marks_upd <= timing_marks;
+      lock = carrier_lock;
+      level = carrier_level;
+      lock_step(carrier_marks_upd, CARRIER_LOCK_LEVEL, CARRIER_LOCK_DOWN, lock, level);
+      carrier_lock <= lock;
+      carrier_level <= level;
+      carrier_marks_upd <= carrier_marks;
+    end
+
     // phase select, interpolator, rotator, cancel and loops
     if (rst_dp) begin
       select_i <= 0;
@@ -825,6 +903,7 @@ module pcc_model #(
       carrier_product_a <= 0;
       carrier_product_b <= 0;
       carrier_usable <= 1'b0;
+      carrier_marks <= lock_mark(1'b1, 1'b0, 0, 0);
       carrier_prop <= 0;
       carrier_inc <= 0;
       freq_int <= 0;
@@ -838,6 +917,7 @@ module pcc_model #(
       timing_product_i <= 0;
       timing_product_q <= 0;
       timing_usable <= 1'b0;
+      timing_marks <= lock_mark(1'b1, 1'b0, 0, 0);
       timing_prop <= 0;
       timing_inc <= 0;
       omega <= 0;
@@ -936,6 +1016,7 @@ module pcc_model #(
       error = (cfg_carrier && carrier_usable) ? carrier_product_a - carrier_product_b : 0;
       carrier_prop <= int'(round_shift(error * 256, int'(cfg_carrier_kp)));
       carrier_inc <= int'(round_shift(error * 256, int'(cfg_carrier_ki)));
+      carrier_marks <= lock_mark(!cfg_carrier, carrier_usable, error, CARRIER_LOCK_SMALL);
       if (cfg_carrier) begin
         freq_int_next = wrap24(longint'(freq_int) + carrier_inc);
         freq_int <= freq_int_next;
@@ -974,6 +1055,7 @@ module pcc_model #(
       scaled = longint'(error) <<< 16;
       timing_prop <= round_shift(scaled, int'(cfg_timing_kp));
       timing_inc <= round_shift(scaled, int'(cfg_timing_ki));
+      timing_marks <= lock_mark(!cfg_timing, timing_usable, error, TIMING_LOCK_SMALL);
       if (cfg_timing) begin
         omega <= saturate(omega + timing_inc, 32);
         mu_next = mu + omega + timing_prop - longint'(base_mark) * ONE_SAMPLE;

@@ -29,6 +29,8 @@ module pcc_tb;
   localparam logic [15:0] BUSY = 16'h0008;
   localparam logic [15:0] CLEARED = 16'h0010;
 
+  localparam logic [15:0] DISTANCE_BITS = 16'h1fff;
+
   // ---------------------------------------------------------------------
   // run options
 
@@ -628,6 +630,7 @@ module pcc_tb;
     watch_slips();
     watch_residual();
     judge_residual();
+    watch_lock();
     drive_smp();
   endtask
 
@@ -997,6 +1000,7 @@ module pcc_tb;
 
   task automatic read_register(input logic [9:0] address, output logic [15:0] data);
     ring_access(1'b0, address, 16'h0000, data);
+    if (address == DISTANCE) check_lock_bits(data);
   endtask
 
   task automatic write_map(input logic [7:0] code, input int value_i, input int value_q);
@@ -1011,8 +1015,8 @@ module pcc_tb;
                                  input string what);
     logic [15:0] data;
     read_register(address, data);
-    if (data !== expected) fail($sformatf("%s: register %03h reads %04h, expected %04h", what,
-                                          address, data, expected));
+    if ((address == DISTANCE ? data & DISTANCE_BITS : data) !== expected)
+      fail($sformatf("%s: register %03h reads %04h, expected %04h", what, address, data, expected));
   endtask
 
   task automatic read_distance(output int distance);
@@ -1081,6 +1085,253 @@ module pcc_tb;
     watch_distance = 1'b0;
     ring_cycles(12);
   endtask
+
+  // ---------------------------------------------------------------------
+  // lock flags
+  //
+  // The model's flags are followed in every cycle against the stimulus'
+  // truth over the last LOCK_WINDOW valid residuals: the estimate error
+  // against the echo, and for the carrier loop the estimate's turn. The
+  // design's flags reach the bench only in DISTANCE answers, which the ring
+  // comparison holds to the model's bit for bit. Index 0 is the timing loop,
+  // 1 the carrier loop, and times are in smp cycles.
+
+  localparam int LOCK_WINDOW = 256;
+  localparam real LOCK_CONVERGED_DB = 20.0;
+  localparam real LOCK_TURN_DEGREES = 5.0;
+
+  // A set takes 1,020 cycles with every error small but up to 10,000 under
+  // the far-end signal of workload, and a clear up to 1,300, so the limits
+  // leave room above the slowest cases.
+  localparam int LOCK_SET_LIMIT = 12000;
+  localparam int LOCK_CLEAR_LIMIT = 2000;
+
+  // the clear mark, then two upd edges
+  localparam int LOCK_OFF_CYCLES = 8;
+
+  string lock_name [2] = '{"timing", "carrier"};
+  bit lock_judged = 1'b0;
+  bit lock_reads_on = 1'b0;
+  bit lock_was_on [2];
+  bit lock_was_flag [2];
+  bit lock_was_reset = 1'b1;
+  bit lock_upd_next = 1'b0;
+  int lock_off [2];
+  int lock_converged [2];
+  bit lock_set_missed [2];
+  int lock_disturbed [2];
+  int lock_clear_first [2];
+
+  // figures of the whole run, over every seed of slip_seeds
+  int lock_set_count [2] = '{0, 0};
+  int lock_set_early [2] = '{0, 0};
+  int lock_set_latest [2] = '{-1, -1};
+  int lock_clear_count [2] = '{0, 0};
+  int lock_clear_latest [2] = '{-1, -1};
+  int lock_reads_done = 0;
+  int lock_bits_seen [2] = '{0, 0};
+  bit lock_any_used = 1'b0;
+
+  real truth_echo [LOCK_WINDOW];
+  real truth_error [LOCK_WINDOW];
+  real truth_cross_i [LOCK_WINDOW];
+  real truth_cross_q [LOCK_WINDOW];
+  real truth_echo_sum = 0.0;
+  real truth_error_sum = 0.0;
+  real truth_cross_i_sum = 0.0;
+  real truth_cross_q_sum = 0.0;
+  int truth_fill = 0;
+  int truth_next = 0;
+
+  task automatic clear_lock();
+    for (int l = 0; l < 2; l++) begin
+      lock_was_on[l] = 1'b0;
+      lock_was_flag[l] = 1'b0;
+      lock_converged[l] = -1;
+      lock_set_missed[l] = 1'b0;
+      lock_disturbed[l] = -1;
+      lock_clear_first[l] = -1;
+      lock_off[l] = 0;
+    end
+    lock_was_reset = 1'b1;
+    lock_judged = 1'b0;
+    lock_reads_on = 1'b0;
+    clear_truth();
+  endtask
+
+  task automatic clear_truth();
+    truth_echo_sum = 0.0;
+    truth_error_sum = 0.0;
+    truth_cross_i_sum = 0.0;
+    truth_cross_q_sum = 0.0;
+    truth_fill = 0;
+    truth_next = 0;
+  endtask
+
+  function automatic bit truth_converged(input int l);
+    real turn;
+    if (truth_fill < LOCK_WINDOW || truth_echo_sum <= 0.0) return 1'b0;
+    if (truth_error_sum * (10.0 ** (LOCK_CONVERGED_DB / 10.0)) > truth_echo_sum) return 1'b0;
+    turn = $atan2(truth_cross_q_sum, truth_cross_i_sum) * 57.29578;
+    return l == 0 || (turn <= LOCK_TURN_DEGREES && turn >= -LOCK_TURN_DEGREES);
+  endfunction
+
+  task automatic add_truth();
+    int back = (cycle - 3) & 63;
+    real error_i, error_q, estimate_i, estimate_q, echo, error, cross_i, cross_q;
+    if (since_release < 0) begin
+      clear_truth();
+      return;
+    end
+    if (since_release < 3 || reset_at[back] || dut_residual_valid !== 1'b1 || test_mode) return;
+    error_i = real'($signed(dut_residual_i)) - other_i_at[back];
+    error_q = real'($signed(dut_residual_q)) - other_q_at[back];
+    estimate_i = echo_i_at[back] - error_i;
+    estimate_q = echo_q_at[back] - error_q;
+    echo = echo_i_at[back] * echo_i_at[back] + echo_q_at[back] * echo_q_at[back];
+    error = error_i * error_i + error_q * error_q;
+    cross_i = estimate_i * echo_i_at[back] + estimate_q * echo_q_at[back];
+    cross_q = estimate_q * echo_i_at[back] - estimate_i * echo_q_at[back];
+    if (truth_fill == LOCK_WINDOW) begin
+      truth_echo_sum -= truth_echo[truth_next];
+      truth_error_sum -= truth_error[truth_next];
+      truth_cross_i_sum -= truth_cross_i[truth_next];
+      truth_cross_q_sum -= truth_cross_q[truth_next];
+    end else begin
+      truth_fill++;
+    end
+    truth_echo[truth_next] = echo;
+    truth_error[truth_next] = error;
+    truth_cross_i[truth_next] = cross_i;
+    truth_cross_q[truth_next] = cross_q;
+    truth_echo_sum += echo;
+    truth_error_sum += error;
+    truth_cross_i_sum += cross_i;
+    truth_cross_q_sum += cross_q;
+    truth_next = (truth_next + 1) % LOCK_WINDOW;
+  endtask
+
+  task automatic watch_lock();
+    bit reset = model.rst_dp;
+    bit upd = lock_upd_next;
+    if (!smp_compare) return;
+    lock_upd_next = model.upd_edge;
+    add_truth();
+    for (int l = 0; l < 2; l++) begin
+      bit on = l == 0 ? model.cfg_timing : model.cfg_carrier;
+      bit flag = l == 0 ? model.timing_lock : model.carrier_lock;
+
+      // The flag moves only at upd edges. With the loop off or the datapath
+      // in reset it clears within LOCK_OFF_CYCLES, and it stays clear until
+      // READY.
+      if (!lock_was_on[l] || lock_was_reset) lock_off[l]++;
+      else lock_off[l] = 0;
+      if (flag != lock_was_flag[l] && !upd)
+        fail($sformatf("%s lock flag changed between upd edges", lock_name[l]));
+      if (flag && (lock_off[l] > LOCK_OFF_CYCLES || (lock_off[l] == 0 && !model.ready)))
+        fail($sformatf("%s lock flag set with its loop off, in a datapath reset or before READY", lock_name[l]));
+
+      if (on && lock_judged) lock_any_used = 1'b1;
+      if (!on || reset || !truth_converged(l)) begin
+        lock_converged[l] = -1;
+        lock_set_missed[l] = 1'b0;
+      end else begin
+        lock_converged[l]++;
+      end
+      if (on && !reset && lock_disturbed[l] >= 0) lock_disturbed[l]++;
+
+      if (flag && !lock_was_flag[l]) begin
+        lock_set_count[l]++;
+        if (lock_converged[l] < 0) lock_set_early[l]++;
+        else if (lock_converged[l] > lock_set_latest[l]) lock_set_latest[l] = lock_converged[l];
+      end
+      if (!flag && lock_was_flag[l] && on && lock_was_on[l] && !reset) begin
+        lock_clear_count[l]++;
+        if (lock_clear_first[l] < 0) begin
+          lock_clear_first[l] = lock_disturbed[l];
+          if (lock_disturbed[l] > lock_clear_latest[l]) lock_clear_latest[l] = lock_disturbed[l];
+        end
+        if (lock_disturbed[l] < 0 && lock_judged)
+          fail($sformatf("%s lock flag cleared in steady state", lock_name[l]));
+      end
+
+      // set within the limit once the loop has converged
+      if (!flag && lock_judged && !lock_set_missed[l] && lock_converged[l] > LOCK_SET_LIMIT) begin
+        lock_set_missed[l] = 1'b1;
+        fail($sformatf("%s lock flag not set %0d cycles after the loop converged", lock_name[l], LOCK_SET_LIMIT));
+      end
+
+      lock_was_on[l] = on;
+      lock_was_flag[l] = flag;
+    end
+    lock_was_reset = reset;
+  endtask
+
+  // A disturbance that breaks a loop's lock starts here, and ends when the
+  // test calls it settled; a flag may clear only inside one.
+  function automatic void lock_disturb(input int l);
+    lock_disturbed[l] = 0;
+    lock_clear_first[l] = -1;
+  endfunction
+
+  function automatic void lock_settled(input int l);
+    lock_disturbed[l] = -1;
+  endfunction
+
+  // A flag must clear within the limit of a disturbance that breaks lock.
+  // It may set again inside one, where the loop swings back through lock.
+  task automatic expect_lock_cleared(input int l, input string what);
+    if (lock_clear_first[l] >= 0)
+      note($sformatf("%s: %s lock flag cleared %0d cycles after it", what, lock_name[l], lock_clear_first[l]));
+    if (lock_clear_first[l] < 0 || lock_clear_first[l] > LOCK_CLEAR_LIMIT)
+      fail($sformatf("%s: %s lock flag not cleared within %0d cycles", what, lock_name[l], LOCK_CLEAR_LIMIT));
+  endtask
+
+  task automatic expect_lock_set(input int l, input string what);
+    if (!(l == 0 ? model.timing_lock : model.carrier_lock)) fail($sformatf("%s: %s lock flag not set", what, lock_name[l]));
+  endtask
+
+  // Bits 15:13 of the design's DISTANCE answer, against the CONTROL copy of
+  // the ring side, which a reload also puts back into the datapath.
+  function automatic void check_lock_bits(input logic [15:0] data);
+    logic [15:0] control = model.copy[0];
+    lock_reads_done++;
+    if (data[15] !== 1'b0) fail($sformatf("DISTANCE reads %04h, bit 15 set", data));
+    if (data[13] === 1'b1) lock_bits_seen[0]++;
+    if (data[14] === 1'b1) lock_bits_seen[1]++;
+    if (data[13] !== 1'b0 && !(control & TIMING))
+      fail($sformatf("DISTANCE reads %04h with the timing loop off", data));
+    if (data[14] !== 1'b0 && !(control & CARRIER))
+      fail($sformatf("DISTANCE reads %04h with the carrier loop off", data));
+  endfunction
+
+  // DISTANCE reads alongside a wait, stopped early enough to finish in it
+  function automatic bit lock_reads_wanted(input int length);
+    return lock_reads_on && length >= 1000 && !watch_distance && (control_now & (TIMING | CARRIER)) != 0;
+  endfunction
+
+  task automatic lock_reads(input int last);
+    logic [15:0] data;
+    while (cycle < last - 200) begin
+      read_register(DISTANCE, data);
+      ring_cycles(40);
+    end
+  endtask
+
+  function automatic string lock_figure(input int l);
+    string text = $sformatf("%s set %0d times", lock_name[l], lock_set_count[l]);
+    if (lock_set_latest[l] >= 0) text = {text, $sformatf(", at most %0d cycles after convergence", lock_set_latest[l])};
+    if (lock_set_early[l] > 0) text = {text, $sformatf(", %0d times before it", lock_set_early[l])};
+    text = {text, $sformatf(", cleared %0d times", lock_clear_count[l])};
+    if (lock_clear_latest[l] >= 0) text = {text, $sformatf(", at most %0d cycles into a disturbance", lock_clear_latest[l])};
+    return text;
+  endfunction
+
+  function automatic void report_lock();
+    if (!lock_any_used) return;
+    note($sformatf("lock flags: %s; %s; %0d DISTANCE reads, timing bit seen %0d times, carrier bit %0d times",
+                   lock_figure(0), lock_figure(1), lock_reads_done, lock_bits_seen[0], lock_bits_seen[1]));
+  endfunction
 
   // ---------------------------------------------------------------------
   // resets
@@ -1173,8 +1424,26 @@ module pcc_tb;
   task automatic measure(input int length);
     clear_statistics();
     measuring = 1'b1;
-    smp_cycles(length);
+    lock_wait(length);
     measuring = 1'b0;
+  endtask
+
+  // smp cycles with DISTANCE reads alongside, where a loop is on
+  task automatic lock_wait(input int length);
+    int last = cycle + length;
+    int ended;
+    if (!lock_reads_wanted(length)) begin
+      smp_cycles(length);
+      return;
+    end
+    fork
+      begin
+        smp_cycles(length);
+        ended = cycle;
+      end
+      lock_reads(last);
+    join
+    if (cycle != ended) fail($sformatf("DISTANCE reads ran %0d cycles past a wait", cycle - ended));
   endtask
 
   // enhancement in windows, for following convergence
@@ -1453,6 +1722,8 @@ module pcc_tb;
   // tests
 
   task automatic test_workload();
+    lock_judged = 1'b1;
+    lock_reads_on = 1'b1;
     latency_on = 1'b1;
     power_up(40);
     write_constellation();
@@ -1870,6 +2141,8 @@ module pcc_tb;
 
   task automatic test_drift();
     int start;
+    lock_judged = 1'b1;
+    lock_reads_on = 1'b1;
 
     // different even and odd taps, and a steady advancing drift
     set_pulse(1);
@@ -1891,6 +2164,23 @@ module pcc_tb;
                                                  start - distance_low, channel_shift));
     ramp_rate(0.0, 6400);
     watch_window(4000, "after the drift", 25.0);
+
+    // A delay step of 0.1 sample, which the loop follows with its flag set,
+    // then one of 3 samples, beyond its reach, with the LMS off so that the
+    // taps cannot learn the new delay. The loop still rings by about a
+    // sample at the end of the run, so its flag is not expected back.
+    expect_lock_set(0, "after the drift");
+    channel_shift += 0.1;
+    watch_window(4000, "delay stepped by 0.1 samples", 20.0);
+    channel_shift -= 0.1;
+    watch_window(4000, "delay back", 20.0);
+    write_register(CONTROL, CANCEL | TIMING);
+    lock_disturb(0);
+    channel_shift += 3.0;
+    watch_window(8000, "delay stepped by 3 samples", -10.0);
+    expect_lock_cleared(0, "delay stepped by 3 samples");
+    channel_shift -= 3.0;
+    watch_window(4000, "delay back", -10.0);
   endtask
 
   // the window bits pass a synchronizer, so wait for the crossing first
@@ -1909,6 +2199,7 @@ module pcc_tb;
     logic [15:0] status;
     int distance;
     logic [15:0] expected = low ? WINDOW_LOW : WINDOW_HIGH;
+    lock_disturb(0);
     ramp_rate(low ? -2.0e-4 : 2.0e-4, 6400);
     for (int k = 0; k < 40; k++) begin
       smp_cycles(1000);
@@ -1921,7 +2212,7 @@ module pcc_tb;
     if (distance != (low ? 16 : 8176)) fail($sformatf("distance %0d at the end of the window", distance));
 
     // slipping has stopped
-    smp_cycles(8000);
+    lock_wait(8000);
     expect_register(DISTANCE, low ? 16'd16 : 16'd8176, "distance held at the end of the window");
     read_register(STATUS, status);
     if ((status & (WINDOW_LOW | WINDOW_HIGH)) != expected)
@@ -1931,6 +2222,8 @@ module pcc_tb;
   task automatic test_window();
     logic [15:0] status;
     int distance;
+    lock_judged = 1'b1;
+    lock_reads_on = 1'b1;
 
     // advancing drift into the low end
     power_up(40);
@@ -1951,6 +2244,7 @@ module pcc_tb;
     ramp_rate(0.0, 640);
     channel_shift = 0.0;
     write_register(CONTROL, CANCEL | LMS);
+    lock_settled(0);
     write_register(LMS_STEP, 16'd10);
     write_register(DELAY_OFFSET, 16'd8175);
     align_channel(8175);
@@ -1968,6 +2262,8 @@ module pcc_tb;
   endtask
 
   task automatic test_alternate();
+    lock_judged = 1'b1;
+    lock_reads_on = 1'b1;
     // hold mu just past 1 in the flipped pairing, where a slip changes d
     power_up(40);
     train(64, 32000);
@@ -2026,6 +2322,8 @@ module pcc_tb;
     real moves [4] = '{-1.2, -1.0, 1.0, 1.0};
     string cases [4] = '{"advance from normal", "advance from flipped", "retard from normal",
                          "retard from flipped"};
+    lock_judged = 1'b1;
+    lock_reads_on = 1'b1;
 
     // one slip of each kind, judged against the ideal echo
     power_up(40);
@@ -2363,6 +2661,8 @@ module pcc_tb;
 
   task automatic test_fraction();
     real fractions [3] = '{0.25, 0.5, 0.75};
+    lock_judged = 1'b1;
+    lock_reads_on = 1'b1;
 
     // the LMS converges with mu held away from 0
     power_up(40);
@@ -2370,7 +2670,7 @@ module pcc_tb;
     foreach (fractions[k]) begin
       write_register(CONTROL, CANCEL | TIMING);
       move_delay(-0.25, 5000);
-      smp_cycles(3000);
+      lock_wait(3000);
       write_register(CONTROL, CANCEL);
       alternating_echo(fractions[k], 1.0);
       watch_window(1000, $sformatf("alternating echo added at mu %0.2f", fractions[k]), 0.0);
@@ -2383,6 +2683,8 @@ module pcc_tb;
   endtask
 
   task automatic test_carrier();
+    lock_judged = 1'b1;
+    lock_reads_on = 1'b1;
     // different even and odd taps learnt under an 11 kHz carrier offset
     set_pulse(1);
     power_up(40);
@@ -2435,13 +2737,48 @@ module pcc_tb;
     write_register(CARRIER_GAIN, 16'h1401);
     measure(2000);
     report_enhancement("carrier KP shift 1");
+    lock_disturb(1);
     write_register(CARRIER_GAIN, 16'h0010);
     measure(2000);
     report_enhancement("carrier KI shift 0");
     write_register(CARRIER_GAIN, 16'h0110);
     measure(2000);
     report_enhancement("carrier KI shift 1");
+
+    // Carrier steps, after a datapath reset and new training, since the
+    // shifts of 0 and 1 spoil both the taps and the loop. The loop follows a
+    // step of 1e-4 with its flag set. A step of 3e-3 is beyond its hold
+    // range and beats until the offset goes back. The LMS stays off from
+    // there until the loop has pulled in again, because a beating residual
+    // spoils the taps.
+    write_register(CARRIER_GAIN, 16'h0a02);
+    write_register(LMS_STEP, 16'd10);
+    datapath_reset(16);
+    wait_ready();
+    lock_settled(1);
+    smp_cycles(30000);
+    write_register(LMS_STEP, 16'd12);
+    watch_window(6000, "carrier locked", 28.0);
+    expect_lock_set(1, "carrier locked");
+    channel_frequency = 2.0e-4;
+    watch_window(4000, "carrier offset stepped by 1e-4", 25.0);
+    channel_frequency = 1.0e-4;
+    watch_window(4000, "carrier offset back", 25.0);
+
+    write_register(CONTROL, CANCEL | CARRIER);
+    lock_disturb(1);
+    channel_frequency = 1.0e-4 + 3.0e-3;
+    watch_window(4000, "carrier offset stepped by 3e-3", -10.0);
+    expect_lock_cleared(1, "carrier offset stepped by 3e-3");
+    channel_frequency = 1.0e-4;
+    smp_cycles(8000);
+    lock_settled(1);
+    watch_window(4000, "carrier offset back", 28.0);
+    write_register(CONTROL, CANCEL | LMS | CARRIER);
+    watch_window(4000, "carrier locked again", 28.0);
+    expect_lock_set(1, "carrier locked again");
   endtask
+
 
   task automatic test_scan();
     // Scan shift mode: gates open, both resets held off. The specification
@@ -2542,6 +2879,7 @@ module pcc_tb;
       "scan": test_scan();
       default: fail({"no test named ", test_name});
     endcase
+    report_lock();
   endtask
 
   // ---------------------------------------------------------------------
@@ -2573,6 +2911,7 @@ module pcc_tb;
     set_constellation();
     set_pulse(0);
     clear_statistics();
+    clear_lock();
   endtask
 
   initial begin
