@@ -350,12 +350,12 @@ rows 20, 22 and 23, on release 1.1's sources (run 14).
      - bench lock checks; the statistics of the logged errors
      - closed in release 1.3
    * - 33
-     - Spare gates are the smallest drives of the library. The detectors
-       take 377 spare cells over some 45 clusters on a 200 um grid, so 184
-       of their nets cross clusters, and 103 of those are driven by a
-       one-drive gate, which cannot hold a 0.75 ns slew over 200 um at
-       ss. The clusters within reach have 30 buffers and 32 strong
-       inverters left.
+     - Spare gates are the smallest drives of the library. The detectors take
+       413 spare cells (377 gates, 95 of them buffers, and 36 flops) in 44
+       clusters on a 200 um grid, so 184 of their nets cross clusters, and
+       103 of those are driven by a one-drive gate, which cannot hold a 0.75
+       ns slew over 200 um at ss. The clusters within reach have 30 buffers
+       and 32 strong inverters left.
      - high
      - None in the base layers. The next base should hold more strong
        drivers (buf_8, inv_8) per cluster, or a smaller detector must be

@@ -83,7 +83,20 @@ when the content of an input or a setting changes:
 No cell is added, removed, moved or resized, so timing repair after the
 route can use spare cells and wiring only. Sign-off's own ``[frozen]``
 check judges the result against release 1.2's DEF
-(``signoff/pcc.toml``).
+(``signoff/pcc.toml``). ``eco/metal_synth.py`` merges the mapped patch
+into release 1.2's synthesized netlist on that netlist's own nets, which
+is the netlist that sign-off proves the layout against.
+
+Release 1.3's stages at 8 threads (``METAL_DIR/logs/times.txt``): taps
+10 s, placement on the spares 21 s, connections 2 s, route with the held
+nets 11 s, check 12 s, stream 16 s, masks report 146 s. The patch took 413 spares in 44 clusters, changed 1,211
+nets and left every cell and every other net of the base as it was. Its
+timing met at every corner, but its spare gates are too weak for the
+distances between clusters, and 280 pins missed the slew limit at ss.
+Lessons for the next fix: a patch should be small enough to sit in a few
+neighbouring clusters, logic across clusters should be driven by the
+clusters' buffers, and the placement (``metal-assign``) knows wire length,
+clock weight and distance from the taps but not the drive of a cell.
 
 Cell-adding change
 ------------------
