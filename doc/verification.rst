@@ -363,6 +363,49 @@ of seeds 41 to 60 are shown.
 
 The run with all 23 seeds takes about 18 s of the bench's 40.
 
+Lock flags
+~~~~~~~~~~
+
+The model keeps both lock detectors as the design specification gives
+them and answers ``DISTANCE`` with the two flags, so the ring comparison
+holds the design's flags to the model's bit for bit in every ``DISTANCE``
+answer. Every run that turns a loop on reads ``DISTANCE`` now and then
+during its waits, and follows the model's flags in every cycle against the
+stimulus' truth over the last 256 valid residuals (the estimate error
+against the echo, and for the carrier loop the estimate's turn):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - limit
+   * - a flag sets once its loop has converged (estimate error 20 dB below
+       the echo, and for the carrier a turn within 5 degrees)
+     - 12,000 ``smp`` cycles; a set takes 1,020 cycles with every error
+       small and up to 10,000 under the far-end signal of ``workload``
+   * - a flag is never set with its loop off, during a datapath reset or
+       before ``READY``
+     - 8 cycles after the loop is turned off (the clear mark, then two
+       ``upd`` edges)
+   * - a flag clears after a disturbance beyond what its loop follows
+     - 2,000 cycles
+   * - a flag never clears in steady state, at any slip of ``slips`` and
+       ``slip_seeds``
+     - none allowed
+   * - ``DISTANCE`` bit 15 is 0, and a loop's bit is 0 while it is off
+     - every answer, on the design alone
+
+Two disturbances beyond tracking end existing runs, after every line and
+figure that those runs printed before: ``carrier`` steps the carrier offset
+by 3e-3 cycle per sample with the LMS off (the loop's proportional path
+follows about 8e-4, so the estimate beats) and back, after a step of 1e-4
+that the loop follows with its flag held; ``drift`` steps the echo delay by
+3 samples with the LMS off and back, after a step of 0.1 sample. Each run
+that turns a loop on prints one line with the sets, clears and their times.
+In run 20 the timing flag set at most 1,052 cycles after convergence and
+the carrier flag at most 1,069; the carrier step cleared its flag within
+1,122 cycles and the delay step within 769.
+
 Slip probe
 ~~~~~~~~~~
 
@@ -527,3 +570,153 @@ and obstructions may differ. ``make signoff`` runs it on the built
 abstract and CI on the committed one in ``views/``. Two copies must fail:
 one with pin ``sample_i[3]`` moved 5 um along the west edge, and one with a
 wider outline.
+
+Lock detector mutants
+---------------------
+
+The sign-off's mutant check draws its mutants over the whole RTL, so few or
+none of them land in the lock detectors, which are a small part of it.
+``make lock-mutants`` runs a fixed set of mutants aimed at them, and every
+one must be killed by the testbench. Each mutant is a single text edit of
+one RTL file, listed in ``tests/mutants/lock_mutants.txt`` as a name, the
+file, the old text and the new text. The old text must occur exactly once
+in the file, or the check stops before it builds anything.
+
+For each mutant the script copies ``rtl/``, ``tb/`` and ``design.json``
+into a folder of its own, applies the edit and builds the testbench as the
+slip probe does (``BENCH_BUILD``). It starts the runs of ``design.json`` in
+their order, each with ``+period_ns=9.09`` added last, as the sign-off
+does. A run passes when it exits with 0, prints no ``BENCH FAIL`` and ends
+on ``BENCH PASS``. A mutant is killed by its first run that fails, crashes
+or takes more than three times as long as on the unmutated design (and at
+least 10 s), and its other runs are skipped. The unmutated design is built
+and run first, and the check stops if any of its runs fails. It fails when
+a mutant survives, does not build or does not apply. Three builds or runs
+go at once, and the logs are kept in ``build/checks/mutants``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - file
+     - change
+   * - ``timing_small_5``
+     - ``pcc_timing_loop.sv``
+     - small errors up to 32 in the timing loop (``SMALL_BITS`` 5)
+   * - ``carrier_small_3``
+     - ``pcc_carrier_loop.sv``
+     - small errors up to 8 in the carrier loop (``SMALL_BITS`` 3)
+   * - ``level_up_2``
+     - ``pcc_lock_detect.sv``
+     - a small error raises the level by 2
+   * - ``carrier_down_1``
+     - ``pcc_carrier_loop.sv``
+     - a large error lowers the carrier level by 1
+   * - ``level_wraps_at_top``
+     - ``pcc_lock_detect.sv``
+     - no saturation at 255, so the level wraps to 0
+   * - ``level_not_cleared``
+     - ``pcc_lock_detect.sv``
+     - the clear mark leaves the level alone
+   * - ``flag_not_cleared``
+     - ``pcc_lock_detect.sv``
+     - the clear mark leaves the flag alone
+   * - ``flag_set_at_254``
+     - ``pcc_lock_detect.sv``
+     - the flag is set at level 254
+   * - ``timing_enable_ignored``
+     - ``pcc_timing_loop.sv``
+     - the detector is enabled with the timing loop off
+   * - ``marks_swapped``
+     - ``pcc_lock_detect.sv``
+     - the taken counted and small marks trade places
+   * - ``clear_mark_not_taken``
+     - ``pcc_lock_detect.sv``
+     - the clear mark is never taken into ``upd``
+   * - ``flags_swapped``
+     - ``pcc_ring.sv``
+     - ``TIMING_LOCK`` and ``CARRIER_LOCK`` trade bits
+   * - ``flags_in_every_answer``
+     - ``pcc_ring.sv``
+     - both flags in bits 13 and 14 of every answer of the bank, map reads
+       included
+   * - ``bit_15_set``
+     - ``pcc_ring.sv``
+     - bit 15 of ``DISTANCE`` is 1
+
+All twelve runs pass on the unmutated design, and twelve of the fourteen
+mutants are killed. Most fall in ``workload``, the first run, at a
+``DISTANCE`` read whose lock bits differ from the model's. A clear that is
+lost shows only once a loop is turned off after its flag has been set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - killed by
+     - first failing line
+   * - ``timing_small_5``
+     - ``workload``
+     - ``ring_out_data differs: dut 44092041, model 44090041`` (cycle 7471)
+   * - ``carrier_small_3``
+     - ``workload``
+     - ``ring_out_data differs: dut 44092041, model 44096041`` (cycle 21206)
+   * - ``level_up_2``
+     - ``workload``
+     - ``ring_out_data differs: dut 44090041, model 44092041`` (cycle 11998)
+   * - ``carrier_down_1``
+     - ``workload``
+     - ``ring_out_data differs: dut 44096041, model 44092041`` (cycle 16002)
+   * - ``level_wraps_at_top``
+     - ``workload``
+     - ``ring_out_data differs: dut 44090041, model 44092041`` (cycle 11998)
+   * - ``level_not_cleared``
+     - ``slip_seeds``
+     - ``seed 22: ring_out_data differs: dut 44092040, model 44090040``
+       (cycle 33275)
+   * - ``flag_not_cleared``
+     - ``carrier``
+     - ``DISTANCE reads 6040 with the timing loop off`` (cycle 60909)
+   * - ``flag_set_at_254``
+     - survived
+     -
+   * - ``timing_enable_ignored``
+     - ``ring_resets``
+     - ``DISTANCE reads 2040 with the timing loop off`` (cycle 19163)
+   * - ``marks_swapped``
+     - ``workload``
+     - ``ring_out_data differs: dut 44092041, model 44090041`` (cycle 4000)
+   * - ``clear_mark_not_taken``
+     - ``carrier``
+     - ``DISTANCE reads 6040 with the timing loop off`` (cycle 60909)
+   * - ``flags_swapped``
+     - ``workload``
+     - ``ring_out_data differs: dut 44094041, model 44092041`` (cycle 11998)
+   * - ``flags_in_every_answer``
+     - survived
+     -
+   * - ``bit_15_set``
+     - ``workload``
+     - ``DISTANCE reads 8040, bit 15 set`` (cycle 1233)
+
+Two mutants survive, and each needs a better test in the testbench, not a
+change of the mutant. ``flag_set_at_254`` sets the flag one ``upd`` edge
+early, and no run reads ``DISTANCE`` inside that edge. It would also set
+the flag for a level that turns back at 254, which no run reaches. A run
+that holds a level just under the top, or that reads ``DISTANCE`` back to
+back while a flag is being set, would kill it. ``flags_in_every_answer``
+survives because no run reads the map, or a fetched address other than
+``DISTANCE``, while a flag is 1. A map read after a loop has locked would
+kill it.
+
+The check takes about 2.5 minutes, most of it in the unmutated
+``slip_seeds`` run (about 47 s) and in the full set of runs of each
+survivor (about 70 s).
+
+``make lock-mutants-case`` shows that the check can fail. It runs
+``tests/mutants/lock_case.txt``, whose one mutant writes the level's step
+as ``1'b1 + level``, which changes nothing. That mutant must survive and
+the script must exit 1, and the target fails otherwise.
+
+``MUTANT_SRC`` names another copy of the sources, and ``MUTANT_JOBS``
+changes the number of builds and runs at once.
