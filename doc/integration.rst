@@ -234,7 +234,7 @@ tie cell of each cluster and their outputs are open, so they draw leakage
 only. The spare flops are clocked and scan tested like the other
 registers. The top needs to do nothing about them.
 
-Release 1.3 connects 377 of them (see the README and runs/20-metal.rst for
+Release 1.3 connects 413 of them (see the README and runs/20-metal.rst for
 the counts by kind and cluster) and changes the masks mcon, met1, via, met2,
 via2, met3, via3 and met4 only. The other masks of release 1.2 stand, every
 cell of the base layers is where it was, and the pins and outline equal
