@@ -59,9 +59,9 @@ and apply both resets at their minimum length before use.
        write, and tree sums and residuals beyond the end of their range
    * - ``drift``
      - different even and odd taps, then a steady advancing drift of
-       2e-4 sample per cycle
-     - echo at least 25 dB below on each sample phase, and a distance that
-       only falls
+       2e-4 sample per cycle, then delay steps of 0.1 and 3 samples
+     - echo at least 25 dB below on each sample phase, a distance that
+       only falls, and the timing lock flag through both steps
    * - ``window``
      - drift into each end of the read window, then an offset write
      - ``WINDOW_LOW`` or ``WINDOW_HIGH`` set, the distance held at 16 or
@@ -86,10 +86,11 @@ and apply both resets at their minimum length before use.
      - echo at least 28 dB below after convergence
    * - ``carrier``
      - different even and odd taps under a carrier offset of 1e-4 cycle per
-       sample, transmit gaps, the default and other loop gains, then
-       carrier shifts of 0 and 1
+       sample, transmit gaps, the default and other loop gains, carrier
+       shifts of 0 and 1, then steps of the offset by 1e-4 and 3e-3 on
+       taps learnt again
      - echo at least 30 dB below, gaps rebuilt as silence with two blank
-       codes
+       codes, and the carrier lock flag through both steps
    * - ``scan``
      - shift mode entered in each phase, with both resets inside it, and
        entered in each phase during the coefficient clear
@@ -130,12 +131,13 @@ a few hundred LSB, which showed as a residual one LSB off near cycle 31,000.
 Carrier gains
 ~~~~~~~~~~~~~
 
-The last part of ``carrier`` runs 2,000 cycles each with ``CARRIER_GAIN``
+After the loop gains, ``carrier`` runs 2,000 cycles each with ``CARRIER_GAIN``
 at KP 0, KP 1, KI 0 and KI 1. With a shift of 0 the term is ``err_c`` times
 2^8 with nothing added, and with a shift of 1 the rounding half is the one
 bit shifted out. Elsewhere the carrier loop runs only with shifts from 2 to
 20. With KI at 0 or 1 the loop loses lock, so only the model judges those
-residuals. With KP at 0 it holds the echo about 33 dB below.
+residuals, and the carrier lock flag may clear there. With KP at 0 it holds
+the echo about 33 dB below, and the flag must hold.
 
 Shift mode
 ~~~~~~~~~~
@@ -367,44 +369,142 @@ Lock flags
 ~~~~~~~~~~
 
 The model keeps both lock detectors as the design specification gives
-them and answers ``DISTANCE`` with the two flags, so the ring comparison
-holds the design's flags to the model's bit for bit in every ``DISTANCE``
-answer. Every run that turns a loop on reads ``DISTANCE`` now and then
-during its waits, and follows the model's flags in every cycle against the
-stimulus' truth over the last 256 valid residuals (the estimate error
-against the echo, and for the carrier loop the estimate's turn):
+them, with the marks in ``smp`` and the level and the flag in ``upd``, and
+answers ``DISTANCE`` with the two flags. The ring comparison therefore holds
+the design's flags to the model's bit for bit in every ``DISTANCE`` answer.
+The runs that train the taps and turn a loop on (all but ``resets``,
+``ring_resets``, ``ring`` and ``scan``) read ``DISTANCE`` over and over
+during their longer waits, with 40 ring cycles between reads, so a flag
+that sets or clears at another time than the model's shows as a mismatch.
+A model whose level runs in ``sym`` fails ``workload``, ``drift``,
+``alternate`` and ``carrier`` with seed 1.
+
+The bench also follows the model's flags in every cycle and judges them
+against the stimulus over the last 256 valid residuals. A loop counts as
+converged while the estimate error is 20 dB below the echo and, for the
+carrier loop, the estimate is turned by less than 5 degrees against the
+echo. A disturbance is a stretch that a run marks as beyond what the loop
+follows. Times are in ``smp`` cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - limit
-   * - a flag sets once its loop has converged (estimate error 20 dB below
-       the echo, and for the carrier a turn within 5 degrees)
-     - 12,000 ``smp`` cycles; a set takes 1,020 cycles with every error
-       small and up to 10,000 under the far-end signal of ``workload``
-   * - a flag is never set with its loop off, during a datapath reset or
-       before ``READY``
-     - 8 cycles after the loop is turned off (the clear mark, then two
-       ``upd`` edges)
-   * - a flag clears after a disturbance beyond what its loop follows
+   * - a flag sets once its loop has converged
+     - 12,000 cycles
+   * - a flag clears after the start of a disturbance
      - 2,000 cycles
-   * - a flag never clears in steady state, at any slip of ``slips`` and
-       ``slip_seeds``
+   * - a flag never clears outside a disturbance, slips included
      - none allowed
-   * - ``DISTANCE`` bit 15 is 0, and a loop's bit is 0 while it is off
+   * - a flag is 0 with its loop off or during a datapath reset, and never
+       set before ``READY``
+     - 8 cycles after the loop is turned off or the reset starts
+   * - a flag changes only at ``upd`` edges
+     - none allowed
+   * - ``DISTANCE`` bit 15 is 0, and a loop's bit is 0 while its
+       ``CONTROL`` copy has the loop off
      - every answer, on the design alone
 
-Two disturbances beyond tracking end existing runs, after every line and
-figure that those runs printed before: ``carrier`` steps the carrier offset
-by 3e-3 cycle per sample with the LMS off (the loop's proportional path
-follows about 8e-4, so the estimate beats) and back, after a step of 1e-4
-that the loop follows with its flag held; ``drift`` steps the echo delay by
-3 samples with the LMS off and back, after a step of 0.1 sample. Each run
-that turns a loop on prints one line with the sets, clears and their times.
-In run 20 the timing flag set at most 1,052 cycles after convergence and
-the carrier flag at most 1,069; the carrier step cleared its flag within
-1,122 cycles and the delay step within 769.
+A level that takes one sample in four and rises by one per small error needs
+1,020 cycles to set even when every error is small. It gets there sooner
+when it starts climbing before convergence, and the timing flag of
+``workload`` once set 232 cycles after convergence. The carrier loop under
+the far-end signal of ``workload`` sees a quarter of its errors large, so
+its level gains only about 0.2 per sample, and over the errors logged in
+every run the specification finds a set within 9,956 cycles of steady state.
+We allow 12,000. A clear needs at least 128 large errors (512 cycles) and
+also waits for the loop to drift out of lock after the step. The logged
+errors cleared within 1,200 cycles and our runs within 1,281, so we allow
+2,000. A clear mark acts at the second ``upd`` edge after the ``smp`` edge
+that sets it, so a flag may stand for up to 8 cycles after its loop is
+turned off or a datapath reset starts.
+
+A flag may set before its loop counts as converged, because the detector
+judges the loop's phase error and not the taps. Over seeds 1 to 17 the
+carrier flag of ``carrier`` set during training with the estimate error 9
+to 18 dB below the echo, and the timing flag of ``workload`` at 14 to 19 dB.
+Such sets are counted in the run's lock line but are not failures.
+
+Two disturbances end existing runs, after every line and figure that those
+runs printed before, which stay exactly as they were. Both turn the LMS off
+for the large step, so that the taps do not learn the new channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - run
+     - disturbance
+     - flag with seed 1
+   * - ``carrier``
+     - A datapath reset and 30,000 cycles of training with the carrier loop
+       at KP 2 and KI 10, since the shifts of 0 and 1 spoil the taps and the
+       loop. The offset of 1e-4 cycle per sample then steps by 1e-4 for
+       4,000 cycles and back, which the loop follows, and then by 3e-3 for
+       4,000 cycles. The proportional path follows about 8e-4, so the
+       estimate beats. After the offset goes back the loop pulls in within
+       8,000 cycles, and the LMS is turned on again.
+     - held through the small step, cleared 884 cycles into the large one,
+       set again during the pull-in
+   * - ``drift``
+     - After the drift, the echo delay steps by 0.1 sample for 4,000 cycles
+       and back, which the loop follows, and then by 3 samples for 8,000
+       cycles and back.
+     - held through the small step, cleared 769 cycles into the large one
+
+The timing loop at the gains of ``drift`` is hardly damped and still rings
+by about a sample at the end of the run, so its flag is not checked to set
+again. ``carrier`` also marks its KI shifts of 0 and 1 as a disturbance, and
+there the flag clears 1,122 cycles after the shift of 0 is written.
+
+Each of these runs prints one line with the sets, the clears and their
+times. With seed 1 they are these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - timing flag set after convergence
+     - carrier flag set after convergence
+     - clears
+   * - ``workload``
+     - before convergence
+     - 1,069
+     - none
+   * - ``drift``
+     - 1,026
+     - loop off
+     - 769 cycles into the delay step
+   * - ``window``
+     - 1,028, twice
+     - loop off
+     - at each end of the window, where slipping stops
+   * - ``alternate``
+     - 1,028
+     - loop off
+     - none
+   * - ``slips``
+     - 1,026
+     - loop off
+     - none
+   * - ``slip_seeds``
+     - 1,028 at most, at every seed
+     - loop off
+     - none
+   * - ``fraction``
+     - 1,052 at most, three times
+     - loop off
+     - none
+   * - ``carrier``
+     - 1,028
+     - 588, and twice before convergence
+     - 884 into the carrier step, 1,122 after KI shift 0
+
+Seeds 2 to 17 of the seven runs with lock checks pass as well. There the
+slowest set after convergence took 6,767 cycles (the carrier flag of
+``workload``) and the slowest clear 1,281 cycles (after KI shift 0), the
+carrier step cleared within 1,112 cycles and the delay step within 853.
 
 Slip probe
 ~~~~~~~~~~
@@ -455,9 +555,11 @@ Its log folder holds the Verilator command for the build (``build.log.cmd``)
 and for each run (``run.test=NAME.log.cmd``). To repeat one run we build the
 same files with the same flags into a folder of our own and start the binary
 with ``+test=NAME``. ``+seed=N`` draws other stimulus with the same
-structure, and seed 1 is the one that the sign-off uses. Each run takes
-about a second and ``slip_seeds`` about three, so the twelve runs take
-12 s together, well inside the 40 s that the sign-off allows.
+structure, and seed 1 is the one that the sign-off uses. ``+no_lock`` makes
+the model answer ``DISTANCE`` with both lock bits at 0, as release 1.2's RTL
+does. Each run takes about a second and ``slip_seeds`` 15 to 23 s, so the
+twelve runs take about 23 s together, inside the 40 s that the sign-off
+allows.
 
 Four-state reset check
 ----------------------

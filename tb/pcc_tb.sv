@@ -1288,7 +1288,8 @@ module pcc_tb;
   endtask
 
   task automatic expect_lock_set(input int l, input string what);
-    if (!(l == 0 ? model.timing_lock : model.carrier_lock)) fail($sformatf("%s: %s lock flag not set", what, lock_name[l]));
+    bit flag = l == 0 ? model.timing_lock : model.carrier_lock;
+    if (!flag) fail($sformatf("%s: %s lock flag not set", what, lock_name[l]));
   endtask
 
   // Bits 15:13 of the design's DISTANCE answer, against the CONTROL copy of
