@@ -506,6 +506,25 @@ slowest set after convergence took 6,767 cycles (the carrier flag of
 ``workload``) and the slowest clear 1,281 cycles (after KI shift 0), the
 carrier step cleared within 1,112 cycles and the delay step within 853.
 
+Two checks read in lock once their run has printed everything else, so
+the lines above stay as they were. ``workload`` then reads five map entries
+with both flags set: the gap code's entry, which is 0, and the four entries
+with I at -108. Bits 14:13 of all five are 0, so a flag that leaks into a
+map answer shows in the ring comparison. The bench counts the model's map
+answers given with both flags set and fails unless all five were.
+
+A flag that sets one ``upd`` edge early differs from the model's for one
+``upd`` cycle (36.4 ns), while back-to-back ``DISTANCE`` reads are about
+400 ns apart, so a read would land in that cycle about once in eleven sets.
+``alternate`` therefore turns the timing loop off and on again, and once the
+level has passed 240 it lets samples through in only four cycles of every
+200. Exactly one of the four is taken into ``upd``, so the level takes one
+step per 200 cycles while ``DISTANCE`` is read back to back until the flag
+is seen. The bench counts the answers taken after the level has stood at 254
+at an ``upd`` edge and before the flag sets, and fails if there is none.
+With seed 1 the flag is seen after 112 reads, 45 of them in that stretch.
+The two checks add about 6,200 cycles to the bench.
+
 Slip probe
 ~~~~~~~~~~
 
@@ -746,10 +765,11 @@ go at once, and the logs are kept in ``build/checks/mutants``.
      - ``pcc_ring.sv``
      - bit 15 of ``DISTANCE`` is 1
 
-All twelve runs pass on the unmutated design, and twelve of the fourteen
-mutants are killed. Most fall in ``workload``, the first run, at a
-``DISTANCE`` read whose lock bits differ from the model's. A clear that is
-lost shows only once a loop is turned off after its flag has been set.
+All twelve runs pass on the unmutated design, and all fourteen mutants are
+killed. Most fall in ``workload``, the first run, at a ``DISTANCE`` read
+whose lock bits differ from the model's. A clear that is lost shows only
+once a loop is turned off after its flag has been set, which the timing
+loop of ``alternate`` now does at its end.
 
 .. list-table::
    :header-rows: 1
@@ -773,15 +793,15 @@ lost shows only once a loop is turned off after its flag has been set.
      - ``workload``
      - ``ring_out_data differs: dut 44090041, model 44092041`` (cycle 11998)
    * - ``level_not_cleared``
-     - ``slip_seeds``
-     - ``seed 22: ring_out_data differs: dut 44092040, model 44090040``
-       (cycle 33275)
+     - ``alternate``
+     - ``no DISTANCE answer taken between the timing level at 254 and the
+       flag set`` (cycle 136977)
    * - ``flag_not_cleared``
      - ``carrier``
      - ``DISTANCE reads 6040 with the timing loop off`` (cycle 60909)
    * - ``flag_set_at_254``
-     - survived
-     -
+     - ``alternate``
+     - ``ring_out_data differs: dut 44092040, model 44090040`` (cycle 139881)
    * - ``timing_enable_ignored``
      - ``ring_resets``
      - ``DISTANCE reads 2040 with the timing loop off`` (cycle 19163)
@@ -789,31 +809,31 @@ lost shows only once a loop is turned off after its flag has been set.
      - ``workload``
      - ``ring_out_data differs: dut 44092041, model 44090041`` (cycle 4000)
    * - ``clear_mark_not_taken``
-     - ``carrier``
-     - ``DISTANCE reads 6040 with the timing loop off`` (cycle 60909)
+     - ``alternate``
+     - ``no DISTANCE answer taken between the timing level at 254 and the
+       flag set`` (cycle 136977)
    * - ``flags_swapped``
      - ``workload``
      - ``ring_out_data differs: dut 44094041, model 44092041`` (cycle 11998)
    * - ``flags_in_every_answer``
-     - survived
-     -
+     - ``workload``
+     - ``map entry 00 reads 6000 in lock, expected 0000`` (cycle 37416)
    * - ``bit_15_set``
      - ``workload``
      - ``DISTANCE reads 8040, bit 15 set`` (cycle 1233)
 
-Two mutants survive, and each needs a better test in the testbench, not a
-change of the mutant. ``flag_set_at_254`` sets the flag one ``upd`` edge
-early, and no run reads ``DISTANCE`` inside that edge. It would also set
-the flag for a level that turns back at 254, which no run reaches. A run
-that holds a level just under the top, or that reads ``DISTANCE`` back to
-back while a flag is being set, would kill it. ``flags_in_every_answer``
-survives because no run reads the map, or a fetched address other than
-``DISTANCE``, while a flag is 1. A map read after a loop has locked would
-kill it.
+Two of them survived until the two checks in lock were added (Lock flags).
+``flag_set_at_254`` sets the flag one ``upd`` edge early, and no run read
+``DISTANCE`` inside that edge. ``flags_in_every_answer`` survived because no
+run read the map, or a fetched address other than ``DISTANCE``, while a flag
+was 1. ``level_not_cleared`` and ``clear_mark_not_taken`` now fall earlier,
+in ``alternate``, because the level stays at the top when the timing loop is
+turned off there, so the flag sets again at once and no answer finds the
+level at 254 with the flag still 0. The ring comparison fails in the same
+cycle.
 
-The check takes about 2.5 minutes, most of it in the unmutated
-``slip_seeds`` run (about 47 s) and in the full set of runs of each
-survivor (about 70 s).
+The check takes about 1.5 minutes with two builds and runs at once, most of
+it in the unmutated ``slip_seeds`` run (about 44 s).
 
 ``make lock-mutants-case`` shows that the check can fail. It runs
 ``tests/mutants/lock_case.txt``, whose one mutant writes the level's step

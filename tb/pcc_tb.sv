@@ -327,6 +327,9 @@ module pcc_tb;
   int gap_begin = -1;
   int gap_end = -1;
 
+  // with a spacing, samples come in four cycles of every sample_spacing
+  int sample_spacing = 0;
+
   // per-cycle history of what went into the port, by cycle modulo 64
   real echo_i_at [64];
   real echo_q_at [64];
@@ -631,6 +634,7 @@ module pcc_tb;
     watch_residual();
     judge_residual();
     watch_lock();
+    watch_answers();
     drive_smp();
   endtask
 
@@ -830,7 +834,7 @@ module pcc_tb;
       echo_i = 0.0;
       echo_q = 0.0;
     end else begin
-      sample_valid = traffic_on;
+      sample_valid = traffic_on && (sample_spacing == 0 || cycle % sample_spacing < 4);
       sample_i = 12'(saturate12(echo_i + other_i));
       sample_q = 12'(saturate12(echo_q + other_q));
     end
@@ -1333,6 +1337,78 @@ module pcc_tb;
     note($sformatf("lock flags: %s; %s; %0d DISTANCE reads, timing bit seen %0d times, carrier bit %0d times",
                    lock_figure(0), lock_figure(1), lock_reads_done, lock_bits_seen[0], lock_bits_seen[1]));
   endfunction
+
+  // ---------------------------------------------------------------------
+  // bank answers in lock
+  //
+  // The bank takes the flags into its answer as they stand before the answer
+  // edge, so the model's answers are followed from the falling edge before
+  // it. A timing flag that set one upd edge early would show only in a
+  // DISTANCE answer taken after the level has stood at 254 at an upd edge
+  // and before the flag sets.
+
+  int map_answers_locked = 0;
+  int distance_answers_near_top = 0;
+  bit timing_near_top = 1'b0;
+
+  task automatic watch_answers();
+    bit answering = model.sym_edge && !model.rst_dp && model.acknowledge_toggle != model.last_seen;
+    if (!smp_compare) return;
+    if (answering && model.answer_kind == model.ANSWER_MAP && model.timing_lock && model.carrier_lock)
+      map_answers_locked++;
+    if (answering && model.answer_kind == model.ANSWER_DISTANCE && timing_near_top && !model.timing_lock)
+      distance_answers_near_top++;
+    if (model.upd_edge) begin
+      if (model.timing_marks_upd.clear || model.timing_level == 0) timing_near_top = 1'b0;
+      else if (model.timing_level == 254) timing_near_top = 1'b1;
+    end
+  endtask
+
+  // The gap code's entry is 0 and the first four codes have I at -108, so
+  // bits 14:13 of all five entries are 0.
+  task automatic read_map_in_lock();
+    logic [7:0] codes [5];
+    logic [15:0] data, expected;
+    int start = map_answers_locked;
+    codes = '{8'h00, constellation_code[0], constellation_code[1], constellation_code[2],
+              constellation_code[3]};
+    expect_lock_set(0, "map reads in lock");
+    expect_lock_set(1, "map reads in lock");
+    foreach (codes[k]) begin
+      read_map(codes[k], data);
+      expected = {8'(constellation_i[codes[k]]), 8'(constellation_q[codes[k]])};
+      if (data !== expected) fail($sformatf("map entry %02h reads %04h in lock, expected %04h", codes[k], data, expected));
+    end
+    note($sformatf("map reads in lock: %0d of %0d answered with both flags set", map_answers_locked - start,
+                   $size(codes)));
+    if (map_answers_locked - start != $size(codes)) fail("map reads in lock: a flag was not set at every answer");
+  endtask
+
+  // The flag sets one upd cycle (36.4 ns) after the level reaches 255, far
+  // less than the time between two DISTANCE answers. Near the top we let
+  // samples through in four cycles of every 200 only, so the level takes one
+  // step per 200 cycles and back-to-back reads see it stand at 254.
+  task automatic catch_timing_set();
+    logic [15:0] data;
+    int reads = 0;
+    int start = distance_answers_near_top;
+    write_register(CONTROL, CANCEL | LMS);
+    smp_cycles(100);
+    write_register(CONTROL, CANCEL | LMS | TIMING);
+    for (int k = 0; k < 2000 && model.timing_level < 240; k++) smp_cycles(1);
+
+    sample_spacing = 200;
+    do begin
+      read_register(DISTANCE, data);
+      reads++;
+    end while (data[13] !== 1'b1 && reads < 500);
+    sample_spacing = 0;
+    note($sformatf("timing flag set again: %0d DISTANCE reads, %0d of them with the level past 254 and the flag 0",
+                   reads, distance_answers_near_top - start));
+    if (data[13] !== 1'b1) fail($sformatf("timing lock flag not set again within %0d DISTANCE reads", reads));
+    if (distance_answers_near_top == start)
+      fail("no DISTANCE answer taken between the timing level at 254 and the flag set");
+  endtask
 
   // ---------------------------------------------------------------------
   // resets
@@ -2505,6 +2581,7 @@ module pcc_tb;
     random_inputs = 1'b0;
     gap_begin = -1;
     gap_end = -1;
+    sample_spacing = 0;
     clipped = 0;
 
     // statistics and figures
@@ -2881,6 +2958,10 @@ module pcc_tb;
       default: fail({"no test named ", test_name});
     endcase
     report_lock();
+
+    // reads in lock, after every line that the run prints
+    if (test_name == "workload") read_map_in_lock();
+    if (test_name == "alternate") catch_timing_set();
   endtask
 
   // ---------------------------------------------------------------------
