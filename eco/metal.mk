@@ -20,7 +20,9 @@ METAL_REPORTS := $(METAL_DIR)/reports
 # mapped to a plain flop and then takes a spare scan flop.
 SPARE_GATES := nand2_1 nor2_1 and2_1 or2_1 inv_2 inv_8 buf_2 mux2_1 xor2_1
 SPARE_KINDS := $(SPARE_GATES:%=sky130_fd_sc_hd__%) sky130_fd_sc_hd__dfxtp_1
-METAL_REACH := 700
+METAL_REACH := 1500
+# searches of the spare placement, side by side, of which the best is kept
+METAL_STARTS := 8
 METAL_MAP_PERIOD :=
 
 METAL_BASE_OK := $(METAL_DIR)/base_def.ok
@@ -77,13 +79,13 @@ $(METAL_DIR)/taps.json: $(call metal_hash,$(METAL_BASE_DEF) $(METAL_FIX)/taps.tx
 	@cat $(METAL_LOGS)/taps.log
 
 # spare cells for the patch's cells, and the connection file
-metal_assign_SETTINGS := METAL_REACH
+metal_assign_SETTINGS := METAL_REACH METAL_STARTS
 $(METAL_PATCH): $(call metal_hash,$(METAL_MAP_DIR)/patch.v $(METAL_DIR)/taps.json $(METAL_BASE_DEF) \
                         eco/metal_assign.py) $(METAL_HASH)/assign.vars
 	@mkdir -p $(METAL_REPORTS)
 	$(call metal_run,PYTHONHASHSEED=0 python3 -B eco/metal_assign.py --patch $(METAL_MAP_DIR)/patch.v --taps $(METAL_DIR)/taps.json \
 	  --def $(METAL_BASE_DEF) --liberty $(METAL_LIBERTY) --lef $(METAL_LEF) --reach $(METAL_REACH) \
-	  --out $@ --report $(METAL_REPORTS)/spares_used.rpt,assign)
+	  --starts $(METAL_STARTS) --out $@ --report $(METAL_REPORTS)/spares_used.rpt,assign)
 	@cat $(METAL_LOGS)/assign.log
 
 $(call metal_hash,$(METAL_MAP_DIR)/patch.v): $(METAL_MAP_DIR)/patch.v
