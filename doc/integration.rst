@@ -347,7 +347,7 @@ removal checks.
    * - func
      - ss_100C_1v60
      - setup
-     - 0.229
+     - 0.227
      - 0.000
      - 0
      - ``scan_lockup_7_ring/Q`` to ``u_tap_update.gradient_q[1][8]$_DFFE_PP_/SCD``
@@ -363,7 +363,7 @@ removal checks.
    * - func
      - tt_025C_1v80
      - setup
-     - 0.710
+     - 0.708
      - 0.000
      - 0
      - ``scan_lockup_7_ring/Q`` to ``u_tap_update.gradient_q[1][8]$_DFFE_PP_/SCD``
@@ -371,7 +371,7 @@ removal checks.
    * - func
      - tt_025C_1v80
      - hold
-     - 0.215
+     - 0.214
      - 0.000
      - 0
      - ``u_ring.u_ring_reset.sync_rst_n$_DFF_PP0_/Q`` to ``u_ring.ring_out_data[0]$_DFF_PP0_/RESET_B``
@@ -379,7 +379,7 @@ removal checks.
    * - func
      - ff_n40C_1v95
      - setup
-     - 0.860
+     - 0.858
      - 0.000
      - 0
      - ``scan_lockup_7_ring/Q`` to ``u_tap_update.gradient_q[1][8]$_DFFE_PP_/SCD``
@@ -395,7 +395,7 @@ removal checks.
    * - shift
      - ss_100C_1v60
      - setup
-     - 6.275
+     - 6.279
      - 0.000
      - 0
      - ``u_tap_update.slot_taken[7]$_DFF_P_/Q`` to ``u_tap_update.write_data_q[31]$_DFFE_PP_/D``
@@ -411,7 +411,7 @@ removal checks.
    * - shift
      - tt_025C_1v80
      - setup
-     - 14.759
+     - 14.757
      - 0.000
      - 0
      - ``u_ring.request_address[5]$_DFFE_PP_/Q`` to ``u_ring.cfg_timing_ki[1]$_DFFE_PP_/D``
@@ -427,7 +427,7 @@ removal checks.
    * - shift
      - ff_n40C_1v95
      - setup
-     - 16.032
+     - 16.029
      - 0.000
      - 0
      - ``u_ring.request_address[5]$_DFFE_PP_/Q`` to ``u_ring.cfg_timing_ki[1]$_DFFE_PP_/D``
@@ -443,10 +443,10 @@ removal checks.
    * - func_plain
      - ss_100C_1v60
      - setup
-     - 0.697
+     - 0.451
      - 0.000
      - 0
-     - ``u_carrier_loop.cosine[2]$_DFF_P_/Q`` to ``u_carrier_loop.zq_cos[24]$_DFF_P_/D``
+     - ``u_timing_loop.product_q[1]$_DFF_P_/Q`` to ``u_timing_loop.prop[1]$_DFF_P_/D``
      - smp to smp
    * - func_plain
      - ss_100C_1v60
@@ -459,7 +459,7 @@ removal checks.
    * - func_plain
      - tt_025C_1v80
      - setup
-     - 2.442
+     - 2.440
      - 0.000
      - 0
      - ``scan_en`` to ``spare_c61_sdffr/SCE``
@@ -467,7 +467,7 @@ removal checks.
    * - func_plain
      - tt_025C_1v80
      - hold
-     - 0.215
+     - 0.214
      - 0.000
      - 0
      - ``u_ring.u_ring_reset.sync_rst_n$_DFF_PP0_/Q`` to ``u_ring.ring_out_data[0]$_DFF_PP0_/RESET_B``
@@ -475,7 +475,7 @@ removal checks.
    * - func_plain
      - ff_n40C_1v95
      - setup
-     - 3.179
+     - 3.178
      - 0.000
      - 0
      - ``scan_en`` to ``spare_c61_sdffr/SCE``
@@ -503,84 +503,84 @@ removal checks.
    * - ss_100C_1v60
      - smp
      - 2002
-     - 4.018
-     - 0.142
-     - 3.877 to 3.978
-     - 3.978 to 3.993
+     - 4.026
+     - 0.134
+     - 3.892 to 3.996
+     - 3.899 to 4.000
    * - ss_100C_1v60
      - sym
      - 7130
-     - 3.989
-     - 0.158
-     - 3.831 to 3.989
+     - 4.013
+     - 0.170
+     - 3.843 to 4.013
      -
    * - ss_100C_1v60
      - upd
      - 1531
-     - 3.998
-     - 0.086
+     - 4.010
+     - 0.092
      -
-     - 3.933 to 3.998
+     - 3.940 to 4.010
    * - ss_100C_1v60
      - ring
      - 175
      - 2.081
-     - 0.037
+     - 0.035
      -
      -
    * - tt_025C_1v80
      - smp
      - 2002
+     - 2.241
+     - 0.071
+     - 2.170 to 2.237
+     - 2.174 to 2.237
+   * - tt_025C_1v80
+     - sym
+     - 7130
      - 2.233
-     - 0.070
-     - 2.163 to 2.212
-     - 2.207 to 2.228
-   * - tt_025C_1v80
-     - sym
-     - 7130
-     - 2.221
-     - 0.089
-     - 2.133 to 2.220
+     - 0.094
+     - 2.138 to 2.233
      -
    * - tt_025C_1v80
      - upd
      - 1531
-     - 2.231
-     - 0.059
+     - 2.235
+     - 0.062
      -
-     - 2.183 to 2.230
+     - 2.186 to 2.235
    * - tt_025C_1v80
      - ring
      - 175
-     - 1.173
+     - 1.174
      - 0.037
      -
      -
    * - ff_n40C_1v95
      - smp
      - 2002
-     - 1.490
-     - 0.044
-     - 1.446 to 1.483
-     - 1.465 to 1.487
+     - 1.495
+     - 0.046
+     - 1.449 to 1.491
+     - 1.452 to 1.491
    * - ff_n40C_1v95
      - sym
      - 7130
-     - 1.493
-     - 0.067
-     - 1.426 to 1.493
+     - 1.495
+     - 0.066
+     - 1.429 to 1.495
      -
    * - ff_n40C_1v95
      - upd
      - 1531
-     - 1.504
-     - 0.042
+     - 1.505
+     - 0.043
      -
-     - 1.469 to 1.503
+     - 1.470 to 1.505
    * - ff_n40C_1v95
      - ring
      - 175
-     - 0.800
+     - 0.801
      - 0.039
      -
      -

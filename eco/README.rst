@@ -50,11 +50,17 @@ when the content of an input or a setting changes:
        expression (or its complement)
    * - ``metal-assign``
      - each cell of the patch on a spare of its kind or of a stand-in (an
-       ``a21oi`` with one input tied is a ``nand2``), each flop on a spare
-       flop of the named clock tree, by annealing on wire length with the
-       nets of faster clocks weighted up; then a spare buffer on every net
-       longer than 200 um that a patch cell drives; the connection file and
-       a report of the spares used and left
+       ``a21oi`` or ``o21ai`` with one input tied is a ``nand2`` or a
+       ``nor2``), each flop on a spare flop of the named clock tree, by
+       annealing on wire length (the nets of faster clocks weighted up) and
+       on drive: each net's load against its driver's limit from the slow
+       library's tables, and a buffer from the driver's own cluster for
+       each net over it, with every cluster's buffers counted; then those
+       buffers (``buf_8``, ``buf_2``, an inverter pair, or an ``and2``,
+       ``or2`` or ``mux2`` with an input tied), taps only on base nets with
+       room (through a spare buffer where the room is small); eight
+       searches side by side, the best kept; the connection file and a
+       report of the spares used and left and of the estimated loads
    * - ``metal-patch``
      - the connections applied to the base database: only pins of spare
        cells change, apart from base inputs that move onto a new net; spare
@@ -88,15 +94,24 @@ into release 1.2's synthesized netlist on that netlist's own nets, which
 is the netlist that sign-off proves the layout against.
 
 Release 1.3's stages at 8 threads (``METAL_DIR/logs/times.txt``): taps
-10 s, placement on the spares 21 s, connections 2 s, route with the held
-nets 11 s, check 12 s, stream 16 s, masks report 146 s. The patch took 413 spares in 44 clusters, changed 1,211
-nets and left every cell and every other net of the base as it was. Its
-timing met at every corner, but its spare gates are too weak for the
-distances between clusters, and 280 pins missed the slew limit at ss.
-Lessons for the next fix: a patch should be small enough to sit in a few
-neighbouring clusters, logic across clusters should be driven by the
-clusters' buffers, and the placement (``metal-assign``) knows wire length,
-clock weight and distance from the taps but not the drive of a cell.
+10 s, placement on the spares 202 s (eight searches side by side),
+connections 1 s, route with the held nets 11 s, check 12 s, stream 15 s,
+masks report 134 s. The patch takes 539 spares in 57 clusters and changes
+1,581 nets; every cell and every other net of the base stays as it was
+(run 21).
+
+The first placement (run 20) knew wire length, clock weight and distance
+from the taps but not the drive of a cell: 103 nets between clusters were
+driven by one-drive gates, and 280 pins missed the slew limit at ss. The
+placement now plans the buffers with the cells. A net's load is estimated
+at 0.26 fF for each um of half perimeter and its pins' capacitance (the
+extracted nets of the change average 0.21 to 0.23), and a driver's limit is
+its load at 0.6 ns from a 0.4 ns input at ss; a cluster has one ``buf_8``,
+one ``buf_2``, one ``inv_8`` and one ``inv_2``, so it can drive about four
+nets out of itself, and the search keeps each cluster within that. Where a
+cluster has none left, a lighter gate holds the net as a relay if its load
+on the mean wire stays within 0.66 ns. The estimates rank the searches;
+sign-off's extraction judges the layout.
 
 Cell-adding change
 ------------------

@@ -7,11 +7,11 @@ pcc,core_area_um2,4.99412e+06
 pcc,die_area_um2,5.08888e+06
 pcc,excepted_endpoints,538
 pcc,exceptions,20
-pcc,hold_slack_ns,0.130925
+pcc,hold_slack_ns,0.130906
 pcc,max_delays_ns,43.18
 pcc,period_ns,9.09
-pcc,power_mw,147.603
-pcc,setup_slack_ns,0.094971
+pcc,power_mw,147.629
+pcc,setup_slack_ns,0.227232
 pcc,synth_cells,89850
 pcc,timed_endpoints,52291
-pcc,wire_length_um,5.22807e+06
+pcc,wire_length_um,5.23699e+06
