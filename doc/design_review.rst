@@ -318,9 +318,9 @@ rows 20, 22 and 23, on release 1.1's sources (run 14).
      - bench (lock checks in every run that turns a loop on, carrier and
        delay steps beyond tracking), targeted lock mutants, sign-off
        frozen, equiv, rtl and slack groups on the metal-only layout
-     - open: the layout meets timing and the frozen, equivalence and
-       layout checks, but 280 pins exceed the 0.75 ns slew limit at ss
-       (row 33)
+     - closed in release 1.3: run 21, the whole sign-off of the
+       metal-only layout, SIGNOFF PASS (the first layout, run 20, missed
+       the slew limit; row 33)
    * - 31
      - ``STATUS`` is answered by the ring side from synchronized copies,
        and release 1.2's base has no spare flop on the ring tree, so the
@@ -350,15 +350,46 @@ rows 20, 22 and 23, on release 1.1's sources (run 14).
      - bench lock checks; the statistics of the logged errors
      - closed in release 1.3
    * - 33
-     - Spare gates are the smallest drives of the library. The detectors take
-       413 spare cells (377 gates, 95 of them buffers, and 36 flops) in 44
-       clusters on a 200 um grid, so 184 of their nets cross clusters, and
-       103 of those are driven by a one-drive gate, which cannot hold a 0.75
-       ns slew over 200 um at ss. The clusters within reach have 30 buffers
-       and 32 strong inverters left.
+     - Spare gates are the smallest drives of the library. In the first
+       layout of release 1.3 (run 20) the detectors took 413 spare cells
+       (377 gates, 95 of them buffers, and 36 flops) in 44 clusters on a
+       200 um grid, so 184 of their nets crossed clusters, and 103 of
+       those were driven by a one-drive gate, which cannot hold a 0.75 ns
+       slew over 200 um at ss: 280 pins missed the limit at ss.
      - high
-     - None in the base layers. The next base should hold more strong
-       drivers (buf_8, inv_8) per cluster, or a smaller detector must be
-       found; see Known limits of the integration notes.
-     - sign-off electrical group
-     - open
+     - The placement on the spares reads each driver's limit from the
+       slow library (its load at 0.6 ns from a 0.4 ns input) and gives
+       every net over it a buffer from the driver's own cluster, counting
+       each cluster's one ``buf_8``, ``buf_2``, ``inv_8`` and ``inv_2`` in
+       the search; a lighter gate relays where a cluster has none left.
+       The change now takes 539 spares in 57 clusters, 158 buffers among
+       them, and no cell of the base layers.
+     - sign-off electrical group at ss, tt and ff (run 21)
+     - closed in release 1.3
+   * - 34
+     - The placement's loads are estimates (0.26 fF a um of half
+       perimeter; the extracted nets of the change average 0.21 to 0.23),
+       and five nets hang on relays, lighter gates judged on the mean wire
+       at 0.66 ns. The worst spare output reads 0.705 ns at ss against the
+       0.75 ns limit, and 2 nets stand over their planned limits while
+       passing at extraction.
+     - medium
+     - None for release 1.3, whose layout passes at extraction. A next fix
+       on these spares is judged by sign-off's extraction in the same way
+       (``signoff run --only slack,electrical`` on each layout).
+     - sign-off electrical group (run 21)
+     - open, as a weakness of the metal-only flow
+   * - 35
+     - Taps load base nets. In run 20 the timing loop's error bit 10 was
+       tapped on an ``inv_2`` output that then carried 155 fF, and the
+       base path through it lost 0.13 ns of setup; with a first
+       drive-aware placement the same tap took setup to -0.145 ns.
+     - high
+     - Taps are taken only on base nets whose drivers have 40 fF of room,
+       on the other polarity behind a spare inverter where only that has
+       room, and behind a spare buffer where the room is under 100 fF.
+       Setup at ss is +0.227 ns (release 1.2: +0.229 ns); the worst path
+       between functional registers still runs through the error nets,
+       with +0.451 ns (release 1.2: +0.697 ns).
+     - sign-off slack group (run 21), timing tables
+     - closed in release 1.3

@@ -9,8 +9,9 @@ and times it from the views that ``make handoff`` builds. The ports and
 registers are specified in *Eurydome-PCC interface*, and the clocks, resets
 and data path in *Eurydome-PCC design specification*.
 
-Figures below come from release 1.2's final layout (run 18): the power
-split, the static drop, and the timing and clock tables. Figures that
+Figures below come from release 1.3's metal-only layout (run 21, commit
+e061686): the power split, the static drop, and the timing and clock
+tables. Release 1.2's (run 18) are in this file at tag ``v1.2``. Figures that
 involve the SRAMs rest on their typical-only Liberty view, with the 10%
 derate of the constraints, and are estimates.
 
@@ -234,8 +235,8 @@ tie cell of each cluster and their outputs are open, so they draw leakage
 only. The spare flops are clocked and scan tested like the other
 registers. The top needs to do nothing about them.
 
-Release 1.3 connects 413 of them (see the README and runs/20-metal.rst for
-the counts by kind and cluster) and changes the masks mcon, met1, via, met2,
+Release 1.3 connects 539 of them (see the README and
+runs/21-metal-drive.rst for the counts by kind) and changes the masks mcon, met1, via, met2,
 via2, met3, via3 and met4 only. The other masks of release 1.2 stand, every
 cell of the base layers is where it was, and the pins and outline equal
 release 1.1's.
@@ -250,11 +251,11 @@ which gives 76 feed points for ``VDD`` and 78 for ``VSS``, so the top must
 connect both ends of every strap. On the workload below the static drop
 inside the block is 0.271% (4.88 mV) on the worse rail, with ideal
 supplies at the feed points, and the largest current in one segment of the
-grid is 2.67 mA on ``VDD`` and 2.80 mA on ``VSS``. The 3% budget of
+grid is 2.68 mA on ``VDD`` and 2.80 mA on ``VSS``. The 3% budget of
 the specification is this level's alone, so the chip grid up to the feed
 points is not allowed for in it.
 
-The workload power at the typical corner (``tt_025C_1v80``) is 147.1 mW on
+The workload power at the typical corner (``tt_025C_1v80``) is 147.6 mW on
 the bench run ``test=workload`` with all four controls on. The split below
 is made by ``make power-split`` from the same netlist, parasitics and
 activity as sign-off's power check, and its total equals sign-off's. Each
@@ -274,25 +275,25 @@ whole total.
      - logic (mW)
      - total (mW)
    * - ``smp``
-     - 12.6
-     - 5.2
-     - 18.8
-     - 36.6
+     - 12.7
+     - 5.3
+     - 19.0
+     - 36.9
    * - ``sym``
      - 20.8
      - 10.0
      - 28.8
-     - 59.6
+     - 59.7
    * - ``upd``
      - 1.9
-     - 1.2
-     - 2.5
-     - 5.6
+     - 1.3
+     - 2.7
+     - 5.8
    * - ``ring``
      - 0.15
      - 0.23
-     - 0.01
-     - 0.38
+     - 0.02
+     - 0.40
    * - logic shared by two or more domains
      - 
      - 
@@ -317,7 +318,7 @@ whole total.
      - 
      - 
      - 
-     - 147.1
+     - 147.6
 
 Timing
 ------
@@ -590,8 +591,9 @@ scan input of the first ``smp`` flop behind it, ring to ``smp``. It exists
 only in shift, where ``ring_clk`` and ``smp_clk`` are one tester clock, but
 the scan flops' setup check on ``SCD`` does not depend on ``scan_en``, so
 func timing holds it to the unrelated ``ring`` and ``smp`` edges. The worst
-path between functional registers has +0.697 ns
-(``u_carrier_loop.cosine[2]`` to ``u_carrier_loop.zq_cos[24]``).
+path between functional registers has +0.451 ns
+(``u_timing_loop.product_q[1]`` to ``u_timing_loop.prop[1]``), through the
+error nets that the lock detector taps; release 1.2's had +0.697 ns.
 
 The crossing registers are those that launch or capture on a path between
 ``smp`` and ``sym`` or between ``smp`` and ``upd``. Their latencies, all
@@ -653,7 +655,7 @@ paths are timed in func mode, and a bound of one ``sym`` period applies from
 ``scan_en`` to the ring flops. ``make timing-tables`` times both readings on
 the final layout at ss, tt and ff (modes ``func`` and ``func_plain`` in the
 tables below), and both pass. Their hold slacks are equal. ``func_plain``
-has +0.697 ns of setup at ss against +0.229 ns for ``func``, because its
+has +0.451 ns of setup at ss against +0.227 ns for ``func``, because its
 flow-only bound covers the path out of chain 7's lockup latch (see
 Timing).
 
@@ -716,7 +718,7 @@ Layout pictures
 ---------------
 
 ``make picture`` draws the layout pictures in ``runs/`` from the final DEF,
-which the committed pictures show (release 1.2, run 18). ``runs/layout_units.png`` (``make
+which the committed pictures show (release 1.3, run 21). ``runs/layout_units.png`` (``make
 picture-units``) shows every standard cell in the colour of its unit, the
 SRAM macros by name and the signal pins where they meet the die edge, with
 the interface of each edge in the legend. Tap and fill cells are left out. A
@@ -749,14 +751,13 @@ Known limits
   layer from outside the outline.
 * Scan chains are stitched and shifted in simulation on the final netlist.
   No test patterns or fault coverage are delivered.
-* In func timing at sign-off the worst setup path (+0.229 ns at ss) is the
+* In func timing at sign-off the worst setup path (+0.227 ns at ss) is the
   scan input behind chain 7's lockup latch, timed between the unrelated
   ``ring`` and ``smp`` edges. It carries no data in functional operation.
-* Release 1.3's metal-only layout misses the 0.75 ns slew limit at 280
-  pins at ss (101 at tt, 10 at ff), all on the lock detectors' spare-cell
-  nets that cross between clusters: the spares are of the smallest drive,
-  and the clusters near the detectors hold too few buffers and strong
-  inverters (design review, row 33). Its timing is met at every corner.
+* Release 1.3's relays (spare ``and2``, ``or2``, ``mux2`` or ``buf_2`` cells
+  that carry a net where a cluster had no stronger buffer left) keep their
+  nets within 45 ps of the 0.75 ns slew limit at ss (design review, row
+  34).
 * The equivalence check of the metal-only layout goes against release 1.2's
   synthesized netlist with the patch merged. A full synthesis of the head
   rebuilds the datapath's multipliers, and the check leaves hundreds of

@@ -631,14 +631,28 @@ level, a locked carrier loop may not reach the top.
 
 The level runs at a quarter of the sample rate because release 1.3 builds
 the detectors from spare cells (Spare cells). Their logic is spread over
-some forty clusters, and the level's carry paths took over 20 ns across
-them, where a ``sym`` cycle has 18.2. The marks stay in ``smp`` beside the
+57 clusters, and the level's carry paths took over 20 ns across them,
+where a ``sym`` cycle has 18.2. The marks stay in ``smp`` beside the
 error and are taken into ``upd`` before the level logic, so that every path
 of that logic starts at an ``upd`` register and has a whole ``upd`` cycle.
 The clear is a mark too, because ``rst_dp`` reaches the far clusters late.
 The flags go to the register bank in ``sym``, which returns them with the
 distance (Datapath register bank); every ``upd`` edge is a ``sym`` edge, so
 they need no synchronizer.
+
+The spare budget: release 1.2's base holds 1,656 spares in 92 clusters,
+each cluster one ``a21oi``, ``and2``, ``buf_2``, ``buf_8``, ``inv_2``,
+``inv_8``, ``mux2``, ``o21ai``, ``or2`` and ``xor2``, two ``nand2`` and two
+``nor2`` (gates of the smallest drive but for the buffers and the strong
+inverter), a tie cell and three flops on the nearest register's tree (51
+on ``smp``, 93 on ``upd``). The detectors map onto those kinds as 264
+gates and 36 flops; with 31 tap inverters and buffers and 158 buffers (208
+cells) that carry their nets between clusters, they take 539 spares in 57
+clusters and leave 1,025: ``a21oi`` 51, ``and2`` 73, ``buf_2`` 41,
+``buf_8`` 40, ``inv_2`` 55, ``inv_8`` 58, ``mux2`` 74, ``nand2`` 88,
+``nor2`` 110, ``o21ai`` 53, ``or2`` 77, ``xor2`` 65 and 240 flops. The
+binding kind is the buffer: a cluster can drive about four nets out of
+itself, and the detectors need some 160 such nets.
 
 Ignored residuals
 ~~~~~~~~~~~~~~~~~

@@ -292,8 +292,10 @@ Records
   ``--release`` from a clean clone.
 * ``20-metal.rst``: release 1.3 as a metal-only change on release 1.2's
   layout, from its spare cells, and its whole sign-off with ``--record``.
+* ``21-metal-drive.rst``: release 1.3 with a placement on the spares that
+  knows drive, and its whole sign-off with ``--record`` (SIGNOFF PASS).
 * ``timing.rst``: timing by mode and corner, and the clock table, of run
-  18's layout (release 1.2).
+  21's layout (release 1.3); release 1.2's (run 18) is in its tag.
 
 Run 3 repeats run 2 after the RTL default moved to 38 taps, and every
 figure came out the same. Its placed DEF passed the early sign-off
@@ -301,7 +303,7 @@ figure came out the same. Its placed DEF passed the early sign-off
 
 ``layout.png``, ``layout_units.png`` (cells by unit, with the spare cells
 that release 1.3 connects) and ``layout_clocks.png`` (clock wires) are
-drawn by ``make metal-pictures`` from the final database of run 20; release
+drawn by ``make metal-pictures`` from the final database of run 21; release
 1.2's pictures are in its tag.
 It shows the placement density in 40 um bins over the macros, filler cells
 included, so the rows read as nearly full.
