@@ -294,6 +294,8 @@ Records
   layout, from its spare cells, and its whole sign-off with ``--record``.
 * ``21-metal-drive.rst``: release 1.3 with a placement on the spares that
   knows drive, and its whole sign-off with ``--record`` (SIGNOFF PASS).
+* ``22-release.rst``: the release run of 1.3, ``make signoff`` with
+  ``--release`` from a clean clone (SIGNOFF PASS, tag ``v1.3``).
 * ``timing.rst``: timing by mode and corner, and the clock table, of run
   21's layout (release 1.3); release 1.2's (run 18) is in its tag.
 
