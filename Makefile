@@ -359,7 +359,7 @@ include tests/mutants/mutants.mk
 # hash file at once.
 CI_RTL_STEPS := ci-function ci-coverage ci-mutants ci-lock-mutants ci-xcheck ci-probe ci-reset-clear
 CI_BUILD_STEPS := ci-flow ci-eco-base
-# The routed proof by eqcheck (ci-equiv-routed) found no answer within its
+# The equivalence tool's routed proof (ci-equiv-routed) found no answer within its
 # budget on release 1.3's metal-only netlist, whose datapath keeps release
 # 1.2's synthesis while the hints come from a new one; sign-off's equiv and
 # rtl checks prove that layout, so CI leaves the step out.

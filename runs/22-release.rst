@@ -61,8 +61,9 @@ The scripts that follow it:
 The target ended with status 0. The final DEF is byte-identical to run
 21's (sha256 7cde80c2...), so the layout that run 21 signed off with
 ``--record`` is the one that this run rebuilt from committed files. The
-commit is tagged ``v1.3``. Commits after the tag change documents and run
-records only.
+commit is tagged ``v1.3``. Commits after the tag change documents, run
+records and comments, and one build rule of the slip probe, whose bench now
+depends on every make include in ``tools/`` rather than on one named file.
 
 CI in a fresh clone of commit d178bb6 (``.ci/run``, empty home folder)
 ran beside the last 27 minutes of this run and passed all 20 steps in

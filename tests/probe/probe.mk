@@ -20,7 +20,7 @@ $(PROBE_DIR)/models/%.v: $(SRAM_DIR)/verilog/%.v
 	@mkdir -p $(@D)
 	sed 's/parameter VERBOSE = 1 ;/parameter VERBOSE = 0 ;/' $< > $@
 
-$(PROBE_BENCH): $(PROBE_MODELS) $(PROBE_SOURCES) tools/poppy.mk
+$(PROBE_BENCH): $(PROBE_MODELS) $(PROBE_SOURCES) $(wildcard tools/*.mk)
 	@rm -rf $(PROBE_DIR)/obj
 	@mkdir -p $(PROBE_DIR)
 	$(call BENCH_BUILD,$(PROBE_MODELS) $(PROBE_SOURCES),$(PROBE_DIR)/obj) > $(PROBE_DIR)/build.log 2>&1 \
