@@ -6,8 +6,10 @@ create_clock -name smp -period 9.09 [get_ports smp_clk]
 # The divided clocks sit on the clock gate outputs, whose only arc is CLK to
 # GCLK, so their latency follows the smp tree and no combinational master is
 # needed. A second generated clock on these pins would stop the tree builder.
+# The symbol map's gate passes the sym edges at which the map is written, so
+# its output carries sym too.
 create_generated_clock -name sym -source [get_ports smp_clk] -edges {1 2 5} \
-  [get_pins u_clocks.u_sym_gate.u_cell/GCLK]
+  [get_pins {u_clocks.u_sym_gate.u_cell/GCLK u_clocks.u_map_gate.u_cell/GCLK}]
 create_generated_clock -name upd -source [get_ports smp_clk] -edges {1 2 9} \
   [get_pins u_clocks.u_upd_gate.u_cell/GCLK]
 

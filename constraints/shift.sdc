@@ -5,7 +5,7 @@ create_clock -name smp -period 40.0 [get_ports smp_clk]
 
 # Generated on the gate outputs as in func, so the trees are the same cells.
 create_generated_clock -name sym -source [get_ports smp_clk] -divide_by 1 \
-  [get_pins u_clocks.u_sym_gate.u_cell/GCLK]
+  [get_pins {u_clocks.u_sym_gate.u_cell/GCLK u_clocks.u_map_gate.u_cell/GCLK}]
 create_generated_clock -name upd -source [get_ports smp_clk] -divide_by 1 \
   [get_pins u_clocks.u_upd_gate.u_cell/GCLK]
 

@@ -43,6 +43,7 @@ module pcc #(
   // clocks and reset
   logic       sym_clk;
   logic       upd_clk;
+  logic       map_clk;
   logic       rst_dp;
   logic [1:0] phase;
 
@@ -139,8 +140,11 @@ module pcc #(
     .smp_clk      (smp_clk),
     .smp_rst_n    (smp_rst_n),
     .test_mode    (test_mode),
+    .scan_en      (scan_en),
+    .map_write    (map_write),
     .sym_clk      (sym_clk),
     .upd_clk      (upd_clk),
+    .map_clk      (map_clk),
     .rst_dp       (rst_dp),
     .phase        (phase),
     .symbol_phase (symbol_phase)
@@ -185,6 +189,7 @@ module pcc #(
   pcc_history u_history (
     .sym_clk      (sym_clk),
     .rst_dp       (rst_dp),
+    .scan_en      (scan_en),
     .symbol_valid (symbol_valid),
     .symbol_code  (symbol_code),
     .cfg_blank    (cfg_blank),
@@ -204,6 +209,7 @@ module pcc #(
 
   pcc_symbol_map u_symbol_map (
     .sym_clk        (sym_clk),
+    .map_clk        (map_clk),
     .rst_dp         (rst_dp),
     .read_code      (read_code),
     .read_written   (read_written),

@@ -1,12 +1,15 @@
-// Divider phase, divided clocks and datapath reset.
+// Divider phase, divided clocks, map write clock and datapath reset.
 // The phase counter runs through reset so that the divided clocks keep their
 // edges, and it loads 0 at the edge that first samples smp_rst_n high.
 module pcc_clocks (
   input  logic       smp_clk,
   input  logic       smp_rst_n,
   input  logic       test_mode,
+  input  logic       scan_en,
+  input  logic       map_write,
   output logic       sym_clk,
   output logic       upd_clk,
+  output logic       map_clk,
   output logic       rst_dp,
   output logic [1:0] phase,
   output logic       symbol_phase
@@ -56,6 +59,20 @@ module pcc_clocks (
     .enable      (upd_enable),
     .test_enable (test_mode),
     .gated_clk   (upd_clk)
+  );
+
+  // The symbol map's clock is sym gated by the map write strobe. It is cut
+  // from smp beside the sym gate rather than behind it, so the map's 4,096
+  // flops sit no deeper in the clock tree than the other sym registers.
+  logic map_enable;
+
+  assign map_enable = map_write & (phase[0] | test_mode);
+
+  pcc_clock_gate u_map_gate (
+    .clk         (smp_clk),
+    .enable      (map_enable),
+    .test_enable (scan_en),
+    .gated_clk   (map_clk)
   );
 
 endmodule

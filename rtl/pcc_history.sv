@@ -6,6 +6,7 @@
 module pcc_history (
   input  logic        sym_clk,
   input  logic        rst_dp,
+  input  logic        scan_en,
   input  logic        symbol_valid,
   input  logic [7:0]  symbol_code,
   input  logic [7:0]  cfg_blank,
@@ -176,6 +177,7 @@ module pcc_history (
 
     pcc_history_ram u_ram (
       .clk           (sym_clk),
+      .test_enable   (scan_en),
       .write_enable  (write_enable),
       .write_address (write_pointer[12:3]),
       .write_data    (write_code),

@@ -1,6 +1,7 @@
 // Symbol map: 256 I/Q entries in flops with two lookups and the register bank's port
 module pcc_symbol_map (
   input  logic        sym_clk,
+  input  logic        map_clk,
   input  logic        rst_dp,
   input  logic [7:0]  read_code [2],
   input  logic [1:0]  read_written,
@@ -18,9 +19,11 @@ module pcc_symbol_map (
 );
 
   // The entries have no reset, so the map keeps its contents through both resets.
+  // map_clk is sym gated by map_write, so the entry flops see no clock edge
+  // while the canceller runs.
   logic [15:0] entry [256];
 
-  always_ff @(posedge sym_clk) begin
+  always_ff @(posedge map_clk) begin
     if (map_write) begin
       entry[map_address] <= map_write_data;
     end
