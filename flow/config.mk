@@ -73,9 +73,8 @@ export CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 \
   sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 export CTS_ROOT_BUFFER := sky130_fd_sc_hd__clkbuf_16
 export CTS_HUB_BUFFER := sky130_fd_sc_hd__clkbuf_16
-export CTS_MACRO_BUFFER := sky130_fd_sc_hd__clkbuf_4
-export CTS_MACRO_DELAY_CELL := sky130_fd_sc_hd__clkdlybuf4s15_1
 export CTS_MAX_SKEW := 0.15
+export CTS_MAX_SINK_SLEW := 0.24
 export CTS_CLUSTER_SIZE := 64
 export CTS_CLUSTER_DIAMETER := 200
 export CTS_TRUNK_LAYERS := met3 met4

@@ -27,25 +27,25 @@ proc centre_of {nets skip} {
   return [list [expr {round($sum_x / $sinks)}] [expr {round($sum_y / $sinks)}] $sinks]
 }
 
-set gates {u_clocks.u_sym_gate.u_cell u_clocks.u_upd_gate.u_cell}
+set gates {u_clocks.u_sym_gate.u_cell u_clocks.u_upd_gate.u_cell u_clocks.u_map_gate.u_cell}
 set clock_port [$block findBTerm smp_clk]
 set family_nets [list [$clock_port getNet]]
 foreach name $gates {
   set gate [$block findInst $name]
   if {$gate eq "NULL"} {
-    error "no divider gate $name"
+    error "no clock gate $name"
   }
   lappend family_nets [[$gate findITerm GCLK] getNet]
 }
 
-# Divider gates to the centre of their own sinks. Placed as ordinary smp
-# sinks they sit near the clock port, so each divided tree would span the
-# die from its west end.
+# Divider and map gates to the centre of their own sinks. Placed as ordinary
+# smp sinks they sit near the clock port, so each divided tree would span
+# the die from its west end.
 foreach name $gates {
   set gate [$block findInst $name]
   lassign [centre_of [list [[$gate findITerm GCLK] getNet]] {}] x y sinks
   $gate setLocation $x $y
-  puts [format "Divider gate %s: %d sinks, at their centre (%.1f, %.1f) um" $name $sinks \
+  puts [format "Gate %s: %d sinks, at their centre (%.1f, %.1f) um" $name $sinks \
     [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
@@ -61,10 +61,12 @@ puts [format "Clock hub %s: %d sinks, at their centre (%.1f, %.1f) um" [get_full
   [expr {$hub_x / 1000.0}] [expr {$hub_y / 1000.0}]]
 detailed_placement
 
-# History SRAM clock pins, each with a buffer of its own beside the pin.
-# The builder balances these as sinks, and they are the cells that hold the
-# SRAM pins back once the tree stands (below).
-set macro_buffers {}
+# History SRAM clock pins. Each pin has a clock gate of its own, opened by
+# its port's enable, and the gate stands beside the pin in the macro
+# channel, where release 1.2 had a pin buffer. The builder balances the
+# gates with the time behind them. The gate's own delay now holds the SRAM
+# pin back, where release 1.2 swapped its pin buffer for a delay cell.
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || ![string match u_history.* [$inst getName]]} {
     continue
@@ -79,39 +81,34 @@ foreach inst [$block getInsts] {
     } elseif {[$outline xMax] - [$box xMax] < 1000} {
       set x [expr {$x + 5}]
     }
-    set buffer [insert_buffer -load_pins [get_pins "[$inst getName]/$pin"] \
-      -buffer_cell $::env(CTS_MACRO_BUFFER) -location [list $x $y] \
-      -buffer_name clock_macro -net_name clock_macro_net]
-    lappend macro_buffers [get_full_name $buffer]
+    set gate ""
+    foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+    if {$gate eq "" || ![string match *__sdlclkp_* [[$gate getMaster] getName]]} {
+      error "[$inst getName]/$pin is not driven by its port's clock gate"
+    }
+    $gate setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+    lappend macro_gates [$gate getName]
   }
 }
-puts "History SRAM clock pins with a buffer of their own: [llength $macro_buffers]"
+puts "History SRAM clock pins with their gates beside them: [llength $macro_gates]"
 detailed_placement
 
 # The builder moves the cells that it did not make, which took the sym gate
-# 420 um off its sinks, so the hub, the gates and the SRAM pin buffers stay
-# as placed.
-set_dont_touch [concat [list [get_full_name $hub]] $gates $macro_buffers]
+# 420 um off its sinks, so the hub and the gates stay as placed.
+set_dont_touch [concat [list [get_full_name $hub]] $gates $macro_gates]
 
 # One tree from smp_clk serves smp and, behind the divider gates, sym and
 # upd, so skew is held across all three. ring has its own tree. The
 # builder spends no skew on purpose, so the crossing registers of the three
-# clocks stay within the spread target; only the SRAM pins are set late
-# below.
+# clocks stay within the spread target.
 clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
-  -max_skew $::env(CTS_MAX_SKEW) -may_skew 0 \
+  -max_skew $::env(CTS_MAX_SKEW) -may_skew 0 -max_sink_slew $::env(CTS_MAX_SINK_SLEW) \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
-
-# SRAM pins late on purpose. From the placement estimate to the extracted
-# layout their branches lost 0.40 to 0.51 ns at ss and the flop branches
-# 0.22 ns, so the pin buffers become delay buffers once the tree is
-# balanced. That adds about 0.17 ns at ss to each history SRAM pin.
-unset_dont_touch $macro_buffers
-foreach buffer $macro_buffers {
-  replace_cell $buffer $::env(CTS_MACRO_DELAY_CELL)
-}
-set_dont_touch $macro_buffers
 
 # Trunk nets (those the tree builder gave a spaced rule) take double width
 # and spacing on met3 and met4, for less resistance and coupling on the

@@ -74,7 +74,11 @@ dict for {leaf pins} $leaves {
   set held [$leaf_inst isDoNotTouch]
   $leaf_inst setDoNotTouch 0
   set box [$leaf_inst getBBox]
-  set buffer [insert_buffer -load_pins [get_pins -of_objects [get_cells $leaf] -filter "direction == input"] \
+  set inputs [get_pins -quiet $leaf/CLK]
+  if {[llength $inputs] == 0} {
+    set inputs [get_pins -of_objects [get_cells $leaf] -filter "direction == input"]
+  }
+  set buffer [insert_buffer -load_pins $inputs \
     -buffer_cell [lindex $::env(CLOCK_TRIM_CELLS) 0] \
     -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] \
     -buffer_name clock_trim -net_name clock_trim_net]

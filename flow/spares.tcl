@@ -16,6 +16,8 @@ set spare_mix {
   inv2   sky130_fd_sc_hd__inv_2
   inv8   sky130_fd_sc_hd__inv_8
   buf2   sky130_fd_sc_hd__buf_2
+  buf4a  sky130_fd_sc_hd__buf_4
+  buf4b  sky130_fd_sc_hd__buf_4
   buf8   sky130_fd_sc_hd__buf_8
   mux2   sky130_fd_sc_hd__mux2_1
   xor2   sky130_fd_sc_hd__xor2_1
@@ -37,7 +39,34 @@ set spare_margin 15.0
 set spare_datapath {u_filter u_tap_update u_interp u_timing_loop}
 set spare_dense 100
 
-foreach {kind name} $spare_mix {
+# Ring cluster, by name suffix and tree. Release 1.3 found no spare flop on
+# the ring tree near the register bank's STATUS logic, where a lock flag
+# needs two ring_clk stages before it can be read back.
+set ring_mix {
+  sdff_ring0 sky130_fd_sc_hd__sdfxtp_1 ring
+  sdff_ring1 sky130_fd_sc_hd__sdfxtp_1 ring
+  sdff_ring2 sky130_fd_sc_hd__sdfxtp_1 ring
+  sdff_ring3 sky130_fd_sc_hd__sdfxtp_1 ring
+  sdff_smp   sky130_fd_sc_hd__sdfxtp_1 smp
+  sdff_sym   sky130_fd_sc_hd__sdfxtp_1 sym
+  sdff_upd   sky130_fd_sc_hd__sdfxtp_1 upd
+  mux2a      sky130_fd_sc_hd__mux2_1   -
+  mux2b      sky130_fd_sc_hd__mux2_1   -
+  and2a      sky130_fd_sc_hd__and2_1   -
+  and2b      sky130_fd_sc_hd__and2_1   -
+  or2a       sky130_fd_sc_hd__or2_1    -
+  or2b       sky130_fd_sc_hd__or2_1    -
+  buf4a      sky130_fd_sc_hd__buf_4    -
+  buf4b      sky130_fd_sc_hd__buf_4    -
+  tie        sky130_fd_sc_hd__conb_1   -
+}
+set ring_registers {u_ring.u_status_sync.* u_ring.response_data*}
+
+set masters [dict values $spare_mix]
+foreach {suffix name tree} $ring_mix {
+  lappend masters $name
+}
+foreach name [lsort -unique $masters] {
   if {[$db findMaster $name] eq "NULL"} {
     error "spare master $name is not in the library"
   }
@@ -262,19 +291,41 @@ proc spare_source {iterm} {
 # each needed a leaf of their own, which took the tree two levels deeper.
 # The ring leaves are timed at 50 ns and are too late for an smp flop, and
 # loading the port's own net slows the whole tree.
-set clock_net [[$block findBTerm smp_clk] getNet]
-set family [list $clock_net]
-foreach gate {u_clocks.u_sym_gate.u_cell u_clocks.u_upd_gate.u_cell} {
-  lappend family [[[$block findInst $gate] findITerm GCLK] getNet]
+#
+# The trees are the root nets alone. The symbol map's flops, behind their
+# own gate, are left out, because that branch is off in normal operation
+# and a spare on it could not be used.
+set trees [dict create smp [[$block findBTerm smp_clk] getNet] ring [[$block findBTerm ring_clk] getNet]]
+foreach {tree gate} {sym u_clocks.u_sym_gate.u_cell upd u_clocks.u_upd_gate.u_cell} {
+  dict set trees $tree [[[$block findInst $gate] findITerm GCLK] getNet]
 }
+set family [lmap tree {smp sym upd} {dict get $trees $tree}]
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[regexp {__s(e)?df} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]
-      && [[$inst findITerm CLK] getNet] in $family} {
+      && [[$inst findITerm CLK] getNet] in [dict values $trees]} {
     set box [$inst getBBox]
     lappend scan_flops [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
       [[$inst findITerm SCE] getNet] [[$inst findITerm CLK] getNet]
   }
+}
+
+# clock and enable nets of the nearest flop on one of the given trees
+proc spare_leaf {x y nets} {
+  global scan_flops
+  set leaf {}
+  set best Inf
+  foreach {fx fy enable clock} $scan_flops {
+    set d2 [expr {($fx - $x) ** 2 + ($fy - $y) ** 2}]
+    if {$d2 < $best && $clock in $nets} {
+      set best $d2
+      set leaf [list $clock $enable]
+    }
+  }
+  if {$leaf eq ""} {
+    error "no scan flop on [join [lmap net $nets {$net getName}] {, }] for the spares at ($x, $y)"
+  }
+  return $leaf
 }
 
 # cells, wired and held
@@ -287,30 +338,19 @@ foreach row [$block getRows] {
   break
 }
 set spare_expected [dict create]
-set index 0
-foreach cluster $clusters {
-  lassign $cluster x y kind
-  set prefix "spare_c${index}"
+
+# One cluster at (x, y) from a list of suffix, master, clock net and enable
+# net (the nets for flops only), tied to its own tie cell.
+proc spare_cluster {prefix x y mix} {
+  global block db dbu core_lx core_ly site_width row_height spare_expected
   set low [odb::dbNet_create $block "${prefix}_lo"]
   set high [odb::dbNet_create $block "${prefix}_hi"]
   set tie [odb::dbInst_create $block [$db findMaster $::env(TIE_CELL)] "${prefix}_tie"]
   [$tie findITerm LO] connect $low
   [$tie findITerm HI] connect $high
 
-  set enable ""
-  set clock ""
-  set best Inf
-  foreach {fx fy net tree} $scan_flops {
-    set d2 [expr {($fx - $x) ** 2 + ($fy - $y) ** 2}]
-    if {$d2 < $best} {
-      set best $d2
-      set enable $net
-      set clock $tree
-    }
-  }
-
   set cells {}
-  foreach {suffix name} $spare_mix {
+  foreach {suffix name clock enable} $mix {
     if {$suffix eq "tie"} {
       lappend cells $tie
       continue
@@ -368,10 +408,79 @@ foreach cluster $clusters {
     }
     set line_y [expr {$line_y + $row_height}]
   }
+
   foreach inst $cells {
     dict incr spare_expected [[$inst getMaster] getName]
   }
+}
+
+# grid clusters, every flop on the leaf of the nearest family flop
+set index 0
+foreach cluster $clusters {
+  lassign $cluster x y kind
+  lassign [spare_leaf $x $y $family] clock enable
+  set mix {}
+  foreach {suffix name} $spare_mix {
+    lappend mix $suffix $name $clock $enable
+  }
+  spare_cluster "spare_c${index}" $x $y $mix
   incr index
+}
+
+# The ring cluster stands at the mean of the registers of the ring node's
+# STATUS read: its status synchronizer and the response word. Each flop
+# takes the leaf of the nearest flop on its own tree.
+set ring_x 0.0
+set ring_y 0.0
+set ring_count 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {__s(e)?df} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pattern $ring_registers {
+    if {[string match $pattern $name]} {
+      set box [$inst getBBox]
+      set ring_x [expr {$ring_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set ring_y [expr {$ring_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      incr ring_count
+      break
+    }
+  }
+}
+if {$ring_count == 0} {
+  error "no register of the ring node's STATUS read ([join $ring_registers {, }])"
+}
+set ring_x [expr {$ring_x / $ring_count}]
+set ring_y [expr {$ring_y / $ring_count}]
+set ring_centre [list $ring_x $ring_y]
+set ring_moved 0.0
+if {![spare_free $ring_x $ring_y $spare_margin]} {
+  set nearest [spare_nearest $ring_x $ring_y $spare_margin]
+  if {$nearest eq ""} {
+    error [format "no free point near the ring node's STATUS read at (%.1f, %.1f)" $ring_x $ring_y]
+  }
+  lassign $nearest ring_x ring_y ring_moved
+}
+set ring_prefix "spare_c${index}"
+set ring_cells {}
+set mix {}
+foreach {suffix name tree} $ring_mix {
+  set leaf {{} {}}
+  if {$tree ne "-"} {
+    set leaf [spare_leaf $ring_x $ring_y [list [dict get $trees $tree]]]
+  }
+  lappend mix $suffix $name {*}$leaf
+  lappend ring_cells $suffix $name $tree {*}$leaf
+}
+spare_cluster $ring_prefix $ring_x $ring_y $mix
+puts [format "Ring spares %s at (%.1f, %.1f), %.1f um from the mean of %d registers of the STATUS read (%s)" \
+  $ring_prefix $ring_x $ring_y $ring_moved $ring_count [join $ring_registers {, }]]
+foreach {suffix name tree clock enable} $ring_cells {
+  if {$tree ne "-"} {
+    puts [format "Ring spare %-24s %-26s tree %-4s clock %s, enable %s" "${ring_prefix}_$suffix" $name $tree \
+      [$clock getName] [$enable getName]]
+  }
 }
 
 # Every spare flop's enable must come from scan_en through buffers and an
@@ -423,24 +532,41 @@ proc spare_census {step} {
   }
 }
 
+# spare flops by tree
+set tree_names [dict create]
+dict for {tree net} $trees {
+  dict set tree_names [$net getName] $tree
+}
+set tree_flops [dict create smp 0 sym 0 upd 0 ring 0]
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [regexp {__s(e)?df} [[$inst getMaster] getName]]} {
+    dict incr tree_flops [dict get $tree_names [[[$inst findITerm CLK] getNet] getName]]
+  }
+}
+set tree_counts [join [lmap {tree count} $tree_flops {list $tree $count}] {, }]
+puts "Spare flops by tree: $tree_counts"
+
 # report
-set spare_total [expr {[llength $clusters] * [llength $spare_mix] / 2}]
+set spare_total [tcl::mathop::+ {*}[dict values $spare_expected]]
+set grid_size [expr {[llength $spare_mix] / 2}]
+set ring_size [expr {[llength $ring_mix] / 3}]
 set file [open $::env(REPORT_DIR)/spares.rpt w]
 puts $file [format "base %d placed standard cells after global placement, without taps, fill and macros" $spare_base]
-puts $file [format "spares %d in %d clusters of %d, %.2f%% of the base" $spare_total [llength $clusters] \
-  [expr {[llength $spare_mix] / 2}] [expr {100.0 * $spare_total / $spare_base}]]
+puts $file [format "spares %d in %d clusters of %d and the ring cluster of %d, %.2f%% of the base" $spare_total \
+  [llength $clusters] $grid_size $ring_size [expr {100.0 * $spare_total / $spare_base}]]
 puts $file [format "grid pitch %.0f um, square centres added at %d or more registers of %s" \
   $spare_pitch $spare_dense [join $spare_datapath {, }]]
 puts $file [format "points dropped %d" $dropped]
-puts $file [format "reach %.1f um at (%.1f, %.1f), limit %.0f um, samples %.0f um apart" \
+puts $file [format "reach %.1f um at (%.1f, %.1f), limit %.0f um, samples %.0f um apart (grid clusters)" \
   $reach {*}$reach_at $spare_limit $spare_sample]
+puts $file "flops by tree $tree_counts"
 puts $file ""
 puts $file "count by master"
 dict for {name count} $spare_expected {
   puts $file [format "master %-28s %5d" $name $count]
 }
 puts $file ""
-puts $file "mix of each cluster (instance spare_c<N>_<suffix>)"
+puts $file "mix of each grid cluster (instance spare_c<N>_<suffix>)"
 foreach {suffix name} $spare_mix {
   puts $file [format "mix %-6s %s" $suffix $name]
 }
@@ -452,7 +578,19 @@ foreach cluster $clusters {
   puts $file [format "cluster spare_c%-3d %8.2f %8.2f  %s" $index $x $y $kind]
   incr index
 }
+puts $file ""
+puts $file [format "ring cluster at the STATUS read of the ring node, the mean of %d registers (%s) at (%.2f, %.2f) um" \
+  $ring_count [join $ring_registers {, }] {*}$ring_centre]
+puts $file [format "ring cluster %s %8.2f %8.2f  %s" $ring_prefix $ring_x $ring_y \
+  [expr {$ring_moved > 0 ? [format "moved %.1f um" $ring_moved] : "centre"}]]
+foreach {suffix name tree clock enable} $ring_cells {
+  if {$tree eq "-"} {
+    puts $file [format "ring mix %-10s %s" $suffix $name]
+  } else {
+    puts $file [format "ring mix %-10s %-26s %-4s %s" $suffix $name $tree [$clock getName]]
+  }
+}
 close $file
-puts [format "Spares: %d cells in %d clusters, %.2f%% of %d placed standard cells; %d grid points dropped" \
+puts [format "Spares: %d cells in %d clusters and the ring cluster, %.2f%% of %d placed standard cells; %d grid points dropped" \
   $spare_total [llength $clusters] [expr {100.0 * $spare_total / $spare_base}] $spare_base $dropped]
 spare_census creation

@@ -40,7 +40,8 @@ proc center {inst} {
 
 # Scan flops by clock tree. Before the tree is built every register clock
 # pin sits on the net of its root, so that net names the tree: smp_clk,
-# ring_clk or the output of a divider gate. Spare flops are on smp_clk.
+# ring_clk or the output of a divider gate. The symbol map's gate, beside
+# the sym gate, counts to the sym tree. Spare flops are on smp_clk.
 set trees [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {__s(e)?df} [[$inst getMaster] getName]]} {
@@ -52,7 +53,7 @@ set tree_names [dict create]
 foreach {name port} {smp smp_clk ring ring_clk} {
   dict set tree_names [[[$block findBTerm $port] getNet] getName] $name
 }
-foreach {name gate} {sym u_clocks.u_sym_gate.u_cell upd u_clocks.u_upd_gate.u_cell} {
+foreach {name gate} {sym u_clocks.u_sym_gate.u_cell upd u_clocks.u_upd_gate.u_cell sym u_clocks.u_map_gate.u_cell} {
   dict set tree_names [[[[$block findInst $gate] findITerm GCLK] getNet] getName] $name
 }
 dict for {net flops} $trees {
@@ -99,7 +100,7 @@ if {[llength $line_chains] != $::env(SCAN_CHAINS)} {
 }
 set tree_flops [dict create]
 dict for {net name} $tree_names {
-  dict set tree_flops $name [expr {[dict exists $trees $net] ? [dict get $trees $net] : {}}]
+  dict lappend tree_flops $name {*}[expr {[dict exists $trees $net] ? [dict get $trees $net] : {}}]
 }
 set total 0
 foreach name $line_trees {
@@ -244,7 +245,9 @@ proc port_buffer {port_name} {
 set latch_master [$db findMaster sky130_fd_sc_hd__dlxtn_1]
 set tree_nets [dict create]
 dict for {net name} $tree_names {
-  dict set tree_nets $name [$block findNet $net]
+  if {![dict exists $tree_nets $name]} {
+    dict set tree_nets $name [$block findNet $net]
+  }
 }
 
 set chain_lines [dict create]

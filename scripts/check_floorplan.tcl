@@ -83,8 +83,8 @@ proc driver_of {net} {
 }
 
 # The clock tree of a flop or latch: smp or ring from their ports, sym and
-# upd from their divider gates.
-set gate_trees {u_clocks.u_sym_gate.u_cell sym u_clocks.u_upd_gate.u_cell upd}
+# upd from their divider gates, the symbol map's sym from its own gate.
+set gate_trees {u_clocks.u_sym_gate.u_cell sym u_clocks.u_upd_gate.u_cell upd u_clocks.u_map_gate.u_cell sym}
 proc clock_tree {inst pin_name} {
   global gate_trees
   set pin [$inst findITerm $pin_name]

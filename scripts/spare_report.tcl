@@ -156,14 +156,16 @@ set status [catch {
   set dbu [$block getDbUnitsPerMicron]
   set tie_master [setting TIE_CELL sky130_fd_sc_hd__conb_1]
   set clock_port [setting SPARE_CLOCK_PORT smp_clk]
-  set clock_sources [list "port $clock_port"]
-  foreach gate {u_clocks.u_sym_gate.u_cell u_clocks.u_upd_gate.u_cell} {
+  set ring_port [setting SPARE_RING_PORT ring_clk]
+  set tree_sources [dict create smp "port $clock_port" ring "port $ring_port"]
+  foreach {tree gate} {sym u_clocks.u_sym_gate.u_cell upd u_clocks.u_upd_gate.u_cell} {
     set cell [$block findInst $gate]
     if {$cell eq "NULL"} {
       error "no divider gate $gate"
     }
-    lappend clock_sources "$gate/GCLK [[$cell getMaster] getName]"
+    dict set tree_sources $tree "$gate/GCLK [[$cell getMaster] getName]"
   }
+  set clock_sources [lmap tree {smp sym upd} {dict get $tree_sources $tree}]
   set enable_port [setting SCAN_ENABLE_PORT scan_en]
 
   # spares that a metal-only change took
@@ -178,10 +180,14 @@ set status [catch {
     close $file
   }
 
-  # spare report of placement: mix, clusters and the reach limit
+  # spare report of placement: mix, clusters and the reach limit, and the
+  # ring cluster with its own mix and a tree for each flop (reports before
+  # release 1.4 have none)
   set mix {}
   set clusters {}
   set limit ""
+  set ring_cluster ""
+  set ring_mix {}
   set file [open $::env(SPARE_RPT)]
   while {[gets $file line] >= 0} {
     if {[regexp {^mix\s+(\S+)\s+(\S+)$} $line -> suffix master]} {
@@ -189,11 +195,17 @@ set status [catch {
     } elseif {[regexp {^cluster\s+(spare_c\d+)\s} $line -> name]} {
       lappend clusters $name
     } elseif {[regexp {^reach .* limit ([\d.]+) um} $line -> limit]} {
+    } elseif {[regexp {^ring cluster\s+(spare_c\d+)\s} $line -> ring_cluster]} {
+    } elseif {[regexp {^ring mix\s+(\S+)\s+(\S+)(?:\s+(\S+)\s+\S+)?$} $line -> suffix master tree]} {
+      lappend ring_mix $suffix $master $tree
     }
   }
   close $file
   if {[llength $mix] == 0 || [llength $clusters] == 0 || $limit eq ""} {
     error "$::env(SPARE_RPT) gives no mix, clusters or reach limit"
+  }
+  if {($ring_cluster eq "") != ([llength $ring_mix] == 0)} {
+    error "$::env(SPARE_RPT) gives a ring cluster without its mix, or a mix without the cluster"
   }
 
   # instances by cluster
@@ -201,6 +213,16 @@ set status [catch {
   foreach cluster $clusters {
     foreach {suffix master} $mix {
       dict set expected "${cluster}_$suffix" $master
+    }
+  }
+  set flop_trees [dict create]
+  foreach {suffix master tree} $ring_mix {
+    dict set expected "${ring_cluster}_$suffix" $master
+    if {$tree ne ""} {
+      if {![dict exists $tree_sources $tree]} {
+        error "$::env(SPARE_RPT) puts ${ring_cluster}_$suffix on tree $tree, which is no clock tree of pcc"
+      }
+      dict set flop_trees "${ring_cluster}_$suffix" $tree
     }
   }
   # Spare flops are free to timing repair, which may give them another
@@ -275,7 +297,13 @@ set status [catch {
         }
         continue
       }
-      if {$flop && $pin eq "CLK"} {
+      if {$flop && $pin eq "CLK" && [dict exists $flop_trees $name]} {
+        lassign [source_of $iterm] source inverted
+        set tree [dict get $flop_trees $name]
+        if {$source ne [dict get $tree_sources $tree] || $inverted} {
+          problem "$name/CLK is clocked from $source[expr {$inverted ? ", inverted" : ""}], not from the $tree tree ([dict get $tree_sources $tree])"
+        }
+      } elseif {$flop && $pin eq "CLK"} {
         lassign [source_of $iterm] source inverted
         if {$source ni $clock_sources || $inverted} {
           problem "$name/CLK is clocked from $source[expr {$inverted ? ", inverted" : ""}], not from port $clock_port or a divider gate"
@@ -304,7 +332,7 @@ set status [catch {
   }
 
   # reach: the standard-cell area, less macros and their channel
-  # blockages, against the centre of each cluster's cells
+  # blockages, against the centre of each grid cluster's cells
   set core [$block getCoreArea]
   lassign [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / double($dbu)}}] \
     core_lx core_ly core_ux core_uy
@@ -388,8 +416,9 @@ set status [catch {
     puts [format "spare_report: %5d %s" [dict get $counts $master] $master]
     incr total [dict get $counts $master]
   }
-  puts [format "spare_report: %d spare cells (%d flops, %d of them resized) in %d clusters, %d expected" \
-    $total $flops $resized [llength $clusters] [dict size $expected]]
+  puts [format "spare_report: %d spare cells (%d flops, %d of them resized) in %d clusters%s, %d expected" \
+    $total $flops $resized [llength $clusters] [expr {$ring_cluster eq "" ? "" : " and ring cluster $ring_cluster"}] \
+    [dict size $expected]]
   puts [format "spare_report: reach %.1f um at (%.1f, %.1f), limit %s um" $reach {*}$reach_at $limit]
   dict for {name _} $used {
     if {![dict exists $found $name]} {
