@@ -6,17 +6,20 @@ the signed-off layout stays as it is wherever the change does not reach.
 There are two modes. The metal-only mode connects spare cells that the base
 layers already hold, and changes the metal and via masks alone. The
 cell-adding mode copies the changed logic into the database as new cells,
-which needs new base layers. Both start from release 1.2's final layout,
-which ``eco/base.mk`` rebuilds from release 1.2's own commit (taken from
-history by its id, so a clone without tags builds it) and checks against
-``eco/base_def.sha256``.
+which needs new base layers. Both start from the release's final layout,
+which the flow of this checkout builds (``make base`` runs the flow and
+checks the DEF against ``eco/base_def.sha256``). From release 1.4 that is
+release 1.4's layout; releases 1.0 to 1.3 build from their tags.
 
 Metal-only change
 -----------------
 
-Release 1.3 is made in this mode: the lock detectors of the two loops and
-the lock bits of ``DISTANCE`` (``eco/lock``). A fix consists of three files
-in its folder (``METAL_FIX``):
+Release 1.3 was made in this mode on release 1.2's layout: the lock
+detectors of the two loops and the lock bits of ``DISTANCE``, a fix that
+release 1.4 carries in its RTL (the fix's folder, ``eco/lock``, is in tag
+``v1.3``). At the head there is no fix, and ``make metal-cases`` runs the
+check and the patch step's bad cases on the base itself. A fix consists of
+three files in its folder, which ``METAL_FIX`` names:
 
 .. list-table::
    :header-rows: 1
@@ -88,10 +91,11 @@ when the content of an input or a setting changes:
 
 No cell is added, removed, moved or resized, so timing repair after the
 route can use spare cells and wiring only. Sign-off's own ``[frozen]``
-check judges the result against release 1.2's DEF
-(``signoff/pcc.toml``). ``eco/metal_synth.py`` merges the mapped patch
-into release 1.2's synthesized netlist on that netlist's own nets, which
-is the netlist that sign-off proves the layout against.
+check judges the result against the base's DEF (release 1.3's
+``signoff/pcc.toml`` shows the ``[frozen]`` table). ``eco/metal_synth.py``
+merges the mapped patch into the base's synthesized netlist on that
+netlist's own nets, which is the netlist that sign-off proves the layout
+against.
 
 Release 1.3's stages at 8 threads (``METAL_DIR/logs/times.txt``): taps
 10 s, placement on the spares 202 s (eight searches side by side),
@@ -111,7 +115,10 @@ one ``buf_2``, one ``inv_8`` and one ``inv_2``, so it can drive about four
 nets out of itself, and the search keeps each cluster within that. Where a
 cluster has none left, a lighter gate holds the net as a relay if its load
 on the mean wire stays within 0.66 ns. The estimates rank the searches;
-sign-off's extraction judges the layout.
+sign-off's extraction judges the layout. Release 1.4's clusters add two
+``buf_4`` each (design specification, Spare cells); the placement script
+still plans with ``buf_8``, ``buf_2`` and the inverter pair only, so a next
+fix that needs the added drive must first teach it the ``buf_4``.
 
 Cell-adding change
 ------------------

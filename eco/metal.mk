@@ -1,9 +1,12 @@
-# Metal-only ECO on release 1.2's final layout: the fix is mapped onto the
+# Metal-only ECO on the release's final layout: the fix is mapped onto the
 # spare cells, they take new connections, and only the nets whose pins
-# changed are routed again
+# changed are routed again. A fix is a folder with its fix.mk, named by
+# METAL_FIX; at the head there is none, and only the checks' bad cases run.
 
-METAL_FIX ?= eco/lock
+METAL_FIX ?=
+ifneq ($(METAL_FIX),)
 include $(METAL_FIX)/fix.mk
+endif
 
 METAL_DIR ?= $(BUILD)/metal
 METAL_BASE_DEF ?= $(BASE_DEF)
@@ -63,6 +66,7 @@ $(METAL_HASH)/%.vars: FORCE
 # patch RTL onto the spare cells' kinds
 metal_map_SETTINGS := METAL_TOP METAL_RTL METAL_DEFINES SPARE_KINDS METAL_MAP_PERIOD SLOW_LIB TOOL_VERSIONS
 $(METAL_MAP_DIR)/patch.v: $(call metal_hash,$(METAL_RTL) tools/spare_map.tcl) $(METAL_HASH)/map.vars
+	@test -n "$(METAL_FIX)" || { echo "metal: no fix is given (METAL_FIX names its folder)"; exit 1; }
 	@mkdir -p $(@D)
 	$(call metal_run,METAL_MAP_DIR=$(METAL_MAP_DIR) METAL_TOP=$(METAL_TOP) METAL_RTL="$(METAL_RTL)" \
 	  METAL_DEFINES="$(METAL_DEFINES)" SPARE_KINDS="$(SPARE_KINDS)" METAL_MAP_PERIOD=$(METAL_MAP_PERIOD) \
@@ -137,6 +141,8 @@ $(METAL_TOUCHED): $(call metal_hash,$(METAL_BASE_DEF) $(METAL_ROUTED_DEF) $(META
 # a spare input left open, and on a spare pin taken off a base net that is
 # not a tie net.
 METAL_CASES := $(METAL_DIR)/cases
+METAL_CASE_DEF := $(if $(METAL_FIX),$(METAL_ROUTED_DEF),$(METAL_BASE_DEF))
+METAL_CASE_NETS := $(if $(METAL_FIX),$(METAL_NETS),$(METAL_CASES)/no_nets.txt)
 metal_case = $(METAL_CASES)/$(1).patch
 metal_refused = echo "metal patch on $(call metal_case,$(1)):"; \
   if METAL_BASE_DB=$(METAL_BASE_DB) METAL_PATCH=$(call metal_case,$(1)) METAL_NETS=$(METAL_CASES)/$(1).nets \
@@ -144,27 +150,32 @@ metal_refused = echo "metal patch on $(call metal_case,$(1)):"; \
     echo "metal patch applied $(1).patch"; exit 1; fi; \
   grep -F '$(2)' $(METAL_CASES)/$(1).log || { tail -n 5 $(METAL_CASES)/$(1).log; exit 1; }
 
-metal-cases: $(METAL_TOUCHED)
+metal-cases: $(if $(METAL_FIX),$(METAL_TOUCHED),$(METAL_BASE_OK))
 	@rm -rf $(METAL_CASES)
 	@mkdir -p $(METAL_CASES)
+	@touch $(METAL_CASES)/no_nets.txt
+	@echo "metal check on $(METAL_CASE_DEF) as it stands:"
+	@python3 -B eco/metal_check.py --base $(METAL_BASE_DEF) --routed $(METAL_CASE_DEF) --nets $(METAL_CASE_NETS) \
+	  --report $(METAL_CASES)/as_built.rpt > $(METAL_CASES)/as_built.log || { cat $(METAL_CASES)/as_built.log; exit 1; }
+	@cat $(METAL_CASES)/as_built.log
 	@awk '/^COMPONENTS / { inside = 1; print; next } \
 	  inside && !done && /^    - .* \+ PLACED \( / { $$7 += 460; done = 1; print "    " $$0; next } \
-	  { print }' $(METAL_ROUTED_DEF) > $(METAL_CASES)/moved_cell.def
+	  { print }' $(METAL_CASE_DEF) > $(METAL_CASES)/moved_cell.def
 	@echo "metal check on the routed DEF with its first placed cell moved by a site:"
 	@if python3 -B eco/metal_check.py --base $(METAL_BASE_DEF) --routed $(METAL_CASES)/moved_cell.def \
-	  --nets $(METAL_NETS) --report $(METAL_CASES)/moved_cell.rpt > $(METAL_CASES)/moved_cell.log; then \
+	  --nets $(METAL_CASE_NETS) --report $(METAL_CASES)/moved_cell.rpt > $(METAL_CASES)/moved_cell.log; then \
 	  echo "metal check passed a moved cell"; exit 1; fi
 	@cat $(METAL_CASES)/moved_cell.log
 	@grep -q '^metal check: cell .* moved$$' $(METAL_CASES)/moved_cell.log
-	@awk 'NR == FNR { changed[$$1] = 1; next } \
+	@awk 'FILENAME == ARGV[1] { changed[$$1] = 1; next } \
 	  /^NETS / { inside = 1 } /^END NETS/ { inside = 0 } \
 	  inside && /^    - / { name = $$2 } \
 	  inside && !done && !(name in changed) && /^      NEW met2 \( [0-9]+ [0-9]+ \) \( \* [0-9]+ \)$$/ { \
 	    $$4 += 460; done = 1; print "      " $$0; next } \
-	  { print }' $(METAL_NETS) $(METAL_ROUTED_DEF) > $(METAL_CASES)/moved_wire.def
+	  { print }' $(METAL_CASE_NETS) $(METAL_CASE_DEF) > $(METAL_CASES)/moved_wire.def
 	@echo "metal check on the routed DEF with a met2 wire of an unchanged net moved by a track:"
 	@if python3 -B eco/metal_check.py --base $(METAL_BASE_DEF) --routed $(METAL_CASES)/moved_wire.def \
-	  --nets $(METAL_NETS) --report $(METAL_CASES)/moved_wire.rpt > $(METAL_CASES)/moved_wire.log; then \
+	  --nets $(METAL_CASE_NETS) --report $(METAL_CASES)/moved_wire.rpt > $(METAL_CASES)/moved_wire.log; then \
 	  echo "metal check passed a moved wire"; exit 1; fi
 	@cat $(METAL_CASES)/moved_wire.log
 	@grep -q '^metal check: net .* has other wiring$$' $(METAL_CASES)/moved_wire.log
