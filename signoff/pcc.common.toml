@@ -30,7 +30,7 @@ reason = "the SRAMs' Liberty allows 0.04 ns on address and mask pins, below any 
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "scan_en"]
 stage = "layout"
-reason = "scan chains are stitched in the layout flow; scan_out is tied low and scan_en unread in the RTL"
+reason = "scan chains are stitched in the layout flow; scan_out is tied low in the RTL, where scan_en reaches only the test enables of the clock gates"
 
 # ring crossings
 [[crossing]]
