@@ -1,4 +1,4 @@
-# Layout picture of pcc with the standard cells coloured by unit
+# Layout picture of pcc with the standard cells coloured by unit and the spares by clock tree
 # Run as: QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r flow/picture_units.py
 import collections
 import os
@@ -27,6 +27,11 @@ SPARE_FILL = "#ffe600"
 USED_FILL = "#e4002b"
 MACRO_FILL = "#f2f2f2"
 INK = "#202020"
+
+# Spare markers are filled by the tree of their flops, in shades that stand
+# out from the unit colours rather than in the clock picture's colours.
+TREE_FILLS = {"smp": "#ffffff", "sym": SPARE_FILL, "upd": INK, "ring": "#00d5ff"}
+NO_TREE = "#9a9a9a"
 
 # Interfaces by the first word of a port name, as the integration notes name
 # them.
@@ -188,6 +193,97 @@ def plain(name):
     return name.replace("\\", "")
 
 
+def read_clocks(path):
+    """[(clock, [port or (instance, pin)])] in the order of the constraints."""
+    text = open(path).read().replace("\\\n", " ")
+    clocks = []
+    for line in text.splitlines():
+        words = line.split()
+        if words[:1] not in (["create_clock"], ["create_generated_clock"]) or "-name" not in words:
+            continue
+        name = words[words.index("-name") + 1]
+        kind, targets = re.findall(r"\[get_(ports|pins)\s+(\{[^}]*\}|[^\]\s]+)\s*\]", line)[-1]
+        clocks.append((name, [target if kind == "ports" else tuple(target.rsplit("/", 1))
+                              for target in targets.strip("{}").split()]))
+    if not clocks:
+        fail(f"{path} creates no clock")
+    return clocks
+
+
+def gate_name(cell):
+    """Short name of a clock gate instance (map for u_clocks.u_map_gate.u_cell)."""
+    found = re.findall(r"\bu_(\w+?)_gate\b", plain(cell))
+    return found[-1] if found else plain(cell)
+
+
+class ClockTrees:
+    """Clock nets traced from the ports and gate outputs that the constraints name.
+
+    A branch starts at one source of a clock and is named after the clock on
+    a port and after the gate on a gate output, so sym has the branches sym
+    and map.
+    """
+
+    def __init__(self, design, masters, clocks):
+        self.net_of = {}
+        for net, pins in design.nets.items():
+            for cell, pin in pins:
+                self.net_of[(plain(cell), pin)] = net
+        self.clock_of = {}
+        self.branch_of = {}
+        self.branches = []
+        self.gates = {}
+        self.passed = {}
+        self.sinks = collections.Counter()
+
+        roots = {}
+        dividers = {}
+        for name, sources in clocks:
+            for source in sources:
+                key = ("PIN", source) if isinstance(source, str) else source
+                if key not in self.net_of:
+                    fail(f"clock {name} starts on {'/'.join(key)}, which no net of the DEF connects")
+                branch = name if isinstance(source, str) else gate_name(source[0])
+                roots[self.net_of[key]] = name, branch
+                self.branches.append((name, branch, source))
+                if not isinstance(source, str):
+                    dividers[source[0]] = branch
+
+        # Buffers and inverters pass a clock on, and so does a clock gate
+        # with no clock of its own (the SRAM port gates). Every other cell
+        # ends the branch, the divider gates included, and antenna diodes
+        # are not sinks.
+        for root, (name, branch) in roots.items():
+            front = [root]
+            while front:
+                net = front.pop()
+                if net in self.clock_of:
+                    fail(f"net {net} is reached from clocks {self.clock_of[net]} and {name}")
+                self.clock_of[net] = name
+                self.branch_of[net] = branch
+                for cell, pin in design.nets[net]:
+                    if cell == "PIN":
+                        continue
+                    directions = masters[design.components[cell][0]][2]
+                    if directions.get(pin) != "INPUT":
+                        continue
+                    outputs = [other for other, direction in directions.items() if direction == "OUTPUT"]
+                    if len(directions) == 2 and len(outputs) == 1:
+                        front.append(self.net_of[(plain(cell), outputs[0])])
+                    elif plain(cell) in dividers:
+                        self.sinks[branch] += 1
+                        self.gates[dividers[plain(cell)]] = cell
+                    elif pin == "CLK" and outputs == ["GCLK"] and (plain(cell), "GCLK") in self.net_of:
+                        self.passed[cell] = name
+                        front.append(self.net_of[(plain(cell), "GCLK")])
+                    elif outputs:
+                        self.sinks[branch] += 1
+
+    def tree(self, cell, pin="CLK"):
+        """Clock that reaches a cell's clock pin, or None."""
+        return self.clock_of.get(self.net_of.get((plain(cell), pin)))
+
+
 class Picture:
     """Shapes in microns drawn by a layout view, with text in pixels over them."""
 
@@ -270,20 +366,50 @@ class Picture:
         self.painter.setBrush(pya.QBrush(pya.QColor(fill)))
         self.painter.drawRect(pya.QRectF(x, y, size, size))
 
-    def spare(self, x, y, size=4):
+    def spare(self, x, y, fill=SPARE_FILL, size=5):
         """Diamond of a spare cell cluster."""
         pen = pya.QPen(pya.QColor(INK))
         pen.setWidthF(1.2)
         self.painter.setPen(pen)
-        self.painter.setBrush(pya.QBrush(pya.QColor(SPARE_FILL)))
+        self.painter.setBrush(pya.QBrush(pya.QColor(fill)))
         self.painter.drawPolygon(pya.QPolygonF([pya.QPointF(x, y - size - 1), pya.QPointF(x + size, y),
                                                 pya.QPointF(x, y + size + 1), pya.QPointF(x - size, y)]))
+
+    def pie(self, x, y, shares, radius=7):
+        """Disc split by [(fill, count)], for a cluster whose flops are on several trees."""
+        pen = pya.QPen(pya.QColor(INK))
+        pen.setWidthF(1.2)
+        self.painter.setPen(pen)
+        frame = pya.QRectF(x - radius, y - radius, 2 * radius, 2 * radius)
+        total = sum(count for _, count in shares)
+        angle = 90 * 16
+        for fill, count in shares:
+            span = round(-360 * 16 * count / total)
+            self.painter.setBrush(pya.QBrush(pya.QColor(fill)))
+            self.painter.drawPie(frame, angle, span)
+            angle += span
+
+    def outline(self, x, y, radius=12):
+        """Open circle drawn round a marker."""
+        pen = pya.QPen(pya.QColor(INK))
+        pen.setWidthF(2)
+        self.painter.setPen(pen)
+        self.painter.setBrush(pya.QBrush())
+        self.painter.drawEllipse(pya.QPointF(x, y), radius, radius)
 
     def used(self, x, y, size=3):
         """Dot of a spare cell that a metal-only change connected."""
         self.painter.setPen(pya.QColor(INK))
         self.painter.setBrush(pya.QBrush(pya.QColor(USED_FILL)))
         self.painter.drawEllipse(pya.QPointF(x, y), size, size)
+
+    def gate(self, x, y, size=4):
+        """Square of a clock gate that passes its clock on."""
+        pen = pya.QPen(pya.QColor("#ffffff"))
+        pen.setWidthF(1.2)
+        self.painter.setPen(pen)
+        self.painter.setBrush(pya.QBrush(pya.QColor(INK)))
+        self.painter.drawRect(pya.QRectF(x - size, y - size, 2 * size, 2 * size))
 
     def marker(self, x, y, ring, radius=7):
         pen = pya.QPen(pya.QColor(ring))
@@ -439,13 +565,39 @@ def main():
     print(f"UNIT unassigned {counts[None]}")
 
     # Spare cells stand apart from the units, one marker a cluster at the
-    # centre of its cells (spare_c<N>_<kind>).
+    # centre of its cells (spare_c<N>_<kind>). The ring cluster is the one
+    # whose kinds name the ring (spare_c<N>_sdff_ring0).
     spares = [name for name in design.components if name.startswith("spare_")]
     clusters = collections.defaultdict(list)
+    ring_clusters = set()
     for name in spares:
         x1, y1, x2, y2 = design.box(name, masters)
-        clusters[re.sub(r"^(spare_c\d+)_.*", r"\1", name)].append(((x1 + x2) / 2, (y1 + y2) / 2))
+        cluster = re.sub(r"^(spare_c\d+)_.*", r"\1", name)
+        clusters[cluster].append(((x1 + x2) / 2, (y1 + y2) / 2))
+        if re.search(r"_ring\d*$", name):
+            ring_clusters.add(cluster)
     print(f"UNIT spare {len(spares)} in {len(clusters)} clusters")
+
+    # spare flops by the clock tree on their CLK pin
+    trees = ClockTrees(design, masters, read_clocks(os.environ["FUNC_SDC"]))
+    flop_trees = collections.defaultdict(collections.Counter)
+    for name in spares:
+        directions = masters[design.components[name][0]][2]
+        if "CLK" in directions and "GCLK" not in directions:
+            flop_trees[re.sub(r"^(spare_c\d+)_.*", r"\1", name)][trees.tree(name)] += 1
+    by_tree = sum(flop_trees.values(), collections.Counter())
+    tree_order = list(TREE_FILLS) + sorted(set(filter(None, by_tree)) - set(TREE_FILLS))
+    if by_tree[None]:
+        tree_order.append(None)
+    print("UNIT spare flops " + " ".join(f"{tree or 'none'} {by_tree[tree]}" for tree in tree_order))
+    ring_clusters = sorted(ring_clusters, key=lambda name: int(name[7:]))
+    for cluster in ring_clusters:
+        found = flop_trees[cluster]
+        print(f"UNIT spare ring cluster {cluster} {len(clusters[cluster])} cells, flops "
+              + " ".join(f"{tree or 'none'} {found[tree]}" for tree in tree_order if found[tree]))
+
+    def shares(found):
+        return [(TREE_FILLS.get(tree, NO_TREE), found[tree]) for tree in tree_order if found[tree]]
 
     # spares that a metal-only change connected, from its connection file
     used = set()
@@ -474,9 +626,16 @@ def main():
     for name in spares:
         picture.box(spare_layer, *design.box(name, masters))
     picture.render()
-    for centres in clusters.values():
+    for cluster, centres in clusters.items():
         px, py = picture.point(sum(x for x, _ in centres) / len(centres), sum(y for _, y in centres) / len(centres))
-        picture.spare(px, py)
+        found = flop_trees[cluster]
+        if cluster in ring_clusters or len(found) > 1:
+            picture.pie(px, py, shares(found))
+        else:
+            picture.spare(px, py, TREE_FILLS.get(next(iter(found)), NO_TREE) if found else SPARE_FILL)
+        if cluster in ring_clusters:
+            picture.outline(px, py)
+            picture.text("ring cluster", px + 16, py, valign="middle", size=13, bold=True, halo=True)
     for name in sorted(used):
         x1, y1, x2, y2 = design.box(name, masters)
         picture.used(*picture.point((x1 + x2) / 2, (y1 + y2) / 2))
@@ -501,16 +660,28 @@ def main():
         y += 19
     picture.swatch(x, y + 2, MACRO_FILL, INK)
     picture.text("SRAM macro", x + 20, y)
-    y += 19
-    picture.spare(x + 6, y + 8)
-    picture.text("spare cells", x + 20, y)
-    picture.text(f"{len(spares):,}", x + 170, y, align="right")
-    if used:
+    y += 34
+    picture.text("Spare flops by tree", x, y, size=15, bold=True)
+    y += 28
+    for tree in tree_order:
+        picture.spare(x + 6, y + 8, TREE_FILLS.get(tree, NO_TREE))
+        picture.text(f"{tree} tree" if tree else "no clock", x + 20, y)
+        picture.text(f"{by_tree[tree]:,}", x + 170, y, align="right")
         y += 19
+    for cluster in ring_clusters:
+        found = flop_trees[cluster]
+        picture.pie(x + 6, y + 8, shares(found), radius=6)
+        picture.outline(x + 6, y + 8, radius=9)
+        picture.text("ring cluster", x + 20, y)
+        picture.text(f"{len(clusters[cluster])} cells, {sum(found.values())} flops on {len(found)} trees",
+                     x + 20, y + 17, size=11, ink="#505050")
+        y += 38
+    if used:
         picture.used(x + 6, y + 8)
         picture.text("spares connected", x + 20, y)
         picture.text(f"{len(used):,}", x + 170, y, align="right")
-    y += 34
+        y += 19
+    y += 15
     picture.text("Die edges", x, y, size=15, bold=True)
     y += 26
     for edge, names in interfaces.items():
@@ -519,7 +690,7 @@ def main():
         y += 19
     y += 14
     picture.text(f"from {os.path.relpath(os.environ['PICTURE_DEF'])}\ntap and fill cells left out\n"
-                 f"one marker a spare cluster ({len(clusters)})", x, y, size=11, ink="#606060")
+                 f"one marker a spare cluster ({len(clusters)})\n{len(spares):,} spare cells", x, y, size=11, ink="#606060")
     picture.save(picture_path, "flow/picture_units.py")
     print(f"PICTURE {picture_path} in {time.time() - start:.0f} s")
 
