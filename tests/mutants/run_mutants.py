@@ -4,6 +4,7 @@
 import argparse
 import json
 import os
+import re
 import shlex
 import shutil
 import signal
@@ -19,6 +20,8 @@ from pathlib import Path
 # passing off a slow sub-second run as a hang.
 HANG_FACTOR = 3.0
 HANG_FLOOR_S = 10.0
+
+CHECKER_FAILURE = re.compile(r"[\w-]+: FAIL\b.*")
 
 
 def read_mutants(path):
@@ -63,8 +66,8 @@ def apply_edit(tree, mutant):
     return None
 
 
-def build(folder, tree, design, models, template):
-    sources = list(models) + [tree / path for path in design["files"] + design["bench"]["files"]]
+def build(folder, tree, design, models, checkers, template):
+    sources = list(models) + [tree / path for path in design["files"] + design["bench"]["files"]] + list(checkers)
     command = template.replace("{sources}", " ".join(shlex.quote(str(path)) for path in sources))
     command = command.replace("{folder}", shlex.quote(str(folder / "obj")))
     shutil.rmtree(folder / "obj", ignore_errors=True)
@@ -80,6 +83,11 @@ def judge(status, lines, limit):
     if failures:
         return failures[0]
     if status != 0:
+        # A checker bound into the design stops the run at its first failure,
+        # which says more than the last line.
+        reports = [match.group(0).strip() for match in map(CHECKER_FAILURE.search, lines) if match]
+        if reports:
+            return f"exit status {status}, {reports[0]}"
         last = next((line.strip() for line in reversed(lines) if line.strip()), "(no output)")
         return f"exit status {status}, last line: {last}"
     verdicts = [line.strip() for line in lines if line.startswith("BENCH ")]
@@ -111,6 +119,8 @@ def main():
     parser.add_argument("--source", default=".", help="project folder whose sources are copied")
     parser.add_argument("--work", required=True, help="scratch folder")
     parser.add_argument("--models", nargs="*", default=[], help="simulation models of the macros")
+    parser.add_argument("--checkers", nargs="*", default=[],
+                        help="checkers bound into the design, built beside the testbench and never mutated")
     parser.add_argument("--jobs", type=int, default=3, help="builds and runs at once")
     parser.add_argument("--only", help="comma-separated mutant names")
     args = parser.parse_args()
@@ -138,6 +148,7 @@ def main():
     width = max(len(run_name) for run_name, _ in runs)
     work = Path(args.work).resolve()
     models = [Path(model).resolve() for model in args.models]
+    checkers = [Path(checker).resolve() for checker in args.checkers]
     work.mkdir(parents=True, exist_ok=True)
 
     # every edit must apply before anything is built
@@ -156,7 +167,7 @@ def main():
     design_folder = work / "design"
     tree = design_folder / "tree"
     copy_sources(source, design, tree)
-    if not build(design_folder, tree, design, models, template):
+    if not build(design_folder, tree, design, models, checkers, template):
         print(f"the unmutated design did not build, see {design_folder / 'build.log'}")
         return 1
     print(f"design built in {time.monotonic() - started:.0f} s")
@@ -184,7 +195,7 @@ def main():
         verdict = ("not applied", "", problem)
         if not problem:
             verdict = ("not built", "", f"see {folder / 'build.log'}")
-            if build(folder, folder / "tree", design, models, template):
+            if build(folder, folder / "tree", design, models, checkers, template):
                 verdict = ("survived", "", "")
                 for run_name, plusargs in runs:
                     limit = max(HANG_FACTOR * normal[run_name], HANG_FLOOR_S)
