@@ -210,7 +210,7 @@ $(PICTURE): $(FLOW_DIR)/$(TOP).odb flow/picture.tcl
 
 # An old picture is removed first, so that a run that writes none fails.
 PICTURE_RUN := QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r
-$(PICTURE_UNITS): $(FLOW_DIR)/$(TOP).odb flow/picture_units.py $(SPARE_USED)
+$(PICTURE_UNITS): $(FLOW_DIR)/$(TOP).odb flow/picture_units.py $(FUNC_SDC) $(SPARE_USED)
 	@mkdir -p $(@D) && rm -f $@
 	$(call run,SPARE_USED=$(SPARE_USED) $(PICTURE_RUN) flow/picture_units.py,picture_units)
 	@grep '^UNIT' $(LOG_DIR)/picture_units.log
@@ -672,3 +672,37 @@ $(POWER_DIR)/split.rst: $(POWER_INPUTS) $(MACRO_LIBS) $(FUNC_SDC) scripts/power_
 	  POWER_ACTIVITY=$(SIGNOFF_DIR)/activity/activity.tcl \
 	  $(TIMING_RUN) scripts/power_split.tcl > $(@D)/power.log 2>&1 || { tail -n 20 $(@D)/power.log; exit 1; }
 	@python3 scripts/power_split.py $(@D) $(SIGNOFF_DIR) --limits signoff/pcc.limits.toml
+
+# The same split on the placed database, with the place stage's parasitic
+# estimate and sign-off's activity and SRAM views. The timer cannot read a
+# database of the router's schema, so the router's own session makes the
+# estimate and writes the placement out as DEF for the later sessions.
+# The database is named by its absolute path, so that make takes it as it
+# is and never runs the flow up to placement for it.
+POWER_PLACED_DIR := $(REPORT_DIR)/power_placed
+POWER_PLACED_INPUTS := $(abspath $(FLOW_DIR)/place.odb) $(SIGNOFF_DIR)/power/ports.sdc $(SIGNOFF_DIR)/power/macro0.lib \
+  $(SIGNOFF_DIR)/power/macro1.lib $(SIGNOFF_DIR)/activity/activity.tcl $(SIGNOFF_DIR)/power/instances.tsv \
+  $(SIGNOFF_DIR)/report.json
+
+.PHONY: power-split-placed
+power-split-placed: $(POWER_PLACED_DIR)/split.rst
+
+$(POWER_PLACED_DIR)/split.rst: $(POWER_PLACED_INPUTS) $(MACRO_LIBS) $(MACRO_LEFS) $(FUNC_SDC) scripts/power_split.tcl \
+                               scripts/power_split.py signoff/pcc.limits.toml
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "power-split-placed: placement parasitics"
+	@POWER_STEP=parasitics POWER_DIR=$(@D) POWER_ODB=$(FLOW_DIR)/place.odb POWER_LIBS="$(POWER_CELL_LIB) $(MACRO_LIBS)" \
+	  POWER_SDC=$(FUNC_SDC) POWER_SETRC=$(SETRC_FILE) POWER_SPEF=$(@D)/place.spef POWER_DEF=$(@D)/place.def \
+	  $(PNR_RUN) scripts/power_split.tcl > $(@D)/parasitics.log 2>&1 || { tail -n 20 $(@D)/parasitics.log; exit 1; }
+	@echo "power-split-placed: clock domains"
+	@POWER_STEP=domains POWER_DIR=$(@D) POWER_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" POWER_DEF=$(@D)/place.def \
+	  POWER_LIBS="$(POWER_CELL_LIB) $(MACRO_LIBS)" POWER_SDC=$(FUNC_SDC) POWER_MODE=func POWER_CORNER=$(POWER_CORNER) \
+	  $(TIMING_RUN) scripts/power_split.tcl > $(@D)/domains.log 2>&1 || { tail -n 20 $(@D)/domains.log; exit 1; }
+	@echo "power-split-placed: power"
+	@POWER_STEP=power POWER_DIR=$(@D) POWER_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)" POWER_DEF=$(@D)/place.def \
+	  POWER_LIBS="$(POWER_CELL_LIB) $(SIGNOFF_DIR)/power/macro0.lib $(SIGNOFF_DIR)/power/macro1.lib" \
+	  POWER_SPEF=$(@D)/place.spef POWER_PORTS_SDC=$(SIGNOFF_DIR)/power/ports.sdc \
+	  POWER_ACTIVITY=$(SIGNOFF_DIR)/activity/activity.tcl \
+	  $(TIMING_RUN) scripts/power_split.tcl > $(@D)/power.log 2>&1 || { tail -n 20 $(@D)/power.log; exit 1; }
+	@python3 scripts/power_split.py $(@D) $(SIGNOFF_DIR) --limits signoff/pcc.limits.toml --placed
