@@ -1,4 +1,4 @@
-# Equivalence proofs of the clock gate mutants that no testbench run can kill
+# Equivalence proofs of the clock gate mutants that only scan_en reaches
 
 GATE_PROOF_DIR ?= $(CHECKS_DIR)/gate_proofs
 GATE_PROOF_LIST := tests/mutants/gate_proofs.txt
