@@ -34,3 +34,28 @@ gate-check: $(CHECK_MODELS)
 	  echo "gate-check on the RTL with $(GATE_CHECK_CASE):"; \
 	  grep -m1 'gate-check: FAIL at' $(GATE_CHECK_DIR)/$$name/workload.log || \
 	    { echo "gate-check passed $(GATE_CHECK_CASE)"; exit 1; }
+
+# Directed test of the clock unit alone, in the simulator's four states. A
+# copy of the RTL whose map gate drops its test_mode term must fail it.
+CLOCK_UNIT_DIR ?= $(CHECKS_DIR)/clock_unit
+CLOCK_UNIT_TB := tests/gates/pcc_clocks_tb.sv
+CLOCK_UNIT_TOP := pcc_clocks_tb
+CLOCK_UNIT_RTL := rtl/pcc_clock_gate.sv rtl/pcc_clocks.sv
+CLOCK_UNIT_CASE := tests/cases/gate_map_no_test_mode.patch
+
+# run on the RTL folder $(1), log $(2)
+clock_unit_run = $(call SIM_RUN,$(CLOCK_UNIT_RTL:rtl/%=$(1)/%) $(CLOCK_UNIT_TB),$(CLOCK_UNIT_TOP),$(2),1)
+
+.PHONY: clock-unit
+clock-unit: $(CHECK_MODELS)
+	@rm -rf $(CLOCK_UNIT_DIR)
+	@mkdir -p $(CLOCK_UNIT_DIR)/case
+	@$(call clock_unit_run,$(GATE_CHECK_SRC)/rtl,$(CLOCK_UNIT_DIR)/design.log); status=$$?; \
+	  echo "clock-unit on the RTL:"; grep 'clock-unit: \|ERROR\|FATAL' $(CLOCK_UNIT_DIR)/design.log; \
+	  test $$status -eq 0 && grep -q '^clock-unit: PASS' $(CLOCK_UNIT_DIR)/design.log
+	@cp -r $(GATE_CHECK_SRC)/rtl $(CLOCK_UNIT_DIR)/case/rtl && patch -s -p1 -d $(CLOCK_UNIT_DIR)/case < $(CLOCK_UNIT_CASE)
+	@if $(call clock_unit_run,$(CLOCK_UNIT_DIR)/case/rtl,$(CLOCK_UNIT_DIR)/case.log); then \
+	  echo "clock-unit passed $(CLOCK_UNIT_CASE)"; exit 1; fi
+	@echo "clock-unit on the RTL with $(CLOCK_UNIT_CASE):"
+	@grep -m1 'clock-unit: FAIL at' $(CLOCK_UNIT_DIR)/case.log
+	@grep 'clock-unit: FAIL, ' $(CLOCK_UNIT_DIR)/case.log

@@ -22,6 +22,7 @@ HANG_FACTOR = 3.0
 HANG_FLOOR_S = 10.0
 
 CHECKER_FAILURE = re.compile(r"[\w-]+: FAIL\b.*")
+UNIT_PASS = re.compile(r"^[\w-]+: PASS\b")
 
 
 def read_mutants(path):
@@ -96,21 +97,54 @@ def judge(status, lines, limit):
     return None
 
 
+def finish(process, limit):
+    try:
+        return process.wait(timeout=limit)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGKILL)
+        process.wait()
+        return None
+
+
 def run(folder, tree, run_name, plusargs, limit):
     log_path = folder / f"run.{run_name}.log"
     start = time.monotonic()
     with open(log_path, "w") as log:
         process = subprocess.Popen([str(folder / "obj" / "bench")] + plusargs, cwd=tree, stdout=log,
                                    stderr=subprocess.STDOUT, start_new_session=True)
-        try:
-            status = process.wait(timeout=limit)
-        except subprocess.TimeoutExpired:
-            os.killpg(process.pid, signal.SIGKILL)
-            process.wait()
-            status = None
+        status = finish(process, limit)
     seconds = time.monotonic() - start
     lines = log_path.read_text(errors="replace").splitlines()
     return judge(status, lines, limit), seconds
+
+
+def judge_unit(status, lines, limit):
+    if status is None:
+        return f"no end within {limit:.0f} s"
+    reports = [match.group(0).strip() for match in map(CHECKER_FAILURE.search, lines) if match]
+    if reports:
+        return reports[0]
+    if status != 0:
+        last = next((line.strip() for line in reversed(lines) if line.strip()), "(no output)")
+        return f"exit status {status}, last line: {last}"
+    if not any(UNIT_PASS.match(line) for line in lines):
+        return "no PASS line"
+    return None
+
+
+# The unit testbench is simulated from the design's files as they stand in
+# the tree, so it needs no build of its own. The command writes its own log.
+def run_unit(folder, tree, design, unit, template, limit):
+    log_path = folder / "run.unit.log"
+    sources = [tree / path for path in design["files"]] + [unit]
+    command = template.replace("{sources}", " ".join(shlex.quote(str(path)) for path in sources))
+    command = command.replace("{log}", shlex.quote(str(log_path)))
+    start = time.monotonic()
+    process = subprocess.Popen(command, shell=True, start_new_session=True)
+    status = finish(process, limit)
+    seconds = time.monotonic() - start
+    lines = log_path.read_text(errors="replace").splitlines() if log_path.exists() else []
+    return judge_unit(status, lines, limit), seconds
 
 
 def main():
@@ -121,6 +155,7 @@ def main():
     parser.add_argument("--models", nargs="*", default=[], help="simulation models of the macros")
     parser.add_argument("--checkers", nargs="*", default=[],
                         help="checkers bound into the design, built beside the testbench and never mutated")
+    parser.add_argument("--unit", help="unit testbench, simulated on each copy before the testbench is built")
     parser.add_argument("--jobs", type=int, default=3, help="builds and runs at once")
     parser.add_argument("--only", help="comma-separated mutant names")
     args = parser.parse_args()
@@ -128,6 +163,9 @@ def main():
     template = os.environ.get("MUTANT_BUILD")
     if not template or "{sources}" not in template or "{folder}" not in template:
         sys.exit("MUTANT_BUILD must hold the testbench build command with {sources} and {folder}")
+    unit_template = os.environ.get("MUTANT_UNIT")
+    if args.unit and (not unit_template or "{sources}" not in unit_template or "{log}" not in unit_template):
+        sys.exit("MUTANT_UNIT must hold the unit testbench's command with {sources} and {log}")
 
     source = Path(args.source).resolve()
     design = json.loads((source / "design.json").read_text())
@@ -145,10 +183,11 @@ def main():
             sys.exit(f"not in {args.list}: {', '.join(sorted(unknown))}")
         mutants = [mutant for mutant in mutants if mutant["name"] in wanted]
 
-    width = max(len(run_name) for run_name, _ in runs)
+    width = max(len(run_name) for run_name, _ in runs + [("unit", [])])
     work = Path(args.work).resolve()
     models = [Path(model).resolve() for model in args.models]
     checkers = [Path(checker).resolve() for checker in args.checkers]
+    unit = Path(args.unit).resolve() if args.unit else None
     work.mkdir(parents=True, exist_ok=True)
 
     # every edit must apply before anything is built
@@ -175,8 +214,12 @@ def main():
     limit = HANG_FACTOR * design["bench"]["seconds"]
     with ThreadPoolExecutor(args.jobs) as pool:
         results = list(pool.map(lambda item: run(design_folder, tree, item[0], item[1], limit), runs))
+    names = [run_name for run_name, _ in runs]
+    if unit:
+        names.append("unit")
+        results.append(run_unit(design_folder, tree, design, unit, unit_template, limit))
     normal = {}
-    for (run_name, _), (failure, seconds) in zip(runs, results):
+    for run_name, (failure, seconds) in zip(names, results):
         normal[run_name] = seconds
         print(f"  {run_name:<{width}}  {seconds:5.1f} s  {failure or 'pass'}")
     if any(failure for failure, _ in results):
@@ -193,7 +236,13 @@ def main():
         copy_sources(source, design, folder / "tree")
         problem = apply_edit(folder / "tree", mutant)
         verdict = ("not applied", "", problem)
-        if not problem:
+        # unit testbench first, as it needs no build
+        if not problem and unit:
+            limit = max(HANG_FACTOR * normal["unit"], HANG_FLOOR_S)
+            failure, _ = run_unit(folder, folder / "tree", design, unit, unit_template, limit)
+            if failure:
+                verdict = ("killed", "unit", failure)
+        if not problem and verdict[0] != "killed":
             verdict = ("not built", "", f"see {folder / 'build.log'}")
             if build(folder, folder / "tree", design, models, checkers, template):
                 verdict = ("survived", "", "")
