@@ -7,7 +7,8 @@ then fixed as the last columns say, and the design specification carries the
 fixed behaviour. A second reading of the fixed plan found five more cases
 (rows 17 to 21), and runs of the slip checks over more seeds after release
 1.0 found two (rows 22 and 23). The release review of 1.1 found six
-more (rows 24 to 29), closed in release 1.2. A row is closed only when the test or run that covers it
+more (rows 24 to 29), closed in release 1.2. Release 1.3 added rows 30 to
+35, and release 1.4 rows 36 to 40. A row is closed only when the test or run that covers it
 exists and passes. The status column names the bench run (``test=...``)
 or check that covers each row, at commit f340b20 for the bench and, for
 rows 20, 22 and 23, on release 1.1's sources (run 14).
@@ -334,7 +335,10 @@ rows 20, 22 and 23, on release 1.1's sources (run 14).
      - bench: the model's ring words, lock bits included, against the
        design's
      - closed in release 1.3 as a deviation: the bits are not in
-       ``STATUS``
+       ``STATUS``. Release 1.4 keeps release 1.3's function, so the bits
+       stay in ``DISTANCE``; its base layers add a spare cluster with four
+       ``ring`` flops at the ``STATUS`` read (design specification, Spare
+       cells), so the move can be a later metal-only fix
    * - 32
      - A run of small errors, the first detector rule, set the flag before
        convergence (runs of up to 149 small errors while the estimate is
@@ -365,7 +369,8 @@ rows 20, 22 and 23, on release 1.1's sources (run 14).
        The change now takes 539 spares in 57 clusters, 158 buffers among
        them, and no cell of the base layers.
      - sign-off electrical group at ss, tt and ff (run 21)
-     - closed in release 1.3
+     - closed in release 1.3. Release 1.4's clusters carry two ``buf_4``
+       more each (row 40 for the placement script)
    * - 34
      - The placement's loads are estimates (0.26 fF a um of half
        perimeter; the extracted nets of the change average 0.21 to 0.23),
@@ -378,7 +383,8 @@ rows 20, 22 and 23, on release 1.1's sources (run 14).
        on these spares is judged by sign-off's extraction in the same way
        (``signoff run --only slack,electrical`` on each layout).
      - sign-off electrical group (run 21)
-     - open, as a weakness of the metal-only flow
+     - open, as a weakness of the metal-only flow; unchanged in release
+       1.4, whose base has no fix on it
    * - 35
      - Taps load base nets. In run 20 the timing loop's error bit 10 was
        tapped on an ``inv_2`` output that then carried 155 fF, and the
@@ -393,3 +399,58 @@ rows 20, 22 and 23, on release 1.1's sources (run 14).
        with +0.451 ns (release 1.2: +0.697 ns).
      - sign-off slack group (run 21), timing tables
      - closed in release 1.3
+   * - 36
+     - Release 1.3 drew 147.6 mW on the workload at tt, which the outdoor
+       unit's thermal budget cannot carry: the 4,096 map flops took every
+       ``sym`` edge (11.1 mW and 4.2 mW of leaves) though the map is
+       written only by the register bank, and every clock pin of the ten
+       SRAMs took every edge, which their Liberty charges in full (13.4 mW
+       on idle history ports).
+     - high
+     - A gate on the map's clock, enabled by the write strobe and cut from
+       ``smp`` beside the ``sym`` gate, and a gate on each history SRAM
+       clock pin, opened by the port's select (design specification,
+       Power). The function is release 1.3's, bit for bit.
+     - sign-off power check and its goal of 125.0 mW, the locked bench,
+       ``make gate-check`` and the gate mutants, the clock targets
+     - closed in release 1.4 (run 23)
+   * - 37
+     - A gate for each map entry left the 16 flops of an entry some 350
+       um apart, because the placer lays the map out by bit, and the
+       tree reached 5.3 to 5.6 ns at ss; placement regions that kept each
+       entry together sent the data and read nets across the map and
+       the trial route lost 690 to 2,180 gcell edges.
+     - high
+     - One gate for the whole map, at the centre of its flops and on the
+       hub beside the ``sym`` gate, so the map's branch is no deeper than
+       the ``sym`` tree (design specification, Clock tree).
+     - clock targets after the tree and after the ECO step at ss, tt and
+       ff; sign-off clocks group
+     - closed in release 1.4
+   * - 38
+     - A slew aim of 0.40 to 0.50 ns at ss cut the tree by two levels
+       but left 3,850 register clock pins over sign-off's 150 ps at tt
+       (174 ps at worst).
+     - medium
+     - The registers' clock pins are held to 0.24 ns at ss
+       (``-max_sink_slew``): 0.125 ns at worst at tt after the tree.
+     - sign-off clocks group (slew items)
+     - closed in release 1.4
+   * - 39
+     - The history SRAM gates save 13.4 mW only by the macros' Liberty,
+       which charges an idle edge as a read. How much a deselected edge
+       costs in the real macro is not known here.
+     - medium
+     - None: the power figures that rest on the SRAM views are marked as
+       estimates (integration notes, Power).
+     - sign-off power check (estimate)
+     - open, as an estimate
+   * - 40
+     - The spare placement of the metal-only mode (``eco/metal_assign.py``)
+       plans with ``buf_8``, ``buf_2`` and an inverter pair; it does not
+       know the two ``buf_4`` that release 1.4 adds to each cluster.
+     - low
+     - None in release 1.4, which has no fix on its base. The next fix
+       that needs the drive teaches the script the ``buf_4`` first.
+     - none yet
+     - open

@@ -37,7 +37,8 @@ Clocks and modes
    * - ``sym``
      - clock gate on ``smp``, every second pulse
      - 18.18 ns
-     - history and its macros, symbol map, tap line, products, adder trees, datapath register bank
+     - history and its macros, symbol map (through its own gate), tap line, products, adder trees,
+       datapath register bank
    * - ``upd``
      - clock gate on ``smp``, every fourth pulse
      - 36.36 ns
@@ -58,6 +59,18 @@ edge is therefore also a ``sym`` edge. Each gated clock is high for half an
 ``smp`` period. The constraints create them as generated clocks on the gate
 outputs with ``-edges {1 2 5}`` and ``-edges {1 2 9}``.
 
+From release 1.4 a third gate on ``smp_clk``, ``u_clocks.u_map_gate``,
+clocks the symbol map. It is enabled by ``map_write & (phase[0] |
+test_mode)``, so it passes exactly the ``sym`` edges at which the register
+bank writes an entry, and none while the canceller runs. Its output carries
+the generated clock ``sym`` as well, with the same edges. It hangs beside
+the ``sym`` gate rather than behind it because a gate behind the ``sym``
+gate put the map's 4,096 flops one gate and one subtree deeper than the
+other ``sym`` registers (Clock tree). Each history SRAM clock pin has a
+gate of its own behind the ``sym`` tree, opened by that port's select
+(Symbol history). All five kinds of gate are ``sdlclkp_4`` cells behind
+``pcc_clock_gate`` (Power, Clock gates).
+
 ``symbol_phase`` is ``phase[0]``, a register output. It is high in the ``smp``
 cycle that ends on a ``sym`` edge, so the modulator sees the symbol phase at
 the boundary.
@@ -65,7 +78,8 @@ the boundary.
 In mode ``shift``, ``test_mode`` is 1. It holds both divider gates open
 through their test enable, so ``sym`` and ``upd`` carry every ``smp_clk``
 pulse through the same cells as in ``func``. Every clock then runs at 40 ns
-and ``scan_en`` is 1. Both resets are held inactive while ``test_mode`` is 1.
+and ``scan_en`` is 1, which opens the map and SRAM gates through their test
+enable. Both resets are held inactive while ``test_mode`` is 1.
 
 ``smp``, ``sym`` and ``upd`` are one synchronous family. Every path among them
 is a single cycle of the capturing clock, and the design needs no multicycle
@@ -217,7 +231,9 @@ after reset writes the blank code at pointer 0. Reset sets ``wp`` to 0 and
 the distance to 64, the default ``DELAY_OFFSET``. The history is eight
 ``sky130_sram_1kbyte_1rw1r_8x1024_8`` macros behind ``pcc_history_ram``,
 interleaved by the low three pointer bits: pointer ``w`` lies in macro
-``w[2:0]`` at address ``w[12:3]``. Port 0 writes, port 1 reads.
+``w[2:0]`` at address ``w[12:3]``. Port 0 writes, port 1 reads. Each port's
+clock passes a gate opened by that port's select, so a ``sym`` edge clocks
+the one write port and the two read ports that it uses and no other.
 
 The read pointer ``rp`` names the oldest symbol that has not yet entered the
 tap line. Each ``sym`` edge reads the two entries ``rp`` and ``rp + 1``
@@ -249,6 +265,8 @@ Symbol map
 specification). Both codes read in a ``sym`` cycle are mapped in the next
 cycle, through two lookups. The map keeps its contents through both resets
 and is undefined after power-up, so the software writes every entry it uses.
+The entries are clocked by the map gate (Clocks and modes), which passes a
+``sym`` edge only with a write.
 
 The entry of ``BLANK_CODE`` must be zero I/Q, or a transmit gap is rebuilt as
 that constellation point. A constellation that uses all 256 codes therefore
@@ -1086,43 +1104,781 @@ output datapath lies between the sample and residual pins. Every used macro
 face has a 60 um channel. Signals route on met1 to met4, and met5 carries
 power.
 
+Power
+-----
+
+The block must run inside the outdoor unit's thermal budget. Release 1.3
+draws 147.63 mW on the workload at the typical corner (``tt_025C_1v80``),
+and release 1.4 brings this to 119.69 mW with two kinds of clock gate and
+no change of function. This section shows where release 1.3's power goes,
+the measures that were judged, the gates that were built, and what they
+saved.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The figures of this part come from release 1.3's sign-off run of its final
+layout (run 21, commit 89e5fb8) and from ``make power-split`` on that run's
+outputs. The split reads the same database, typical parasitics, port loads,
+SRAM views and activity as sign-off's power check, and its total equals
+sign-off's ``power_mw`` to the last digit. Its tables are ``split.rst``,
+``units.rst``, ``groups.rst``, ``clock_levels.rst``, ``logic.rst`` and
+``srams.rst`` in ``build/flow/reports/power``.
+
+The activity comes from sign-off's gate-level simulation of the final
+netlist on the bench's ``test=workload``: 341.7 us (37,592 ``smp`` cycles)
+of training and tracking, with all four CONTROL bits on. The simulation has
+no cell delays, so the power check counts no glitches. The SRAMs' power is
+their Liberty's internal power plus the figure that the limits state for
+each macro (2.5 mW for a history macro and 2.0 mW for a coefficient macro),
+so it is an estimate, as is the total.
+
+By kind the power divides as follows (``split.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - mW
+     - share
+   * - logic
+     - 52.344
+     - 35.5%
+   * - SRAMs (18.763 from Liberty, 24.000 stated)
+     - 42.763
+     - 29.0%
+   * - registers
+     - 35.512
+     - 24.1%
+   * - clock network
+     - 16.754
+     - 11.3%
+   * - other cells (ports, ties, taps, fill)
+     - 0.256
+     - 0.2%
+   * - total
+     - 147.629
+     - 100.0%
+
+By unit
+^^^^^^^
+
+In the table below each register and SRAM counts to its unit. A gate counts
+to the unit whose registers its output reaches through other logic, and to
+"shared logic" where it reaches more than one unit. A leaf of the clock tree
+is shared among the units of its clock pins by their number, and the tree
+above the leaves stands on its own row. Each entry is rounded on its own, so
+a column can differ from its total in the last digit.
+
+.. list-table:: Workload power by unit, typical corner (mW)
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - logic
+     - clock leaves
+     - SRAMs
+     - total
+     - share
+   * - ``u_history``
+     - 0.264
+     - 0.840
+     - 0.163
+     - 36.613
+     - 37.879
+     - 25.7%
+   * - ``u_filter``
+     - 7.962
+     - 27.074
+     - 2.584
+     -
+     - 37.620
+     - 25.5%
+   * - ``u_tap_update``
+     - 5.548
+     - 8.454
+     - 1.612
+     - 6.150
+     - 21.764
+     - 14.7%
+   * - ``u_symbol_map``
+     - 11.201
+     - 0.740
+     - 4.233
+     -
+     - 16.174
+     - 11.0%
+   * - ``u_interp``
+     - 3.394
+     - 6.144
+     - 0.915
+     -
+     - 10.454
+     - 7.1%
+   * - ``u_carrier_loop``
+     - 2.775
+     - 3.829
+     - 0.801
+     -
+     - 7.404
+     - 5.0%
+   * - ``u_timing_loop``
+     - 1.565
+     - 1.262
+     - 0.450
+     -
+     - 3.277
+     - 2.2%
+   * - ``u_tap_line``
+     - 1.042
+     - 0.193
+     - 0.373
+     -
+     - 1.607
+     - 1.1%
+   * - spare cells
+     - 0.723
+     - 0.272
+     - 0.287
+     -
+     - 1.283
+     - 0.9%
+   * - ``u_cancel``
+     - 0.605
+     - 0.451
+     - 0.131
+     -
+     - 1.187
+     - 0.8%
+   * - ``u_ring``
+     - 0.399
+     - 0.030
+     - 0.167
+     -
+     - 0.596
+     - 0.4%
+   * - ``u_clocks`` and scan lockup latches
+     - 0.034
+     - 0.017
+     - 0.047
+     -
+     - 0.098
+     - 0.1%
+   * - shared logic
+     -
+     - 3.037
+     -
+     -
+     - 3.037
+     - 2.1%
+   * - clock tree above the leaves
+     -
+     -
+     - 4.993
+     -
+     - 4.993
+     - 3.4%
+   * - other cells
+     -
+     -
+     -
+     -
+     - 0.256
+     - 0.2%
+   * - total
+     - 35.512
+     - 52.344
+     - 16.754
+     - 42.763
+     - 147.629
+     - 100.0%
+
+Four units draw three quarters of the power. In ``u_history`` it is the
+eight SRAMs, in ``u_filter`` the 38 complex tap multipliers, and in
+``u_symbol_map`` the 4,096 flops of the map, which are clocked at every
+``sym`` edge and hardly ever loaded.
+
+Register groups
+^^^^^^^^^^^^^^^
+
+The registers draw 35.512 mW in 10,821 flops and latches of 227 groups, and
+54 groups make 90% of it (``groups.rst``). The ten largest are these:
+
+.. list-table:: The ten register groups with the most power (``groups.rst``)
+   :header-rows: 1
+
+   * - group
+     - flops
+     - clock
+     - load rate
+     - mW
+     - share
+   * - ``u_symbol_map.entry``
+     - 4,096
+     - ``sym``
+     - 1.45e-06
+     - 11.098
+     - 31.3%
+   * - ``u_filter.product_q``
+     - 874
+     - ``sym``
+     - 0.412
+     - 2.900
+     - 8.2%
+   * - ``u_filter.product_i``
+     - 874
+     - ``sym``
+     - 0.412
+     - 2.886
+     - 8.1%
+   * - ``u_tap_update.working``
+     - 1,064
+     - ``upd``
+     - 4.80e-03
+     - 1.174
+     - 3.3%
+   * - ``u_tap_line.taps``
+     - 320
+     - ``sym``
+     - 0.308
+     - 1.035
+     - 2.9%
+   * - ``u_tap_update.g_channel.tag_weight``
+     - 144
+     - ``smp``
+     - 0.344
+     - 0.907
+     - 2.6%
+   * - ``u_filter.partial_i``
+     - 250
+     - ``sym``
+     - 0.408
+     - 0.851
+     - 2.4%
+   * - ``u_filter.partial_q``
+     - 250
+     - ``sym``
+     - 0.408
+     - 0.845
+     - 2.4%
+   * - ``u_interp.product_q``
+     - 112
+     - ``smp``
+     - 0.384
+     - 0.763
+     - 2.1%
+   * - ``u_interp.product_i``
+     - 112
+     - ``smp``
+     - 0.385
+     - 0.743
+     - 2.1%
+
+The load rate is the toggle density of a flop's Q over the edge density of
+its clock, so it counts changes per active edge. A load of an unchanged
+value is not seen, so the rate is a lower bound on the loads. The power is
+the flops' own: internal power, the switching of their outputs and leakage.
+
+The map entries stand out. They are enable flops (``sedfxtp``), so each one
+takes every ``sym`` edge and feeds its own output back through its internal
+multiplexer. In the whole workload ``u_ring.map_write`` pulses 17 times and
+the entries' outputs change 112 times in all (a load rate of 1.45e-06), yet
+the 4,096 flops draw 11.098 mW, all of it internal power. The working copies behave
+alike on a smaller scale. Their rate of 4.80e-03 changes per ``upd`` edge
+is below the 1/38 of a load per edge that the function makes (one tap per
+update), because a new rounded copy changes few bits. The products, partial
+sums and tap line change at about 0.3 to 0.4 of their edges and do real
+work at every edge.
+
+Clock network
+^^^^^^^^^^^^^
+
+The clock network draws 16.754 mW in 836 buffers, inverters and gates
+(``report.json`` gives the same ``clock_power_mw``). ``clock_levels.rst``
+counts the levels of each tree from its clock port, so the ``sym`` and
+``upd`` trees start below the ``smp`` cells that feed their gates (the
+``sym`` gate is at level 3 and the ``upd`` gate at level 5). A leaf is a
+cell that drives register or SRAM clock pins.
+
+.. list-table:: Clock network by tree (``clock_levels.rst``)
+   :header-rows: 1
+
+   * - tree
+     - cells
+     - leaves (their levels)
+     - clock pins
+     - leaves (mW)
+     - whole tree (mW)
+   * - ``smp``
+     - 146
+     - 114 (9 to 10)
+     - 2,003
+     - 3.550
+     - 5.255
+   * - ``sym``
+     - 497
+     - 383 (12 to 13)
+     - 7,130
+     - 7.541
+     - 10.019
+   * - ``upd``
+     - 151
+     - 122 (12)
+     - 1,532
+     - 0.617
+     - 1.253
+   * - ``ring``
+     - 42
+     - 12 (8)
+     - 176
+     - 0.055
+     - 0.226
+   * - all
+     - 836
+     - 631
+     - 10,841
+     - 11.763
+     - 16.754
+
+The leaves draw 70% of the clock network, as their nets carry all 10,841
+clock pins. Above them the power falls quickly with
+the level. In the ``sym`` tree, level 11 (30 cells, 1.371 mW) is the only
+inner level above 0.5 mW. The ``sym`` tree is the largest because it clocks
+the map. Its 4,096 entries hold 57% of its clock pins, and by pin count
+they take 4.195 mW of its leaves.
+
+Logic
+^^^^^
+
+The logic draws 52.344 mW, of which 33.697 mW is switching
+(``logic.rst``). The groups with the most switching are these:
+
+.. list-table:: Logic groups with the most switching (``logic.rst``)
+   :header-rows: 1
+
+   * - feeds
+     - cells
+     - switching (mW)
+     - total (mW)
+   * - ``u_filter.product_i``
+     - 21,242
+     - 6.299
+     - 10.540
+   * - ``u_filter.product_q``
+     - 20,787
+     - 6.201
+     - 10.417
+   * - ``u_filter.product_*`` (both)
+     - 3,450
+     - 1.625
+     - 1.915
+   * - ``u_interp.product_i``
+     - 2,874
+     - 1.547
+     - 2.720
+   * - ``u_interp.product_q``
+     - 2,781
+     - 1.143
+     - 2.012
+   * - ``u_filter.partial_q``
+     - 1,478
+     - 0.873
+     - 1.420
+   * - ``u_filter``, ``u_tap_line`` and ``u_tap_update``
+     - 499
+     - 0.817
+     - 0.911
+   * - ``u_tap_update.working``
+     - 2,031
+     - 0.795
+     - 0.940
+   * - ``u_filter.partial_i``
+     - 1,418
+     - 0.775
+     - 1.286
+   * - ``u_filter`` and ``u_tap_update``
+     - 1,883
+     - 0.720
+     - 0.880
+   * - ``u_tap_update.g_channel.term_i``
+     - 1,234
+     - 0.653
+     - 1.072
+   * - ``u_tap_update.g_channel.term_q``
+     - 1,235
+     - 0.634
+     - 1.061
+   * - ``u_symbol_map.mapped_symbol``
+     - 8,059
+     - 0.570
+     - 0.738
+   * - ``u_filter.tree_i``
+     - 502
+     - 0.425
+     - 0.591
+   * - ``u_filter.tree_q``
+     - 529
+     - 0.401
+     - 0.567
+
+The tap multipliers of ``u_filter`` alone draw 22.872 mW in 45,479 cells.
+Every product is summed at every ``sym`` edge, so none of that work can be
+dropped. Because the power check counts no glitches, the switching of these
+deep multipliers is a lower bound, and the real share of the filter is
+likely larger.
+
+Two results are computed and then not used. The weighted terms of the
+gradient (``term_i`` and ``term_q`` in ``pcc_tap_update.sv``) are formed in
+every ``smp`` cycle, but the sum takes them only while ``term_active`` is
+high, which is 49.9% of the cycles in each channel (duty of
+``g_channel[0].term_active`` in the activity). The cells that feed only the
+terms draw 2.443 mW. The map's second lookup (``mapped_symbol[1]``) is
+loaded at every ``sym`` edge, but the tap line takes it only on an advance
+slip, and the workload has none (``u_history.issue_shift[1]`` never
+toggles). The 3,998 cells that feed only that lookup draw 0.381 mW.
+
+SRAMs
+^^^^^
+
+.. list-table:: SRAM clock pins and accesses (``srams.rst``)
+   :header-rows: 1
+
+   * - macros
+     - clock edges (MHz)
+     - writes, csb0 low (MHz)
+     - reads, csb1 low (MHz)
+     - Liberty internal (mW)
+   * - history, each of 8
+     - 55.004
+     - 6.869 to 6.874 (12.5%)
+     - 13.737 to 13.768 (25.0%)
+     - 2.066
+   * - coefficient, each of 2
+     - 27.500
+     - 26.745 (97.3%)
+     - 26.630 (96.8%)
+     - 1.055
+
+Both ports of each macro are clocked at every edge of its clock. The
+history macros are selected exactly as the function needs: every ``sym``
+edge writes one macro and reads two of the eight (``pcc_history.sv``). The
+second read (entry rp + 1) is used only on an advance slip, but it must be
+issued at the edge where the slip request is taken, so it cannot wait for
+the decision. The coefficient macros are selected on nearly every ``upd``
+edge, as the update needs a read and a write of each macro per edge while
+LMS runs (``pcc_tap_update.sv``). The 2.7% and 3.2% of edges without a
+select were not traced to their cause.
+
+The macros' Liberty charges the same internal energy on every clock edge
+whether or not the port is selected: 9.389 pJ a transition on each clock
+pin of a history macro and 9.589 pJ on a coefficient macro. Their internal
+power is therefore clock pin power (16.526 mW for the history macros and
+2.110 mW for the coefficient macros), and 13.428 mW of the history figure
+is spent on edges where the port is idle. The stated 24.000 mW does not
+depend on the activity at all, so no measure in this design changes it.
+
+Measures
+~~~~~~~~
+
+The candidates below were judged on release 1.3's split, and ordered by
+their estimated saving over their risk. A gate is costed as an
+``sdlclkp_1``, which draws 0.0276 pJ a cycle at its clock pin with the gate
+closed and loads the tree with 3.6 fF (typical Liberty). Savings are on
+the power check's own figure, against which the 125.0 mW target is set.
+
+.. list-table:: Candidate measures (release 1.3's split)
+   :header-rows: 1
+
+   * - measure
+     - group
+     - estimated saving (mW)
+     - cost in area, timing and clock tree
+     - risk
+   * - gate the map's clock, which only a ring write needs
+     - ``u_symbol_map.entry``
+     - 15.3 for one gate: the entries' 11.098 and their 4.195 share of
+       the ``sym`` leaves, less 0.003 for the gate; 14.4 for a gate per
+       entry, which keeps 256 gates' clock pins on the tree
+     - one gate (a gate per entry would turn the 4,096 enable flops into
+       plain flops, 36,000 um2 less); a gate stage on 4,096 clock pins,
+       against 0.5 ns of room to the 4.5 ns insertion limit
+     - medium: the tree must hold the gated branch within the skew and
+       insertion targets
+   * - gate each history SRAM clock pin by its port's select
+     - ``u_history`` SRAMs
+     - 13.4: 1.033 mW a pin times the idle share of its edges (87.5% of
+       writes, 75.0% of reads), less 0.024 for 16 gates
+     - 16 gates, 300 um2; the selects come from ``sym`` registers and
+       ``rst_dp`` a full cycle ahead; each gate takes the place of the
+       pin's buffer
+     - medium: the saving exists in the macros' Liberty, which charges an
+       idle edge as a read, and what the real macro saves is not known
+       here (design review, row 39)
+   * - isolate the gradient terms while ``term_active`` is low, and load
+       the second map lookup only for an advance slip
+     - ``u_tap_update.g_channel.term_*``, ``u_symbol_map.mapped_symbol``
+     - 1.6: half of the terms' 2.443 mW of logic, and the lookup's 0.381
+     - about 84 AND gates and 8 enable flops; one gate more on the
+       multiplier paths in ``smp``
+     - low
+   * - gate each tap's working copy by the write of that tap
+     - ``u_tap_update.working``
+     - 1.5
+     - 38 gates; the copies launch ``upd`` to ``sym`` crossings, which must
+       stay within 0.3 ns of their partners behind a gate stage
+     - medium
+   * - gate the ring node's register bank by its write strobes
+     - ``u_ring``
+     - at most 0.57
+     - a few gates
+     - low to medium: the held crossing words must stay stable
+   * - gate the coefficient SRAM clock pins
+     - ``u_tap_update`` SRAMs
+     - 0.06: their ports are idle on 2.7% and 3.2% of the ``upd`` edges
+     - 4 gates and the same timing work as on the history SRAMs
+     - medium, for almost no gain
+   * - gate the loops and the LMS registers while their CONTROL bits are
+       off
+     - loops and ``u_tap_update``
+     - 0 on the workload, which runs with all four bits on
+     - a gate a unit
+     - medium: a loop's state when its bit is turned on again must be
+       defined and verified
+
+The first two together were estimated at 28.7 mW, which brings the check
+to about 118.9 mW. Without the SRAM gates the others reach only 130 mW, so
+the target rests on them. Release 1.4 takes the first two, in that order,
+and leaves the rest: together they would save about 3.7 mW more on the
+workload, with the working copies' gates closest to the crossing spread
+and the data gating in the multiplier paths.
+
+The map was first gated entry by entry, 256 gates of 16 flops each. The
+placer lays the map out by bit, because every data and read net of a flop
+is per bit and only its clock is per entry, so the 16 flops of an entry
+lay some 350 um apart and the tree builder gave each gate a subtree: the
+tree reached 5.3 to 5.6 ns at ss. Placement regions that kept each entry
+together sent the data and read nets across the map and overflowed the
+trial route. One gate for the whole map keeps the placer's layout by bit,
+and a write to one entry still loads only that entry, through the enable
+flops that release 1.3 already had (Clock tree, Levels and insertion
+delay).
+
+.. list-table:: Savings of the measures taken (mW on the power check)
+   :header-rows: 1
+
+   * - measure
+     - estimated
+     - at placement
+     - on the routed layout
+   * - one gate for the symbol map
+     - 15.29
+     - 15.28
+     - 15.28
+   * - a gate on each history SRAM clock pin
+     - 13.4
+     - 13.54
+     - 13.37
+   * - both
+     - 28.7
+     - 28.81
+     - 28.64
+
+A measure is judged on the group of cells that it changes: for the map,
+the entries' own power and their clock (in release 1.3 their share of the
+``sym`` leaves; in release 1.4 the map gate and every clock cell below
+it); for the SRAMs, the eight macros' Liberty power and the clock cells
+that serve only their pins, the gates included. The routed figures set
+release 1.4's layout (run 23) against release 1.3's (run 21), by ``make
+power-split`` on each. There is no power of release 1.3 at placement, so
+the placement column sets release 1.4's placed netlist (``make
+power-split-placed``, placement parasitics and the workload's activity)
+against release 1.3's routed groups. At placement 34,615 of the 422,710
+pins of the placed netlist, the cells that later steps replace or rename,
+have no activity of their own and take the timer's, so the placed figures
+of small groups are a rough guide only; for these two measures placement
+and the routed layout agree within 0.17 mW.
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is a ``sky130_fd_sc_hd__sdlclkp_4`` behind the
+``pcc_clock_gate`` wrapper. Its latch takes the enable while the clock is
+low, so an enable from a register of the gate's own clock family has a
+whole cycle, and sign-off times each gate's ``GATE`` and ``SCE`` pins
+against its clock like any register input (the clock gating checks of the
+cell's Liberty). The test enable opens a gate in scan shift, so the shift
+reaches every flop behind it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - clock in, out
+     - enable
+     - test enable
+     - saves on the workload
+   * - ``u_clocks.u_sym_gate``
+     - ``smp``, ``sym``
+     - ``phase[0]``
+     - ``test_mode``
+     - the divider (as in release 1.0)
+   * - ``u_clocks.u_upd_gate``
+     - ``smp``, ``upd``
+     - ``upd_enable`` (``phase`` 2, registered)
+     - ``test_mode``
+     - the divider (as in release 1.0)
+   * - ``u_clocks.u_map_gate``
+     - ``smp``, ``sym`` for the map's 4,096 flops
+     - ``map_write & (phase[0] | test_mode)``
+     - ``scan_en``
+     - 15.28 mW
+   * - ``u_history.ram[N].u_ram.u_write_gate``, 8
+     - ``sym``, the macro's ``clk0``
+     - the write select, ``!rst_dp`` and ``wp[2:0] == N``
+     - ``scan_en``
+     - with the read gates, 13.37 mW
+   * - ``u_history.ram[N].u_ram.u_read_gate``, 8
+     - ``sym``, the macro's ``clk1``
+     - the read select, ``rp[2:0] == N`` or ``rp[2:0] + 1 == N``
+     - ``scan_en``
+     - (above)
+
+The map gate's enable carries ``phase[0]`` because it is cut from ``smp``:
+it passes the ``smp`` edges that are ``sym`` edges, or every edge in test
+mode, where the divider gates pass every edge too. The gates' own power is
+small: 0.007 mW for the map gate and its subtree, which toggles only at a
+map write, and 0.041 mW for the 16 SRAM gates, on the routed layout.
+
+Release 1.4
+~~~~~~~~~~~
+
+.. list-table:: Workload power by unit, release 1.3 (run 21) and release 1.4 (run 23), mW
+   :header-rows: 1
+
+   * - unit
+     - release 1.3
+     - release 1.4
+     - change
+   * - ``u_history``
+     - 37.879
+     - 24.462
+     - -13.417
+   * - ``u_filter``
+     - 37.620
+     - 38.237
+     - +0.617
+   * - ``u_tap_update``
+     - 21.764
+     - 20.689
+     - -1.075
+   * - ``u_symbol_map``
+     - 16.174
+     - 0.956
+     - -15.218
+   * - ``u_interp``
+     - 10.454
+     - 11.172
+     - +0.718
+   * - ``u_carrier_loop``
+     - 7.404
+     - 7.879
+     - +0.475
+   * - ``u_timing_loop``
+     - 3.277
+     - 3.425
+     - +0.148
+   * - ``u_tap_line``
+     - 1.607
+     - 1.638
+     - +0.031
+   * - spare cells
+     - 1.283
+     - 1.172
+     - -0.111
+   * - ``u_cancel``
+     - 1.187
+     - 1.347
+     - +0.160
+   * - ``u_ring``
+     - 0.596
+     - 0.656
+     - +0.060
+   * - ``u_clocks`` and scan lockup latches
+     - 0.098
+     - 0.090
+     - -0.008
+   * - shared logic
+     - 3.037
+     - 3.286
+     - +0.249
+   * - clock tree above the leaves
+     - 4.993
+     - 4.294
+     - -0.699
+   * - other cells
+     - 0.256
+     - 0.389
+     - +0.133
+   * - total
+     - 147.629
+     - 119.692
+     - -27.937
+
+The two measures save 28.64 mW, and the rest of the design draws 0.70 mW
+more with the new synthesis and layout (``u_filter``, ``u_interp`` and
+``u_carrier_loop`` 1.81 mW more, ``u_tap_update`` 1.08 mW less); these
+changes were not traced further. The clock network falls from 16.75 to
+12.53 mW: the ``sym`` tree from 10.02 to 5.24 mW, as 4,096 of its 7,146
+clock pins now sit behind the map gate and its inner levels shrink too,
+while the ``smp`` tree draws 0.59 mW more (5.85 mW). The history macros'
+Liberty power falls from 16.53 to 3.10 mW, by exactly the 13.43 mW of idle
+edges, and each gated pin now shows an edge only at an access (6.87 MHz
+of writes and 13.74 MHz of reads per macro). The spare cells draw 1.17 mW
+(``units.rst``): their 280 flops 0.75 mW, nearly all of it at the clock pin
+since their data inputs are tied, their share of the clock leaves 0.41 mW,
+and the tied gates 0.01 mW. That 1.16 mW of clock power is the price of
+spare flops on every tree.
+
 Clock tree
 ----------
 
-One tree from ``smp_clk`` serves ``smp`` and, behind the two divider gates,
-``sym`` and ``upd``. The targets are an insertion delay of at most 4.5 ns on
-each of the three, a skew of at most 0.6 ns within each, and a latency
-spread of at most 0.3 ns between the launch and capture registers of every
-crossing among them, at ss, tt and ff. The spread is the tightest: every
-``sym`` register that ``smp`` logic reads (and the other way round) must sit
-within 0.3 ns of its partner, so the three trees have to be one balanced
-tree, not three trees that each meet their own skew.
+One tree from ``smp_clk`` serves ``smp`` and, behind the gates of the
+clock unit, ``sym``, ``upd`` and the symbol map's ``sym``. The targets are
+an insertion delay of at most 4.5 ns on each of the three clocks, a skew
+of at most 0.6 ns within each, and a latency spread of at most 0.3 ns
+between the launch and capture registers of every crossing among them, at
+ss, tt and ff. The spread is the tightest: every ``sym`` register that
+``smp`` logic reads (and the other way round) must sit within 0.3 ns of
+its partner, so the branches have to be one balanced tree, not trees that
+each meet their own skew. Gated branches count like any other: the map's
+flops and the SRAM pins behind their gates meet the same three targets.
 
-.. list-table:: Sinks after placement (run 18)
+.. list-table:: Sinks after placement (release 1.4)
    :header-rows: 1
 
    * - clock
      - registers and macro pins
      - where
    * - ``smp``
-     - 2,002 (51 of them spare flops)
+     - 2,021 (61 of them spare flops)
      - output datapath and loops, x below 670 um
    * - ``sym``
-     - 7,114 (132 spare flops), with both clock pins of the eight history
-       SRAMs
-     - tap slices across the die, SRAM columns at the east edge
+     - 3,050 behind the ``sym`` gate (139 spare flops) and the 16 history
+       SRAM gates; 4,096 map flops behind the map gate
+     - tap slices across the die, SRAM columns at the east edge, the map
+       around (1008, 1675) um
    * - ``upd``
-     - 1,527 (93 spare flops), with both clock pins of the two coefficient
+     - 1,533 (88 spare flops), with both clock pins of the two coefficient
        SRAMs
      - update unit and coefficient SRAMs, south-west
    * - ``ring``
-     - 175
+     - 179 (4 spare flops)
      - ring node, south-west, its own tree from ``ring_clk``
 
 Structure
 ~~~~~~~~~
 
-The clock step places four kinds of cells by rule before the tree builder
+The clock step places five kinds of cells by rule before the tree builder
 runs, and the builder makes the rest:
 
 .. list-table::
@@ -1133,15 +1889,18 @@ runs, and the builder makes the rest:
      - placed at
    * - clock hub
      - ``clkbuf_16``
-     - centre of all sinks of the three clocks, (673, 1396) um in run 18
+     - centre of all sinks of the three clocks, (708, 1380) um in release 1.4
    * - ``sym`` divider gate
-     - as synthesized
-     - centre of its own sinks, (816, 1486) um
+     - ``sdlclkp_4``
+     - centre of its own sinks, (619, 997) um
    * - ``upd`` divider gate
-     - as synthesized
-     - centre of its own sinks, (636, 844) um
-   * - SRAM pin buffers, one for each of the 16 history SRAM clock pins
-     - ``clkbuf_4`` while the tree is built, then ``clkdlybuf4s15_1``
+     - ``sdlclkp_4``
+     - centre of its own sinks, (595, 892) um
+   * - map gate
+     - ``sdlclkp_4``
+     - centre of the map's flops, (1008, 1675) um
+   * - SRAM port gates, one for each of the 16 history SRAM clock pins
+     - ``sdlclkp_4``
      - beside the pin, in the macro channel
 
 The hub is inserted on the port net, and all of these cells are marked
@@ -1150,15 +1909,18 @@ run 16 it took the ``sym`` gate 420 um off its sinks, to (1169, 1144) um,
 and fed the ``upd`` gate through a branch that ran east to x = 1,011 um
 and back. The builder then puts its root buffer at the port, runs one wire
 from it to the hub, and builds everything below the hub: the ``smp``
-branches, the two gated trees and the leaves of the SRAM pin buffers,
-which it balances as sinks with a delay of their own.
+branches and the three gated trees, with the SRAM gates as sinks whose
+own delay it counts.
 
 Below the hub the builder uses ``clkbuf_8``, ``clkbuf_16``, ``clkinv_8``
 and ``clkinv_16`` only. The stock choice also took data buffers, ``bufbuf``
 cells and low-power clock inverters, whose delays scale differently from
 ss to ff, so a tree balanced at one corner drifted at the others. The skew
-limit is 0.15 ns, with no skew spent on purpose except at the SRAM pins
-(below).
+limit is 0.15 ns, with no skew spent on purpose. The clock pins of the
+registers may see at most 0.24 ns of slew at ss (``-max_sink_slew``), and
+the builder aims at four fifths of that. Sign-off allows 150 ps at tt; at
+0.24 ns the worst clock pin reads 0.125 ns at tt after the tree, while an
+aim of 0.28 ns or more left up to 5,700 pins over 150 ps at tt.
 
 Levels and insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1166,28 +1928,37 @@ Levels and insertion delay
 A level of the tree costs about 0.4 ns at ss on placement estimates, so
 4.5 ns allows 11 levels. Release 1.1's RTL laid out anew with release
 1.0's tree design (run 16) needed 13 levels and reached 4.909 ns at ss
-after the tree, for three reasons:
+after the tree, because the port had moved, the builder had moved both
+gates, and small clusters took ten levels of two-way splits. With the hub,
+the fixed gates and clusters of up to 64 sinks within 200 um, release 1.2
+reached 4.27 ns after the tree, and spare flops hang on the tree of their
+nearest register (Spare cells) so that they need no leaves of their own.
 
-* The pin placer had put ``smp_clk`` at y = 1,767 um, against 1,020 um in
-  release 1.0. The way from the port to the ``sym`` gate grew from 1,246
-  to 1,792 um, and the gate's clock came at 1.44 ns instead of 0.96 ns.
-  The pins are now placed as release 1.1 has them (Floorplan), so the port
-  stands at y = 1,020 um, 376 um below the hub.
-* The builder moved both gates and reached the ``upd`` gate only at level
-  6 (2.16 ns, against level 4 and 1.35 ns in release 1.0). Every other
-  branch was then padded to the latest one.
-* Clusters of 40 within 120 um held 16 sinks on average, because the
-  diameter bound filled first, and the 630 leaves took ten levels of
-  two-way splits above them.
+Release 1.4 gates the map's clock, and where that gate stands decides the
+depth of the whole tree, because the builder pads every branch to the
+latest one:
 
-With the hub, the fixed gates and clusters of up to 64 sinks within 200 um,
-the tree of run 16's placement had 10 levels and reached 4.410 ns at ss.
-On run 18's placement the spare flops first hung on the ``smp`` tree, and
-their clusters over the filter and the update unit needed leaves of their
-own: that tree reached 4.70 ns at ss. With each spare flop on the tree of
-its nearest register (Spare cells) it reaches 4.27 ns, with 723 buffers
-from the builder and 610 leaves. A leaf of 64 sinks within 200 um has a
-slew of up to 0.30 ns at ss, well inside the 0.75 ns limit.
+* A gate for each entry, behind the ``sym`` gate, left the 16 flops of an
+  entry some 350 um apart, since the placer lays the map out by bit (each
+  flop's data and output nets are per bit; only the clock is per entry).
+  The builder gave each gate a subtree of its own, and the tree reached
+  5.3 to 5.6 ns at ss with 17 levels and 1,778 buffers. Tiling the map by entry
+  in placement regions kept each entry together but sent 16 data and 48
+  read-multiplexer nets across every tile: the trial route at placement
+  lost 690 to 2,180 gcell edges, against 2 in release 1.2.
+* One gate for the whole map, behind the ``sym`` gate at the map's
+  centre, put the map's flops one gate (0.5 ns at ss) and a 4,096-sink
+  subtree below a leaf of the ``sym`` tree, and every register came about
+  0.6 ns later than in release 1.2 by the same placement estimate.
+* The gate beside the ``sym`` gate, on the hub's own tree, starts the
+  map's branch at the same level as the ``sym`` gate, and the map's flops
+  end with the other ``sym`` registers (4.03 to 4.17 ns at ss once
+  routed).
+
+The history SRAM pins are the other deep branch. Their gates stand where
+release 1.2 had a pin buffer, and an ``sdlclkp_4`` driving a macro pin
+takes about 0.39 ns at ss against some 0.2 ns for the ``clkbuf_4``. After
+the tree the latest ``sym`` sink is an SRAM pin, at 4.472 ns at ss.
 
 SRAM clock pins
 ~~~~~~~~~~~~~~~
@@ -1196,14 +1967,13 @@ The SRAM clock pins are sinks of the same tree, and their two pins lie 500
 um apart on opposite faces. From the placement estimate to the extracted
 layout their branches come 0.40 to 0.51 ns earlier at ss, where the flop
 branches come 0.22 ns earlier, so a tree that is balanced on the estimate
-has the SRAM pins early once routed. In run 16 that put the spread from
-``u_clocks.rst_dp`` to ``u_history.ram[4]`` clk0 at 0.578 ns, and with the
-hub alone at 0.349 ns. Each history SRAM clock pin therefore has a buffer
-of its own beside it. The tree is balanced with ``clkbuf_4`` cells there,
-and each is then replaced by a ``clkdlybuf4s15_1``, which holds the pin
-back by about 0.17 ns at ss. After the tree the SRAM pins are then among
-the last ``sym`` arrivals (``ram[6]`` clk1 at 4.41 ns on run 16), and once
-routed among the first.
+has the SRAM pins early once routed. Release 1.2 therefore built the tree
+with a ``clkbuf_4`` beside each pin and then swapped it for a
+``clkdlybuf4s15_1``, which held the pin back by about 0.17 ns. In release
+1.4 the port's gate takes that place, and its own delay holds the pin
+back, so there is no swap. Once routed the SRAM pins sit among the other
+``sym`` arrivals (release 1.4, after the ECO step: ``sym`` from 4.024 to
+4.170 ns at ss, the SRAM pins included).
 
 Trunk wires
 ~~~~~~~~~~~
@@ -1230,16 +2000,18 @@ The ECO step on the routed database therefore trims the tree before its
 timing repair. It takes the clock arrival of every register and SRAM clock
 pin of ``smp``, ``sym`` and ``upd`` on extracted wires at the slow corner,
 and the median of all of them. Each leaf driver whose sinks arrive on
-average more than 0.12 ns ahead of the median gets a buffer on its input,
-of the cell among ``clkbuf_4``, ``clkbuf_2``, ``clkbuf_1`` and
-``clkdlybuf4s15_1`` that brings its sinks nearest the median. Only those
-nets are routed again. A trim only delays a leaf, so it cannot raise the
-insertion delay above the latest leaf that stands.
+average more than 0.12 ns ahead of the median gets a buffer on its clock
+input, of the cell among ``clkbuf_4``, ``clkbuf_2``, ``clkbuf_1`` and
+``clkdlybuf4s15_1`` that brings its sinks nearest the median. A leaf
+driver may be an SRAM gate, whose clock input alone takes the buffer. Only
+those nets are routed again. A trim only delays a leaf, so it cannot raise
+the insertion delay above the latest leaf that stands. Release 1.4's
+layout took 34 trims.
 
 Results
 ~~~~~~~
 
-.. list-table:: Clock targets of run 18 (worst of the three clocks, ns)
+.. list-table:: Clock targets of release 1.4 (worst of the three clocks, ns)
    :header-rows: 1
 
    * - stage, corner
@@ -1247,43 +2019,46 @@ Results
      - skew (0.6)
      - spread (0.3)
    * - tree, ss
-     - 4.273
-     - 0.230
-     - 0.153
+     - 4.472
+     - 0.235
+     - 0.146
    * - tree, tt
-     - 2.492
-     - 0.121
-     - 0.106
+     - 2.573
+     - 0.119
+     - 0.104
    * - tree, ff
-     - 1.737
-     - 0.082
-     - 0.063
-   * - after the ECO step, ss
-     - 4.018
-     - 0.158
-     - 0.147
-   * - after the ECO step, tt
-     - 2.233
+     - 1.792
      - 0.089
-     - 0.074
+     - 0.098
+   * - after the ECO step, ss
+     - 4.202
+     - 0.185
+     - 0.148
+   * - after the ECO step, tt
+     - 2.327
+     - 0.097
+     - 0.076
    * - after the ECO step, ff
-     - 1.504
-     - 0.067
-     - 0.039
+     - 1.555
+     - 0.079
+     - 0.054
 
-The figures come from ``scripts/clock_report.tcl``, which takes each
-register's arrival midway between its early and late values, as the port
-budgets do: after the tree on placement estimates, and after the ECO step
-on the layout extracted with each corner's RC rules. The flow stops on a
-miss at either point.
+Release 1.2 had 4.273, 0.230 and 0.153 ns after the tree at ss and 4.018,
+0.158 and 0.147 ns after the ECO step: the gates cost 0.18 ns of insertion
+once routed. The figures come from ``scripts/clock_report.tcl``, which
+takes each register's arrival midway between its early and late values,
+as the port budgets do: after the tree on placement estimates, and after
+the ECO step on the layout extracted with each corner's RC rules. The flow
+stops on a miss at either point.
 
 Spare cells
 -----------
 
 The base layers carry spare cells, so that a functional fix found after
 tape-out can be made by changing metal and via masks only. The spares are
-ordinary ``sky130_fd_sc_hd`` cells, grouped in clusters of 18 on a regular
-grid over the standard-cell area. Every spare input is tied through the
+ordinary ``sky130_fd_sc_hd`` cells, grouped in clusters of 20 on a regular
+grid over the standard-cell area, with one more cluster at the register
+bank's ``STATUS`` read. Every spare input is tied through the
 cluster's own tie cell and every output is open, except that the spare flops
 sit on the clock tree of their neighbours and in the scan chains like any
 other register.
@@ -1321,9 +2096,9 @@ Mix
    * - ``inv2``, ``inv8``
      - ``inv_2``, ``inv_8``
      - 2
-   * - ``buf2``, ``buf8``
-     - ``buf_2``, ``buf_8``
-     - 2
+   * - ``buf2``, ``buf4a``, ``buf4b``, ``buf8``
+     - ``buf_2``, ``buf_4``, ``buf_4``, ``buf_8``
+     - 4
    * - ``mux2``, ``xor2``
      - ``mux2_1``, ``xor2_1``
      - 2
@@ -1344,7 +2119,12 @@ The gates cover the small repairs that most fixes are made of: a changed
 condition (NAND, NOR, AND, OR, the AOI and OAI pair), a polarity (the
 inverters) or a select (the multiplexer), and the XOR for a compare or a
 parity. The weak inverter and buffer serve logic; the drive-8 ones serve a
-long or heavily loaded net that a fix creates. The flops are one of each
+long or heavily loaded net that a fix creates. Release 1.3's fix found the
+buffers the binding kind: a cluster could drive about four nets out of
+itself, and a lighter gate had to relay where none was left (design review,
+rows 33 and 34). From release 1.4 each cluster has two ``buf_4`` more, so
+it can drive six nets out of itself, four of them with a buffer of drive 4
+or 8. The flops are one of each
 kind that the scan swap makes in this design: the plain scan flop, the scan
 flop with data enable (4,324 of the 10,542 registers), and the scan flop
 with asynchronous reset. ``o21ai_0`` and ``and2_0``
@@ -1354,14 +2134,15 @@ Count
 ~~~~~
 
 The count is 1 to 2% of the standard cells, the usual reserve for a
-metal-only fix. The base is the 110,267 standard cells that are placed when
-the spares are made, after global placement, without the 38,978 tap cells,
-the macros and the fill (added later). The grid below gives 92 clusters, so
-the layout holds 1,656 spare cells, 1.50% of that base. The clock tree and
-repair add cells, so the share of the final layout is a little lower.
+metal-only fix. The base is the 110,467 standard cells that are placed when
+the spares are made, after global placement, without the tap cells, the
+macros and the fill (added later). The grid below gives 91 clusters of 20,
+and with the ring cluster of 16 the layout holds 1,836 spare cells, 1.66%
+of that base (release 1.4's layout). The clock tree and repair add cells,
+so the share of the final layout is a little lower.
 
-One cluster takes 190 um2, and all of them about 17,500 um2, which raises
-the utilization by 0.35 points. A fix of one control path uses a handful of gates
+One cluster takes about 215 um2, and all of them about 20,000 um2, which
+raises the utilization by 0.4 points. A fix of one control path uses a handful of gates
 and one or two flops from the one or two clusters nearest to it, so the
 spares leave room for several fixes in one revision.
 
@@ -1453,12 +2234,15 @@ leakage and adds no timing path.
 Spare flops
 ~~~~~~~~~~~
 
-Every spare flop takes the clock and the ``scan_en`` leaf of the nearest
-register of the ``smp`` family (``smp``, ``sym`` or ``upd``). Before the tree
-is built every register sits on the root net of its tree (the ``smp_clk``
-port net or a divider gate's output), so the spare joins that net and the
-tree builder puts it in a leaf with its neighbours. Of the 276 spare flops,
-51 are on ``smp``, 132 on ``sym`` and 93 on ``upd`` (current placement). A
+Every spare flop of a grid cluster takes the clock and the ``scan_en`` leaf
+of the nearest register of the ``smp`` family (``smp``, ``sym`` or
+``upd``). Before the tree is built every register sits on the root net of
+its tree (the ``smp_clk`` port net or a divider gate's output), so the
+spare joins that net and the tree builder puts it in a leaf with its
+neighbours. The symbol map's flops are not candidates: their gate is closed
+while the canceller runs, so a spare on it could not serve a fix. Of the
+280 spare flops, 58 are on ``smp``, 148 on ``sym``, 70 on ``upd`` and 4 on
+``ring`` (release 1.4's layout). A
 fix therefore finds spare flops of the clock that the logic around them
 uses. A fix that needs another clock of the family moves the flop's ``CLK``
 to a leaf net of that clock nearby, which is a metal change too.
@@ -1489,6 +2273,30 @@ family builds its reset into ``D`` with a spare gate. The ``sdfrtp_1`` is
 there for a fix that needs a register cleared at once, without a clock edge.
 Its ``RESET_B`` is held inactive by the tie high until a fix moves it onto
 the reset net.
+
+Ring cluster
+~~~~~~~~~~~~
+
+Release 1.3 put the lock flags into ``DISTANCE`` because ``STATUS`` is
+answered by the ring side from synchronized copies, and its base had no
+spare flop on the ``ring`` tree for a two-stage synchronizer (design
+review, row 31). From release 1.4 one more cluster stands at the mean
+position of the registers of the ``STATUS`` read, the status synchronizer
+(``u_ring.u_status_sync``) and the response word (``u_ring.response_data``),
+found by name when the spares are made: (772.6, 1371.1) um in release
+1.4's layout. It holds
+
+* four ``sdfxtp_1`` on the ``ring`` tree, enough for two-stage
+  synchronizers of both lock flags,
+* one ``sdfxtp_1`` each on the ``smp``, ``sym`` and ``upd`` trees, for a
+  flag that must be held or re-timed on the datapath side first,
+* two each of ``mux2_1``, ``and2_1``, ``or2_1`` and ``buf_4`` for the read
+  multiplexer and the nets to the response word, and its own tie cell.
+
+Each flop takes the leaf and the ``scan_en`` net of the nearest register of
+its own tree, so the ring flops join chain 7 with the ring node. Moving the
+flags into ``STATUS`` is then a metal-only fix: the flags' synchronizers on
+these flops, the ``STATUS`` bits through the multiplexers.
 
 A metal-only fix
 ~~~~~~~~~~~~~~~~
@@ -1522,8 +2330,9 @@ layout (DEF or database) compares it with the spare report of placement
 * a spare input that is not on its cluster's tie net, or a tie net that
   reaches any other cell or a port,
 * a gate, inverter or buffer output that drives anything,
-* a spare flop not clocked from ``smp_clk`` or a divider gate through the
-  tree, whose ``SCE``
+* a grid spare flop not clocked from ``smp_clk`` or a divider gate through
+  the tree, or a ring cluster flop not clocked from the tree that the spare
+  report names for it, whose ``SCE``
   does not come from ``scan_en`` with even polarity, or whose ``SCD`` and
   ``Q`` lead anywhere but the scan chain,
 * a largest distance over 180 um.
@@ -1537,9 +2346,10 @@ Scan chains
 Every register of pcc is a mux-D scan flop, and the spare flops are scan
 flops too. The layout flow swaps the flops for their scan twins after the
 floorplan and stitches them into eight chains by location after placement.
-``scan_en`` selects the scan input of every flop, and ``test_mode`` holds
-both divider gates open and both resets off, so in shift the ``sym`` and
-``upd`` trees carry every ``smp_clk`` pulse.
+``scan_en`` selects the scan input of every flop and opens the map and SRAM
+gates through their test enable, and ``test_mode`` holds both divider gates
+open and both resets off, so in shift the ``sym`` and ``upd`` trees and the
+map's branch carry every ``smp_clk`` pulse.
 
 Balancing
 ~~~~~~~~~
@@ -1560,9 +2370,12 @@ the tree serves. A chain runs north through the west half of its stripe and
 back south through the east half, in bands of alternating direction, so both
 ends of every stripe lie near the scan ports on the south edge.
 
-Spare flops count with the tree of their clock (Spare cells), so the
-current placement has 2,002 ``smp``, 7,114 ``sym``, 1,527 ``upd`` and 175
-``ring`` scan flops, 10,818 in all.
+Spare flops count with the tree of their clock (Spare cells), and the
+map's flops with ``sym``: their gate hangs beside the ``sym`` gate on the
+hub and the tree builder balances the two branches, so a chain that passes
+from one to the other needs no lockup latch. Release 1.4's placement has
+2,021 ``smp``, 7,130 ``sym`` (4,096 of them behind the map gate), 1,528
+``upd`` and 179 ``ring`` scan flops, 10,858 in all.
 
 .. list-table::
    :header-rows: 1
@@ -1573,19 +2386,19 @@ current placement has 2,002 ``smp``, 7,114 ``sym``, 1,527 ``upd`` and 175
      - lockup latch
    * - 0
      - ``smp``, ``upd``
-     - 1,353
+     - 1,358
      - ``scan_lockup_0_smp``
    * - 1
      - ``upd``, ``sym``
-     - 1,352
+     - 1,357
      - ``scan_lockup_1_upd``
    * - 2 to 6
      - ``sym``
-     - 1,352, 1,352, 1,353, 1,352, 1,352
+     - 1,357, 1,357, 1,358, 1,357, 1,357
      - none
    * - 7
      - ``ring``, ``smp``
-     - 1,352
+     - 1,357
      - ``scan_lockup_7_ring``
 
 Lockup latches
@@ -1635,8 +2448,9 @@ Shift cycles
 ~~~~~~~~~~~~
 
 A pattern takes as many shift cycles as its longest chain holds flops. The
-balanced chains need 1,353 cycles, against 1,746 in release 1.1, where each
-chain kept to one tree. At 25 MHz that is 54.1 us a pattern, against 69.8
+balanced chains need 1,358 cycles in release 1.4 (1,353 in release 1.2,
+whose spares held fewer flops), against 1,746 in release 1.1, where each
+chain kept to one tree. At 25 MHz that is 54.3 us a pattern, against 69.8
 us.
 
 Chain file and checks
@@ -1647,7 +2461,7 @@ The stitch writes one line for each chain: its number, its trees in order
 ``scan_in`` to ``scan_out``. A lockup latch is written ``latch:NAME``. For
 example, chain 7 begins::
 
-  7 ring,smp 1352 u_ring.ring_out_data[27]$_DFF_PP0_ ... latch:scan_lockup_7_ring ...
+  7 ring,smp 1357 u_ring.ring_out_data[27]$_DFF_PP0_ ... latch:scan_lockup_7_ring ...
 
 The floorplan check traces every chain from ``scan_out`` back to ``scan_in``
 in the DEF. It requires that a chain change tree only through a ``dlxtn``

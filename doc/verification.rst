@@ -842,3 +842,96 @@ the script must exit 1, and the target fails otherwise.
 
 ``MUTANT_SRC`` names another copy of the sources, and ``MUTANT_JOBS``
 changes the number of builds and runs at once.
+
+Clock gate checks
+-----------------
+
+Release 1.4 gates the symbol map's clock and each history SRAM clock pin
+(design specification, Power). The function is release 1.3's, and the
+locked testbench passes unchanged, but a gate that opens too often changes
+only the power, and one that opens too late or in the wrong mode may never
+reach an output that the bench compares. Two checks and a set of targeted
+mutants cover the gates.
+
+``make gate-check`` builds the testbench with a checker
+(``tests/gates/pcc_gate_check.sv``) bound into ``pcc``, and runs
+``workload``, ``ring``, ``resets`` and ``scan``. The checker is written from
+the specification of the gates, not from their RTL. At every ``sym`` edge
+with ``scan_en`` low it asserts that
+
+* the map clock pulses exactly once when ``map_write`` was high, and never
+  otherwise,
+* each history macro's ``clk0`` and ``clk1`` pulse exactly when that port's
+  chip select is active,
+* exactly one write port is clocked per edge outside a datapath reset (at
+  most one during it), and exactly two read ports in neighbouring banks.
+
+With ``test_mode`` high the ``sym`` clock runs at the ``smp`` rate, and the
+checker applies the same rules at every ``smp`` edge. It fails if no edge
+was checked. On the RTL the four runs check 27,346 ``sym`` edges (4,485 in
+test mode) and 157 map writes, none of them in test mode. A copy of the RTL
+whose read gates stay open (``tests/cases/gate_history_read_open.patch``)
+must fail it, and does at the first edge.
+
+The bench never writes the map in test mode and never drives ``scan_en``
+high, so ``make clock-unit`` runs a directed testbench of ``pcc_clocks``
+alone (``tests/gates/pcc_clocks_tb.sv``), again from the specification. It
+counts the ``sym``, ``upd`` and map clock pulses of every ``smp`` cycle in
+function mode (``sym`` at every second edge, ``upd`` at every fourth, the
+map clock only at ``sym`` edges with ``map_write``), in test mode (every
+edge, and the map clock at every edge with ``map_write``) and in shift
+(every gate at every edge): 110 edges in all. A copy whose map gate drops
+its ``test_mode`` term (``tests/cases/gate_map_no_test_mode.patch``) must
+fail it.
+
+The sign-off's mutant draw rarely lands on a gate enable, so ``make
+gate-mutants`` runs eleven targeted mutants (``tests/mutants/gate_mutants.txt``)
+with the lock detectors' script (Lock detector mutants): each copy goes
+through the clock unit's testbench first, then through the bench with the
+gate checker bound in. All eleven are killed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - change
+     - killed by
+   * - ``map_gate_open``
+     - map gate always enabled
+     - clock unit test
+   * - ``map_gate_every_smp``
+     - map enable without the phase term
+     - clock unit test
+   * - ``map_gate_no_test_mode``
+     - map enable without the ``test_mode`` term
+     - clock unit test
+   * - ``map_test_enable_1``
+     - map gate's test enable tied high
+     - clock unit test
+   * - ``map_address_low_7``, ``map_address_plus_1``
+     - a write decodes the wrong entry
+     - bench (``workload``, residual)
+   * - ``history_write_gate_open``, ``history_read_gate_open``
+     - an SRAM port clocked at every edge
+     - gate checker (``workload``)
+   * - ``history_read_first_bank``
+     - the read select of the second bank dropped
+     - gate checker (``workload``)
+   * - ``history_gates_swapped``
+     - write and read gates swapped
+     - gate checker (``workload``)
+   * - ``history_test_enable_1``
+     - SRAM gates' test enable tied high
+     - gate checker (``workload``)
+
+Two mutants change the design only with ``scan_en`` high, which sign-off
+holds at 0 in its equivalence and rtl checks: the map gate's and the SRAM
+gates' test enables tied low. ``make gate-mutant-proofs`` synthesizes each
+mutated copy with the flow's script and proves its netlist equal to the RTL
+with ``scan_en`` at 0, in about a minute each; both are equal. The clock
+unit test also kills the map one in its shift section. A mutant that does
+change the function (``map_gate_open``) must make the proof fail; it ends
+without an answer after about 14 minutes (exit 2), so that case is run by
+hand (``tests/mutants/gate_proof_case.txt``) and not in CI. ``make
+gate-mutants-case`` shows that the mutant script can fail. CI runs all of
+these in its ``ci-lock-mutants`` step (about 9 minutes).

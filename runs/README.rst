@@ -249,6 +249,18 @@ SRAMs rest on their typical-only model and are estimates.
      - 0
      - 1,147,971
      - 64.2%
+   * - 23
+     - 6b70f9a (layout), 46b2f1c (sign-off)
+     - 38
+     - release 1.4 laid out anew with the map and SRAM clock gates;
+       whole sign-off with ``--record``: SIGNOFF PASS, 119.69 mW
+     - +0.696 (func, ss)
+     - 0
+     - +0.141 (ff)
+     - 1
+     - 0
+     - 1,149,042
+     - 64.2%
 
 Cell area counts standard cells after placement, taps and macros aside.
 Utilization is cells, taps and macros over the core, as the sign-off
@@ -296,16 +308,20 @@ Records
   knows drive, and its whole sign-off with ``--record`` (SIGNOFF PASS).
 * ``22-release.rst``: the release run of 1.3, ``make signoff`` with
   ``--release`` from a clean clone (SIGNOFF PASS, tag ``v1.3``).
+* ``23-gates.rst``: release 1.4 laid out anew with clock gates for power,
+  the trials of the map gate and the clock slew aim, and its whole
+  sign-off with ``--record`` (SIGNOFF PASS).
 * ``timing.rst``: timing by mode and corner, and the clock table, of run
-  21's layout (release 1.3); release 1.2's (run 18) is in its tag.
+  23's layout (release 1.4); release 1.3's (run 21) is in its tag.
 
 Run 3 repeats run 2 after the RTL default moved to 38 taps, and every
 figure came out the same. Its placed DEF passed the early sign-off
 (placement, constrained, sdc and exceptions).
 
-``layout.png``, ``layout_units.png`` (cells by unit, with the spare cells
-that release 1.3 connects) and ``layout_clocks.png`` (clock wires) are
-drawn by ``make metal-pictures`` from the final database of run 21; release
-1.2's pictures are in its tag.
+``layout.png``, ``layout_units.png`` (cells by unit, with the spare
+clusters by the tree of their flops and the ring cluster) and
+``layout_clocks.png`` (clock wires, with the map gate's branch and the SRAM
+port gates) are drawn by ``make picture`` from the final database of run
+23; release 1.3's pictures are in its tag.
 It shows the placement density in 40 um bins over the macros, filler cells
 included, so the rows read as nearly full.
