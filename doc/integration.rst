@@ -9,9 +9,9 @@ and times it from the views that ``make handoff`` builds. The ports and
 registers are specified in *Eurydome-PCC interface*, and the clocks, resets
 and data path in *Eurydome-PCC design specification*.
 
-Figures below come from release 1.3's metal-only layout (run 21, commit
-e061686): the power split, the static drop, and the timing and clock
-tables. Release 1.2's (run 18) are in this file at tag ``v1.2``. Figures that
+Figures below come from release 1.4's layout (run 23, commit 46b2f1c): the
+power split, the static drop, and the timing and clock tables. Release
+1.3's (run 21) are in this file at tag ``v1.3``. Figures that
 involve the SRAMs rest on their typical-only Liberty view, with the 10%
 derate of the constraints, and are estimates.
 
@@ -115,7 +115,9 @@ modulator's and the wiring's. ``ring_clk`` (20 MHz) is asynchronous to
 The block's trees start at the pins, so the chip's clock tree must balance
 ``smp_clk`` to the block against its own registers with the insertion delay
 that the timing section gives. The divided clocks follow ``smp`` within the
-spread given there, so nothing else needs to be balanced.
+spread given there, so nothing else needs to be balanced. From release 1.4
+the symbol map and the history SRAM ports are clocked through gates inside
+the block (design specification, Power); the top sees no change from them.
 
 Power-up and reset
 ------------------
@@ -183,13 +185,14 @@ Scan
 
 ``test_mode`` and ``scan_en`` are static in functional operation and must be
 held at 0. For scan, stop the clocks, set ``test_mode`` to 1 (both divider
-gates open, both resets held off), then ``scan_en`` to 1, and shift at up to
+gates open, both resets held off), then ``scan_en`` to 1 (the map and SRAM
+clock gates open too), and shift at up to
 25 MHz with ``smp_clk`` and ``ring_clk`` driven in phase from one tester
 clock. Leave shift in the reverse order, and apply a datapath reset with
 ``test_mode`` at 0 before functional use.
 
-The eight chains are balanced, so a pattern takes 1,353 shift cycles
-(1,746 up to release 1.1). Three chains pass from one clock tree to the
+The eight chains are balanced, so a pattern takes 1,358 shift cycles in
+release 1.4 (1,353 in releases 1.2 and 1.3, 1,746 up to release 1.1). Three chains pass from one clock tree to the
 next through a lockup latch clocked by the launching tree, which adds no
 shift cycle:
 
@@ -203,24 +206,24 @@ shift cycle:
    * - 0
      - ``scan_in[0]`` to ``scan_out[0]``
      - ``smp``, ``upd`` (latch ``scan_lockup_0_smp``)
-     - 1,353
+     - 1,358
    * - 1
      - ``scan_in[1]`` to ``scan_out[1]``
      - ``upd``, ``sym`` (latch ``scan_lockup_1_upd``)
-     - 1,352
+     - 1,357
    * - 2 to 6
      - ``scan_in[2:6]`` to ``scan_out[2:6]``
      - ``sym``
-     - 1,352, 1,352, 1,353, 1,352, 1,352
+     - 1,357, 1,357, 1,358, 1,357, 1,357
    * - 7
      - ``scan_in[7]`` to ``scan_out[7]``
      - ``ring``, ``smp`` (latch ``scan_lockup_7_ring``)
-     - 1,352
+     - 1,357
 
 ``scan_in[7]`` is timed against ``ring_clk``. ``scan_out[7]`` now leaves an
 ``smp`` flop and is timed against ``smp_clk``, with the budget of
 ``scan_out[0:6]``, so the top must capture it with those outputs. The
-chains hold the 276 spare flops too (design specification, Spare cells),
+chains hold the 280 spare flops too (design specification, Spare cells),
 and the test program must be generated from the new chain file, which the
 flow writes to ``build/flow/scan_chains.txt``. Fault coverage is not
 measured: there is no ATPG tool on the project's machine.
@@ -228,18 +231,16 @@ measured: there is no ATPG tool on the project's machine.
 Spare cells
 -----------
 
-The base layers hold 1,656 spare cells in 92 clusters, each within 141 um
-of any point of the standard-cell area, for a fix in metal and via masks
-only (design specification, Spare cells). Their inputs are tied through a
+The base layers hold 1,836 spare cells in 91 clusters of 20 and one
+cluster of 16 at the register bank's ``STATUS`` read, each grid cluster
+within 141 um of any point of the standard-cell area, for a fix in metal
+and via masks only (design specification, Spare cells). Their inputs are tied through a
 tie cell of each cluster and their outputs are open, so they draw leakage
 only. The spare flops are clocked and scan tested like the other
 registers. The top needs to do nothing about them.
 
-Release 1.3 connects 539 of them (see the README and
-runs/21-metal-drive.rst for the counts by kind) and changes the masks mcon, met1, via, met2,
-via2, met3, via3 and met4 only. The other masks of release 1.2 stand, every
-cell of the base layers is where it was, and the pins and outline equal
-release 1.1's.
+Release 1.4 lays the block out anew, so none of its spares is used. Its
+pins and outline equal release 1.1's, as those of every release since.
 
 Power
 -----
@@ -249,22 +250,23 @@ The grid is fed on met5 only. ``VDD`` has 38 horizontal straps and ``VSS``
 analysis feeds every strap at both ends (x = 1.6 um and x = 2,412.5 um),
 which gives 76 feed points for ``VDD`` and 78 for ``VSS``, so the top must
 connect both ends of every strap. On the workload below the static drop
-inside the block is 0.271% (4.88 mV) on the worse rail, with ideal
+inside the block is 0.22% (3.9 mV) on the worse rail, with ideal
 supplies at the feed points, and the largest current in one segment of the
-grid is 2.68 mA on ``VDD`` and 2.80 mA on ``VSS``. The 3% budget of
+grid is 1.77 mA on ``VDD`` and 1.76 mA on ``VSS``. The 3% budget of
 the specification is this level's alone, so the chip grid up to the feed
 points is not allowed for in it.
 
-The workload power at the typical corner (``tt_025C_1v80``) is 147.6 mW on
-the bench run ``test=workload`` with all four controls on. The split below
-is made by ``make power-split`` from the same netlist, parasitics and
-activity as sign-off's power check, and its total equals sign-off's. Each
-register counts to the domain of its clock, each clock net and buffer to the
-clock that it carries, and each gate to the domain of the registers that it
-feeds. The SRAMs' power is the Liberty's internal power plus the figure
-that the specification's limits state for each macro (2.5 mW for a history
-macro, 2.0 mW for a coefficient macro), so it is an estimate, as is the
-whole total.
+The workload power at the typical corner (``tt_025C_1v80``) is 119.7 mW on
+the bench run ``test=workload`` with all four controls on, against 147.6
+mW in release 1.3. The split below is made by ``make power-split`` from the
+same netlist, parasitics and activity as sign-off's power check, and its
+total equals sign-off's. Each register counts to the domain of its clock,
+each clock net, buffer and clock gate to the clock that it carries, and
+each gate of logic to the domain of the registers that it feeds. The
+SRAMs' power is the Liberty's internal power plus the figure that the
+specification's limits state for each macro (2.5 mW for a history macro,
+2.0 mW for a coefficient macro), so it is an estimate, as is the whole
+total.
 
 .. list-table::
    :header-rows: 1
@@ -275,35 +277,35 @@ whole total.
      - logic (mW)
      - total (mW)
    * - ``smp``
-     - 12.7
-     - 5.3
-     - 19.0
-     - 36.9
+     - 12.5
+     - 5.8
+     - 19.3
+     - 37.6
    * - ``sym``
-     - 20.8
      - 10.0
-     - 28.8
-     - 59.7
+     - 5.2
+     - 29.2
+     - 44.4
    * - ``upd``
      - 1.9
      - 1.3
-     - 2.7
-     - 5.8
+     - 2.5
+     - 5.6
    * - ``ring``
      - 0.15
-     - 0.23
+     - 0.19
      - 0.02
-     - 0.40
+     - 0.36
    * - logic shared by two or more domains
      - 
      - 
-     - 1.8
-     - 1.8
+     - 2.0
+     - 2.0
    * - history SRAMs (8, on ``sym``)
      - 
      - 
      - 
-     - 36.6
+     - 23.2
    * - coefficient SRAMs (2, on ``upd``)
      - 
      - 
@@ -312,13 +314,35 @@ whole total.
    * - other cells (ports, ties, scan enable, taps, fill)
      - 
      - 
-     - 0.3
-     - 0.3
+     - 0.4
+     - 0.4
    * - total
      - 
      - 
      - 
-     - 147.6
+     - 119.7
+
+What the top can expect of the block's power and heat:
+
+* On the workload (training and tracking, both loops and the LMS on) the
+  block draws 119.7 mW at tt, of which 24.0 mW is the SRAMs' stated figure
+  and 5.3 mW their Liberty power, and 12.5 mW the clock network. Nothing
+  in the block stops its clocks, so the figure holds while ``smp_clk``
+  runs, with or without traffic on the ports.
+* The figure is an estimate. The SRAM part rests on the macros' typical
+  view and the limits' stated figures, and 13.4 mW of the saving against
+  release 1.3 is the history macros' Liberty power on idle edges, which
+  the real macro may not save in full (design review, row 39). The
+  simulation counts no glitches, so the multipliers' switching is a lower
+  bound.
+* Each map write clocks the map's 4,096 flops once. A configuration writes
+  at most 256 entries, so it adds nothing that shows in the average. With
+  CONTROL bits off the block draws less, but that was not measured, nor
+  were the slow and fast corners.
+* The block spreads its power over 5.09 mm2, about 24 mW/mm2 on average.
+  The filter's multipliers over the middle of the die and the history
+  SRAM columns at the east edge draw most of it (design specification,
+  Power).
 
 Timing
 ------
@@ -348,146 +372,146 @@ removal checks.
    * - func
      - ss_100C_1v60
      - setup
-     - 0.227
+     - 0.696
      - 0.000
      - 0
-     - ``scan_lockup_7_ring/Q`` to ``u_tap_update.gradient_q[1][8]$_DFFE_PP_/SCD``
-     - ring to smp
+     - ``u_carrier_loop.cosine[1]$_DFF_P_/Q`` to ``u_carrier_loop.zi_cos[24]$_DFF_P_/D``
+     - smp to smp
    * - func
      - ss_100C_1v60
      - hold
-     - 0.427
+     - 0.464
      - 0.000
      - 0
-     - ``u_ring.u_ring_reset.sync_rst_n$_DFF_PP0_/Q`` to ``u_ring.ring_out_data[0]$_DFF_PP0_/RESET_B``
+     - ``u_ring.u_ring_reset.sync_rst_n$_DFF_PP0_/Q`` to ``u_ring.ring_out_data[12]$_DFF_PP0_/RESET_B``
      - ring to ring
    * - func
      - tt_025C_1v80
      - setup
-     - 0.708
+     - 1.079
      - 0.000
      - 0
-     - ``scan_lockup_7_ring/Q`` to ``u_tap_update.gradient_q[1][8]$_DFFE_PP_/SCD``
+     - ``scan_lockup_7_ring/Q`` to ``u_cancel.x_i[6]$_DFF_P_/SCD``
      - ring to smp
    * - func
      - tt_025C_1v80
      - hold
-     - 0.214
+     - 0.237
      - 0.000
      - 0
-     - ``u_ring.u_ring_reset.sync_rst_n$_DFF_PP0_/Q`` to ``u_ring.ring_out_data[0]$_DFF_PP0_/RESET_B``
+     - ``u_ring.u_ring_reset.sync_rst_n$_DFF_PP0_/Q`` to ``u_ring.ring_out_data[12]$_DFF_PP0_/RESET_B``
      - ring to ring
    * - func
      - ff_n40C_1v95
      - setup
-     - 0.858
+     - 1.123
      - 0.000
      - 0
-     - ``scan_lockup_7_ring/Q`` to ``u_tap_update.gradient_q[1][8]$_DFFE_PP_/SCD``
+     - ``scan_lockup_7_ring/Q`` to ``u_cancel.x_i[6]$_DFF_P_/SCD``
      - ring to smp
    * - func
      - ff_n40C_1v95
      - hold
-     - 0.131
+     - 0.141
      - 0.000
      - 0
-     - ``u_ring.u_ring_reset.sync_rst_n$_DFF_PP0_/Q`` to ``u_ring.ring_out_data[0]$_DFF_PP0_/RESET_B``
+     - ``u_ring.u_ring_reset.sync_rst_n$_DFF_PP0_/Q`` to ``u_ring.ring_out_data[12]$_DFF_PP0_/RESET_B``
      - ring to ring
    * - shift
      - ss_100C_1v60
      - setup
-     - 6.279
+     - 5.813
      - 0.000
      - 0
-     - ``u_tap_update.slot_taken[7]$_DFF_P_/Q`` to ``u_tap_update.write_data_q[31]$_DFFE_PP_/D``
+     - ``u_tap_update.taken_gradient_i[3]$_DFF_P_/Q`` to ``u_tap_update.write_data_q[17]$_DFFE_PP_/D``
      - upd to upd
    * - shift
      - ss_100C_1v60
      - hold
-     - 0.568
+     - 0.549
      - 0.000
      - 0
-     - ``ring_in_data[28]`` to ``u_ring.ring_out_data[28]$_DFF_PP0_/D``
+     - ``ring_in_data[16]`` to ``u_ring.ring_out_data[16]$_DFF_PP0_/D``
      - ring to ring
    * - shift
      - tt_025C_1v80
      - setup
-     - 14.757
+     - 14.639
      - 0.000
      - 0
-     - ``u_ring.request_address[5]$_DFFE_PP_/Q`` to ``u_ring.cfg_timing_ki[1]$_DFFE_PP_/D``
+     - ``u_ring.request_address[5]$_DFFE_PP_/Q`` to ``u_ring.cfg_offset[6]$_DFFE_PP_/D``
      - ring to sym
    * - shift
      - tt_025C_1v80
      - hold
-     - 0.250
+     - 0.263
      - 0.000
      - 0
-     - ``ring_in_data[28]`` to ``u_ring.ring_out_data[28]$_DFF_PP0_/D``
+     - ``ring_in_valid`` to ``u_ring.ring_out_valid$_DFF_PP0_/D``
      - ring to ring
    * - shift
      - ff_n40C_1v95
      - setup
-     - 16.029
+     - 16.036
      - 0.000
      - 0
-     - ``u_ring.request_address[5]$_DFFE_PP_/Q`` to ``u_ring.cfg_timing_ki[1]$_DFFE_PP_/D``
+     - ``u_ring.request_address[5]$_DFFE_PP_/Q`` to ``u_ring.cfg_offset[6]$_DFFE_PP_/D``
      - ring to sym
    * - shift
      - ff_n40C_1v95
      - hold
-     - 0.139
+     - 0.143
      - 0.000
      - 0
-     - ``ring_in_data[28]`` to ``u_ring.ring_out_data[28]$_DFF_PP0_/D``
-     - ring to ring
+     - ``u_filter.partial_q[0][4][1]$_DFF_P_/Q`` to ``u_filter.partial_q[0][4][5]$_DFF_P_/SCD``
+     - sym to sym
    * - func_plain
      - ss_100C_1v60
      - setup
-     - 0.451
+     - 0.602
      - 0.000
      - 0
-     - ``u_timing_loop.product_q[1]$_DFF_P_/Q`` to ``u_timing_loop.prop[1]$_DFF_P_/D``
+     - ``scan_en`` to ``u_clocks.u_map_gate.u_cell/SCE``
      - smp to smp
    * - func_plain
      - ss_100C_1v60
      - hold
-     - 0.427
+     - 0.464
      - 0.000
      - 0
-     - ``u_ring.u_ring_reset.sync_rst_n$_DFF_PP0_/Q`` to ``u_ring.ring_out_data[0]$_DFF_PP0_/RESET_B``
+     - ``u_ring.u_ring_reset.sync_rst_n$_DFF_PP0_/Q`` to ``u_ring.ring_out_data[12]$_DFF_PP0_/RESET_B``
      - ring to ring
    * - func_plain
      - tt_025C_1v80
      - setup
-     - 2.440
+     - 2.376
      - 0.000
      - 0
-     - ``scan_en`` to ``spare_c61_sdffr/SCE``
+     - ``scan_en`` to ``u_clocks.u_map_gate.u_cell/SCE``
      - smp to smp
    * - func_plain
      - tt_025C_1v80
      - hold
-     - 0.214
+     - 0.237
      - 0.000
      - 0
-     - ``u_ring.u_ring_reset.sync_rst_n$_DFF_PP0_/Q`` to ``u_ring.ring_out_data[0]$_DFF_PP0_/RESET_B``
+     - ``u_ring.u_ring_reset.sync_rst_n$_DFF_PP0_/Q`` to ``u_ring.ring_out_data[12]$_DFF_PP0_/RESET_B``
      - ring to ring
    * - func_plain
      - ff_n40C_1v95
      - setup
-     - 3.178
+     - 3.137
      - 0.000
      - 0
-     - ``scan_en`` to ``spare_c61_sdffr/SCE``
+     - ``scan_en`` to ``u_clocks.u_map_gate.u_cell/SCE``
      - smp to smp
    * - func_plain
      - ff_n40C_1v95
      - hold
-     - 0.131
+     - 0.141
      - 0.000
      - 0
-     - ``u_ring.u_ring_reset.sync_rst_n$_DFF_PP0_/Q`` to ``u_ring.ring_out_data[0]$_DFF_PP0_/RESET_B``
+     - ``u_ring.u_ring_reset.sync_rst_n$_DFF_PP0_/Q`` to ``u_ring.ring_out_data[12]$_DFF_PP0_/RESET_B``
      - ring to ring
 
 .. list-table:: Clock arrivals of the final layout by corner
@@ -503,102 +527,104 @@ removal checks.
      - latency at smp and upd crossing registers (ns)
    * - ss_100C_1v60
      - smp
-     - 2002
-     - 4.026
-     - 0.134
-     - 3.892 to 3.996
-     - 3.899 to 4.000
+     - 2021
+     - 4.187
+     - 0.185
+     - 4.002 to 4.182
+     - 4.002 to 4.113
    * - ss_100C_1v60
      - sym
-     - 7130
-     - 4.013
-     - 0.170
-     - 3.843 to 4.013
+     - 7146
+     - 4.170
+     - 0.146
+     - 4.024 to 4.170
      -
    * - ss_100C_1v60
      - upd
-     - 1531
-     - 4.010
-     - 0.092
+     - 1532
+     - 4.202
+     - 0.111
      -
-     - 3.940 to 4.010
+     - 4.116 to 4.202
    * - ss_100C_1v60
      - ring
-     - 175
-     - 2.081
-     - 0.035
+     - 179
+     - 2.077
+     - 0.118
      -
      -
    * - tt_025C_1v80
      - smp
-     - 2002
-     - 2.241
-     - 0.071
-     - 2.170 to 2.237
-     - 2.174 to 2.237
+     - 2021
+     - 2.319
+     - 0.095
+     - 2.224 to 2.319
+     - 2.225 to 2.275
    * - tt_025C_1v80
      - sym
-     - 7130
-     - 2.233
-     - 0.094
-     - 2.138 to 2.233
+     - 7146
+     - 2.314
+     - 0.097
+     - 2.217 to 2.314
      -
    * - tt_025C_1v80
      - upd
-     - 1531
-     - 2.235
-     - 0.062
+     - 1532
+     - 2.327
+     - 0.056
      -
-     - 2.186 to 2.235
+     - 2.287 to 2.327
    * - tt_025C_1v80
      - ring
-     - 175
-     - 1.174
+     - 179
+     - 1.151
+     - 0.064
+     -
+     -
+   * - ff_n40C_1v95
+     - smp
+     - 2021
+     - 1.541
+     - 0.057
+     - 1.485 to 1.540
+     - 1.485 to 1.510
+   * - ff_n40C_1v95
+     - sym
+     - 7146
+     - 1.550
+     - 0.079
+     - 1.471 to 1.550
+     -
+   * - ff_n40C_1v95
+     - upd
+     - 1532
+     - 1.555
      - 0.037
      -
-     -
-   * - ff_n40C_1v95
-     - smp
-     - 2002
-     - 1.495
-     - 0.046
-     - 1.449 to 1.491
-     - 1.452 to 1.491
-   * - ff_n40C_1v95
-     - sym
-     - 7130
-     - 1.495
-     - 0.066
-     - 1.429 to 1.495
-     -
-   * - ff_n40C_1v95
-     - upd
-     - 1531
-     - 1.505
-     - 0.043
-     -
-     - 1.470 to 1.505
+     - 1.530 to 1.555
    * - ff_n40C_1v95
      - ring
-     - 175
-     - 0.801
-     - 0.039
+     - 179
+     - 0.769
+     - 0.046
      -
      -
 
-The worst func setup path at ss runs from chain 7's lockup latch to the
-scan input of the first ``smp`` flop behind it, ring to ``smp``. It exists
-only in shift, where ``ring_clk`` and ``smp_clk`` are one tester clock, but
-the scan flops' setup check on ``SCD`` does not depend on ``scan_en``, so
-func timing holds it to the unrelated ``ring`` and ``smp`` edges. The worst
-path between functional registers has +0.451 ns
-(``u_timing_loop.product_q[1]`` to ``u_timing_loop.prop[1]``), through the
-error nets that the lock detector taps; release 1.2's had +0.697 ns.
+The worst func setup path at ss now runs between functional registers,
+in the carrier loop (``u_carrier_loop.cosine[1]`` to
+``u_carrier_loop.zi_cos[24]``, +0.696 ns). At tt and ff it is the path from
+chain 7's lockup latch to the scan input of the first ``smp`` flop behind
+it, ring to ``smp``. That path exists only in shift, where ``ring_clk`` and
+``smp_clk`` are one tester clock, but the scan flops' setup check on
+``SCD`` does not depend on ``scan_en``, so func timing holds it to the
+unrelated ``ring`` and ``smp`` edges. In ``func_plain`` the worst path is
+``scan_en`` into the map gate's test enable (+0.602 ns at ss), which
+sign-off holds at 0.
 
 The crossing registers are those that launch or capture on a path between
 ``smp`` and ``sym`` or between ``smp`` and ``upd``. Their latencies, all
-three clocks together, lie within 0.17 ns of one another at ss, 0.10 ns at
-tt and 0.08 ns at ff. The divided clocks are balanced with ``smp`` inside
+three clocks together, lie within 0.20 ns of one another at ss, 0.11 ns at
+tt and 0.09 ns at ff. The divided clocks are balanced with ``smp`` inside
 the block, so only ``smp_clk`` and ``ring_clk`` need balancing against the
 chip's own registers, with the insertion delays above.
 
@@ -655,8 +681,8 @@ paths are timed in func mode, and a bound of one ``sym`` period applies from
 ``scan_en`` to the ring flops. ``make timing-tables`` times both readings on
 the final layout at ss, tt and ff (modes ``func`` and ``func_plain`` in the
 tables below), and both pass. Their hold slacks are equal. ``func_plain``
-has +0.451 ns of setup at ss against +0.227 ns for ``func``, because its
-flow-only bound covers the path out of chain 7's lockup latch (see
+has +0.602 ns of setup at ss against +0.696 ns for ``func``, because
+``scan_en`` is free there and reaches the map gate's test enable (see
 Timing).
 
 A cutout is only as wide as the layer's minimum spacing, because the router
@@ -690,18 +716,18 @@ differences remain.
      - what the top must do
    * - ``ring_rst_n``: the model has a recovery check against ``ring_clk``
        in place of the 25 ns wiring bound
-     - -1.97 ns
-     - -1.09 ns
-     - -0.74 ns
+     - -1.66 ns
+     - -0.91 ns
+     - -0.61 ns
      - keep ``set_max_delay -ignore_clock_latency 25.0 -from ring_rst_n``
        and ``set_false_path -hold`` on it, as ``func.sdc`` does
    * - clock-to-output, model against block: the model leaves out the 5%
        derate of the constraints
-     - -0.31 ns (max), +0.30 (min)
-     - -0.17, +0.16
-     - -0.11, +0.10
+     - -0.33 ns (max), +0.33 (min)
+     - -0.18, +0.18
+     - -0.12, +0.12
      - derate the block instance by 5% early and late at the top, or keep
-       0.31 ns of margin on its outputs at ss
+       0.33 ns of margin on its outputs at ss
 
 The ``sym`` inputs (``symbol_valid``, ``symbol_code``) have the right setup
 and hold values in the model, but they are related to ``smp_clk``, so a top
@@ -718,26 +744,30 @@ Layout pictures
 ---------------
 
 ``make picture`` draws the layout pictures in ``runs/`` from the final DEF,
-which the committed pictures show (release 1.3, run 21). ``runs/layout_units.png`` (``make
+which the committed pictures show (release 1.4, run 23). ``runs/layout_units.png`` (``make
 picture-units``) shows every standard cell in the colour of its unit, the
 SRAM macros by name and the signal pins where they meet the die edge, with
 the interface of each edge in the legend. Tap and fill cells are left out. A
 cell whose name keeps its RTL path (registers, macros, clock gates) belongs
 to the unit that the path begins with, and every other cell takes the unit
 of the nearest such cell in its fan-out, counted in cells, or failing that
-in its fan-in. The filter holds 53,441 cells. The 61 grey ones are antenna
+in its fan-in. The filter holds 53,450 cells. The 42 grey ones are antenna
 diodes on nets from input pins, which have no named cell on either side.
-The spare cells are drawn apart, one marker for each of the 92 clusters.
+The spare cells are drawn apart, one marker for each of the 92 clusters,
+coloured by the tree of their flops (58 on ``smp``, 148 on ``sym``, 70 on
+``upd``), and the ring cluster with its flops on all four trees is ringed.
 
 ``runs/layout_clocks.png`` (``make picture-clocks``) shows the routed wires
 of the clock nets over the macro outlines. Each clock of the func
 constraints is traced from its port or gate output through buffers and
-inverters, which gives the ``smp`` tree from ``smp_clk``, the ``sym`` and
-``upd`` trees from the two divider gates (marked) and the ``ring`` tree,
-each in its own colour, and reaches every net that the DEF marks as a
-clock. Trunk wires, which have the non-default rule, are drawn thick, and
+inverters, which gives the ``smp`` tree from ``smp_clk``, the ``sym`` tree
+from its divider gate, the map's branch of ``sym`` from the map gate, the
+``upd`` tree from its divider gate (the three gates marked) and the
+``ring`` tree, each in its own colour, and reaches every net that the DEF
+marks as a clock. The 16 SRAM port gates are marked at the macro clock
+pins. Trunk wires, which have the non-default rule, are drawn thick, and
 all wires are drawn wider than routed so that they show at this scale. The
-sinks found agree with the clock table above, with the two gates as
+sinks found agree with the clock table above, with the three gates as
 ``smp`` sinks.
 
 Known limits
@@ -751,18 +781,19 @@ Known limits
   layer from outside the outline.
 * Scan chains are stitched and shifted in simulation on the final netlist.
   No test patterns or fault coverage are delivered.
-* In func timing at sign-off the worst setup path (+0.227 ns at ss) is the
-  scan input behind chain 7's lockup latch, timed between the unrelated
-  ``ring`` and ``smp`` edges. It carries no data in functional operation.
-* Release 1.3's relays (spare ``and2``, ``or2``, ``mux2`` or ``buf_2`` cells
-  that carry a net where a cluster had no stronger buffer left) keep their
-  nets within 45 ps of the 0.75 ns slew limit at ss (design review, row
-  34).
-* The equivalence check of the metal-only layout goes against release 1.2's
-  synthesized netlist with the patch merged. A full synthesis of the head
-  rebuilds the datapath's multipliers, and the check leaves hundreds of
-  their registers undecided; the layout is proved against the RTL by the
-  rtl check.
+* In func timing at tt and ff the worst setup path is the scan input
+  behind chain 7's lockup latch, timed between the unrelated ``ring`` and
+  ``smp`` edges. It carries no data in functional operation.
+* The workload power (119.7 mW at tt) is an estimate, and 13.4 mW of
+  release 1.4's saving rests on the history SRAMs' Liberty, which charges
+  an idle clock edge as a read (design review, row 39).
+* Sign-off's rtl check proves the layout against the RTL except 2,677 of
+  32,201 compare points (the carrier loop's multiplier registers), which
+  it holds by 20,000 random cycles; the equiv check proves the layout
+  against the synthesized netlist in full.
+* The lock flags stay in ``DISTANCE`` bits 13 and 14, as in release 1.3.
+  Release 1.4's base layers hold the spare flops on the ``ring`` tree that
+  a metal-only move into ``STATUS`` needs (design review, row 31).
 * At a transmit slip the estimate error of one residual is larger than in
   steady state, because one filter output is missing across an advance.
   Since release 1.1 the worst over 23 bench seeds is 0.177 of the echo's RMS
