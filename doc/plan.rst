@@ -2005,8 +2005,15 @@ input, of the cell among ``clkbuf_4``, ``clkbuf_2``, ``clkbuf_1`` and
 ``clkdlybuf4s15_1`` that brings its sinks nearest the median. A leaf
 driver may be an SRAM gate, whose clock input alone takes the buffer. Only
 those nets are routed again. A trim only delays a leaf, so it cannot raise
-the insertion delay above the latest leaf that stands. Release 1.4's
-layout took 34 trims.
+the insertion delay above the latest leaf that stands.
+
+Release 1.4's layout still needs the trim, and took 34: 21 flop leaves and
+13 of the 16 SRAM gates, whose pins came out up to 0.22 ns ahead of the
+median of 4.41 ns at ss once routed. The gate's own delay holds an SRAM
+pin back on the estimate, but the long branches to the macro columns
+still gain more from extraction than the flop branches do, and the tree
+builder sees only the estimate. Every trim brought its sinks within 0.11
+ns of the median.
 
 Results
 ~~~~~~~

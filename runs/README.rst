@@ -261,6 +261,18 @@ SRAMs rest on their typical-only model and are estimates.
      - 0
      - 1,149,042
      - 64.2%
+   * - 24
+     - c5c4303 (``v1.4``)
+     - 38
+     - release: ``make signoff`` with ``--release`` from a clean clone:
+       SIGNOFF PASS
+     - +0.696 (func, ss)
+     - 0
+     - +0.141 (ff)
+     - 1
+     - 0
+     - 1,149,042
+     - 64.2%
 
 Cell area counts standard cells after placement, taps and macros aside.
 Utilization is cells, taps and macros over the core, as the sign-off
@@ -311,6 +323,8 @@ Records
 * ``23-gates.rst``: release 1.4 laid out anew with clock gates for power,
   the trials of the map gate and the clock slew aim, and its whole
   sign-off with ``--record`` (SIGNOFF PASS).
+* ``24-release.rst``: the release run of 1.4, ``make signoff`` with
+  ``--release`` from a clean clone (SIGNOFF PASS, tag ``v1.4``).
 * ``timing.rst``: timing by mode and corner, and the clock table, of run
   23's layout (release 1.4); release 1.3's (run 21) is in its tag.
 
