@@ -44,9 +44,11 @@ SUBSTITUTES = {
     HD + "inv_2": [(HD + "inv_2", {"A": "A"}), (HD + "inv_8", {"A": "A"}), (HD + "xor2_1", {"A": "A", "B": "1"}),
                    (HD + "nand2_1", {"A": "A", "B": "1"}), (HD + "nor2_1", {"A": "A", "B": "0"})],
     HD + "inv_8": [(HD + "inv_8", {"A": "A"}), (HD + "inv_2", {"A": "A"})],
-    HD + "buf_2": [(HD + "buf_2", {"A": "A"}), (HD + "buf_8", {"A": "A"}), (HD + "and2_1", {"A": "A", "B": "1"}),
-                   (HD + "or2_1", {"A": "A", "B": "0"}), (HD + "mux2_1", {"A0": "A", "A1": "0", "S": "0"})],
-    HD + "buf_8": [(HD + "buf_8", {"A": "A"}), (HD + "buf_2", {"A": "A"})],
+    HD + "buf_2": [(HD + "buf_2", {"A": "A"}), (HD + "buf_4", {"A": "A"}), (HD + "buf_8", {"A": "A"}),
+                   (HD + "and2_1", {"A": "A", "B": "1"}), (HD + "or2_1", {"A": "A", "B": "0"}),
+                   (HD + "mux2_1", {"A0": "A", "A1": "0", "S": "0"})],
+    HD + "buf_4": [(HD + "buf_4", {"A": "A"}), (HD + "buf_8", {"A": "A"}), (HD + "buf_2", {"A": "A"})],
+    HD + "buf_8": [(HD + "buf_8", {"A": "A"}), (HD + "buf_4", {"A": "A"}), (HD + "buf_2", {"A": "A"})],
 }
 OUTPUTS = {"X", "Y"}
 # spare gates that serve as buffers with one input tied, for light loads
@@ -261,6 +263,7 @@ def main():
     taps = json.load(open(args.taps))
     components, nets = read_def(args.def_file)
     components = {name.replace("\\", ""): value for name, value in components.items()}
+    nets = {name.replace("\\", ""): value for name, value in nets.items()}
     units = 1000.0
 
     def place(name):
@@ -352,6 +355,8 @@ def main():
             inverted_ports[port] = other
 
     clock_ports = taps["clocks"]
+    # patch cells that the fix puts on named spares
+    places = taps.get("places", {})
 
     # patch cells
     gates = {}
@@ -378,6 +383,15 @@ def main():
             source = "tapped " + port
             port_nets[source] = port_nets.pop(port)
             gates["tap_buffer " + port] = (HD + "buf_2", {"A": source, "X": port})
+
+    placed = {}
+    for name in list(gates) + list(flops):
+        key = re.sub(r"\$_\w+$", "", name)
+        if key in places:
+            placed[name] = places[key]
+    missing = sorted(set(places) - {re.sub(r"\$_\w+$", "", name) for name in placed})
+    if missing:
+        fail(f"no patch cell {', '.join(missing)} for its named spare")
 
     # spare flops on the named clock, one root for each clock port
     wanted_roots = {port: clock["root"] for port, clock in clock_ports.items()}
@@ -567,10 +581,17 @@ def main():
         return cell not in middles or math.dist(spares[spare]["at"], middles[cell]) <= FAST_REACH
 
     used = set()
+    for cell, spare in sorted(placed.items()):
+        if spare not in {name for kind in kinds(cell) for name in free[kind]}:
+            fail(f"spare {spare} cannot take {cell} ({kinds(cell)[0]})")
+        assignment[cell] = spare
+        used.add(spare)
     order = sorted(list(gates) + list(flops),
                    key=lambda cell: (cell not in middles, -sum(0 < len(anchors[net]) <= 64 for net in pins_of_cell(cell)),
                                      cell))
     for cell in order:
+        if cell in placed:
+            continue
         point = target(cell)
         choices = [(rank, spare) for rank, kind in enumerate(kinds(cell)) for spare in free[kind]
                    if spare not in used and near_middle(cell, spare)]
@@ -583,6 +604,8 @@ def main():
         used.add(best)
 
     allowed = {cell: {spare for kind in kinds(cell) for spare in free[kind]} for cell in assignment}
+    for cell, spare in placed.items():
+        allowed[cell] = {spare}
     for cell in middles:
         near = {spare for spare in allowed[cell] if near_middle(cell, spare)}
         if assignment[cell] in near:
@@ -620,9 +643,10 @@ def main():
     # The cost of a placement: each net's wire (weighted by its clock), and
     # for each net whose load is beyond its driver's, a buffer from the
     # driver's cluster. A cluster offers as many buffers as it has free
-    # buf_8 and buf_2 cells, and pairs of a free inv_8 behind a free inv_2
-    # or nand2; a cluster asked for more costs OVERFLOW for each buffer
-    # missing, and a load beyond a buf_8's costs as the wire's excess did.
+    # buf_8, buf_4 and buf_2 cells, and pairs of a free inv_8 behind a free
+    # inv_2 or nand2; a cluster asked for more costs OVERFLOW for each
+    # buffer missing, and a load beyond a buf_8's costs as the wire's excess
+    # did.
     reachable = {name for kind in free for name in free[kind]}
     strong = drive[HD + "buf_8"][0]
 
@@ -638,10 +662,15 @@ def main():
 
     light_load = min(drive[master][0] for master in LIGHT)
     medium_load = drive[HD + "buf_2"][0]
+    # Clusters of release 1.4 and later have buf_4s; a base without them
+    # plans as before.
+    has_buf4 = any(spare["master"] == HD + "buf_4" for spare in spares.values())
+    large_load = drive[HD + "buf_4"][0] if has_buf4 else medium_load
 
     def needs(net):
         """None, or the driver's cluster and the buffer that the load needs:
-        0 where an and2, or2 or mux2 serves, 1 a buf_2, 2 a buf_8."""
+        0 where an and2, or2 or mux2 serves, 1 a buf_2, 2 a buf_4, 3 a
+        buf_8."""
         driver = net_driver.get(net)
         if driver is None or driver not in assignment:
             return None
@@ -649,12 +678,14 @@ def main():
         if excess <= 0.0:
             return None
         load *= CLASS_MARGIN
-        return spares[assignment[driver]]["cluster"], (load > light_load) + (load > medium_load)
+        level = (load > light_load) + (load > medium_load) + (load > large_load)
+        return spares[assignment[driver]]["cluster"], level
 
     def supply(cluster):
         """Buffers left in a cluster, for the strongest need and down: buf_8s
-        and pairs of an inv_8 behind a nand2 or an inv_2, then buf_2s and
-        pairs of an inv_2 behind a nand2, nor2 or xor2, then the rest."""
+        and pairs of an inv_8 behind a nand2 or an inv_2, then buf_4s, then
+        buf_2s and pairs of an inv_2 behind a nand2, nor2 or xor2, then the
+        rest."""
         left = Counter(spares[name]["master"] for name in cluster_spares[cluster]
                        if name in reachable and name not in spare_owner)
         pairs = min(left[HD + "inv_8"], left[HD + "inv_2"] + left[HD + "nand2_1"])
@@ -662,8 +693,9 @@ def main():
         inverters_left = left[HD + "inv_2"] - (pairs - nand_used)
         weak_pairs = min(inverters_left, left[HD + "nand2_1"] - nand_used + left[HD + "nor2_1"] + left[HD + "xor2_1"])
         big = left[HD + "buf_8"] + pairs
-        medium = big + left[HD + "buf_2"] + weak_pairs
-        return big, medium, medium + sum(left[master] for master in LIGHT)
+        large = big + left[HD + "buf_4"]
+        medium = large + left[HD + "buf_2"] + weak_pairs
+        return big, large, medium, medium + sum(left[master] for master in LIGHT)
 
     need_of = {}
     demand = Counter()
@@ -682,10 +714,11 @@ def main():
     def overflow(clusters):
         value = 0
         for cluster in clusters:
-            big_left, medium_left, all_left = supply(cluster)
-            big = demand[(cluster, 2)]
-            medium = big + demand[(cluster, 1)]
-            value += max(0, big - big_left) + max(0, medium - medium_left) + \
+            big_left, large_left, medium_left, all_left = supply(cluster)
+            big = demand[(cluster, 3)]
+            large = big + demand[(cluster, 2)]
+            medium = large + demand[(cluster, 1)]
+            value += max(0, big - big_left) + max(0, large - large_left) + max(0, medium - medium_left) + \
                 max(0, medium + demand[(cluster, 0)] - all_left) + \
                 TIGHT * max(0, medium + demand[(cluster, 0)] - all_left + 1)
         return value
@@ -803,8 +836,10 @@ def main():
         loads = sorted(cell for cell in members[net] if cell != driver)
         cluster = spares[assignment[driver]]["cluster"]
         length, load, _ = geometry(net)
-        need = (load * CLASS_MARGIN > light_load) + (load * CLASS_MARGIN > medium_load)
-        order = ([] if need else LIGHT) + ([HD + "buf_2"] if need < 2 else []) + [HD + "buf_8"]
+        need = (load * CLASS_MARGIN > light_load) + (load * CLASS_MARGIN > medium_load) + \
+            (load * CLASS_MARGIN > large_load)
+        order = ([] if need else LIGHT) + ([HD + "buf_2"] if need < 2 else []) + \
+            ([HD + "buf_4"] if need < 3 else []) + [HD + "buf_8"]
         number = buffered
         output = f"{net} buffered {number}"
         stages = []
@@ -813,7 +848,7 @@ def main():
         # else an inverter pair: the strong one second, behind a nand2 or an
         # inv_2 (an inv_8's input is too heavy for the weaker gates)
         pair = None
-        for second in [] if single else cluster_free(cluster, [HD + "inv_8"] if need == 2 else [HD + "inv_2", HD + "inv_8"], at):
+        for second in [] if single else cluster_free(cluster, [HD + "inv_8"] if need >= 2 else [HD + "inv_2", HD + "inv_8"], at):
             if spares[second]["master"] == HD + "inv_8":
                 first = cluster_free(cluster, [HD + "nand2_1", HD + "inv_2"], at)
             else:

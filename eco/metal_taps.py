@@ -30,7 +30,7 @@ def read_taps(path):
             if not text:
                 continue
             words = text.split(None, 2)
-            if len(words) != 3 or words[1] not in ("reg", "pin", "expr", "clock", "drive"):
+            if len(words) != 3 or words[1] not in ("reg", "pin", "expr", "clock", "drive", "place"):
                 fail(f"{path}:{number}: cannot read '{text}'")
             taps.append(tuple(words))
     return taps
@@ -67,6 +67,14 @@ def main():
             fail(f"no base register {name}")
         return registers[name]
 
+    # an expression reads registers and input ports
+    def leaf_net(name):
+        if name in registers:
+            return registers[name]
+        if name in base.inputs:
+            return name
+        fail(f"no base register or input port {name}")
+
     # responses of every driven net, for the search
     responses = {}
     for net in base.drivers:
@@ -83,7 +91,7 @@ def main():
 
     # register values of each vector, for the expressions
     def stream(name):
-        return simulation.of(register_net(name))
+        return simulation.of(leaf_net(name))
 
     def vectors(expression):
         words = {}
@@ -108,7 +116,7 @@ def main():
             values.append(eval(expression, {"u": u, "s": s, "b": b}))
         return values
 
-    result = {"ports": {}, "drives": {}, "clocks": {}}
+    result = {"ports": {}, "drives": {}, "clocks": {}, "places": {}}
     for port, kind, what in read_taps(args.taps):
         if kind == "reg":
             result["ports"][port] = candidates(simulation.of(register_net(what)), what)
@@ -125,6 +133,13 @@ def main():
             if len(found) != 1 or pin not in base.instances[found[0]][1]:
                 fail(f"no base pin {what}")
             result["drives"][port] = [found[0], pin]
+        elif kind == "place":
+            # Spares exist only in the layout; the synthesized netlist that
+            # the patch is merged into has none.
+            spare = what.strip()
+            if args.base.endswith(".def") and spare not in base.instances:
+                fail(f"no spare {spare} for {port}")
+            result["places"][port] = spare
         elif kind == "clock":
             period, _, root = what.partition(" ")
             try:
@@ -147,7 +162,7 @@ def main():
         json.dump(result, handle, indent=1, sort_keys=True)
     counts = [len(found) for found in result["ports"].values()]
     print(f"metal taps: {len(result['ports'])} ports resolved, {sum(counts)} candidate nets, "
-          f"{len(result['drives'])} driven pins")
+          f"{len(result['drives'])} driven pins, {len(result['places'])} cells placed by name")
 
 
 if __name__ == "__main__":
