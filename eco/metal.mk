@@ -1,9 +1,10 @@
-# Metal-only ECO on the release's final layout: the fix is mapped onto the
+# Metal-only ECO on release 1.4's final layout: the fix is mapped onto the
 # spare cells, they take new connections, and only the nets whose pins
 # changed are routed again. A fix is a folder with its fix.mk, named by
-# METAL_FIX; at the head there is none, and only the checks' bad cases run.
+# METAL_FIX; release 1.5's is eco/status. With METAL_FIX empty, only the
+# checks' bad cases run, on the base.
 
-METAL_FIX ?=
+METAL_FIX ?= eco/status
 ifneq ($(METAL_FIX),)
 include $(METAL_FIX)/fix.mk
 endif

@@ -36,8 +36,9 @@ reason = "scan chains are stitched in the layout flow; scan_out is tied low in t
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.request_toggle", "u_ring.acknowledge_toggle", "u_ring.ready_flag",
-        "u_timing_loop.window_low", "u_timing_loop.window_high", "u_tap_update.cleared"]
-reason = "request and acknowledge toggles of the two handshakes, and the ready, window and cleared status bits, each into a two-stage synchronizer"
+        "u_timing_loop.window_low", "u_timing_loop.window_high", "u_tap_update.cleared",
+        "u_timing_loop.u_lock.lock", "u_carrier_loop.u_lock.lock"]
+reason = "request and acknowledge toggles of the two handshakes, and the ready, window, cleared and lock status bits, each into a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"
