@@ -349,6 +349,9 @@ include tests/probe/probe.mk
 # the datapath reset check of the RTL
 include tests/reset_clear/reset_clear.mk
 
+# the crossings of the release's layout against the constraints' bounds
+include tests/crossings/crossings.mk
+
 # targeted mutants of the lock detectors, the STATUS lock bits and the clock
 # gate enables
 include tests/mutants/mutants.mk
@@ -365,7 +368,7 @@ CI_BUILD_STEPS := ci-flow ci-eco-base
 # 1.2's synthesis while the hints come from a new one; sign-off's equiv and
 # rtl checks prove that layout, so CI leaves the step out.
 CI_CHECK_STEPS := ci-early ci-floorplan ci-floorplan-case ci-abstract ci-spares ci-equiv \
-  ci-scan-shift ci-metal-cases ci-masks
+  ci-scan-shift ci-metal-cases ci-masks ci-crossings
 CI_LAYOUT_STEPS := $(CI_BUILD_STEPS) ci-layout $(CI_CHECK_STEPS)
 CI_STEPS := ci-prepare $(CI_RTL_STEPS) $(CI_LAYOUT_STEPS)
 
@@ -381,7 +384,7 @@ ci_step = start=$$(date +%s); \
 
 .PHONY: ci ci-prepare ci-function ci-coverage ci-mutants ci-xcheck ci-flow ci-eco-base ci-early ci-floorplan \
   ci-floorplan-case ci-abstract ci-spares ci-layout ci-equiv ci-equiv-routed ci-scan-shift ci-probe ci-reset-clear \
-  ci-metal-cases ci-masks ci-lock-mutants
+  ci-metal-cases ci-masks ci-crossings ci-lock-mutants
 ci:
 	@rm -rf $(CI_DIR)/steps
 	@mkdir -p $(CI_DIR)/steps
@@ -457,6 +460,8 @@ ci-metal-cases: metal-cases
 
 ci-masks: metal-masks
 
+ci-crossings: crossing-check
+
 # the committed abstract against release 1.1's pins and outline
 ci-abstract:
 	$(MAKE) abstract-check ABSTRACT_LEF=$(HANDOFF_VIEWS)/$(TOP).lef
@@ -512,7 +517,8 @@ signoff:
 	signoff run signoff/pcc.toml $(SIGNOFF_FLAGS) -D flow_dir=$(SIGNOFF_METAL)/flow -D synth_dir=$(SIGNOFF_METAL)/synth \
 	  -D views_dir=$(SIGNOFF_METAL)/flow/views -D handoff_dir=$(BUILD)/signoff/handoff -D base_flow=$(BASE_FLOW) \
 	  --out $(SIGNOFF_DIR) || status=1; \
-	$(MAKE) -k eco-base-check xcheck metal-scan metal-cases metal-clocks metal-spares abstract-check $(SIGNOFF_BUILD) \
+	$(MAKE) -k eco-base-check xcheck metal-scan metal-cases metal-clocks metal-spares crossing-check abstract-check \
+	  $(SIGNOFF_BUILD) \
 	  || status=1; \
 	exit $$status
 
