@@ -234,7 +234,7 @@ Registers
    * - 0x008
      - ``STATUS``
      - [0] ``READY``, [1] ``WINDOW_LOW``, [2] ``WINDOW_HIGH``, [3] ``BUSY``,
-       [4] ``CLEARED``
+       [4] ``CLEARED``, [5] ``TIMING_LOCK``, [6] ``CARRIER_LOCK``
      - 0x0000
      - read only
    * - 0x009
@@ -268,14 +268,49 @@ detector of the timing loop or of the carrier loop finds its loop in lock
 its ``CONTROL`` bit is 0, and for at least 1,020 ``smp`` cycles after the
 loop is turned on. They come with the distance in the fetched read, as the datapath
 had them when it answered, and never while ``READY`` is 0, since a fetch
-waits for ``READY``. Software reads ``DISTANCE`` and turns the LMS on, or
-reports the canceller as converged, once the bit of each loop that it runs
-is 1; a bit that returns to 0 means that its loop has lost lock (a carrier
-step or a delay step beyond what the loop follows), and the ``DISTANCE``
-read that shows it is the time to turn the LMS off and wait for the bit
-again. Release 1.3 adds the two bits in the layout of release 1.2 without
-changing its base layers. ``STATUS`` is answered by the ring side, which
-has no spare register there, so the bits come with the distance instead.
+waits for ``READY``. A bit that returns to 0 means that its loop has lost
+lock (a carrier step or a delay step beyond what the loop follows).
+Release 1.3 added these two bits.
+
+``STATUS.TIMING_LOCK`` and ``STATUS.CARRIER_LOCK`` (from release 1.5) show
+the same two flags in the register that software polls, answered at once
+by the ring side:
+
+* Each flag, a register of its lock detector clocked by ``upd``, passes a
+  two-stage ``ring_clk`` synchronizer of its own, like ``READY``,
+  ``WINDOW_LOW``, ``WINDOW_HIGH`` and ``CLEARED``. A change of the flag
+  therefore reaches ``STATUS`` two or three ``ring_clk`` cycles after the
+  ``upd`` edge that made it.
+* A bit reads 1 only while ``READY`` reads 1 and its loop's ``CONTROL``
+  bit (``TIMING`` for bit 5, ``CARRIER`` for bit 6), as the ring side's copy
+  holds it, is 1. Both bits thus read 0 from either reset until the reload
+  after it is done, and a bit reads 0 from the moment its ``CONTROL`` bit is
+  written to 0.
+* The synchronizer stages have no reset and hold an unknown value at
+  power-up. They take the flags within two ``ring_clk`` cycles once
+  ``ring_clk`` runs, and the detectors clear their flags in a datapath
+  reset; ``READY`` stays 0 until the reload after the resets is done, which
+  takes many more cycles. The bits therefore read 0 until the stages hold
+  the cleared flags.
+* A detector clears its flag within three ``upd`` cycles of the datapath
+  turning its loop off. A master that writes the loop's ``CONTROL`` bit to
+  0 and at once to 1 again may see the flag from before in ``STATUS`` for
+  up to two ``ring_clk`` cycles after the second write, until the cleared
+  flag has passed the synchronizer. A flag set after that cannot come
+  sooner than 1,020 ``smp`` cycles after the loop is on again.
+* A loss of lock (a carrier step, or a delay step beyond what the timing
+  loop follows) clears the ``STATUS`` bit two or three ``ring_clk`` cycles
+  after the flag clears, as it clears the ``DISTANCE`` bit in the next
+  fetched read.
+
+Software polls ``STATUS`` and turns the LMS on, or reports the canceller
+as converged, once the bit of each loop that it runs is 1; a bit that
+returns to 0 is the time to turn the LMS off and wait for the bit again.
+Software written for releases 1.3 and 1.4, which reads the bits in
+``DISTANCE``, works unchanged. Release 1.5 adds the ``STATUS`` bits to
+release 1.4's layout without changing its base layers: the synchronizers
+are the four ``ring`` spare flops that release 1.4 placed at the ``STATUS``
+read for them (design specification, Spare cells).
 
 Register accesses
 ~~~~~~~~~~~~~~~~~

@@ -525,6 +525,196 @@ at an ``upd`` edge and before the flag sets, and fails if there is none.
 With seed 1 the flag is seen after 112 reads, 45 of them in that stretch.
 The two checks add about 6,200 cycles to the bench.
 
+STATUS lock bits
+~~~~~~~~~~~~~~~~
+
+Release 1.5 shows the two lock flags in ``STATUS`` as well, as bits 5
+(``TIMING_LOCK``) and 6 (``CARRIER_LOCK``). The model passes each flag
+through a two-stage ``ring_clk`` synchronizer of its own, beside those of
+``READY``, the window bits and ``CLEARED``, and answers a bit as 1 only
+while ``READY`` reads 1, the loop's bit of the ring side's ``CONTROL`` copy
+is 1 and the synchronized flag is 1. The ring comparison therefore holds
+every ``STATUS`` answer of every run to the model bit for bit. The bench's
+existing ``STATUS`` expectations compare the whole word and are all taken
+with both loops off, so they already require both bits to be 0. On its own,
+the bench also fails any ``STATUS`` answer with a lock bit set while
+``READY`` is 0 or while the loop's bit of the ``CONTROL`` copy is 0.
+``+no_status_lock`` makes the model answer both bits as 0, as releases 1.3
+and 1.4 do, and ``+no_lock`` now does so too.
+
+A flag that changes at an ``upd`` edge is taken by the first stage at the
+next ring edge and by the second stage at the one after, so the answer
+registered at the third ring edge is the first to show it, two to three
+ring cycles after the ``upd`` edge. Reads every other cycle, as
+``wait_ready`` makes them, would miss a bit that comes one edge early half
+of the time. The directed test therefore runs a poller that sends a
+``STATUS`` read in every ring cycle. The test's register writes go in
+between, each repeated until it is acknowledged and followed at once by a
+read. Every answer is judged against the model's flags and ``CONTROL``
+copy by the rule above, so a bit that shows a change at the second edge
+(one stage) or the first (no synchronizer), or later than the third,
+fails. An answer whose deciding ring edge lies within 10 ps of the
+``upd`` edge is not judged, since the flag can then be taken either way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - step
+     - checked besides the poller's rule
+   * - both resets from random inputs and the reload
+     - both bits 0 while ``READY`` is 0
+   * - training with both loops off
+     - both bits 0 in ``STATUS`` and ``DISTANCE``
+   * - the timing loop alone until its bit sets, then written off and at
+       once on again, eight times
+     - the carrier bit 0, the timing bit 0 in the read after the write to
+       0, the old flag in at most two reads after the write to 1, the bit
+       set again, and ``DISTANCE`` in agreement at the end
+   * - the timing loop off and the carrier loop on in one write, then the
+       carrier loop written off and on again, eight times
+     - the same for the carrier bit, with the timing bit 0
+   * - both loops on
+     - both bits set in ``STATUS`` and ``DISTANCE``
+   * - a ring reset in lock
+     - both bits 0 through the reset and the reload, and the defaults
+       after it
+   * - new training, then three datapath resets in lock, each followed by
+       training with the loops off and both loops on again
+     - both bits 0 while ``READY`` is 0, and at least one read with
+       ``READY`` at 0 while a flag and its ``CONTROL`` bit are set
+   * - a carrier step of 3e-3 cycle per sample with the LMS and the timing
+       loop off, as in ``carrier``, then back and locked again
+     - the carrier bit clears, and ``DISTANCE`` bit 14 is 0 right after
+   * - a delay step of 3 samples with the LMS and the carrier loop off, as
+       in ``drift``
+     - the timing bit clears, and ``DISTANCE`` bit 13 is 0 right after
+
+``READY`` falls at the first ``sym`` edge of a datapath reset and the flags
+two ``upd`` edges later, so only a few answers have ``READY`` at 0 while a
+flag is still set, and only those can tell whether ``READY`` takes part in
+the bit. Each reset is therefore started at a fixed phase count and in a
+different third of a ring cycle. With seeds 1 to 8 of the test alone and
+1 to 7 of ``ring_resets`` every run caught such answers, in one to three
+of its resets and for both loops each time.
+
+The sign-off takes twelve runs at most, and the bench already has twelve.
+The test therefore runs at the end of ``ring_resets``, after every line
+that the run printed before, which stay exactly as they were, and adds one
+line of figures. ``+test=status_lock`` runs it alone, from power-up. It
+adds about 195,000 ``smp`` cycles to ``ring_resets``, whose run takes
+1.6 s instead of 0.3 s in the sign-off's build, and the whole bench
+26.2 s of the 40 s allowed. These are the figures of ``ring_resets`` with
+seed 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - ``STATUS`` reads in the run
+     - 5,768, of which 462 with ``READY`` at 0 and 2 of those with a flag
+       and its ``CONTROL`` bit set
+   * - lag of a set, ring cycles from the ``upd`` edge to the answer
+     - timing 2.10 to 2.71 (15 sets), carrier 2.08 to 2.97 (13 sets)
+   * - lag of a clear
+     - timing 2.23 (delay step), carrier 2.50 (carrier step)
+   * - reads right after a write that turned a loop off
+     - 22, all with the bit at 0
+   * - reads of the old flag after a loop was written off and on again
+     - none in 8 tries for each loop
+
+The interface allows the old flag for up to two ring cycles after the
+write that turns the loop on again. The bench never saw it. The second
+write waits until the first has crossed and been acknowledged, and by then
+the cleared flag has passed the synchronizer: the flag cleared at least
+2.50 (timing) and 2.67 (carrier) ring cycles before the edge of the second
+write, and at least 2.47 over seeds 2 to 7 of both forms of the test. The
+bound is checked, but no run comes near it.
+
+Twelve mutants of the ``STATUS`` bits in ``pcc_ring.sv`` end
+``tests/mutants/lock_mutants.txt`` (Lock detector mutants), and ``make
+lock-mutants`` kills all 26 mutants of the list. Only the two that hold a
+bit at 1 fall in ``workload``, at its first ``STATUS`` read. The others
+need a loop on, and no run before ``ring_resets`` reads ``STATUS`` with a
+loop on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 12 24
+
+   * - mutant
+     - change
+     - killed by
+     - first failing line (cycle)
+   * - ``status_timing_stuck_0``, ``status_carrier_stuck_0``
+     - bit held at 0
+     - ``ring_resets``
+     - bit 0 where 1 was due (68,486 and 78,513)
+   * - ``status_timing_stuck_1``, ``status_carrier_stuck_1``
+     - bit held at 1
+     - ``workload``
+     - lock bit without ``READY`` (100)
+   * - ``status_bits_swapped``
+     - bits 5 and 6 trade places
+     - ``ring_resets``
+     - ``STATUS reads 0051 with the carrier loop off`` (68,486)
+   * - ``status_timing_from_carrier``, ``status_carrier_from_timing``
+     - bit taken from the other loop's flag
+     - ``ring_resets``
+     - bit 0 where 1 was due (68,486), bit 1 where 0 was due (77,391)
+   * - ``status_timing_one_stage``
+     - timing flag through one stage
+     - ``ring_resets``
+     - bit 1 where 0 was due, 1.31 ring cycles after the set (68,480)
+   * - ``status_carrier_unsynchronized``
+     - carrier flag without a synchronizer
+     - ``ring_resets``
+     - bit 1 where 0 was due, 0.22 ring cycles after the set (78,502)
+   * - ``status_timing_without_ready``
+     - timing bit without ``READY``
+     - ``ring_resets``
+     - lock bit without ``READY``, in a datapath reset in lock
+       (123,827)
+   * - ``status_carrier_without_control``
+     - carrier bit without its ``CONTROL`` bit
+     - ``ring_resets``
+     - ``STATUS reads 0059 with the carrier loop off``, right after the
+       write to 0 (78,563)
+   * - ``status_timing_other_control``
+     - timing bit gated by the ``CARRIER`` bit
+     - ``ring_resets``
+     - bit 0 where 1 was due (68,486)
+
+Four of the older mutants now fall earlier, in ``ring_resets``, where the
+poller sees the timing bit differ from the model's flag:
+``flag_set_at_254`` (a set one ``upd`` edge early) at cycle 68,480, and
+``level_not_cleared``, ``flag_not_cleared`` and ``clear_mark_not_taken`` at
+cycles 68,535 to 68,557, where the timing loop is first written off and on
+again. The other ten fall where the table of Lock detector mutants gives.
+
+Against tag ``v1.4`` the bench's files change as follows
+(``git diff v1.4 --numstat -- tb/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - lines added
+     - lines removed
+   * - ``tb/pcc_model.sv``
+     - 16
+     - 1
+   * - ``tb/pcc_tb.sv``
+     - 456
+     - 0
+
+The one line removed is the model's ``STATUS`` word, which now starts with
+the two lock bits in bits 6 and 5 where it had zeros. Nothing else was
+removed, loosened or skipped: every check and every run of release 1.4
+stands, and the runs of ``design.json`` print the same lines as before,
+with one more at the end of ``ring_resets``.
+
 Slip probe
 ~~~~~~~~~~
 
@@ -691,6 +881,92 @@ and obstructions may differ. ``make signoff`` runs it on the built
 abstract and CI on the committed one in ``views/``. Two copies must fail:
 one with pin ``sample_i[3]`` moved 5 um along the west edge, and one with a
 wider outline.
+
+Crossing constraints
+--------------------
+
+``ring`` is asynchronous to ``smp``, ``sym`` and ``upd``. A path from one of
+these two families to the other must therefore end on the first stage of a
+two-stage synchronizer or start at a held request or response word. The
+constraints bound each such path at one ``sym`` period with a max-delay
+exception and take away its hold check (``sync_inputs``, ``request_words``
+and ``response_words`` in ``constraints/func.sdc``). ``make crossing-check``
+checks that they do, on the release's final layout with the slow corner's
+cells and the constraints in functional mode as sign-off holds them
+(``scan_en`` and ``test_mode`` at 0).
+
+The script (``scripts/crossing_check.tcl``) first reads the constraints with
+their exceptions held back and finds each endpoint of a path between the
+families, for all six clock pairs, with the startpoints that reach it from
+the other family. A crossing that a false path or a clock group would hide
+is found this way too. It then applies the exceptions and times each
+startpoint again. An endpoint is
+
+* synchronized when every crossing path to it is bounded by a max-delay
+  exception and has no hold check, and its register drives exactly one
+  register, clocked by the capturing clock, through buffers and inverters
+  only (scan inputs aside),
+* a held word when its paths are bounded in the same way and all of them
+  start at a register that a ``set_max_delay -from`` names,
+* uncovered otherwise, for example when a path is timed as a clock-to-clock
+  check, keeps a hold check or is cut by a false path.
+
+The check fails on any uncovered endpoint. It stops with an error when a
+file is missing, when no crossing is found, when ``scan_en`` is not held at
+0 or when an exception names an object of an unknown kind. The log in
+``build/checks/crossings`` has a line per endpoint with its launch and
+capture clocks, the startpoint of its worst path, its timing, its kind and
+the second stage that was found.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - endpoints
+     - synchronized
+     - held words
+     - uncovered
+   * - release 1.4
+     - 132
+     - 6
+     - 126
+     - 0
+   * - release 1.5
+     - 134
+     - 8
+     - 126
+     - 0
+
+The held words are 105 register inputs in ``sym`` behind the held request
+and 21 in ``ring`` behind the held response. Release 1.5 adds the two lock
+flag synchronizers, whose stages are spare flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lock flag (``upd``)
+     - first stage
+     - second stage
+   * - ``u_timing_loop.u_lock.lock``
+     - ``spare_c91_sdff_ring0``
+     - ``spare_c91_sdff_ring3``
+   * - ``u_carrier_loop.u_lock.lock``
+     - ``spare_c91_sdff_ring1``
+     - ``spare_c91_sdff_ring2``
+
+One endpoint is listed apart and left out of the count: the ``SCD`` input of
+``u_cancel.x_i[6]``, which scan chain 7 reaches from the lockup latch
+``scan_lockup_7_ring``. Its scan enable is held at 0, so the path exists in
+shift only. Note that the constraints still time it in this mode, as a setup
+and a hold check between two unrelated clocks.
+
+A copy of the constraints in which ``spare_c91_sdff_ring1/D`` is taken off
+the ``lappend sync_inputs`` line must fail, and the target checks that the
+pin is named as uncovered. Its path is then a clock-to-clock check with a
+hold check. This case needs release 1.5's layout. ``CROSSING_DEF`` names
+another layout, with its macro views in ``views`` beside it. A run reads the
+layout in about 25 s and takes about 35 s in all, so the target takes a
+little over a minute.
 
 Lock detector mutants
 ---------------------

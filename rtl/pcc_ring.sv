@@ -143,6 +143,22 @@ module pcc_ring #(
     .sync_out ({ready_sync, window_low_sync, window_high_sync, cleared_sync})
   );
 
+  // The lock flags of the two loops (upd registers of the lock detectors),
+  // synchronized for STATUS like the other status bits. Their stages are not
+  // reset: the STATUS bits are gated by READY, which reads 0 from either
+  // reset until the reload is done, far longer than the two ring_clk cycles
+  // in which the stages take the flags.
+  logic timing_lock_sync;
+  logic carrier_lock_sync;
+
+  pcc_sync #(
+    .WIDTH (2)
+  ) u_lock_sync (
+    .clk      (ring_clk),
+    .async_in ({carrier_lock, timing_lock}),
+    .sync_out ({carrier_lock_sync, timing_lock_sync})
+  );
+
   // crossing state
   logic toggles_equal;
   logic response_arrives;
@@ -233,8 +249,15 @@ module pcc_ring #(
   // read data of the answer
   logic [15:0] status_word;
   logic [15:0] answer_data;
+  logic        status_timing_lock;
+  logic        status_carrier_lock;
 
-  assign status_word = {11'd0, cleared_sync, !crossing_free, window_high_sync, window_low_sync, ready};
+  // A lock bit reads 1 only while READY is 1 and its loop's CONTROL bit, as
+  // the ring side's copy holds it, is 1.
+  assign status_timing_lock = ready && copy_control[2] && timing_lock_sync;
+  assign status_carrier_lock = ready && copy_control[3] && carrier_lock_sync;
+  assign status_word = {9'd0, status_carrier_lock, status_timing_lock, cleared_sync, !crossing_free,
+                        window_high_sync, window_low_sync, ready};
 
   always_comb begin
     if (word_write) begin

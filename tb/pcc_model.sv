@@ -63,6 +63,11 @@ module pcc_model #(
   bit lock_hidden;
   initial lock_hidden = $test$plusargs("no_lock");
 
+  // +no_status_lock leaves the STATUS lock bits at 0, as releases 1.3 and
+  // 1.4 do, and +no_lock does so too
+  bit status_lock_hidden;
+  initial status_lock_hidden = $test$plusargs("no_lock") || $test$plusargs("no_status_lock");
+
   assign scan_out = 8'h00;
 
   // arithmetic helpers
@@ -1130,12 +1135,16 @@ module pcc_model #(
   logic        window_low_synced;
   logic        window_high_synced;
   logic        cleared_synced;
+  logic [1:0]  lock_sync_1;
+  logic [1:0]  lock_sync_2;
 
   always_ff @(posedge ring_clk) begin
     acknowledge_sync_1 <= acknowledge_toggle;
     acknowledge_sync_2 <= acknowledge_sync_1;
     status_sync_1 <= {clear_done, window_high, window_low, ready};
     status_sync_2 <= status_sync_1;
+    lock_sync_1 <= {carrier_lock, timing_lock};
+    lock_sync_2 <= lock_sync_1;
   end
 
   assign ready_synced = status_sync_2[0];
@@ -1152,11 +1161,17 @@ module pcc_model #(
   logic [2:0]  reload_step;
   logic        crossing_free;
   logic        status_ready;
+  logic        status_timing_lock;
+  logic        status_carrier_lock;
   logic [15:0] status_word;
 
   assign crossing_free = (request_toggle == acknowledge_sync_2) && !waiting;
   assign status_ready = loaded && ready_synced;
-  assign status_word = {11'd0, cleared_synced, !crossing_free, window_high_synced,
+
+  // each lock bit also needs READY and its loop's bit in the CONTROL copy
+  assign status_timing_lock = status_ready && copy[0][2] && lock_sync_2[0] && !status_lock_hidden;
+  assign status_carrier_lock = status_ready && copy[0][3] && lock_sync_2[1] && !status_lock_hidden;
+  assign status_word = {9'd0, status_carrier_lock, status_timing_lock, cleared_synced, !crossing_free, window_high_synced,
                         window_low_synced, status_ready};
 
   function automatic logic [15:0] copy_value(input logic [2:0] address, input logic [15:0] data);

@@ -635,6 +635,7 @@ module pcc_tb;
     judge_residual();
     watch_lock();
     watch_answers();
+    watch_status_flags();
     drive_smp();
   endtask
 
@@ -1005,6 +1006,7 @@ module pcc_tb;
   task automatic read_register(input logic [9:0] address, output logic [15:0] data);
     ring_access(1'b0, address, 16'h0000, data);
     if (address == DISTANCE) check_lock_bits(data);
+    if (address == STATUS) check_status_bits(data);
   endtask
 
   task automatic write_map(input logic [7:0] code, input int value_i, input int value_q);
@@ -1409,6 +1411,269 @@ module pcc_tb;
     if (distance_answers_near_top == start)
       fail("no DISTANCE answer taken between the timing level at 254 and the flag set");
   endtask
+
+  // ---------------------------------------------------------------------
+  // STATUS lock bits
+  //
+  // Each flag passes a two-stage synchronizer into ring, so a STATUS answer
+  // registered at the third ring edge after the upd edge that changed the
+  // flag is the first to show the change. The bit also needs READY and its
+  // loop's bit in the CONTROL copy as they stand before that edge. The
+  // poller below reads STATUS in every ring cycle and holds each answer to
+  // that rule, against the model's flags and copy.
+
+  localparam logic [15:0] TIMING_LOCK = 16'h0020;
+  localparam logic [15:0] CARRIER_LOCK = 16'h0040;
+
+  // sync stages between the flag and the answer edge that shows it
+  localparam int STATUS_LAG_EDGES = 2;
+
+  // old flag reads allowed after a loop is written off and at once on again
+  localparam int STATUS_OLD_READS = 2;
+
+  logic [15:0] lock_status_bit [2] = '{TIMING_LOCK, CARRIER_LOCK};
+
+  // the model's flags, the value before their last change and its time
+  bit status_flag [2] = '{1'b0, 1'b0};
+  bit status_flag_before [2] = '{1'b0, 1'b0};
+  real status_flag_changed [2] = '{-1.0e9, -1.0e9};
+
+  // figures
+  int status_reads = 0;
+  int status_bits_seen [2] = '{0, 0};
+  int status_lag_count [2][2] = '{'{0, 0}, '{0, 0}};
+  real status_lag_low [2][2] = '{'{99.0, 99.0}, '{99.0, 99.0}};
+  real status_lag_high [2][2] = '{'{0.0, 0.0}, '{0.0, 0.0}};
+  int status_off_reads = 0;
+  int status_old_trials [2] = '{0, 0};
+  int status_old_most [2] = '{0, 0};
+  real status_old_margin [2] = '{99.0, 99.0};
+  int status_not_ready_reads = 0;
+  int status_ready_held = 0;
+
+  task automatic watch_status_flags();
+    for (int l = 0; l < 2; l++) begin
+      bit flag = l == 0 ? model.timing_lock : model.carrier_lock;
+      if (flag != status_flag[l]) begin
+        status_flag_before[l] = status_flag[l];
+        status_flag[l] = flag;
+        status_flag_changed[l] = $realtime - smp_period / 2.0;
+      end
+    end
+  endtask
+
+  // Any STATUS answer: no lock bit without READY or with its loop off in
+  // the CONTROL copy.
+  function automatic void check_status_bits(input logic [15:0] data);
+    logic [15:0] control = model.copy[0];
+    status_reads++;
+    if (!data[0]) status_not_ready_reads++;
+    for (int l = 0; l < 2; l++) begin
+      if (data & lock_status_bit[l]) status_bits_seen[l]++;
+      if ((data & lock_status_bit[l]) && !data[0])
+        fail($sformatf("STATUS reads %04h, %s lock bit without READY", data, lock_name[l]));
+      if ((data & lock_status_bit[l]) && !(control & (l == 0 ? TIMING : CARRIER)))
+        fail($sformatf("STATUS reads %04h with the %s loop off", data, lock_name[l]));
+    end
+  endfunction
+
+  // poller state
+  bit poll_on = 1'b0;
+  bit poll_running = 1'b0;
+  logic [31:0] poll_writes [$];
+  logic [15:0] poll_last = 16'h0000;
+  int poll_answers = 0;
+  real poll_write_edge = -1.0;
+  real poll_last_edge = -1.0;
+  bit poll_last_on [2];
+  bit poll_last_bit [2];
+  bit poll_old_open [2] = '{1'b0, 1'b0};
+  int poll_old_run [2] = '{0, 0};
+  logic [15:0] poll_off_bits = 16'h0000;
+
+  task automatic start_status_poll();
+    poll_on = 1'b1;
+    poll_running = 1'b1;
+    fork
+      status_poller();
+    join_none
+  endtask
+
+  task automatic stop_status_poll();
+    poll_on = 1'b0;
+    while (poll_running) @(negedge ring_clk);
+  endtask
+
+  // A word in every ring cycle: the queued writes in order, each repeated
+  // until acknowledged and followed by one STATUS read, and STATUS reads
+  // otherwise.
+  task automatic status_poller();
+    logic [31:0] sent;
+    logic [15:0] control_seen = model.copy[0];
+    logic [15:0] control_before;
+    bit pending = 1'b0;
+    bit read_next = 1'b0;
+    real sent_time;
+    ring_acquire();
+    poll_last_edge = -1.0;
+    forever begin
+      @(negedge ring_clk);
+      control_before = control_seen;
+      control_seen = model.copy[0];
+      if (pending) judge_poll(sent, sent_time, control_before, read_next);
+      if (!poll_on && poll_writes.size() == 0) break;
+      if (poll_writes.size() > 0 && !read_next) sent = poll_writes[0];
+      else sent = ring_word(1'b0, NODE, STATUS, 16'h0000);
+      read_next = 1'b0;
+      ring_in_valid = 1'b1;
+      ring_in_data = sent;
+      sent_time = $realtime;
+      pending = 1'b1;
+    end
+    ring_in_valid = 1'b0;
+    ring_in_data = '0;
+    ring_release();
+    poll_running = 1'b0;
+  endtask
+
+  task automatic judge_poll(input logic [31:0] sent, input real sent_time, input logic [15:0] control_before,
+                            output bit read_next);
+    bit handled = ring_edge_handled && (ring_rst_n || test_mode) && ring_assert_time < sent_time;
+    real edge_time = $realtime - ring_period / 2.0;
+    bit next_cycle = poll_last_edge >= 0.0 && edge_time - poll_last_edge < 1.5 * ring_period;
+    real due = real'(STATUS_LAG_EDGES) * ring_period;
+    logic [31:0] back = dut_ring_out_data;
+    logic [15:0] data = back[15:0];
+    read_next = 1'b0;
+
+    if (!handled) begin
+      if (dut_ring_out_valid) fail($sformatf("ring word %08h forwarded during a ring reset or its release", sent));
+      poll_last_edge = -1.0;
+      return;
+    end
+    if (!dut_ring_out_valid) begin
+      fail($sformatf("ring word %08h dropped outside a ring reset", sent));
+      poll_last_edge = -1.0;
+      return;
+    end
+
+    // a queued write
+    if (sent[31]) begin
+      poll_last_edge = -1.0;
+      if (!back[30]) begin
+        if (back !== sent) fail($sformatf("ring word %08h came back changed as %08h", sent, back));
+        return;
+      end
+      void'(poll_writes.pop_front());
+      note_write(sent[25:16], sent[15:0]);
+      poll_write_edge = edge_time;
+      read_next = 1'b1;
+      poll_off_bits = 16'h0000;
+      if (sent[25:16] == CONTROL) begin
+        for (int l = 0; l < 2; l++) begin
+          poll_old_open[l] = 1'b0;
+          if (sent[2 + l]) begin
+            poll_old_open[l] = 1'b1;
+            poll_old_run[l] = 0;
+          end else if (control_before[2 + l]) begin
+            poll_off_bits |= lock_status_bit[l];
+          end
+        end
+      end
+      return;
+    end
+
+    if (back[31:16] !== {sent[31], 1'b1, sent[29:16]})
+      fail($sformatf("STATUS read %08h came back as %08h", sent, back));
+    check_status_bits(data);
+
+    // the first read after a write that turned a loop off
+    if (poll_off_bits != 0) begin
+      status_off_reads++;
+      if (data & poll_off_bits)
+        fail($sformatf("STATUS reads %04h in the cycle after CONTROL turned the loop off", data));
+      poll_off_bits = 16'h0000;
+    end
+
+    for (int l = 0; l < 2; l++) begin
+      bit on = data[0] && control_before[2 + l];
+      bit shown = (data & lock_status_bit[l]) != 0;
+      real since = edge_time - status_flag_changed[l];
+      bit settled = since > due;
+      bit expected = on && (settled ? status_flag[l] : status_flag_before[l]);
+
+      // READY alone holds the bit at 0
+      if (!data[0] && control_before[2 + l] && (settled ? status_flag[l] : status_flag_before[l]))
+        status_ready_held++;
+
+      // A ring edge within 10 ps of the flag's upd edge may take the flag
+      // either way, so the answers that it decides are not judged.
+      if (apart(since, 0.0) && apart(since, due) && shown != expected)
+        fail($sformatf("STATUS reads %04h, %s lock bit %0d where %0d was due: READY %0d, CONTROL copy %04h, flag %0d since %s",
+                       data, lock_name[l], shown, expected, data[0], control_before, status_flag[l],
+                       status_flag_changed[l] < 0.0 ? "the start"
+                       : $sformatf("%0.2f ring cycles before this edge", since / ring_period)));
+
+      // lag of a change seen between two answers in a row
+      if (next_cycle && on && poll_last_on[l] && shown != poll_last_bit[l]) begin
+        int d = shown ? 0 : 1;
+        real lag = since / ring_period;
+        status_lag_count[l][d]++;
+        if (lag < status_lag_low[l][d]) status_lag_low[l][d] = lag;
+        if (lag > status_lag_high[l][d]) status_lag_high[l][d] = lag;
+      end
+
+      // the flag from before, seen after CONTROL turned the loop on
+      if (poll_old_open[l]) begin
+        if (shown) poll_old_run[l]++;
+        else poll_old_open[l] = 1'b0;
+      end
+
+      poll_last_on[l] = on;
+      poll_last_bit[l] = shown;
+    end
+    poll_last = data;
+    poll_last_edge = edge_time;
+    poll_answers++;
+  endtask
+
+  function automatic bit apart(input real a, input real b);
+    return a - b > 0.01 || b - a > 0.01;
+  endfunction
+
+  task automatic poll_write(input logic [9:0] address, input logic [15:0] data);
+    poll_writes.push_back(ring_word(1'b1, NODE, address, data));
+  endtask
+
+  // Wait for the polled STATUS to show value under mask, in an answer
+  // taken after the queued writes.
+  task automatic poll_until(input logic [15:0] mask, input logic [15:0] value, input int limit,
+                            input string what);
+    int waited = 0;
+    int answers;
+    while (poll_writes.size() > 0) @(negedge ring_clk);
+    answers = poll_answers;
+    while ((poll_answers == answers || (poll_last & mask) !== value) && waited < limit) begin
+      @(negedge ring_clk);
+      waited++;
+    end
+    if ((poll_last & mask) !== value)
+      fail($sformatf("%s: STATUS reads %04h after %0d ring cycles, expected %04h under %04h", what, poll_last,
+                     waited, value, mask));
+  endtask
+
+  function automatic string lag_text(input int l, input int d);
+    if (status_lag_count[l][d] == 0) return "none";
+    return $sformatf("%0d, %0.3f to %0.3f", status_lag_count[l][d], status_lag_low[l][d], status_lag_high[l][d]);
+  endfunction
+
+  function automatic void report_status_lock();
+    note($sformatf("STATUS lock bits: %0d reads, %0d of them with READY at 0 and %0d of those with a flag and its CONTROL bit set, timing bit seen %0d times, carrier bit %0d times; lags in ring cycles (count, least to most): timing set %s, clear %s, carrier set %s, clear %s; %0d reads right after a loop was turned off; off and on: old flag in at most %0d reads and cleared at least %0.2f ring cycles before the second write (timing, %0d tries), %0d and %0.2f (carrier, %0d tries)",
+                   status_reads, status_not_ready_reads, status_ready_held, status_bits_seen[0], status_bits_seen[1],
+                   lag_text(0, 0), lag_text(0, 1), lag_text(1, 0), lag_text(1, 1), status_off_reads,
+                   status_old_most[0], status_old_margin[0], status_old_trials[0], status_old_most[1],
+                   status_old_margin[1], status_old_trials[1]));
+  endfunction
 
   // ---------------------------------------------------------------------
   // resets
@@ -2857,6 +3122,192 @@ module pcc_tb;
     expect_lock_set(1, "carrier locked again");
   endtask
 
+  // ring cycles that cover a number of smp cycles
+  function automatic int ring_cycles_in(input int smp_count);
+    return $rtoi(real'(smp_count) * smp_period / ring_period) + 1;
+  endfunction
+
+  // the lock bits of STATUS and DISTANCE, read one after the other in steady state
+  task automatic expect_lock_bits(input bit timing_on, input bit carrier_on, input string what);
+    logic [15:0] status, distance;
+    logic [15:0] expected = (timing_on ? TIMING_LOCK : 16'h0000) | (carrier_on ? CARRIER_LOCK : 16'h0000);
+    read_register(STATUS, status);
+    read_register(DISTANCE, distance);
+    if ((status & (TIMING_LOCK | CARRIER_LOCK)) !== expected || distance[14:13] !== {carrier_on, timing_on})
+      fail($sformatf("%s: STATUS %04h and DISTANCE %04h, expected timing %0d and carrier %0d", what, status,
+                     distance, timing_on, carrier_on));
+  endtask
+
+  // With the poller running: the loop's CONTROL bit written to 0 and at
+  // once to 1 again in lock, and its bit seen set again.
+  task automatic off_and_on(input int l, input logic [15:0] control);
+    logic [15:0] loop = l == 0 ? TIMING : CARRIER;
+    real margin = 99.0;
+    poll_until(lock_status_bit[l], lock_status_bit[l], 20, $sformatf("%s bit before off and on", lock_name[l]));
+    ring_cycles(random_below(8));
+    poll_write(CONTROL, control & ~loop);
+    poll_write(CONTROL, control);
+    while (poll_writes.size() > 0) @(negedge ring_clk);
+    ring_cycles(STATUS_OLD_READS + 4);
+    status_old_trials[l]++;
+    if (poll_old_run[l] > status_old_most[l]) status_old_most[l] = poll_old_run[l];
+    if (status_flag[l]) fail($sformatf("%s flag not cleared by the loop's CONTROL bit at 0", lock_name[l]));
+    else margin = (poll_write_edge - status_flag_changed[l]) / ring_period;
+    if (margin < status_old_margin[l]) status_old_margin[l] = margin;
+    if (poll_old_open[l] || poll_old_run[l] > STATUS_OLD_READS)
+      fail($sformatf("%s flag from before shown in %0d STATUS reads after the loop was turned on again",
+                     lock_name[l], poll_old_run[l]));
+    poll_until(lock_status_bit[l], lock_status_bit[l], ring_cycles_in(LOCK_SET_LIMIT),
+               $sformatf("%s bit after off and on", lock_name[l]));
+  endtask
+
+  real ring_rise = 0.0;
+
+  always @(posedge ring_clk) ring_rise = $realtime;
+
+  // READY clears a sym edge after rst_dp rises and the flags two upd edges
+  // later, so STATUS answers with READY at 0 and a flag still set come in a
+  // stretch of at least three smp cycles. The reset is taken at a fixed
+  // phase count and in the given third of a ring cycle, so three resets
+  // place a ring edge in that stretch at least once.
+  task automatic wait_reset_phase(input int third);
+    for (int k = 0; k < 400; k++) begin
+      real taken = $realtime + 1.5 * smp_period - ring_rise;
+      real share = (taken - ring_period * $floor(taken / ring_period)) / ring_period;
+      if (model.phase == 2'd0 && share * 3.0 >= real'(third) && share * 3.0 < real'(third + 1)) return;
+      smp_cycles(1);
+    end
+    fail("no smp edge found in the wanted third of a ring cycle");
+  endtask
+
+  // In lock, a datapath reset with STATUS read in every ring cycle until
+  // the reload is done, then new training with the loops off.
+  task automatic reset_in_lock(input int third);
+    start_status_poll();
+    poll_until(TIMING_LOCK | CARRIER_LOCK, TIMING_LOCK | CARRIER_LOCK, 20, "both bits before a datapath reset");
+    wait_reset_phase(third);
+    datapath_reset(16);
+    poll_until(READY, 16'h0000, 20, "READY after a datapath reset");
+    poll_until(READY | CLEARED, READY | CLEARED, 2000, "reload after a datapath reset");
+    poll_write(CONTROL, CANCEL | LMS);
+    ring_cycles(4);
+    stop_status_poll();
+    write_register(LMS_STEP, 16'd10);
+    smp_cycles(30000);
+    write_register(LMS_STEP, 16'd12);
+    start_status_poll();
+    poll_write(CONTROL, ALL_ON);
+    poll_until(TIMING_LOCK | CARRIER_LOCK, TIMING_LOCK | CARRIER_LOCK, ring_cycles_in(LOCK_SET_LIMIT),
+               "both loops locked after a datapath reset");
+    stop_status_poll();
+  endtask
+
+  task automatic test_status_lock();
+    clear_lock();
+    lock_judged = 1'b1;
+
+    // power-up: both resets and the reload with STATUS read in every cycle
+    random_inputs = 1'b1;
+    fork
+      smp_cycles(40);
+      random_ring_words(9);
+    join
+    start_status_poll();
+    fork
+      datapath_reset(16);
+      ring_reset(4);
+    join
+    random_inputs = 1'b0;
+    traffic_on = 1'b1;
+    poll_until(READY, 16'h0000, 20, "READY after power-up");
+    poll_until(READY | CLEARED, READY | CLEARED, 2000, "power-up");
+    stop_status_poll();
+
+    // training with both loops off
+    set_pulse(1);
+    noise_amplitude = 6.0;
+    channel_frequency = 0.0;
+    train(200, 32000);
+    write_register(LMS_STEP, 16'd12);
+    expect_lock_bits(1'b0, 1'b0, "trained, loops off");
+
+    // the timing loop alone, then written off and on again
+    start_status_poll();
+    poll_write(CONTROL, CANCEL | LMS | TIMING);
+    poll_until(TIMING_LOCK | CARRIER_LOCK, TIMING_LOCK, ring_cycles_in(LOCK_SET_LIMIT), "timing loop alone");
+    for (int k = 0; k < 8; k++) off_and_on(0, CANCEL | LMS | TIMING);
+    stop_status_poll();
+    expect_lock_bits(1'b1, 1'b0, "timing loop alone");
+
+    // timing off and carrier on at once, then the carrier loop written off and on again
+    start_status_poll();
+    poll_write(CONTROL, CANCEL | LMS | CARRIER);
+    poll_until(TIMING_LOCK | CARRIER_LOCK, CARRIER_LOCK, ring_cycles_in(LOCK_SET_LIMIT), "carrier loop alone");
+    for (int k = 0; k < 8; k++) off_and_on(1, CANCEL | LMS | CARRIER);
+    stop_status_poll();
+    expect_lock_bits(1'b0, 1'b1, "carrier loop alone");
+
+    // both loops
+    start_status_poll();
+    poll_write(CONTROL, ALL_ON);
+    poll_until(TIMING_LOCK | CARRIER_LOCK, TIMING_LOCK | CARRIER_LOCK, ring_cycles_in(LOCK_SET_LIMIT),
+               "both loops");
+    stop_status_poll();
+    expect_lock_bits(1'b1, 1'b1, "both loops");
+
+    // a ring reset in lock, which returns the copies to their defaults
+    start_status_poll();
+    ring_reset(4);
+    poll_until(READY, 16'h0000, 20, "READY after a ring reset");
+    poll_until(READY | CLEARED, READY | CLEARED, 2000, "reload after a ring reset");
+    stop_status_poll();
+    check_defaults("after a ring reset in lock");
+
+    // trained again, then datapath resets in lock
+    train(200, 32000);
+    write_register(LMS_STEP, 16'd12);
+    start_status_poll();
+    poll_write(CONTROL, ALL_ON);
+    poll_until(TIMING_LOCK | CARRIER_LOCK, TIMING_LOCK | CARRIER_LOCK, ring_cycles_in(LOCK_SET_LIMIT),
+               "both loops after a ring reset");
+    stop_status_poll();
+    for (int k = 0; k < 3; k++) reset_in_lock(k);
+    expect_lock_bits(1'b1, 1'b1, "both loops after datapath resets");
+
+    // A carrier step beyond the loop's hold range with the LMS off, as in
+    // carrier, and the loop locked again.
+    start_status_poll();
+    poll_write(CONTROL, CANCEL | CARRIER);
+    poll_until(TIMING_LOCK | CARRIER_LOCK, CARRIER_LOCK, 20, "carrier loop before its step");
+    lock_disturb(1);
+    channel_frequency = 3.0e-3;
+    poll_until(CARRIER_LOCK, 16'h0000, ring_cycles_in(LOCK_CLEAR_LIMIT), "carrier offset stepped by 3e-3");
+    stop_status_poll();
+    expect_lock_bits(1'b0, 1'b0, "carrier offset stepped by 3e-3");
+    channel_frequency = 0.0;
+    smp_cycles(8000);
+    lock_settled(1);
+    start_status_poll();
+    poll_write(CONTROL, ALL_ON);
+    poll_until(TIMING_LOCK | CARRIER_LOCK, TIMING_LOCK | CARRIER_LOCK, ring_cycles_in(LOCK_SET_LIMIT),
+               "both loops after the carrier step");
+
+    // a delay step of 3 samples with the LMS and the carrier loop off, as in drift
+    poll_write(CONTROL, CANCEL | TIMING);
+    poll_until(TIMING_LOCK | CARRIER_LOCK, TIMING_LOCK, 20, "timing loop before its step");
+    lock_disturb(0);
+    channel_shift += 3.0;
+    poll_until(TIMING_LOCK, 16'h0000, ring_cycles_in(LOCK_CLEAR_LIMIT), "delay stepped by 3 samples");
+    stop_status_poll();
+    expect_lock_bits(1'b0, 1'b0, "delay stepped by 3 samples");
+
+    report_status_lock();
+    if (status_ready_held == 0) fail("no STATUS read with READY at 0 came while a flag and its CONTROL bit were set");
+    for (int l = 0; l < 2; l++)
+      for (int d = 0; d < 2; d++)
+        if (status_lag_count[l][d] == 0)
+          fail($sformatf("no lag of a %s of the %s flag measured", d == 0 ? "set" : "clear", lock_name[l]));
+  endtask
 
   task automatic test_scan();
     // Scan shift mode: gates open, both resets held off. The specification
@@ -2955,6 +3406,7 @@ module pcc_tb;
       "fraction": test_fraction();
       "carrier": test_carrier();
       "scan": test_scan();
+      "status_lock": test_status_lock();
       default: fail({"no test named ", test_name});
     endcase
     report_lock();
@@ -2962,6 +3414,10 @@ module pcc_tb;
     // reads in lock, after every line that the run prints
     if (test_name == "workload") read_map_in_lock();
     if (test_name == "alternate") catch_timing_set();
+
+    // The sign-off takes twelve runs at most, so the STATUS lock test also
+    // runs here, from both resets, after the run's own lines.
+    if (test_name == "ring_resets") test_status_lock();
   endtask
 
   // ---------------------------------------------------------------------
