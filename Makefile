@@ -363,10 +363,13 @@ include tests/mutants/mutants.mk
 # hash file at once.
 CI_RTL_STEPS := ci-function ci-coverage ci-mutants ci-lock-mutants ci-xcheck ci-probe ci-reset-clear
 CI_BUILD_STEPS := ci-flow ci-eco-base
-# The routed proof by eqcheck (ci-equiv-routed) found no answer within its
-# budget on release 1.3's metal-only netlist, whose datapath keeps release
-# 1.2's synthesis while the hints come from a new one; sign-off's equiv and
-# rtl checks prove that layout, so CI leaves the step out.
+# The routed proof (ci-equiv-routed) found no answer within its 20-minute
+# budget on release 1.5's metal-only netlist, whose datapath keeps release
+# 1.4's synthesis while the reference comes from the head's RTL: 1,070
+# compare points, the filter's products among them, stayed undecided with
+# the hints of the head's synthesis, and 850 with those of release 1.4's.
+# Sign-off's equiv and rtl checks prove that layout, so CI leaves the step
+# out, as for release 1.3.
 CI_CHECK_STEPS := ci-early ci-floorplan ci-floorplan-case ci-abstract ci-spares ci-equiv \
   ci-scan-shift ci-metal-cases ci-masks ci-crossings
 CI_LAYOUT_STEPS := $(CI_BUILD_STEPS) ci-layout $(CI_CHECK_STEPS)

@@ -297,3 +297,26 @@ $(METAL_SYNTH): $(call metal_hash,$(BASE_NETLIST) $(METAL_MAP_DIR)/patch.v $(MET
 	@cat $(METAL_LOGS)/synth.log
 
 $(call metal_hash,$(METAL_DIR)/synth_taps.json): $(METAL_DIR)/synth_taps.json
+
+# Output slew and load of the connected spares at each corner, on the
+# parasitics of the last whole sign-off run of this layout
+METAL_MARGINS := $(METAL_REPORTS)/spare_margins.txt
+METAL_MARGIN_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+.PHONY: metal-spare-margins
+metal-spare-margins: $(METAL_FINAL_DEF)
+	@mkdir -p $(METAL_REPORTS) $(METAL_LOGS)
+	@rm -f $(METAL_MARGINS)
+	@for corner in $(METAL_MARGIN_CORNERS); do \
+	  MARGIN_CORNER=$$corner MARGIN_DEF=$(METAL_FINAL_DEF) MARGIN_SPEF=$(SIGNOFF_DIR)/parasitics/$$corner.spef \
+	    MARGIN_USED=$(METAL_PATCH) MACRO_LEFS="$(MACROS:%=$(METAL_FLOW)/views/%.lef)" \
+	    MACRO_LIBS="$(MACROS:%=$(METAL_FLOW)/views/%.lib)" \
+	    openroad -no_init -no_splash -exit scripts/spare_margins.tcl > $(METAL_LOGS)/margins_$$corner.log 2>&1; \
+	  grep -q "^MARGINS DONE $$corner$$" $(METAL_LOGS)/margins_$$corner.log \
+	    || { grep '^FAIL' $(METAL_LOGS)/margins_$$corner.log || tail -n 5 $(METAL_LOGS)/margins_$$corner.log; exit 1; }; \
+	  grep '^SPARE ' $(METAL_LOGS)/margins_$$corner.log >> $(METAL_MARGINS).new; \
+	done
+	@awk '{ key = $$2; count[key]++; if ($$5 > worst[key]) { worst[key] = $$5; pin[key] = $$3; load[key] = $$7 } \
+	  if ($$7 > heavy[key]) { heavy[key] = $$7; heavy_pin[key] = $$3 } } \
+	  END { for (key in count) printf "%s: %d spare outputs, worst slew %.3f ns at %s (%.1f fF), heaviest load %.1f fF at %s\n", \
+	    key, count[key], worst[key], pin[key], load[key], heavy[key], heavy_pin[key] }' $(METAL_MARGINS).new | sort
+	@mv $(METAL_MARGINS).new $(METAL_MARGINS)
