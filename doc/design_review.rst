@@ -8,7 +8,7 @@ fixed behaviour. A second reading of the fixed plan found five more cases
 (rows 17 to 21), and runs of the slip checks over more seeds after release
 1.0 found two (rows 22 and 23). The release review of 1.1 found six
 more (rows 24 to 29), closed in release 1.2. Release 1.3 added rows 30 to
-35, and release 1.4 rows 36 to 40. A row is closed only when the test or run that covers it
+35, release 1.4 rows 36 to 40, and release 1.5 row 41. A row is closed only when the test or run that covers it
 exists and passes. The status column names the bench run (``test=...``)
 or check that covers each row, at commit f340b20 for the bench and, for
 rows 20, 22 and 23, on release 1.1's sources (run 14).
@@ -338,7 +338,9 @@ rows 20, 22 and 23, on release 1.1's sources (run 14).
        ``STATUS``. Release 1.4 keeps release 1.3's function, so the bits
        stay in ``DISTANCE``; its base layers add a spare cluster with four
        ``ring`` flops at the ``STATUS`` read (design specification, Spare
-       cells), so the move can be a later metal-only fix
+       cells). Closed in release 1.5, which puts the bits in ``STATUS``
+       through two-stage synchronizers on those four flops as a metal-only
+       change (row 41); ``DISTANCE`` keeps them
    * - 32
      - A run of small errors, the first detector rule, set the flag before
        convergence (runs of up to 149 small errors while the estimate is
@@ -382,9 +384,13 @@ rows 20, 22 and 23, on release 1.1's sources (run 14).
      - None for release 1.3, whose layout passes at extraction. A next fix
        on these spares is judged by sign-off's extraction in the same way
        (``signoff run --only slack,electrical`` on each layout).
-     - sign-off electrical group (run 21)
+     - sign-off electrical group (runs 21 and 25)
      - open, as a weakness of the metal-only flow; unchanged in release
-       1.4, whose base has no fix on it
+       1.4, whose base has no fix on it. In release 1.5 the placement had
+       ``buf_4`` to plan with (row 40) and used no relay; no net stood over
+       its driver's planned limit, one tap over its base net's estimated
+       room, and the electrical group passed at ss, tt and ff on the
+       layout's extraction. The loads are still estimates
    * - 35
      - Taps load base nets. In run 20 the timing loop's error bit 10 was
        tapped on an ``inv_2`` output that then carried 155 fF, and the
@@ -450,7 +456,27 @@ rows 20, 22 and 23, on release 1.1's sources (run 14).
        plans with ``buf_8``, ``buf_2`` and an inverter pair; it does not
        know the two ``buf_4`` that release 1.4 adds to each cluster.
      - low
-     - None in release 1.4, which has no fix on its base. The next fix
-       that needs the drive teaches the script the ``buf_4`` first.
-     - none yet
-     - open
+     - None in release 1.4, which has no fix on its base. Release 1.5
+       teaches the script the ``buf_4`` before its fix: a net's buffer is
+       the weakest of ``buf_2``, ``buf_4`` and ``buf_8`` that holds its
+       load, and each cluster's count of them limits the plan.
+     - release 1.5's placement (run 25): 7 ``buf_4`` of 23 buffers, no
+       relay
+     - closed in release 1.5
+   * - 41
+     - Release 1.5 moves the lock flags into ``STATUS`` on release 1.4's
+       base layers. The base has no net for the ``STATUS`` read decode,
+       the forwarding register's bit 6 stands about 840 um from the ring
+       cluster, and the constraints must name the new synchronizers'
+       first stages, which exist only as spare flops.
+     - medium
+     - The fix decodes the read from the base's node test and address
+       terms (15 spare gates), names the four ring flops of the ring
+       cluster as the two synchronizers in its taps so that the
+       constraints can bound the first stages, and pairs them so that each
+       first stage's scan successor is its second stage. ``DISTANCE``
+       keeps the bits.
+     - bench run ``ring_resets`` (``STATUS`` lock test) and the 12
+       ``STATUS`` mutants; sign-off (run 25: frozen, crossings, equiv,
+       rtl, slack, electrical); ``make crossing-check``
+     - closed in release 1.5

@@ -9,9 +9,10 @@ and times it from the views that ``make handoff`` builds. The ports and
 registers are specified in *Eurydome-PCC interface*, and the clocks, resets
 and data path in *Eurydome-PCC design specification*.
 
-Figures below come from release 1.4's layout (run 23, commit 46b2f1c): the
-power split, the static drop, and the timing and clock tables. Release
-1.3's (run 21) are in this file at tag ``v1.3``. Figures that
+Figures below come from release 1.5's layout (run 25, release 1.4's base
+layers with the metal-only change): the power split, the static drop, and
+the timing and clock tables. Release 1.4's (run 23) and 1.3's (run 21) are
+in this file at their tags. Figures that
 involve the SRAMs rest on their typical-only Liberty view, with the 10%
 derate of the constraints, and are estimates.
 
@@ -168,17 +169,24 @@ distance accesses need at least two passes of the word round the ring.
 Lock status
 ~~~~~~~~~~~
 
-From release 1.3 a ``DISTANCE`` read returns ``TIMING_LOCK`` in bit 13 and
-``CARRIER_LOCK`` in bit 14 beside the distance (interface specification,
-Registers). Software that turns a loop on waits for its bit before it turns
-the LMS on or reports the canceller as converged: after the loop is turned
-on a bit takes at least 1,020 ``smp`` cycles to set, and in the bench's runs
-it set within 10,000 cycles of convergence. A bit that returns to 0 means a
-loss of lock (a carrier or delay step beyond what the loop follows, cleared
-within 1,200 cycles); software should then turn the LMS off and wait for the
-bit again, because a beating carrier drives the taps away from the echo.
-Note that a software that only reads ``DISTANCE[12:0]`` sees no change, and
-that ``STATUS`` carries no lock bit.
+From release 1.5 software polls ``STATUS`` for lock: bit 5 is
+``TIMING_LOCK`` and bit 6 ``CARRIER_LOCK`` (interface specification,
+Registers). They are answered at once, like ``READY``, and lag the lock
+detectors' flags by two or three ``ring_clk`` cycles through their
+synchronizers. A bit reads 0 while ``READY`` is 0 and from the moment its
+loop's ``CONTROL`` bit is written to 0. Software that turns a loop on waits
+for its bit before it turns the LMS on or reports the canceller as
+converged: after the loop is turned on a bit takes at least 1,020 ``smp``
+cycles to set, and in the bench's runs it set within 10,000 cycles of
+convergence. A bit that returns to 0 means a loss of lock (a carrier or
+delay step beyond what the loop follows, cleared within 1,200 cycles);
+software should then turn the LMS off and wait for the bit again, because a
+beating carrier drives the taps away from the echo.
+
+``DISTANCE`` bits 13 and 14 carry the same flags as in releases 1.3 and 1.4,
+so software written for those releases works unchanged. A ``DISTANCE`` read
+is fetched over the crossing and needs at least two passes of the word, a
+``STATUS`` read one.
 
 Scan
 ----
@@ -192,7 +200,9 @@ clock. Leave shift in the reverse order, and apply a datapath reset with
 ``test_mode`` at 0 before functional use.
 
 The eight chains are balanced, so a pattern takes 1,358 shift cycles in
-release 1.4 (1,353 in releases 1.2 and 1.3, 1,746 up to release 1.1). Three chains pass from one clock tree to the
+releases 1.4 and 1.5 (1,353 in releases 1.2 and 1.3, 1,746 up to release
+1.1). Release 1.5's chains are release 1.4's, flop for flop; its lock
+synchronizers are flops 104 to 107 of chain 7. Three chains pass from one clock tree to the
 next through a lockup latch clocked by the launching tree, which adds no
 shift cycle:
 
@@ -239,8 +249,11 @@ tie cell of each cluster and their outputs are open, so they draw leakage
 only. The spare flops are clocked and scan tested like the other
 registers. The top needs to do nothing about them.
 
-Release 1.4 lays the block out anew, so none of its spares is used. Its
-pins and outline equal release 1.1's, as those of every release since.
+Release 1.5 uses 42 of them, all four ``ring`` flops of the ring cluster
+among them, for the ``STATUS`` lock bits (design specification, Spare
+cells), and 1,702 are left, with 58 spare flops on ``smp``, 148 on
+``sym``, 70 on ``upd`` and none on ``ring``. The pins and outline equal
+release 1.1's, as those of every release since.
 
 Power
 -----
@@ -294,8 +307,8 @@ total.
    * - ``ring``
      - 0.15
      - 0.19
-     - 0.02
-     - 0.36
+     - 0.03
+     - 0.37
    * - logic shared by two or more domains
      - 
      - 
@@ -347,14 +360,15 @@ What the top can expect of the block's power and heat:
 Timing
 ------
 
-The tables come from ``make timing-tables`` on the final layout. Each mode
+The tables come from ``make metal-timing-tables`` on release 1.5's final
+layout (run 25). Each mode
 and corner is timed in a session of its own, with only that corner's
 Liberty loaded, wires extracted with that corner's RC rules (max at ss,
 nominal at tt, min at ff), propagated clocks, and the committed SDC read as
 sign-off reads it, with its 5% derate early and late. The mode
 ``func_plain`` reads ``func.sdc`` without sign-off's mode variables, as an
 integrator's tools do (see Hand-off views). The register-by-register
-lists are left under ``build/flow/reports/timing``. The hold rows include
+lists are left under ``build/metal/flow/reports/timing``. The hold rows include
 removal checks.
 
 .. list-table:: Timing of the final layout by mode and corner
@@ -380,7 +394,7 @@ removal checks.
    * - func
      - ss_100C_1v60
      - hold
-     - 0.464
+     - 0.465
      - 0.000
      - 0
      - ``u_ring.u_ring_reset.sync_rst_n$_DFF_PP0_/Q`` to ``u_ring.ring_out_data[12]$_DFF_PP0_/RESET_B``
@@ -388,7 +402,7 @@ removal checks.
    * - func
      - tt_025C_1v80
      - setup
-     - 1.079
+     - 1.064
      - 0.000
      - 0
      - ``scan_lockup_7_ring/Q`` to ``u_cancel.x_i[6]$_DFF_P_/SCD``
@@ -396,7 +410,7 @@ removal checks.
    * - func
      - tt_025C_1v80
      - hold
-     - 0.237
+     - 0.239
      - 0.000
      - 0
      - ``u_ring.u_ring_reset.sync_rst_n$_DFF_PP0_/Q`` to ``u_ring.ring_out_data[12]$_DFF_PP0_/RESET_B``
@@ -404,7 +418,7 @@ removal checks.
    * - func
      - ff_n40C_1v95
      - setup
-     - 1.123
+     - 1.114
      - 0.000
      - 0
      - ``scan_lockup_7_ring/Q`` to ``u_cancel.x_i[6]$_DFF_P_/SCD``
@@ -412,7 +426,7 @@ removal checks.
    * - func
      - ff_n40C_1v95
      - hold
-     - 0.141
+     - 0.142
      - 0.000
      - 0
      - ``u_ring.u_ring_reset.sync_rst_n$_DFF_PP0_/Q`` to ``u_ring.ring_out_data[12]$_DFF_PP0_/RESET_B``
@@ -428,7 +442,7 @@ removal checks.
    * - shift
      - ss_100C_1v60
      - hold
-     - 0.549
+     - 0.566
      - 0.000
      - 0
      - ``ring_in_data[16]`` to ``u_ring.ring_out_data[16]$_DFF_PP0_/D``
@@ -436,7 +450,7 @@ removal checks.
    * - shift
      - tt_025C_1v80
      - setup
-     - 14.639
+     - 14.640
      - 0.000
      - 0
      - ``u_ring.request_address[5]$_DFFE_PP_/Q`` to ``u_ring.cfg_offset[6]$_DFFE_PP_/D``
@@ -444,7 +458,7 @@ removal checks.
    * - shift
      - tt_025C_1v80
      - hold
-     - 0.263
+     - 0.272
      - 0.000
      - 0
      - ``ring_in_valid`` to ``u_ring.ring_out_valid$_DFF_PP0_/D``
@@ -468,7 +482,7 @@ removal checks.
    * - func_plain
      - ss_100C_1v60
      - setup
-     - 0.602
+     - 0.594
      - 0.000
      - 0
      - ``scan_en`` to ``u_clocks.u_map_gate.u_cell/SCE``
@@ -476,7 +490,7 @@ removal checks.
    * - func_plain
      - ss_100C_1v60
      - hold
-     - 0.464
+     - 0.465
      - 0.000
      - 0
      - ``u_ring.u_ring_reset.sync_rst_n$_DFF_PP0_/Q`` to ``u_ring.ring_out_data[12]$_DFF_PP0_/RESET_B``
@@ -484,7 +498,7 @@ removal checks.
    * - func_plain
      - tt_025C_1v80
      - setup
-     - 2.376
+     - 2.372
      - 0.000
      - 0
      - ``scan_en`` to ``u_clocks.u_map_gate.u_cell/SCE``
@@ -492,7 +506,7 @@ removal checks.
    * - func_plain
      - tt_025C_1v80
      - hold
-     - 0.237
+     - 0.239
      - 0.000
      - 0
      - ``u_ring.u_ring_reset.sync_rst_n$_DFF_PP0_/Q`` to ``u_ring.ring_out_data[12]$_DFF_PP0_/RESET_B``
@@ -500,7 +514,7 @@ removal checks.
    * - func_plain
      - ff_n40C_1v95
      - setup
-     - 3.137
+     - 3.134
      - 0.000
      - 0
      - ``scan_en`` to ``u_clocks.u_map_gate.u_cell/SCE``
@@ -508,7 +522,7 @@ removal checks.
    * - func_plain
      - ff_n40C_1v95
      - hold
-     - 0.141
+     - 0.142
      - 0.000
      - 0
      - ``u_ring.u_ring_reset.sync_rst_n$_DFF_PP0_/Q`` to ``u_ring.ring_out_data[12]$_DFF_PP0_/RESET_B``
@@ -528,85 +542,85 @@ removal checks.
    * - ss_100C_1v60
      - smp
      - 2021
-     - 4.187
-     - 0.185
-     - 4.002 to 4.182
-     - 4.002 to 4.113
+     - 4.185
+     - 0.186
+     - 3.998 to 4.179
+     - 3.999 to 4.110
    * - ss_100C_1v60
      - sym
      - 7146
-     - 4.170
+     - 4.167
      - 0.146
-     - 4.024 to 4.170
+     - 4.021 to 4.167
      -
    * - ss_100C_1v60
      - upd
      - 1532
-     - 4.202
-     - 0.111
+     - 4.198
+     - 0.112
      -
-     - 4.116 to 4.202
+     - 4.113 to 4.198
    * - ss_100C_1v60
      - ring
      - 179
-     - 2.077
-     - 0.118
+     - 2.097
+     - 0.138
      -
      -
    * - tt_025C_1v80
      - smp
      - 2021
-     - 2.319
+     - 2.317
      - 0.095
-     - 2.224 to 2.319
-     - 2.225 to 2.275
+     - 2.222 to 2.317
+     - 2.223 to 2.273
    * - tt_025C_1v80
      - sym
      - 7146
-     - 2.314
+     - 2.312
      - 0.097
-     - 2.217 to 2.314
+     - 2.215 to 2.312
      -
    * - tt_025C_1v80
      - upd
      - 1532
-     - 2.327
-     - 0.056
+     - 2.326
+     - 0.057
      -
-     - 2.287 to 2.327
+     - 2.284 to 2.326
    * - tt_025C_1v80
      - ring
      - 179
-     - 1.151
-     - 0.064
+     - 1.162
+     - 0.075
      -
      -
    * - ff_n40C_1v95
      - smp
      - 2021
-     - 1.541
+     - 1.539
      - 0.057
-     - 1.485 to 1.540
-     - 1.485 to 1.510
+     - 1.483 to 1.539
+     - 1.483 to 1.508
    * - ff_n40C_1v95
      - sym
      - 7146
-     - 1.550
+     - 1.548
      - 0.079
-     - 1.471 to 1.550
+     - 1.469 to 1.548
      -
    * - ff_n40C_1v95
      - upd
      - 1532
-     - 1.555
-     - 0.037
+     - 1.556
+     - 0.040
      -
-     - 1.530 to 1.555
+     - 1.527 to 1.556
    * - ff_n40C_1v95
      - ring
      - 179
-     - 0.769
-     - 0.046
+     - 0.776
+     - 0.053
      -
      -
 
@@ -618,12 +632,12 @@ it, ring to ``smp``. That path exists only in shift, where ``ring_clk`` and
 ``smp_clk`` are one tester clock, but the scan flops' setup check on
 ``SCD`` does not depend on ``scan_en``, so func timing holds it to the
 unrelated ``ring`` and ``smp`` edges. In ``func_plain`` the worst path is
-``scan_en`` into the map gate's test enable (+0.602 ns at ss), which
+``scan_en`` into the map gate's test enable (+0.594 ns at ss), which
 sign-off holds at 0.
 
 The crossing registers are those that launch or capture on a path between
 ``smp`` and ``sym`` or between ``smp`` and ``upd``. Their latencies, all
-three clocks together, lie within 0.20 ns of one another at ss, 0.11 ns at
+three clocks together, lie within 0.20 ns of one another at ss, 0.10 ns at
 tt and 0.09 ns at ff. The divided clocks are balanced with ``smp`` inside
 the block, so only ``smp_clk`` and ``ring_clk`` need balancing against the
 chip's own registers, with the insertion delays above.
@@ -681,7 +695,7 @@ paths are timed in func mode, and a bound of one ``sym`` period applies from
 ``scan_en`` to the ring flops. ``make timing-tables`` times both readings on
 the final layout at ss, tt and ff (modes ``func`` and ``func_plain`` in the
 tables below), and both pass. Their hold slacks are equal. ``func_plain``
-has +0.602 ns of setup at ss against +0.696 ns for ``func``, because
+has +0.594 ns of setup at ss against +0.696 ns for ``func``, because
 ``scan_en`` is free there and reaches the map gate's test enable (see
 Timing).
 
@@ -744,7 +758,7 @@ Layout pictures
 ---------------
 
 ``make picture`` draws the layout pictures in ``runs/`` from the final DEF,
-which the committed pictures show (release 1.4, run 23). ``runs/layout_units.png`` (``make
+which the committed pictures show (release 1.5, run 25). ``runs/layout_units.png`` (``make
 picture-units``) shows every standard cell in the colour of its unit, the
 SRAM macros by name and the signal pins where they meet the die edge, with
 the interface of each edge in the legend. Tap and fill cells are left out. A
@@ -755,7 +769,8 @@ in its fan-in. The filter holds 53,450 cells. The 42 grey ones are antenna
 diodes on nets from input pins, which have no named cell on either side.
 The spare cells are drawn apart, one marker for each of the 92 clusters,
 coloured by the tree of their flops (58 on ``smp``, 148 on ``sym``, 70 on
-``upd``), and the ring cluster with its flops on all four trees is ringed.
+``upd``), the ring cluster with its flops on all four trees is ringed, and
+a dot marks each of the 42 spares that release 1.5 connects.
 
 ``runs/layout_clocks.png`` (``make picture-clocks``) shows the routed wires
 of the clock nets over the macro outlines. Each clock of the func
@@ -791,9 +806,6 @@ Known limits
   32,201 compare points (the carrier loop's multiplier registers), which
   it holds by 20,000 random cycles; the equiv check proves the layout
   against the synthesized netlist in full.
-* The lock flags stay in ``DISTANCE`` bits 13 and 14, as in release 1.3.
-  Release 1.4's base layers hold the spare flops on the ``ring`` tree that
-  a metal-only move into ``STATUS`` needs (design review, row 31).
 * At a transmit slip the estimate error of one residual is larger than in
   steady state, because one filter output is missing across an advance.
   Since release 1.1 the worst over 23 bench seeds is 0.177 of the echo's RMS

@@ -779,9 +779,11 @@ datapath reset) makes the next repeat start the operation again, so an access
 is never acknowledged unless it was done.
 
 The datapath ready flag, the two window bits and ``coef_cleared`` return
-through two-stage synchronizers. The distance, a multi-bit status, returns as
-the read data of a fetch through the response crossing, which is the snapshot
-handshake. Nothing else crosses between ``ring`` and the datapath.
+through two-stage synchronizers, and from release 1.5 so do the two lock
+flags, each from its detector's ``upd`` register into a synchronizer of its
+own. The distance, a multi-bit status, returns as the read data of a fetch
+through the response crossing, which is the snapshot handshake. Nothing
+else crosses between ``ring`` and the datapath.
 
 Ring side
 ~~~~~~~~~
@@ -880,7 +882,12 @@ response is taken with the done flag set, the step advances, and after the
 the done flag clear returns the step to 0, so the reload starts again.
 
 ``STATUS.READY`` reads 1 when the loaded flag is set and the synchronized
-ready flag is 1. Master writes and the start of fetched accesses need
+ready flag is 1. ``STATUS.TIMING_LOCK`` and ``STATUS.CARRIER_LOCK`` read
+the synchronized lock flags ANDed with ``READY`` and with the loop's bit of
+the ``CONTROL`` copy, so they read 0 in a reload and from the edge at which
+the master turns the loop off, without waiting for the flag to clear and
+cross. The lock synchronizers are not reset, since ``READY`` masks them
+for far longer than the two edges that they need to take the flags. Master writes and the start of fetched accesses need
 ``READY``, so the reload has the crossing to itself. The acknowledge toggle
 and the ready flag leave the bank at the same ``sym`` edge, and their
 synchronizers can deliver them one ring cycle apart. The ring side tests the
@@ -2301,9 +2308,22 @@ found by name when the spares are made: (772.6, 1371.1) um in release
   multiplexer and the nets to the response word, and its own tie cell.
 
 Each flop takes the leaf and the ``scan_en`` net of the nearest register of
-its own tree, so the ring flops join chain 7 with the ring node. Moving the
-flags into ``STATUS`` is then a metal-only fix: the flags' synchronizers on
-these flops, the ``STATUS`` bits through the multiplexers.
+its own tree, so the ring flops join chain 7 with the ring node.
+
+Release 1.5 makes that move as a metal-only fix (``eco/status``). The four
+ring flops are the two synchronizers: ``spare_c91_sdff_ring0`` and
+``spare_c91_sdff_ring3`` for the timing flag, ``spare_c91_sdff_ring1`` and
+``spare_c91_sdff_ring2`` for the carrier flag. The fix names them, because
+the constraints bound the first stages as ring crossings, and it pairs them
+so that each first stage's scan successor is its own second stage (chain
+7 runs ring0, ring3, ring1, ring2). A first stage then feeds its second
+stage alone, in shift as well. The ``STATUS`` read decode, the ``READY`` and
+``CONTROL`` gating and the OR into bits 5 and 6 of the forwarding register
+take 15 spare gates, and 23 more serve as buffers and one as an inverter
+on taps and long nets, from the ring cluster and nine grid clusters
+nearby (42 spares with the flops). The base has no net for the whole
+address decode, and the forwarding register's bit 6 stands about 840 um
+from the ring cluster (run 25).
 
 A metal-only fix
 ~~~~~~~~~~~~~~~~

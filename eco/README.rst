@@ -8,8 +8,10 @@ layers already hold, and changes the metal and via masks alone. The
 cell-adding mode copies the changed logic into the database as new cells,
 which needs new base layers. Both start from the release's final layout,
 which the flow of this checkout builds (``make base`` runs the flow and
-checks the DEF against ``eco/base_def.sha256``). From release 1.4 that is
-release 1.4's layout; releases 1.0 to 1.3 build from their tags.
+checks the DEF against ``eco/base_def.sha256``). For release 1.5 that is
+release 1.4's layout, which ``make base`` rebuilds from its commit
+(c5c4303) in a folder of its own, ``build/base``. The commit is named by its
+hash, since a clone may have no tags.
 
 Metal-only change
 -----------------
@@ -17,9 +19,11 @@ Metal-only change
 Release 1.3 was made in this mode on release 1.2's layout: the lock
 detectors of the two loops and the lock bits of ``DISTANCE``, a fix that
 release 1.4 carries in its RTL (the fix's folder, ``eco/lock``, is in tag
-``v1.3``). At the head there is no fix, and ``make metal-cases`` runs the
-check and the patch step's bad cases on the base itself. A fix consists of
-three files in its folder, which ``METAL_FIX`` names:
+``v1.3``). Release 1.5 is made in it on release 1.4's layout: the two lock
+flags synchronized into ``STATUS`` (``eco/status``). With ``METAL_FIX``
+empty, ``make metal-cases`` runs the check and the patch step's bad cases
+on the base itself. A fix consists of three files in its folder, which
+``METAL_FIX`` names:
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +34,10 @@ three files in its folder, which ``METAL_FIX`` names:
      - the new logic as RTL, with ports for what it reads from the base and
        what it drives, and the design's own modules where it can use them
    * - ``taps.txt``
-     - for each port, the base net (a register, a pin or a function that
-       simulation finds), the clock tree of its flops, or the base pin that
-       it drives
+     - for each port, the base net (a register, a pin or a function of
+       registers and input ports that simulation finds), the clock tree of
+       its flops, or the base pin that it drives; and the spare that a
+       patch cell must take, where the constraints name it
    * - ``fix.mk``
      - the patch's top and files, and the values it takes from the RTL
 
@@ -59,9 +64,9 @@ when the content of an input or a setting changes:
        on drive: each net's load against its driver's limit from the slow
        library's tables, and a buffer from the driver's own cluster for
        each net over it, with every cluster's buffers counted; then those
-       buffers (``buf_8``, ``buf_2``, an inverter pair, or an ``and2``,
-       ``or2`` or ``mux2`` with an input tied), taps only on base nets with
-       room (through a spare buffer where the room is small); eight
+       buffers (``buf_8``, ``buf_4``, ``buf_2``, an inverter pair, or an
+       ``and2``, ``or2`` or ``mux2`` with an input tied), taps only on base
+       nets with room (through a spare buffer where the room is small); eight
        searches side by side, the best kept; the connection file and a
        report of the spares used and left and of the estimated loads
    * - ``metal-patch``
@@ -104,6 +109,12 @@ masks report 134 s. The patch takes 539 spares in 57 clusters and changes
 1,581 nets; every cell and every other net of the base stays as it was
 (run 21).
 
+Release 1.5's stages at 8 threads: taps 7 s, placement 79 s, connections
+1 s, route 11 s, check 12 s, stream 15 s, masks report 123 s. Its patch
+takes 42 spares in 10 clusters (15 gates of the mapped patch, 4 flops, 10
+planned buffers, 12 tap buffers and a tap inverter) and changes 228 nets,
+194 of them with new wiring (run 25).
+
 The first placement (run 20) knew wire length, clock weight and distance
 from the taps but not the drive of a cell: 103 nets between clusters were
 driven by one-drive gates, and 280 pins missed the slew limit at ss. The
@@ -116,9 +127,11 @@ nets out of itself, and the search keeps each cluster within that. Where a
 cluster has none left, a lighter gate holds the net as a relay if its load
 on the mean wire stays within 0.66 ns. The estimates rank the searches;
 sign-off's extraction judges the layout. Release 1.4's clusters add two
-``buf_4`` each (design specification, Spare cells); the placement script
-still plans with ``buf_8``, ``buf_2`` and the inverter pair only, so a next
-fix that needs the added drive must first teach it the ``buf_4``.
+``buf_4`` each (design specification, Spare cells), and from release 1.5
+the placement plans them too: a net's buffer is now the weakest of
+``buf_2`` (78 fF at ss), ``buf_4`` and ``buf_8`` (243 fF) that holds its
+load, so a cluster drives about six nets out of itself before a relay is
+needed. Release 1.5's patch took 7 ``buf_4`` and no relay.
 
 Cell-adding change
 ------------------

@@ -325,8 +325,12 @@ Records
   sign-off with ``--record`` (SIGNOFF PASS).
 * ``24-release.rst``: the release run of 1.4, ``make signoff`` with
   ``--release`` from a clean clone (SIGNOFF PASS, tag ``v1.4``).
+* ``25-status.rst``: release 1.5, the lock flags in ``STATUS`` as a
+  metal-only change on release 1.4's layout, and its whole sign-off with
+  ``--record`` (SIGNOFF PASS).
 * ``timing.rst``: timing by mode and corner, and the clock table, of run
-  23's layout (release 1.4); release 1.3's (run 21) is in its tag.
+  25's layout (release 1.5); release 1.4's (run 23) and 1.3's (run 21)
+  are in their tags.
 
 Run 3 repeats run 2 after the RTL default moved to 38 taps, and every
 figure came out the same. Its placed DEF passed the early sign-off
@@ -335,7 +339,8 @@ figure came out the same. Its placed DEF passed the early sign-off
 ``layout.png``, ``layout_units.png`` (cells by unit, with the spare
 clusters by the tree of their flops and the ring cluster) and
 ``layout_clocks.png`` (clock wires, with the map gate's branch and the SRAM
-port gates) are drawn by ``make picture`` from the final database of run
-23; release 1.3's pictures are in its tag.
+port gates) are drawn by ``make metal-pictures`` from the final database
+of run 25, and the unit picture marks the 42 spares that release 1.5
+connects; release 1.4's and 1.3's pictures are in their tags.
 It shows the placement density in 40 um bins over the macros, filler cells
 included, so the rows read as nearly full.
