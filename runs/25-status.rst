@@ -199,4 +199,4 @@ Not run and weak
 * One tap stands over its base net's estimated room, and passes at
   extraction.
 * The release run (``make signoff`` with ``--release`` in a clean clone)
-  is run 26.
+  is run 26 (``runs/26-release.rst``).

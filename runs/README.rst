@@ -328,6 +328,9 @@ Records
 * ``25-status.rst``: release 1.5, the lock flags in ``STATUS`` as a
   metal-only change on release 1.4's layout, and its whole sign-off with
   ``--record`` (SIGNOFF PASS).
+* ``26-release.rst``: the release run of 1.5, ``make signoff`` with
+  ``--release`` from a clean clone without tags (SIGNOFF PASS, tag
+  ``v1.5``).
 * ``timing.rst``: timing by mode and corner, and the clock table, of run
   25's layout (release 1.5); release 1.4's (run 23) and 1.3's (run 21)
   are in their tags.
