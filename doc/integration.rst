@@ -155,9 +155,9 @@ Power-up and reset
      - 4 ``ring`` cycles
      - the ring-side register copies and the forwarding register
 
-A datapath reset alone keeps the map and restores the other registers from
-the ring side's copies, so step 5 need not be repeated. A ring reset alone
-reloads the defaults into the datapath once it is released.
+Outside scan, a datapath reset alone keeps the map and restores the other
+registers from the ring side's copies, so step 5 need not be repeated. A
+ring reset alone reloads the defaults into the datapath once it is released.
 
 Register ring
 -------------
@@ -196,8 +196,13 @@ held at 0. For scan, stop the clocks, set ``test_mode`` to 1 (both divider
 gates open, both resets held off), then ``scan_en`` to 1 (the map and SRAM
 clock gates open too), and shift at up to
 25 MHz with ``smp_clk`` and ``ring_clk`` driven in phase from one tester
-clock. Leave shift in the reverse order, and apply a datapath reset with
-``test_mode`` at 0 before functional use.
+clock. Leave shift in the reverse order. Before functional use, apply both
+resets as in steps 2 and 3 of the power-up sequence (Power-up and reset),
+then steps 4 to 6 with every map entry written again. A shift loads pattern
+data into every flop, including the ring side's register copies (chain 7),
+the crossing toggles and the map's 4,096 flops, whose gate is open while
+``scan_en`` is 1. A datapath reset alone can reload the scrambled copies
+into the datapath and report ``READY``, and it keeps the scrambled map.
 
 The eight chains are balanced, so a pattern takes 1,358 shift cycles in
 releases 1.4 and 1.5 (1,353 in releases 1.2 and 1.3, 1,746 up to release

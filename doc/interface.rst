@@ -47,7 +47,9 @@ Ports
      - 1
      - ``smp``
      - west
-     - ``sample_valid`` three cycles later, 0 in reset
+     - ``sample_valid`` three cycles later, and 0 from the second cycle with
+       ``rst_dp`` high. The two samples before the first such cycle give no
+       residual (design specification, Resets).
    * - ``residual_i``, ``residual_q``
      - out
      - 14 each
@@ -235,7 +237,7 @@ Registers
      - ``STATUS``
      - [0] ``READY``, [1] ``WINDOW_LOW``, [2] ``WINDOW_HIGH``, [3] ``BUSY``,
        [4] ``CLEARED``, [5] ``TIMING_LOCK``, [6] ``CARRIER_LOCK``
-     - 0x0000
+     - 0x0000 after both resets
      - read only
    * - 0x009
      - ``DISTANCE``
@@ -258,9 +260,18 @@ finished reloading every datapath register. ``WINDOW_LOW`` and ``WINDOW_HIGH`` a
 when the timing loop wants a slip that would leave the read window (see the
 design specification) and are cleared by a ``DELAY_OFFSET`` write.
 ``CLEARED`` is 1 once the update unit has zeroed the coefficients after a
-datapath reset. ``BUSY`` is 1 while a transfer is on the crossing. These bits
-pass two-stage synchronizers, so they lag the datapath by two or three
-``ring_clk`` cycles.
+datapath reset. The datapath's ready flag (behind ``READY``), ``WINDOW_LOW``,
+``WINDOW_HIGH``, ``CLEARED`` and the lock flags behind bits 5 and 6 pass
+two-stage synchronizers, so they lag the datapath by two or three
+``ring_clk`` cycles. ``BUSY`` is 1 while a transfer is on the crossing. It
+is the ring side's own state and has no lag.
+
+The synchronizers have no reset. After a ring reset alone, bits 1, 2 and 4
+therefore show the datapath's state from the first word that the node
+handles, and ``CLEARED`` reads 1 if the datapath's clear is done. ``READY``
+reads 0 until the reload after the ring reset is done, and bits 5 and 6 read
+0 until software turns their loops on again, because the reset returns the
+ring side's ``CONTROL`` copy to 0.
 
 ``DISTANCE.TIMING_LOCK`` and ``DISTANCE.CARRIER_LOCK`` are 1 while the lock
 detector of the timing loop or of the carrier loop finds its loop in lock
@@ -352,8 +363,9 @@ Collisions and order
      - if the crossing is free, the new access starts and the waiting result
        is dropped; a master that does not repeat its word loses the result
    * - ``MAP[c]`` written while code ``c`` is being mapped
-     - a lookup loaded at or before the ``sym`` edge that applies the write
-       uses the old entry, later lookups the new one
+     - a lookup loaded at or before the ``sym`` edge that writes the entry
+       (S + 2 in the design specification's bank table) uses the old entry,
+       later lookups the new one
    * - ``MAP`` read and write of one entry
      - carried out one after the other in ring order, since both use the
        crossing
@@ -377,8 +389,13 @@ Collisions and order
        reload after the ring reset then writes the defaults into the datapath
    * - ring word during a ring reset or in the two cycles of its release
      - dropped; ``ring_out_valid`` is 0
+   * - ring word sampled at the first two ``ring_clk`` edges after
+       ``ring_rst_n`` is asserted
+     - dropped at the output, but it can still start a transfer, which
+       lands. A register write holds until the reload after the reset
+       overwrites it, and a map write stays in the map.
    * - sample or symbol while ``smp_rst_n`` is low
-     - not taken; ``residual_valid`` stays 0
+     - not taken, so the sample gives no residual
 
 Reload
 ~~~~~~

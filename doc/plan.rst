@@ -150,10 +150,16 @@ What each reset does alone:
   ``CONTROL`` last, so the datapath takes the defaults through the same
   crossings. Until that reload is done the datapath keeps its old settings.
 * No port accepts a transfer while the logic behind it is in reset. While
-  ``rst_dp`` is high, ``residual_valid`` is 0 and samples and symbols are not
-  taken. While the ring side is in reset, ``ring_out_valid`` is 0 and words on
-  ``ring_in_*`` are dropped. While the datapath is not ready, writes to
-  datapath registers and map or distance accesses get no acknowledge.
+  ``rst_dp`` is high, samples and symbols are not taken, and
+  ``residual_valid`` is 0 from the second cycle with ``rst_dp`` high. The
+  residual register is reset synchronously, so in the first such cycle
+  ``residual_valid`` can still be 1 with the correct residual of the sample
+  presented three cycles earlier. The samples presented in the two cycles
+  after that one (the last with ``smp_rst_n`` sampled high and the first
+  with it sampled low) give no residual. While the ring side is in reset,
+  ``ring_out_valid`` is 0 and words on ``ring_in_*`` are dropped. While the
+  datapath is not ready, writes to datapath registers and map or distance
+  accesses get no acknowledge.
 
 Data path
 ---------
@@ -377,7 +383,8 @@ others on the data path.
      - shift by ``s``
    * - ``sym`` t+4
      - products
-     - ``NUM_TAPS`` complex products with the working copies of that edge
+     - ``NUM_TAPS`` complex products with the working copies as they stand
+       before that edge
    * - ``sym`` t+5
      - partial sums
      - each tree in groups of four products
@@ -534,10 +541,13 @@ raised just before is applied with the offset write and changes the pairing
 only, so ``d`` never leaves the window. The
 request stays set until the next ``sym`` edge, which applies it and clears
 it. The slip is pending from the request until its mark moves into ``Y2``. A
-slip that is wanted but not allowed sets ``WINDOW_LOW`` or ``WINDOW_HIGH`` in
-that cycle, and ``mu`` then stays at its clamp. With the timing loop off, no
-slip is requested, and ``mu`` and ``omega`` hold, apart from the step of a
-mark that is already in flight.
+slip is wanted when every condition of the request but the history's
+permission holds (``mu`` beyond its threshold, the timing loop on, no slip
+pending and ``offset_load`` low), so no window bit is set while a slip is
+pending. A slip that is wanted but not allowed sets ``WINDOW_LOW`` or
+``WINDOW_HIGH`` in that cycle, and ``mu`` then stays at its clamp. With the
+timing loop off, no slip is requested, and ``mu`` and ``omega`` hold, apart
+from the step of a mark that is already in flight.
 
 Carrier loop
 ~~~~~~~~~~~~
@@ -688,15 +698,20 @@ and the gradient pairing below. 128 cycles also cover the refill of the tap
 line after a jump of the read pointer.
 
 The loops may ignore a residual, but the demodulator takes every one. With
-the taps converged and both loops locked, the estimate error of every
-residual (the estimate minus the echo that it cancels, as a complex
-magnitude) stays within a quarter of the echo's RMS amplitude, at slips as in
-steady state. We took the bound from the testbench's steady state, whose
-largest error over 40 seeds is 0.21 of the echo RMS amplitude (0.17 at the
-seed that sign-off runs). Without the gap table an advance gave up to 1.35,
-and with Lagrange weights in it up to 0.255. With the least-squares weights
-and the full-residual timing error the largest over seeds 15, 22, 37 and 41
-to 60 is 0.177.
+the taps converged, the estimate error of every residual (the estimate minus
+the echo that it cancels, as a complex magnitude) stays within a quarter of
+the echo's RMS amplitude, at slips as in steady state, under the conditions
+of the testbench's slip runs. These are the timing loop on with
+``TIMING_GAIN`` KP 0 and KI 0, the carrier loop off with no carrier offset,
+``LMS_STEP`` 12, an echo of about 925 LSB RMS with no far-end signal or
+noise, and smooth delay moves of 1 to 1.25 samples, whose drift runs from 0
+to 4e-4 sample per cycle. Outside these conditions, for example with both
+loops on and a far-end signal, it is not a bound. We took the bound from
+the testbench's steady state, whose largest error over 40 seeds is 0.21 of
+the echo RMS amplitude (0.17 at the seed that sign-off runs). Without the
+gap table an advance gave up to 1.35, and with Lagrange weights in it up to
+0.255. With the least-squares weights and the full-residual timing error
+the largest over seeds 15, 22, 37 and 41 to 60 is 0.177.
 
 Tap update
 ~~~~~~~~~~
@@ -738,11 +753,13 @@ of the four residuals is not valid or is ignored.
 
 After a datapath reset the working copies are zero and the update unit writes
 zero to addresses 0 to ``NUM_TAPS - 1``, one per ``upd`` cycle from the first
-``upd`` edge after reset, before the first slot that can update. Slot
-numbering starts after the clear, at the first ``upd`` edge after the last
-clearing write. The tap counter runs through the clear too, so the parity
-that the filter tags (``slot_odd``) alternates from the first ``upd`` edge
-after reset and is 0 during reset.
+``upd`` edge after reset, before the first slot that can update.
+``coef_cleared`` rises at the ``upd`` edge that writes address
+``NUM_TAPS - 1`` and reaches ``STATUS.CLEARED`` through a two-stage
+synchronizer. Slot numbering starts after the clear, at the first ``upd``
+edge after the last clearing write. The tap counter runs through the clear
+too, so the parity that the filter tags (``slot_odd``) alternates from the
+first ``upd`` edge after reset and is 0 during reset.
 
 Cancellation
 ~~~~~~~~~~~~
@@ -863,10 +880,11 @@ two-stage synchronizer, so they enter reset at the second edge after the
 assertion and leave it two edges after the forwarding register. We do this so
 that an assertion close to an edge never catches the held request half
 loaded. A word sampled in the two cycles before they enter reset is dropped
-at the output but can still start a transfer, which lands whole and is then
-overwritten by the reload. After release the node answers reads of the
-copies (with their defaults) from the first word it handles, and the reload
-starts two edges later.
+at the output but can still start a transfer, which lands whole. The reload
+after the reset then overwrites a register write, but a map write stays in
+the map, since the reload writes only 0x001 to 0x005 and ``CONTROL``.
+After release the node answers reads of the copies (with their defaults)
+from the first word it handles, and the reload starts two edges later.
 
 Reload
 ~~~~~~
