@@ -21,13 +21,8 @@ export MACRO_LIBS := $(MACROS:%=$(VIEWS_DIR)/%.lib)
 export MACRO_LEFS := $(MACROS:%=$(VIEWS_DIR)/%.lef)
 export POWER_SOURCES := $(FLOW_DIR)/power_sources.toml
 
-# release 1.4's layout, the base of release 1.5, rebuilt from its commit
-include eco/base.mk
-
 .PHONY: all synth synth-units floorplan pdn scan place stitch cts grt route eco finish gds picture FORCE
-# The release is release 1.4's base with the metal-only change (eco/metal.mk).
-# gds lays the head's RTL out anew, which no release uses.
-all: base metal-layout
+all: gds
 
 synth: $(NETLIST)
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -323,25 +318,17 @@ CI_DIR := $(BUILD)/ci
 # simulations fit beside the flow. The layout does not depend on the count.
 CI_THREADS := 4
 CI_FLOW_THREADS := 8
-CI_SETTINGS := SYNTH_DIR=$(CI_DIR)/synth CHECKS_DIR=$(CI_DIR)/checks METAL_DIR=$(CI_DIR)/metal \
-  BASE_DIR=$(CI_DIR)/base THREADS=$(CI_FLOW_THREADS)
-# The release's layout is release 1.4's base with the metal-only change, so
-# the layout steps read the metal folder. The RTL steps take the feed points
-# from the base, whose power grid is built first.
-SIGNOFF_RUN = signoff run signoff/pcc.toml -j $(CI_THREADS) -D flow_dir=$(METAL_FLOW) -D synth_dir=$(METAL_DIR)/synth \
-  -D views_dir=$(METAL_FLOW)/views -D base_flow=$(BASE_FLOW)
-SIGNOFF_RTL_RUN = signoff run signoff/pcc.toml -j $(CI_THREADS) -D flow_dir=$(BASE_FLOW) -D synth_dir=$(SYNTH_DIR) \
-  -D views_dir=$(BASE_VIEWS) -D base_flow=$(BASE_FLOW)
+CI_SETTINGS := FLOW_DIR=$(CI_DIR)/flow SYNTH_DIR=$(CI_DIR)/synth CHECKS_DIR=$(CI_DIR)/checks \
+  THREADS=$(CI_FLOW_THREADS)
+SIGNOFF_RUN = signoff run signoff/pcc.toml -j $(CI_THREADS) -D flow_dir=$(FLOW_DIR) -D synth_dir=$(SYNTH_DIR) \
+  -D views_dir=$(VIEWS_DIR)
 CHECK_FLOORPLAN := openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 LAYOUT_GROUPS := routing,antenna,slack,electrical,clocks,placement,macros,grid
 
-# the tools' other make includes, and the ECO stages
+# the tools' other make includes
+# The ECO and metal-only stages of earlier releases (eco/) are not part of
+# this layout's build: they run at the commits of those releases.
 include $(filter-out tools/tools.mk,$(wildcard tools/*.mk))
-# A make that works on the ECO's layout itself leaves the ECO's rules out.
-ifeq ($(ECO_LAYOUT_RUN),)
-include eco/eco.mk
-include eco/metal.mk
-endif
 
 # the probe behind the slip cause of run 13
 include tests/probe/probe.mk
@@ -349,7 +336,7 @@ include tests/probe/probe.mk
 # the datapath reset check of the RTL
 include tests/reset_clear/reset_clear.mk
 
-# the crossings of the release's layout against the constraints' bounds
+# the crossings of the layout against the constraints' bounds
 include tests/crossings/crossings.mk
 
 # targeted mutants of the lock detectors, the STATUS lock bits and the clock
@@ -362,16 +349,9 @@ include tests/mutants/mutants.mk
 # read the flow's files but never make them, so that no two makes write one
 # hash file at once.
 CI_RTL_STEPS := ci-function ci-coverage ci-mutants ci-lock-mutants ci-xcheck ci-probe ci-reset-clear
-CI_BUILD_STEPS := ci-flow ci-eco-base
-# The routed proof (ci-equiv-routed) found no answer within its 20-minute
-# budget on release 1.5's metal-only netlist, whose datapath keeps release
-# 1.4's synthesis while the reference comes from the head's RTL: 1,070
-# compare points, the filter's products among them, stayed undecided with
-# the hints of the head's synthesis, and 850 with those of release 1.4's.
-# Sign-off's equiv and rtl checks prove that layout, so CI leaves the step
-# out, as for release 1.3.
-CI_CHECK_STEPS := ci-early ci-floorplan ci-floorplan-case ci-abstract ci-spares ci-equiv \
-  ci-scan-shift ci-metal-cases ci-masks ci-crossings
+CI_BUILD_STEPS := ci-flow
+CI_CHECK_STEPS := ci-early ci-floorplan ci-floorplan-case ci-abstract ci-spares ci-equiv ci-equiv-routed \
+  ci-scan-shift ci-crossings
 CI_LAYOUT_STEPS := $(CI_BUILD_STEPS) ci-layout $(CI_CHECK_STEPS)
 CI_STEPS := ci-prepare $(CI_RTL_STEPS) $(CI_LAYOUT_STEPS)
 
@@ -385,9 +365,9 @@ ci_step = start=$$(date +%s); \
     printf '== %s %s in %d:%02d\n' $(1) $$result $$(( seconds / 60 )) $$(( seconds % 60 )); } | cut -c1-400; \
   echo "$(1) $$result $$seconds" >> $(CI_DIR)/steps/results
 
-.PHONY: ci ci-prepare ci-function ci-coverage ci-mutants ci-xcheck ci-flow ci-eco-base ci-early ci-floorplan \
+.PHONY: ci ci-prepare ci-function ci-coverage ci-mutants ci-xcheck ci-flow ci-early ci-floorplan \
   ci-floorplan-case ci-abstract ci-spares ci-layout ci-equiv ci-equiv-routed ci-scan-shift ci-probe ci-reset-clear \
-  ci-metal-cases ci-masks ci-crossings ci-lock-mutants
+  ci-crossings ci-lock-mutants
 ci:
 	@rm -rf $(CI_DIR)/steps
 	@mkdir -p $(CI_DIR)/steps
@@ -404,27 +384,21 @@ ci:
 	  failed=$$(( $(words $(CI_STEPS)) - passed - listed )); \
 	  echo "CI: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-# synthesis of the RTL, the base's power grid, whose feed points the
-# sign-off configuration reads, and the simulation models
-ci-prepare: $(NETLIST) $(CHECK_MODELS)
-	$(MAKE) base-pdn
+# synthesis, floorplan and power grid, whose feed points the sign-off
+# configuration reads, and the simulation models
+ci-prepare: $(FLOW_DIR)/pdn.odb $(CHECK_MODELS)
 
-# release 1.4's layout from its commit, and the metal-only change on it
 ci-flow:
-	$(MAKE) base
-	$(MAKE) metal-layout
+	$(MAKE) gds
 
-# The rebuilt base DEF must be the released one, byte for byte.
-ci-eco-base: eco-base-check
+ci-function: $(POWER_SOURCES)
+	$(SIGNOFF_RUN) --only lock,design,bench --out $(CI_DIR)/function
 
-ci-function:
-	$(SIGNOFF_RTL_RUN) --only lock,design,bench --out $(CI_DIR)/function
+ci-coverage: $(POWER_SOURCES)
+	$(SIGNOFF_RUN) --only coverage --out $(CI_DIR)/coverage
 
-ci-coverage:
-	$(SIGNOFF_RTL_RUN) --only coverage --out $(CI_DIR)/coverage
-
-ci-mutants:
-	$(SIGNOFF_RTL_RUN) --only mutants --out $(CI_DIR)/mutants
+ci-mutants: $(POWER_SOURCES)
+	$(SIGNOFF_RUN) --only mutants --out $(CI_DIR)/mutants
 
 ci-xcheck:
 	$(MAKE) xcheck
@@ -435,33 +409,25 @@ ci-probe:
 ci-reset-clear:
 	$(MAKE) reset-clear
 
-ci-early:
-	$(SIGNOFF_RTL_RUN) --early $(BASE_FLOW)/place.def --out $(CI_DIR)/early
+ci-early: $(FLOW_DIR)/place.def
+	$(SIGNOFF_RUN) --early $< --out $(CI_DIR)/early
 
 # Checks of the routed layout. Each reads the final DEF as it stands and
 # never runs the flow again, so a failed flow is not retried by every step.
 # The goal group stays out, because its formulas read the bench's and the
 # size check's figures, which only the whole sign-off run measures.
 ci-layout:
-	@test -s $(METAL_FINAL_DEF) || { echo "ci-layout: no final DEF at $(METAL_FINAL_DEF)"; exit 1; }
+	@test -s $(FINAL_DEF) || { echo "ci-layout: no final DEF at $(FINAL_DEF)"; exit 1; }
 	$(SIGNOFF_RUN) --only $(LAYOUT_GROUPS) --out $(CI_DIR)/layout
 
 ci-equiv:
 	@test -s $(NETLIST) || { echo "ci-equiv: no netlist at $(NETLIST)"; exit 1; }
 	$(EQUIV_RUN) $(CI_DIR)/equiv
 
-ci-equiv-routed:
-	$(MAKE) ci-equiv-routed-layout $(METAL_ON_LAYOUT)
-
-.PHONY: ci-equiv-routed-layout
-ci-equiv-routed-layout: $(SCAN_SHIFT_NETLIST)
+ci-equiv-routed: $(SCAN_SHIFT_NETLIST)
 	$(call EQUIV_ROUTED_RUN,$(CI_DIR)/equiv_routed)
 
-ci-scan-shift: metal-scan
-
-ci-metal-cases: metal-cases
-
-ci-masks: metal-masks
+ci-scan-shift: scan-shift
 
 ci-crossings: crossing-check
 
@@ -469,11 +435,11 @@ ci-crossings: crossing-check
 ci-abstract:
 	$(MAKE) abstract-check ABSTRACT_LEF=$(HANDOFF_VIEWS)/$(TOP).lef
 
-ci-spares: metal-spares
+ci-spares: spare-check
 
 ci-floorplan: $(NETLIST)
-	@test -s $(METAL_FINAL_DEF) || { echo "ci-floorplan: no final DEF at $(METAL_FINAL_DEF)"; exit 1; }
-	CHECK_DEF=$(METAL_FINAL_DEF) NETLIST=$(NETLIST) CHECK_PENDING=signoff/pending \
+	@test -s $(FINAL_DEF) || { echo "ci-floorplan: no final DEF at $(FINAL_DEF)"; exit 1; }
+	CHECK_DEF=$(FINAL_DEF) NETLIST=$(NETLIST) CHECK_PENDING=signoff/pending \
 	  $(CHECK_FLOORPLAN) > $(CI_DIR)/floorplan.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|FLOORPLAN)' $(CI_DIR)/floorplan.log; exit $$status
 
@@ -490,8 +456,8 @@ ci-floorplan-case: $(MACRO_LEFS)
 	grep -x 'FAIL outline: die 0.0 0.0 2438.0 2108.0, core 10.12 10.88 2403.96 2097.12 (target die 0 0 2414.08 2108.00, core 10.12 10.88 2403.96 2097.12)' \
 	  $(CI_DIR)/outline_case.log
 	grep -x 'PASS pins: 6 pins, misplaced: none' $(CI_DIR)/outline_case.log
-	@test -s $(BASE_FLOW)/stitch.def || { echo "ci-floorplan-case: no stitched DEF at $(BASE_FLOW)/stitch.def"; exit 1; }
-	python3 tests/cases/scan_lockup_missing.py $(BASE_FLOW)/stitch.def $(CI_DIR)/scan_lockup_missing.def
+	@test -s $(FLOW_DIR)/stitch.def || { echo "ci-floorplan-case: no stitched DEF at $(FLOW_DIR)/stitch.def"; exit 1; }
+	python3 tests/cases/scan_lockup_missing.py $(FLOW_DIR)/stitch.def $(CI_DIR)/scan_lockup_missing.def
 	@if CHECK_DEF=$(CI_DIR)/scan_lockup_missing.def NETLIST=/dev/null \
 	  $(CHECK_FLOORPLAN) > $(CI_DIR)/lockup_case.log 2>&1; then \
 	  echo "the floorplan check passed a chain without its lockup latch"; exit 1; fi
@@ -502,26 +468,18 @@ ci-floorplan-case: $(MACRO_LEFS)
 # that fails fails the target. SIGNOFF_FLAGS=--release makes this the
 # release run.
 SIGNOFF_DIR := $(BUILD)/signoff/pcc
-SIGNOFF_METAL := $(BUILD)/signoff/metal
-SIGNOFF_BUILD := SYNTH_DIR=$(BUILD)/signoff/synth CHECKS_DIR=$(BUILD)/signoff/checks \
-  HANDOFF_DIR=$(BUILD)/signoff/handoff HANDOFF_WORK=$(BUILD)/signoff/handoff_work METAL_DIR=$(SIGNOFF_METAL) \
-  ECO_DIR=$(BUILD)/signoff/eco
+SIGNOFF_BUILD := FLOW_DIR=$(BUILD)/signoff/flow SYNTH_DIR=$(BUILD)/signoff/synth \
+  CHECKS_DIR=$(BUILD)/signoff/checks HANDOFF_DIR=$(BUILD)/signoff/handoff HANDOFF_WORK=$(BUILD)/signoff/handoff_work
 
-# The base is rebuilt from its commit only where its folder is missing or
-# stale, and its DEF must be the released one either way.
 .PHONY: signoff
 signoff:
-	rm -rf $(BUILD)/signoff/synth $(BUILD)/signoff/checks $(BUILD)/signoff/handoff $(BUILD)/signoff/handoff_work \
-	  $(SIGNOFF_METAL) $(BUILD)/signoff/eco
-	$(MAKE) synth base $(SIGNOFF_BUILD)
-	$(MAKE) metal-layout metal-masks $(SIGNOFF_BUILD)
-	$(MAKE) metal-handoff $(SIGNOFF_BUILD)
+	rm -rf $(BUILD)/signoff/flow $(BUILD)/signoff/synth $(BUILD)/signoff/checks $(BUILD)/signoff/handoff \
+	  $(BUILD)/signoff/handoff_work
+	$(MAKE) gds handoff $(SIGNOFF_BUILD)
 	status=0; \
-	signoff run signoff/pcc.toml $(SIGNOFF_FLAGS) -D flow_dir=$(SIGNOFF_METAL)/flow -D synth_dir=$(SIGNOFF_METAL)/synth \
-	  -D views_dir=$(SIGNOFF_METAL)/flow/views -D handoff_dir=$(BUILD)/signoff/handoff -D base_flow=$(BASE_FLOW) \
-	  --out $(SIGNOFF_DIR) || status=1; \
-	$(MAKE) -k eco-base-check xcheck metal-scan metal-cases metal-clocks metal-spares crossing-check abstract-check \
-	  $(SIGNOFF_BUILD) \
+	signoff run signoff/pcc.toml $(SIGNOFF_FLAGS) -D flow_dir=$(BUILD)/signoff/flow -D synth_dir=$(BUILD)/signoff/synth \
+	  -D views_dir=$(BUILD)/signoff/flow/views -D handoff_dir=$(BUILD)/signoff/handoff --out $(SIGNOFF_DIR) || status=1; \
+	$(MAKE) -k xcheck scan-shift signoff-clocks spare-check crossing-check abstract-check $(SIGNOFF_BUILD) \
 	  || status=1; \
 	exit $$status
 

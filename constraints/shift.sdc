@@ -79,11 +79,7 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # check. The held words then settle long before the toggle that selects them
 # has passed its synchronizer, which takes at least two receiving edges.
 set sync_inputs [get_pins {u_ring.u_request_sync.stage1*/D u_ring.u_acknowledge_sync.stage1*/D
-  u_ring.u_status_sync.stage1*/D}]
-# The lock flags' synchronizers are the RTL's, or in release 1.5's layout the
-# two ring spare flops that the metal-only patch fixes as first stages. A
-# layout has one pair or the other, so each is looked up quietly.
-lappend sync_inputs {*}[get_pins -quiet {u_ring.u_lock_sync.stage1*/D spare_c91_sdff_ring0/D spare_c91_sdff_ring1/D}]
+  u_ring.u_status_sync.stage1*/D u_ring.u_lock_sync.stage1*/D}]
 set request_words [get_pins {u_ring.request_write*/CLK u_ring.request_reload*/CLK
   u_ring.request_address*/CLK u_ring.request_data*/CLK}]
 set response_words [get_pins {u_ring.response_done*/CLK u_ring.response_data*/CLK}]

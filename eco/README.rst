@@ -1,6 +1,13 @@
 ECO stages
 ==========
 
+Release 1.6 is laid out anew by the flow from ``rtl/``, and the Makefile
+no longer includes the ECO stages (``eco/base.mk``, ``eco/eco.mk`` and
+``eco/metal.mk``) nor runs them in CI. They stay here as they ran, and they
+run at commit 130791b (release 1.5), where ``make`` builds release 1.5 from
+release 1.4's base with the fix ``eco/status``. The rest of this page
+describes them as of that commit.
+
 A change after layout freeze goes into a release's final layout, so that
 the signed-off layout stays as it is wherever the change does not reach.
 There are two modes. The metal-only mode connects spare cells that the base
