@@ -8,7 +8,8 @@ fixed behaviour. A second reading of the fixed plan found five more cases
 (rows 17 to 21), and runs of the slip checks over more seeds after release
 1.0 found two (rows 22 and 23). The release review of 1.1 found six
 more (rows 24 to 29), closed in release 1.2. Release 1.3 added rows 30 to
-35, release 1.4 rows 36 to 40, and release 1.5 row 41. A row is closed only when the test or run that covers it
+35, release 1.4 rows 36 to 40, release 1.5 row 41 and release 1.6 row
+42. A row is closed only when the test or run that covers it
 exists and passes. The status column names the bench run (``test=...``)
 or check that covers each row, at commit f340b20 for the bench and, for
 rows 20, 22 and 23, on release 1.1's sources (run 14).
@@ -480,3 +481,22 @@ rows 20, 22 and 23, on release 1.1's sources (run 14).
        ``STATUS`` mutants; sign-off (run 25: frozen, crossings, equiv,
        rtl, slack, electrical); ``make crossing-check``
      - closed in release 1.5
+   * - 42
+     - The first detector rule called an error small when it lay between
+       -16 and 15, a window that does not follow the echo's level. A weak
+       echo (about 190 LSB RMS a component) gave small errors whatever the
+       phase, so neither flag cleared after a delay step and a carrier
+       beat; a strong echo (about 1,250 LSB) or a far-end 17 dB below a
+       moderate echo gave mostly large carrier errors in lock, so
+       ``CARRIER_LOCK`` never set. The carrier error took the residual's
+       floored 8-bit cut, which is -1 for half of the residuals in lock.
+     - high
+     - Each error is judged against the squared magnitude of the estimate
+       term that it was formed with (``|tau| < 1/2`` sample,
+       ``|sin(phi)| < 1/4``), the carrier error takes the whole residual,
+       and both loops' estimate terms have 10 bits (design specification,
+       Lock detectors, Timing loop, Carrier loop).
+     - bench run ``carrier`` (the lock level test: weak echo with a loss of
+       lock, strong echo, moderate echo under a far-end 17 dB below), the
+       lock mutants
+     - closed in release 1.6 (run 27)

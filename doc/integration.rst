@@ -181,7 +181,11 @@ cycles to set, and in the bench's runs it set within 10,000 cycles of
 convergence. A bit that returns to 0 means a loss of lock (a carrier or
 delay step beyond what the loop follows, cleared within 1,200 cycles);
 software should then turn the LMS off and wait for the bit again, because a
-beating carrier drives the taps away from the echo.
+beating carrier drives the taps away from the echo. The detectors judge
+each error against the echo's own level, so the bits hold over the echo
+levels and far-end levels that the design specification gives (Lock
+detectors); a far-end carrier close to the echo's level keeps
+``CARRIER_LOCK`` at 0.
 
 ``DISTANCE`` bits 13 and 14 carry the same flags as in releases 1.3 and 1.4,
 so software written for those releases works unchanged. A ``DISTANCE`` read

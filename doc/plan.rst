@@ -493,16 +493,17 @@ The fraction ``mu`` is a 44-bit register in units of 2^-40 sample and the
 rate ``omega`` a 32-bit register in the same units per sample cycle. The
 timing error for residual ``r`` is formed from the rotated estimates on either
 side of the one that ``r`` cancelled (``zr`` one cycle later minus ``zr`` one
-cycle earlier, 17 bits, arithmetically shifted right by 9 to 8 bits) and
-the full residual ``r``. Each product of ``r`` (14 bits) and ``d8`` is
-rounded to a 64th, that is 32 is added and the sum shifted right
-arithmetically by 6, which leaves 16 bits:
+cycle earlier, 17 bits, arithmetically shifted right by 7 to 10 bits, ``d10``)
+and the full residual ``r``. Each product of ``r`` (14 bits) and ``d10`` is
+rounded to a 256th, that is 128 is added and the sum shifted right
+arithmetically by 8, which leaves 16 bits:
 
-``err_t = round(r_i d8_i / 64) + round(r_q d8_q / 64)`` (17 bits)
+``err_t = round(r_i d10_i / 256) + round(r_q d10_q / 256)`` (17 bits)
 
 A residual that was cut to 8 bits before the product would be almost always
 0 or -1 once the echo is cancelled, and the timing loop would then follow its
-own quantization noise (the design review table, row 23).
+own quantization noise (the design review table, row 23). The lock detector
+judges ``err_t`` against ``P_t = d10_i^2 + d10_q^2`` (Lock detectors).
 
 .. list-table::
    :header-rows: 1
@@ -510,7 +511,7 @@ own quantization noise (the design review table, row 23).
    * - cycle after the residual register
      - timing loop
    * - +1
-     - the two products
+     - the two products, and ``P_t``
    * - +2
      - ``err_t``, zero when gated; ``prop_t`` = round(``err_t`` 2^16 / 2^``TIMING_KP``)
        and ``inc_t`` = round(``err_t`` 2^16 / 2^``TIMING_KI``)
@@ -555,10 +556,15 @@ Carrier loop
 The phase ``theta`` is a 24-bit register in units of 2^-24 cycle, the loop
 integrator ``freq_int`` and the frequency ``freq`` are 24-bit signed in the
 same units per sample. The phase error for residual ``r`` against the rotated
-estimate ``zr`` that it cancelled uses ``r`` shifted right by 6 and ``zr``
-shifted right by 8, each to 8 bits:
+estimate ``zr`` that it cancelled uses the full residual ``r`` (14 bits) and
+``zr`` arithmetically shifted right by 6 to 10 bits (``zr10``). Each product
+is rounded to a 256th, like the timing error's:
 
-``err_c = r8_q zr8_i - r8_i zr8_q`` (17 bits)
+``err_c = round(r_q zr10_i / 256) - round(r_i zr10_q / 256)`` (17 bits)
+
+A residual cut to 8 bits would be 0 or -1 once the echo is cancelled, and a
+floored -1 would make the error a copy of the estimate's other component.
+The lock detector judges ``err_c`` against ``P_c = zr10_i^2 + zr10_q^2``.
 
 .. list-table::
    :header-rows: 1
@@ -566,7 +572,7 @@ shifted right by 8, each to 8 bits:
    * - cycle after the residual register
      - carrier loop
    * - +1
-     - the two products
+     - the two products, and ``P_c``
    * - +2
      - ``err_c``, zero when gated; ``prop_c`` = round(``err_c`` 2^8 / 2^``CARRIER_KP``)
        and ``inc_c`` = round(``err_c`` 2^8 / 2^``CARRIER_KI``)
@@ -607,14 +613,28 @@ Lock detectors
 Each loop has a lock detector on its own phase-detector error, ``err_t`` or
 ``err_c``, over the samples that the loop uses: those with the loop on and a
 residual that is valid and not ignored, whose error is not gated. We call
-these the counted samples. A counted error is small when
-``-16 <= err < 16`` and large otherwise. The detector keeps an 8-bit level
-in ``upd``, so it looks at one sample of every four. A small error raises
-the level by 1 and a large error lowers it by 2, both within 0 to 255. The
-flag is set when the level reaches 255 and cleared when it reaches 0, so the
-whole range of the level is the hysteresis. A sample that does not count
-leaves the level alone, and so an ignored stretch after a slip or an offset
-write changes nothing: a slip is tracking, not a loss of lock.
+these the counted samples, less those whose scale is 0. The scale of a
+sample is the squared magnitude of the estimate term that its residual was
+multiplied by (``P_t`` or ``P_c``, 20 bits unsigned, from the same ``d10``
+or ``zr10``). A sample with a scale of 0 has no phase to judge (in a
+transmit gap the estimate is exactly 0), so it leaves the level alone. A
+counted error is small when
+
+``32 |err_t| < P_t`` (timing) and ``64 |err_c| < P_c`` (carrier)
+
+and large otherwise. The estimate carries two bits below the sample's LSB,
+so near lock ``err_t`` is about ``-tau P_t / 16`` for a timing offset of
+``tau`` samples and ``err_c`` about ``P_c sin(phi) / 16`` for a phase error
+``phi``, and the test reads ``|tau| < 1/2`` and ``|sin(phi)| < 1/4`` at any
+echo level.
+The detector keeps an 8-bit level in ``upd``, so it looks at one sample of
+every four. A small error raises the level by 1 and a large error lowers it
+by 2, both within 0 to 255: the level climbs while more than two thirds of
+the counted errors are small. The flag is set when the level reaches 255
+and cleared when it reaches 0, so the whole range of the level is the
+hysteresis. A sample that does not count leaves the level alone, and so an
+ignored stretch after a slip or an offset write changes nothing: a slip is
+tracking, not a loss of lock.
 
 .. list-table::
    :header-rows: 1
@@ -622,65 +642,42 @@ write changes nothing: a slip is tracking, not a loss of lock.
    * - edge
      - lock detector
    * - end of cycle +2 (with ``prop`` and ``inc``)
-     - the marks of the sample, in ``smp``: counted, clear (1 while
-       ``rst_dp`` is high or the loop's ``CONTROL`` bit is 0), and the small
-       test in two halves (bits 16 to 10 and bits 9 to 4 of the error, each
-       all ones or all zeros)
+     - the sample, in ``smp``: the counted mark, the clear mark (1 while
+       ``rst_dp`` is high or the loop's ``CONTROL`` bit is 0), the error
+       and its scale
+   * - end of cycle +3
+     - the sample's counted mark (0 where its scale is 0) and its small
+       mark, in ``smp``
    * - every ``upd`` edge
-     - the marks taken into ``upd``, the halves joined into the small mark
-       (both all ones or both all zeros); the level and the flag, both
-       cleared if the clear mark taken at the edge before is 1, and
-       otherwise the level from the counted and small marks taken at the edge
-       before, and the flag set if the level stands at 255 and cleared if it
-       stands at 0
+     - the clear mark (+2) and the counted and small marks (+3) taken into
+       ``upd``; the level and the flag, both cleared if the clear mark taken
+       at the edge before is 1, and otherwise the level from the counted and
+       small marks taken at the edge before, and the flag set if the level
+       stood at 255 before the edge and cleared if it stood at 0
 
 ``rst_dp`` or the loop's ``CONTROL`` bit at 0 clears the counted and small
-marks at every ``smp`` edge, and the level and the flag follow within two
-``upd`` edges, so a flag is 0 after either reset and with its loop off, and
-stays 0 for at least 255 ``upd`` cycles (1,020 ``smp`` cycles) after the
-loop is turned on.
+marks, the error and the scale at every ``smp`` edge, and the level and the
+flag follow within two ``upd`` edges, so a flag is 0 after either reset and
+with its loop off, and stays 0 for at least 255 ``upd`` cycles (1,020
+``smp`` cycles) after the loop is turned on.
 
-The numbers come from the errors that the testbench's runs produce. In
-steady state (taps converged, the estimate error 20 dB below the echo) 99.6%
-of the timing errors and 87% of the carrier errors are small, so the level
-climbs. Out of lock (before convergence, during a carrier beat and after a
-delay step beyond what the timing loop follows) only 31% and 36% are small,
-and the level falls whenever fewer than two thirds are. A product detector
-gives small errors in many samples even far from lock, so a run of small
-errors proves little: with a run of 64 small errors to set the flag and 64
-large ones to clear it, the flag set before convergence and never cleared
-after a delay step. Over the errors logged in every run, with every fourth
-sample taken (each of the four phases tried), the flag never set out of
-lock and never cleared in steady state. It set within 9,956 ``smp`` cycles
-of the start of steady state (the carrier loop under the far-end signal of
-the ``workload`` run) and cleared within 1,200 cycles of a loss of lock.
-The thresholds are absolute: with a far-end carrier near the echo's own
-level, a locked carrier loop may not reach the top.
+The flags work over echo levels of 190 to 1,250 LSB RMS a component, with
+noise and a far-end signal together at least 17 dB below the echo. The
+bench's lock range test covers that range (verification notes, Lock range):
+a weak echo of 190 LSB with 1 LSB of noise, a strong one of 1,250 LSB with
+3 LSB, and one of 590 LSB under a QPSK far-end carrier of 80 LSB a
+component, 17 dB below it. With the loops turned on after convergence both
+flags set within 2,300 ``smp`` cycles in each case, and after a delay step
+of 5 samples with a carrier turning at 0.004 cycle per sample both cleared
+within 1,100 cycles. A far-end carrier near the echo's own level makes a
+locked carrier loop's errors large and keeps ``CARRIER_LOCK`` at 0.
 
-The level runs at a quarter of the sample rate because release 1.3 builds
-the detectors from spare cells (Spare cells). Their logic is spread over
-57 clusters, and the level's carry paths took over 20 ns across them,
-where a ``sym`` cycle has 18.2. The marks stay in ``smp`` beside the
-error and are taken into ``upd`` before the level logic, so that every path
-of that logic starts at an ``upd`` register and has a whole ``upd`` cycle.
-The clear is a mark too, because ``rst_dp`` reaches the far clusters late.
-The flags go to the register bank in ``sym``, which returns them with the
+The small test is judged in ``smp``, so that three marks of each detector
+cross into ``upd`` rather than the 37 bits of error and scale, and the
+level runs at a quarter of the sample rate. The
+flags go to the register bank in ``sym``, which returns them with the
 distance (Datapath register bank); every ``upd`` edge is a ``sym`` edge, so
-they need no synchronizer.
-
-The spare budget: release 1.2's base holds 1,656 spares in 92 clusters,
-each cluster one ``a21oi``, ``and2``, ``buf_2``, ``buf_8``, ``inv_2``,
-``inv_8``, ``mux2``, ``o21ai``, ``or2`` and ``xor2``, two ``nand2`` and two
-``nor2`` (gates of the smallest drive but for the buffers and the strong
-inverter), a tie cell and three flops on the nearest register's tree (51
-on ``smp``, 93 on ``upd``). The detectors map onto those kinds as 264
-gates and 36 flops; with 31 tap inverters and buffers and 158 buffers (208
-cells) that carry their nets between clusters, they take 539 spares in 57
-clusters and leave 1,025: ``a21oi`` 51, ``and2`` 73, ``buf_2`` 41,
-``buf_8`` 40, ``inv_2`` 55, ``inv_8`` 58, ``mux2`` 74, ``nand2`` 88,
-``nor2`` 110, ``o21ai`` 53, ``or2`` 77, ``xor2`` 65 and 240 flops. The
-binding kind is the buffer: a cluster can drive about four nets out of
-itself, and the detectors need some 160 such nets.
+they need no synchronizer there.
 
 Ignored residuals
 ~~~~~~~~~~~~~~~~~

@@ -15,10 +15,8 @@ module pcc_carrier_loop
   input  logic [15:0] z_i,
   input  logic [15:0] z_q,
   input  logic        res_valid,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [13:0] res_i,
   input  logic [13:0] res_q,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        ignore,
   output logic [15:0] zr_i,
   output logic [15:0] zr_q,
@@ -29,46 +27,59 @@ module pcc_carrier_loop
 
   localparam logic signed [11:0] ONE = 12'sd1024;
 
-  localparam int CARRIER_LOCK_SMALL_BITS = 4;
+  // The lock detector calls err_c small when 64 |err_c| is below the squared
+  // magnitude of zr10, that is when the phase error's sine is below 1/4
+  // (zr carries two bits below the sample's LSB).
+  localparam int CARRIER_LOCK_SHIFT      = 6;
   localparam int CARRIER_LOCK_LEVEL_BITS = 8;
   localparam int CARRIER_LOCK_DOWN       = 2;
 
-  // rotated estimate that each residual cancelled, top bits only
-  logic signed [7:0] zr8_i [2];
-  logic signed [7:0] zr8_q [2];
+  // rotated estimate that each residual cancelled, shifted right by 6
+  logic signed [9:0] zr10_i [2];
+  logic signed [9:0] zr10_q [2];
 
   always_ff @(posedge smp_clk) begin
     if (rst_dp) begin
-      zr8_i[0] <= '0;
-      zr8_q[0] <= '0;
-      zr8_i[1] <= '0;
-      zr8_q[1] <= '0;
+      zr10_i[0] <= '0;
+      zr10_q[0] <= '0;
+      zr10_i[1] <= '0;
+      zr10_q[1] <= '0;
     end else begin
-      zr8_i[0] <= zr_i[15:8];
-      zr8_q[0] <= zr_q[15:8];
-      zr8_i[1] <= zr8_i[0];
-      zr8_q[1] <= zr8_q[0];
+      zr10_i[0] <= zr_i[15:6];
+      zr10_q[0] <= zr_q[15:6];
+      zr10_i[1] <= zr10_i[0];
+      zr10_q[1] <= zr10_q[0];
     end
   end
 
-  // phase error products (+1)
-  logic signed [7:0]  r8_i;
-  logic signed [7:0]  r8_q;
+  // phase error products and the lock detector's scale (+1)
+  // The whole residual enters each product, which is rounded to a 256th, so
+  // the error keeps its scale, r times zr over 2^14. A residual cut to 8 bits
+  // first is only 0 or -1 once the echo is cancelled.
+  logic signed [23:0] full_qi;
+  logic signed [23:0] full_iq;
   logic signed [15:0] product_qi;
   logic signed [15:0] product_iq;
+  logic signed [19:0] square_i;
+  logic signed [19:0] square_q;
+  logic        [19:0] scale;
   logic               usable;
 
-  assign r8_i = res_i[13:6];
-  assign r8_q = res_q[13:6];
+  assign full_qi = $signed(res_q) * zr10_i[1];
+  assign full_iq = $signed(res_i) * zr10_q[1];
+  assign square_i = zr10_i[1] * zr10_i[1];
+  assign square_q = zr10_q[1] * zr10_q[1];
 
   always_ff @(posedge smp_clk) begin
     if (rst_dp) begin
       product_qi <= '0;
       product_iq <= '0;
+      scale <= '0;
       usable <= 1'b0;
     end else begin
-      product_qi <= r8_q * zr8_i[1];
-      product_iq <= r8_i * zr8_q[1];
+      product_qi <= 16'((full_qi + 24'sd128) >>> 8);
+      product_iq <= 16'((full_iq + 24'sd128) >>> 8);
+      scale <= square_i + square_q;
       usable <= res_valid && !ignore;
     end
   end
@@ -103,7 +114,7 @@ module pcc_carrier_loop
 
   // lock detector
   pcc_lock_detect #(
-    .SMALL_BITS (CARRIER_LOCK_SMALL_BITS),
+    .SHIFT      (CARRIER_LOCK_SHIFT),
     .LEVEL_BITS (CARRIER_LOCK_LEVEL_BITS),
     .DOWN       (CARRIER_LOCK_DOWN)
   ) u_lock (
@@ -113,6 +124,7 @@ module pcc_carrier_loop
     .enable  (cfg_carrier),
     .counted (usable),
     .error   (error),
+    .scale   (scale),
     .lock    (lock)
   );
 

@@ -1,11 +1,12 @@
-// Lock detector of one loop, on the loop's own phase-detector error.
-// Each sample is marked counted (loop on, residual used) and small or large
-// in smp. Every upd edge takes the marks of the sample that stands there,
-// and at the next the level follows them: a small error raises it by one
-// and a large one lowers it by DOWN, within its range. The flag is set when the level reaches the top
-// and cleared when it reaches zero, so the whole range is the hysteresis.
+// Lock detector of one loop. Each counted error is judged small or large
+// against its scale, the squared magnitude of the estimate term that the
+// loop multiplied the residual by, so the test follows the echo's level; a
+// sample with a scale of 0 (a transmit gap) has no phase and does not count.
+// At every upd edge an 8-bit level takes one sample, up one for a small
+// error and down DOWN for a large one, and the flag is set at the top and
+// cleared at zero.
 module pcc_lock_detect #(
-  parameter int SMALL_BITS = 4,
+  parameter int SHIFT      = 6,
   parameter int LEVEL_BITS = 8,
   parameter int DOWN       = 2
 ) (
@@ -15,38 +16,52 @@ module pcc_lock_detect #(
   input  logic        enable,
   input  logic        counted,
   input  logic [16:0] error,
+  input  logic [19:0] scale,
   output logic        lock
 );
 
-  // sample marks (smp, with prop and inc)
-  // The error is small when its bits from 16 down to SMALL_BITS are all
-  // ones or all zeros. That test is kept in two halves, since the error
-  // arrives late in its cycle, and the halves are joined in upd.
-  localparam int SPLIT = (16 + SMALL_BITS + 1) / 2;
-
-  logic       sample_clear;
-  logic       sample_counted;
-  logic [1:0] sample_ones;
-  logic [1:0] sample_zeros;
+  // sample marks, error and scale (smp, with prop and inc)
+  logic        sample_clear;
+  logic        sample_counted;
+  logic [16:0] sample_error;
+  logic [19:0] sample_scale;
 
   always_ff @(posedge smp_clk) begin
     sample_clear <= rst || !enable;
     if (rst || !enable) begin
       sample_counted <= 1'b0;
-      sample_ones <= 2'b00;
-      sample_zeros <= 2'b00;
+      sample_error <= '0;
+      sample_scale <= '0;
     end else begin
       sample_counted <= counted;
-      sample_ones <= {&error[16:SPLIT], &error[SPLIT-1:SMALL_BITS]};
-      sample_zeros <= {~|error[16:SPLIT], ~|error[SPLIT-1:SMALL_BITS]};
+      sample_error <= error;
+      sample_scale <= scale;
+    end
+  end
+
+  // small and counted marks (smp, one cycle later)
+  // The test is judged in smp, so that three marks cross into upd rather
+  // than the 37 bits of error and scale.
+  localparam int WIDTH = (17 + SHIFT > 20) ? 17 + SHIFT : 20;
+
+  logic [16:0] magnitude;
+  logic        mark_counted;
+  logic        mark_small;
+
+  // the magnitude of -2^16 is 2^16, which 17 unsigned bits hold
+  assign magnitude = sample_error[16] ? 17'(-sample_error) : sample_error;
+
+  always_ff @(posedge smp_clk) begin
+    if (rst || !enable) begin
+      mark_counted <= 1'b0;
+      mark_small <= 1'b0;
+    end else begin
+      mark_counted <= sample_counted && (sample_scale != '0);
+      mark_small <= (WIDTH'(magnitude) << SHIFT) < WIDTH'(sample_scale);
     end
   end
 
   // marks, level and flag (upd)
-  // The level runs at a quarter of the sample rate because its logic sits
-  // in spare cells spread over several clusters, whose carry paths need most
-  // of an upd cycle. The marks, the clear among them, are taken into upd
-  // first, so that every path of the level logic starts at an upd register.
   logic                  taken_clear;
   logic                  taken_counted;
   logic                  taken_small;
@@ -54,8 +69,8 @@ module pcc_lock_detect #(
 
   always_ff @(posedge upd_clk) begin
     taken_clear <= sample_clear;
-    taken_counted <= sample_counted;
-    taken_small <= (&sample_ones) || (&sample_zeros);
+    taken_counted <= mark_counted;
+    taken_small <= mark_small;
     if (taken_clear) begin
       level <= '0;
       lock <= 1'b0;

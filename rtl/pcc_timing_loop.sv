@@ -44,7 +44,9 @@ module pcc_timing_loop (
   localparam logic [7:0]         IGNORE_SLIP    = 8'd48;
   localparam logic [7:0]         IGNORE_OFFSET  = 8'd128;
 
-  localparam int TIMING_LOCK_SMALL_BITS = 4;
+  // The lock detector calls err_t small when 32 |err_t| is below the squared
+  // magnitude of d10, that is when the timing offset is below half a sample.
+  localparam int TIMING_LOCK_SHIFT      = 5;
   localparam int TIMING_LOCK_LEVEL_BITS = 8;
   localparam int TIMING_LOCK_DOWN       = 2;
 
@@ -58,15 +60,15 @@ module pcc_timing_loop (
   // slope of the rotated estimate: the later zr minus the earlier one
   logic signed [15:0] zr_delay_i [2];
   logic signed [15:0] zr_delay_q [2];
-  logic signed [7:0]  slope_i;
-  logic signed [7:0]  slope_q;
-  logic signed [7:0]  d8_i;
-  logic signed [7:0]  d8_q;
+  logic signed [9:0]  slope_i;
+  logic signed [9:0]  slope_q;
+  logic signed [9:0]  d10_i;
+  logic signed [9:0]  d10_q;
 
-  assign slope_i = 8'((17'($signed(zr_i)) - 17'(zr_delay_i[1])) >>> 9);
-  assign slope_q = 8'((17'($signed(zr_q)) - 17'(zr_delay_q[1])) >>> 9);
+  assign slope_i = 10'((17'($signed(zr_i)) - 17'(zr_delay_i[1])) >>> 7);
+  assign slope_q = 10'((17'($signed(zr_q)) - 17'(zr_delay_q[1])) >>> 7);
 
-  // d8 is loaded with the residual, from the zr one cycle after and one cycle
+  // d10 is loaded with the residual, from the zr one cycle after and one cycle
   // before the zr that residual cancelled
   always_ff @(posedge smp_clk) begin
     if (rst_dp) begin
@@ -74,39 +76,47 @@ module pcc_timing_loop (
       zr_delay_q[0] <= '0;
       zr_delay_i[1] <= '0;
       zr_delay_q[1] <= '0;
-      d8_i <= '0;
-      d8_q <= '0;
+      d10_i <= '0;
+      d10_q <= '0;
     end else begin
       zr_delay_i[0] <= zr_i;
       zr_delay_q[0] <= zr_q;
       zr_delay_i[1] <= zr_delay_i[0];
       zr_delay_q[1] <= zr_delay_q[0];
-      d8_i <= slope_i;
-      d8_q <= slope_q;
+      d10_i <= slope_i;
+      d10_q <= slope_q;
     end
   end
 
-  // timing error products (+1)
-  // The whole residual enters the product, which is rounded to a 64th. A
-  // residual cut to 8 bits first is only 0 or -1 once the echo is cancelled,
-  // and the loop then follows that quantization.
-  logic signed [21:0] full_i;
-  logic signed [21:0] full_q;
+  // timing error products and the lock detector's scale (+1)
+  // The whole residual enters each product, which is rounded to a 256th, so
+  // the error keeps its scale, r times the slope over 2^15.
+  // A residual cut to 8 bits first is only 0 or -1 once the echo is
+  // cancelled, and the loop then follows that quantization.
+  logic signed [23:0] full_i;
+  logic signed [23:0] full_q;
   logic signed [15:0] product_i;
   logic signed [15:0] product_q;
+  logic signed [19:0] square_i;
+  logic signed [19:0] square_q;
+  logic        [19:0] scale;
   logic               usable;
 
-  assign full_i = $signed(res_i) * d8_i;
-  assign full_q = $signed(res_q) * d8_q;
+  assign full_i = $signed(res_i) * d10_i;
+  assign full_q = $signed(res_q) * d10_q;
+  assign square_i = d10_i * d10_i;
+  assign square_q = d10_q * d10_q;
 
   always_ff @(posedge smp_clk) begin
     if (rst_dp) begin
       product_i <= '0;
       product_q <= '0;
+      scale <= '0;
       usable <= 1'b0;
     end else begin
-      product_i <= 16'((full_i + 22'sd32) >>> 6);
-      product_q <= 16'((full_q + 22'sd32) >>> 6);
+      product_i <= 16'((full_i + 24'sd128) >>> 8);
+      product_q <= 16'((full_q + 24'sd128) >>> 8);
+      scale <= square_i + square_q;
       usable <= res_valid && !ignore;
     end
   end
@@ -139,7 +149,7 @@ module pcc_timing_loop (
 
   // lock detector
   pcc_lock_detect #(
-    .SMALL_BITS (TIMING_LOCK_SMALL_BITS),
+    .SHIFT      (TIMING_LOCK_SHIFT),
     .LEVEL_BITS (TIMING_LOCK_LEVEL_BITS),
     .DOWN       (TIMING_LOCK_DOWN)
   ) u_lock (
@@ -149,6 +159,7 @@ module pcc_timing_loop (
     .enable  (cfg_timing),
     .counted (usable),
     .error   (error),
+    .scale   (scale),
     .lock    (lock)
   );
 
