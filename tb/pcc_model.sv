@@ -49,12 +49,12 @@ module pcc_model #(
   localparam int WINDOW_MIN = 16;
   localparam int WINDOW_MAX = 8176;
 
-  // lock detectors: small error limit as a power of two, level width and
-  // the step down of the level on an error that is not small
-  localparam int TIMING_LOCK_SMALL = 4;
+  // lock detectors: the shift of the error's magnitude against the scale,
+  // level width and the step down of the level on an error that is not small
+  localparam int TIMING_LOCK_SHIFT = 5;
   localparam int TIMING_LOCK_LEVEL = 8;
   localparam int TIMING_LOCK_DOWN = 2;
-  localparam int CARRIER_LOCK_SMALL = 4;
+  localparam int CARRIER_LOCK_SHIFT = 6;
   localparam int CARRIER_LOCK_LEVEL = 8;
   localparam int CARRIER_LOCK_DOWN = 2;
 
@@ -98,25 +98,47 @@ module pcc_model #(
     return int'($signed(entry[7:0]));
   endfunction
 
-  // A lock detector marks each sample in smp, takes the marks into upd and
-  // keeps its level there, so the level sees the sample that stands in the
-  // marks at an upd edge, one of every four, an upd cycle later. A counted
-  // small error raises the level by one and any other counted error lowers
-  // it by DOWN, both saturating. The flag sets at the top of the level and
-  // clears at the bottom, one upd edge after the level gets there. A clear
-  // mark empties both.
+  // A lock detector registers each sample in smp at +2 (its counted and
+  // clear marks, its error and the error's scale) and judges it at +3: a
+  // sample with a scale of 0 does not count, and a counted error is small
+  // when its magnitude shifted left by the loop's shift is below the scale.
+  // An upd edge takes the clear mark of +2 with the counted and small marks
+  // of +3, which belong to the sample before, and the level follows them at
+  // the next upd edge. A small error raises the level by one and any other
+  // counted error lowers it by DOWN, both saturating. The flag sets at the
+  // top of the level and clears at the bottom, one upd edge after the level
+  // gets there. A clear mark empties both.
+  typedef struct {
+    logic clear;
+    logic counted;
+    int   error;
+    int   scale;
+  } lock_sample;
+
   typedef struct packed {
     logic clear;
     logic counted;
     logic small_error;
   } lock_marks;
 
-  function automatic lock_marks lock_mark(input logic clear, input logic counted, input int error,
-                                          input int small_bits);
+  function automatic lock_sample lock_sample_of(input logic clear, input logic counted, input int error,
+                                                input int scale);
+    lock_sample sample;
+    sample.clear = clear;
+    sample.counted = !clear && counted;
+    sample.error = clear ? 0 : error;
+    sample.scale = clear ? 0 : scale;
+    return sample;
+  endfunction
+
+  // The marks of +3, cleared by rst_dp or the loop's CONTROL bit in their
+  // own cycle. A sample whose scale is 0 does not count.
+  function automatic lock_marks lock_judge(input lock_sample sample, input logic off, input int shift);
     lock_marks marks;
-    marks.clear = clear;
-    marks.counted = !clear && counted;
-    marks.small_error = !clear && error >= -(1 << small_bits) && error < (1 << small_bits);
+    longint size = sample.error < 0 ? -longint'(sample.error) : longint'(sample.error);
+    marks.clear = 1'b0;
+    marks.counted = !off && sample.counted && sample.scale != 0;
+    marks.small_error = !off && (size <<< shift) < longint'(sample.scale);
     return marks;
   endfunction
 
@@ -416,9 +438,11 @@ module pcc_model #(
   // carrier loop
   int          carrier_product_a;
   int          carrier_product_b;
+  int          carrier_scale;
   logic        carrier_usable;
+  lock_sample  carrier_sample;
   lock_marks   carrier_marks;
-  lock_marks   carrier_marks_upd;
+  lock_marks   carrier_taken;
   logic        carrier_lock;
   int          carrier_level;
   int          carrier_prop;
@@ -435,9 +459,11 @@ module pcc_model #(
   // timing loop
   int          timing_product_i;
   int          timing_product_q;
+  int          timing_scale;
   logic        timing_usable;
+  lock_sample  timing_sample;
   lock_marks   timing_marks;
-  lock_marks   timing_marks_upd;
+  lock_marks   timing_taken;
   logic        timing_lock;
   int          timing_level;
   longint      timing_prop;
@@ -500,6 +526,10 @@ module pcc_model #(
     int     cancel_i;
     int     cancel_q;
     int     error;
+    int     zr10_i;
+    int     zr10_q;
+    int     slope_i;
+    int     slope_q;
     longint scaled;
     int     freq_int_next;
     int     k;
@@ -852,16 +882,18 @@ module pcc_model #(
     if (upd_edge) begin
       lock = timing_lock;
       level = timing_level;
-      lock_step(timing_marks_upd, TIMING_LOCK_LEVEL, TIMING_LOCK_DOWN, lock, level);
+      lock_step(timing_taken, TIMING_LOCK_LEVEL, TIMING_LOCK_DOWN, lock, level);
       timing_lock <= lock;
       timing_level <= level;
-      timing_marks_upd <= timing_marks;
+      timing_taken <= '{clear: timing_sample.clear, counted: timing_marks.counted,
+                        small_error: timing_marks.small_error};
       lock = carrier_lock;
       level = carrier_level;
-      lock_step(carrier_marks_upd, CARRIER_LOCK_LEVEL, CARRIER_LOCK_DOWN, lock, level);
+      lock_step(carrier_taken, CARRIER_LOCK_LEVEL, CARRIER_LOCK_DOWN, lock, level);
       carrier_lock <= lock;
       carrier_level <= level;
-      carrier_marks_upd <= carrier_marks;
+      carrier_taken <= '{clear: carrier_sample.clear, counted: carrier_marks.counted,
+                         small_error: carrier_marks.small_error};
     end
 
     // phase select, interpolator, rotator, cancel and loops
@@ -907,8 +939,10 @@ module pcc_model #(
       previous_zr_q <= 0;
       carrier_product_a <= 0;
       carrier_product_b <= 0;
+      carrier_scale <= 0;
       carrier_usable <= 1'b0;
-      carrier_marks <= lock_mark(1'b1, 1'b0, 0, 0);
+      carrier_sample <= lock_sample_of(1'b1, 1'b0, 0, 0);
+      carrier_marks <= '0;
       carrier_prop <= 0;
       carrier_inc <= 0;
       freq_int <= 0;
@@ -921,8 +955,10 @@ module pcc_model #(
       sin_value <= 0;
       timing_product_i <= 0;
       timing_product_q <= 0;
+      timing_scale <= 0;
       timing_usable <= 1'b0;
-      timing_marks <= lock_mark(1'b1, 1'b0, 0, 0);
+      timing_sample <= lock_sample_of(1'b1, 1'b0, 0, 0);
+      timing_marks <= '0;
       timing_prop <= 0;
       timing_inc <= 0;
       omega <= 0;
@@ -1015,13 +1051,17 @@ module pcc_model #(
       previous_zr_q <= residual_zr_q;
 
       // carrier loop: products, error and gains, filter, NCO, sine, cosine
-      carrier_product_a <= (res_q >>> 6) * (residual_zr_i >>> 8);
-      carrier_product_b <= (res_i >>> 6) * (residual_zr_q >>> 8);
+      zr10_i = residual_zr_i >>> 6;
+      zr10_q = residual_zr_q >>> 6;
+      carrier_product_a <= int'(round_shift(longint'(res_q) * zr10_i, 8));
+      carrier_product_b <= int'(round_shift(longint'(res_i) * zr10_q, 8));
+      carrier_scale <= zr10_i * zr10_i + zr10_q * zr10_q;
       carrier_usable <= res_valid && !ignore;
       error = (cfg_carrier && carrier_usable) ? carrier_product_a - carrier_product_b : 0;
       carrier_prop <= int'(round_shift(error * 256, int'(cfg_carrier_kp)));
       carrier_inc <= int'(round_shift(error * 256, int'(cfg_carrier_ki)));
-      carrier_marks <= lock_mark(!cfg_carrier, carrier_usable, error, CARRIER_LOCK_SMALL);
+      carrier_sample <= lock_sample_of(!cfg_carrier, carrier_usable, error, carrier_scale);
+      carrier_marks <= lock_judge(carrier_sample, !cfg_carrier, CARRIER_LOCK_SHIFT);
       if (cfg_carrier) begin
         freq_int_next = wrap24(longint'(freq_int) + carrier_inc);
         freq_int <= freq_int_next;
@@ -1053,14 +1093,18 @@ module pcc_model #(
       endcase
 
       // timing loop: products, error and gains, rate and fraction
-      timing_product_i <= int'(round_shift(longint'(res_i) * ((difference_zr_i - previous_zr_i) >>> 9), 6));
-      timing_product_q <= int'(round_shift(longint'(res_q) * ((difference_zr_q - previous_zr_q) >>> 9), 6));
+      slope_i = (difference_zr_i - previous_zr_i) >>> 7;
+      slope_q = (difference_zr_q - previous_zr_q) >>> 7;
+      timing_product_i <= int'(round_shift(longint'(res_i) * slope_i, 8));
+      timing_product_q <= int'(round_shift(longint'(res_q) * slope_q, 8));
+      timing_scale <= slope_i * slope_i + slope_q * slope_q;
       timing_usable <= res_valid && !ignore;
       error = (cfg_timing && timing_usable) ? timing_product_i + timing_product_q : 0;
       scaled = longint'(error) <<< 16;
       timing_prop <= round_shift(scaled, int'(cfg_timing_kp));
       timing_inc <= round_shift(scaled, int'(cfg_timing_ki));
-      timing_marks <= lock_mark(!cfg_timing, timing_usable, error, TIMING_LOCK_SMALL);
+      timing_sample <= lock_sample_of(!cfg_timing, timing_usable, error, timing_scale);
+      timing_marks <= lock_judge(timing_sample, !cfg_timing, TIMING_LOCK_SHIFT);
       if (cfg_timing) begin
         omega <= saturate(omega + timing_inc, 32);
         mu_next = mu + omega + timing_prop - longint'(base_mark) * ONE_SAMPLE;

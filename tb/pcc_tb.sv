@@ -167,7 +167,15 @@ module pcc_tb;
 
   int errors = 0;
 
+  // +keep_going lets a run against another design go on past mismatches,
+  // printing the first MISMATCH_LINES of them, so that its own checks are
+  // seen too
+  localparam int MISMATCH_LINES = 20;
+  bit keep_going = 1'b0;
+  int mismatches = 0;
+
   task automatic finish_run();
+    if (mismatches > MISMATCH_LINES) $display("%0d mismatches in all", mismatches);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors in test %s", errors, test_name);
     $finish;
@@ -200,6 +208,12 @@ module pcc_tb;
   // Stop at the first mismatch: later ones follow from it.
   task automatic mismatch(input string signal, input logic [31:0] dut_value,
                           input logic [31:0] model_value);
+    mismatches++;
+    if (keep_going) begin
+      if (mismatches <= MISMATCH_LINES) fail($sformatf("%s differs: dut %0h, model %0h", signal, dut_value, model_value));
+      else errors++;
+      return;
+    end
     fail($sformatf("%s differs: dut %0h, model %0h", signal, dut_value, model_value));
     report_seeds();
     finish_run();
@@ -304,6 +318,7 @@ module pcc_tb;
   real far_symbol_i = 1.0;
   real far_symbol_q = 1.0;
   real noise_amplitude = 0.0;
+  real noise_sigma = 0.0;
 
   // extra echo that the taps can only learn as an alternating tap pattern
   bit extra_on = 1'b0;
@@ -338,23 +353,28 @@ module pcc_tb;
   bit phase_at [64];
   int clipped = 0;
 
-  function automatic real pulse_value_i(input real t);
-    real sum = 0.0;
+  function automatic void pulse_value(input real t, output real p_i, output real p_q);
+    p_i = 0.0;
+    p_q = 0.0;
     for (int k = 0; k < pulse_count; k++) begin
       real x = (t - pulse_offset[k]) / pulse_sigma;
-      if (x > -6.0 && x < 6.0) sum += pulse_i[k] * $exp(-0.5 * x * x);
+      if (x > -6.0 && x < 6.0) begin
+        real height = $exp(-0.5 * x * x);
+        p_i += pulse_i[k] * height;
+        p_q += pulse_q[k] * height;
+      end
     end
-    return sum;
   endfunction
 
-  function automatic real pulse_value_q(input real t);
-    real sum = 0.0;
-    for (int k = 0; k < pulse_count; k++) begin
-      real x = (t - pulse_offset[k]) / pulse_sigma;
-      if (x > -6.0 && x < 6.0) sum += pulse_q[k] * $exp(-0.5 * x * x);
-    end
-    return sum;
-  endfunction
+  // Pulse values by place in the echo sum. A place sees the same time
+  // offset in every cycle while the delay stands, so its values are kept
+  // until the delay or the pulse changes.
+  localparam int ECHO_SPAN = 41;
+
+  real pulse_kept_i [ECHO_SPAN];
+  real pulse_kept_q [ECHO_SPAN];
+  real pulse_kept_delay [ECHO_SPAN];
+  bit pulse_kept [ECHO_SPAN];
 
   // echo of the filter's own delay grid, before rotation
   function automatic void grid_echo(input int at, output real out_i, output real out_q);
@@ -377,15 +397,23 @@ module pcc_tb;
     int first = at - $rtoi($floor(delay)) - 20;
     real sum_i = 0.0;
     real sum_q = 0.0;
-    real turn;
-    for (int m = first; m <= first + 40; m++) begin
+    real turn, cosine, sine;
+    for (int m = first; m < first + ECHO_SPAN; m++) begin
       int slot = m & (HISTORY - 1);
       if (symbol_history_valid[slot]) begin
-        real t = real'(at - m) - delay;
-        real p_i = pulse_value_i(t);
-        real p_q = pulse_value_q(t);
+        int place = m - first;
+        real p_i, p_q;
         real a_i = real'(symbol_history_i[slot]);
         real a_q = real'(symbol_history_q[slot]);
+        if (!pulse_kept[place] || pulse_kept_delay[place] != delay) begin
+          pulse_value(real'(at - m) - delay, p_i, p_q);
+          pulse_kept_i[place] = p_i;
+          pulse_kept_q[place] = p_q;
+          pulse_kept_delay[place] = delay;
+          pulse_kept[place] = 1'b1;
+        end
+        p_i = pulse_kept_i[place];
+        p_q = pulse_kept_q[place];
         sum_i += a_i * p_i - a_q * p_q;
         sum_q += a_i * p_q + a_q * p_i;
       end
@@ -401,8 +429,10 @@ module pcc_tb;
       end
     end
     turn = TWO_PI * channel_phase;
-    out_i = sum_i * $cos(turn) - sum_q * $sin(turn);
-    out_q = sum_q * $cos(turn) + sum_i * $sin(turn);
+    cosine = $cos(turn);
+    sine = $sin(turn);
+    out_i = sum_i * cosine - sum_q * sine;
+    out_q = sum_q * cosine + sum_i * sine;
   endfunction
 
   function automatic int saturate12(input real value);
@@ -572,8 +602,13 @@ module pcc_tb;
     if (!recorded_at[slot]) return;
     recorded_at[slot] = 1'b0;
     size = error_at[slot];
-    foreach (slips[k])
-      if (at - slips[k].at <= SLIP_SPAN && slips[k].at - at <= SLIP_SPAN) near = k;
+
+    // the latest slip near enough; slips are kept in time order
+    for (int k = slips.size() - 1; k >= 0 && at - slips[k].at <= SLIP_SPAN; k--)
+      if (slips[k].at - at <= SLIP_SPAN) begin
+        near = k;
+        break;
+      end
     if (near < 0) begin
       steady_count++;
       steady_error_power += size * size;
@@ -827,6 +862,15 @@ module pcc_tb;
     other_q = far_amplitude * (far_symbol_q * $cos(TWO_PI * far_phase)
                                + far_symbol_i * $sin(TWO_PI * far_phase))
               + noise_amplitude * random_real();
+
+    // Gaussian noise draws only where a run asks for it, so the other runs
+    // keep their stimulus
+    if (noise_sigma != 0.0) begin
+      real radius = noise_sigma * $sqrt(-2.0 * $ln(0.5 - 0.5 * random_real()));
+      real angle = 0.5 * TWO_PI * random_real();
+      other_i += radius * $cos(angle);
+      other_q += radius * $sin(angle);
+    end
 
     if (random_inputs) begin
       sample_valid = random32() % 3 != 0;
@@ -1361,7 +1405,7 @@ module pcc_tb;
     if (answering && model.answer_kind == model.ANSWER_DISTANCE && timing_near_top && !model.timing_lock)
       distance_answers_near_top++;
     if (model.upd_edge) begin
-      if (model.timing_marks_upd.clear || model.timing_level == 0) timing_near_top = 1'b0;
+      if (model.timing_taken.clear || model.timing_level == 0) timing_near_top = 1'b0;
       else if (model.timing_level == 254) timing_near_top = 1'b1;
     end
   endtask
@@ -1713,7 +1757,23 @@ module pcc_tb;
     end
   endtask
 
+  // QPSK at +-level on codes 0f, 1e, 2d and 3c
+  task automatic set_qpsk(input int level);
+    for (int code = 0; code < 256; code++) begin
+      constellation_i[code] = 0;
+      constellation_q[code] = 0;
+    end
+    constellation_size = 4;
+    for (int k = 0; k < 4; k++) begin
+      logic [7:0] code = {4'(k), ~4'(k)};
+      constellation_code[k] = code;
+      constellation_i[code] = k / 2 == 0 ? -level : level;
+      constellation_q[code] = k % 2 == 0 ? -level : level;
+    end
+  endtask
+
   task automatic set_pulse(input int shape);
+    pulse_kept = '{default: 1'b0};
     pulse_sigma = 1.3;
     pulse_count = 4;
     case (shape)
@@ -1721,6 +1781,13 @@ module pcc_tb;
         pulse_offset = '{0.0, 2.6, -1.7, 11.0};
         pulse_i = '{1.0, -0.45, 0.2, 0.12};
         pulse_q = '{0.3, 0.25, -0.3, -0.1};
+      end
+      2: begin
+        // one Gaussian pulse of peak 1
+        pulse_count = 1;
+        pulse_offset = '{0.0, 0.0, 0.0, 0.0};
+        pulse_i = '{1.0, 0.0, 0.0, 0.0};
+        pulse_q = '{0.0, 0.0, 0.0, 0.0};
       end
       default: begin
         // even and odd taps far apart: a narrow main lobe and a second one
@@ -2835,6 +2902,7 @@ module pcc_tb;
     far_symbol_i = 1.0;
     far_symbol_q = 1.0;
     noise_amplitude = 0.0;
+    noise_sigma = 0.0;
     extra_on = 1'b0;
     move_start = 0.0;
     move_distance = 0.0;
@@ -3309,6 +3377,174 @@ module pcc_tb;
           fail($sformatf("no lag of a %s of the %s flag measured", d == 0 ? "set" : "clear", lock_name[l]));
   endtask
 
+  // ---------------------------------------------------------------------
+  // lock range
+  //
+  // Three channels across the echo levels that the detectors must serve,
+  // each on taps trained from a datapath reset with the loops off: a weak
+  // echo that then moves and turns, a strong echo, and a moderate echo under
+  // a far-end carrier. The lock bits are read through STATUS by the poller,
+  // as software reads them.
+
+  localparam int RANGE_FAST_WINDOWS = 16;
+  localparam int RANGE_TRAIN_WINDOWS = 40;
+  localparam int RANGE_SET_LIMIT = 10000;
+  localparam int RANGE_HOLD = 4000;
+
+  // a clear of the flag within 1,200 cycles, plus the synchronizer and one
+  // read, in smp cycles
+  localparam int RANGE_CLEAR_LIMIT = 1200 + 25;
+
+  string status_bit_name [2] = '{"TIMING_LOCK", "CARRIER_LOCK"};
+
+  // Wait for each lock bit to read want in a polled STATUS answer, for at
+  // most limit cycles after start. at holds the cycles from start to the
+  // first such answer, or -1.
+  task automatic range_wait(input bit want, input int start, input int limit, output int at [2]);
+    int answers = poll_answers;
+    at = '{-1, -1};
+    while (cycle - start <= limit && (at[0] < 0 || at[1] < 0)) begin
+      @(negedge ring_clk);
+      if (poll_answers == answers) continue;
+      answers = poll_answers;
+      for (int l = 0; l < 2; l++)
+        if (at[l] < 0 && ((poll_last & lock_status_bit[l]) != 0) == want) at[l] = cycle - start;
+    end
+  endtask
+
+  // every polled answer over length cycles has both bits at want
+  task automatic range_hold(input bit want, input int length, input string what);
+    int answers = poll_answers;
+    int start = cycle;
+    int wrong [2] = '{0, 0};
+    int first [2] = '{-1, -1};
+    while (cycle - start < length) begin
+      @(negedge ring_clk);
+      if (poll_answers == answers) continue;
+      answers = poll_answers;
+      for (int l = 0; l < 2; l++)
+        if (((poll_last & lock_status_bit[l]) != 0) != want) begin
+          wrong[l]++;
+          if (first[l] < 0) first[l] = cycle - start;
+        end
+    end
+    for (int l = 0; l < 2; l++)
+      if (wrong[l] > 0)
+        fail($sformatf("%s: %s read %0d in %0d STATUS answers over %0d cycles, first %0d cycles in", what,
+                       status_bit_name[l], !want, wrong[l], length, first[l]));
+  endtask
+
+  function automatic string range_time(input int at);
+    return at < 0 ? "never" : $sformatf("%0d", at);
+  endfunction
+
+  // One channel: fresh taps trained with the loops off, then both loops on
+  // at their default gains. With step set, the echo then moves 5 samples
+  // later and its carrier turns at 0.004 cycle per sample.
+  task automatic range_case(input string name, input real gain, input real noise, input real far, input bit step);
+    int set_at [2];
+    int clear_at [2];
+    int start;
+    int clipped_before = clipped;
+    real echo_rms;
+    string what = {"lock range, ", name};
+
+    // channel
+    set_qpsk(90);
+    set_pulse(2);
+    channel_gain = gain;
+    channel_shift = 0.0;
+    channel_rate = 0.0;
+    channel_jitter = 0.0;
+    channel_frequency = 0.0;
+    channel_phase = 0.0;
+    swing_amplitude = 0.0;
+    extra_on = 1'b0;
+    noise_amplitude = 0.0;
+    noise_sigma = noise;
+    far_amplitude = far;
+    gap_begin = -1;
+    gap_end = -1;
+    sample_spacing = 0;
+    traffic_on = 1'b1;
+
+    // fresh taps at the default settings
+    write_register(CONTROL, 16'h0000);
+    datapath_reset(16);
+    wait_ready();
+    clear_lock();
+    lock_judged = 1'b1;
+    write_register(BLANK_CODE, 16'h0000);
+    write_register(DELAY_OFFSET, 16'd64);
+    write_register(TIMING_GAIN, 16'h1f18);
+    write_register(CARRIER_GAIN, 16'h140c);
+    align_channel(64);
+    write_constellation();
+
+    // Training until the taps count as converged. The fast step leaves the
+    // estimate error about 16 dB below the echo under the far-end carrier,
+    // so the normal step takes over after a while.
+    write_register(LMS_STEP, 16'd10);
+    write_register(CONTROL, CANCEL | LMS);
+    for (int k = 0; k < RANGE_TRAIN_WINDOWS; k++) begin
+      if (k == RANGE_FAST_WINDOWS) write_register(LMS_STEP, 16'd12);
+      measure(1000);
+      if (enhancement(0) >= LOCK_CONVERGED_DB && enhancement(1) >= LOCK_CONVERGED_DB) break;
+    end
+    write_register(LMS_STEP, 16'd12);
+    expect_enhancement({what, ", trained"}, LOCK_CONVERGED_DB);
+    echo_rms = $sqrt((echo_power[0] + echo_power[1]) / (2.0 * real'(measured[0] + measured[1])));
+
+    // both loops on
+    start_status_poll();
+    poll_write(CONTROL, ALL_ON);
+    while (poll_writes.size() > 0) @(negedge ring_clk);
+    start = cycle;
+    range_wait(1'b1, start, RANGE_SET_LIMIT, set_at);
+    note($sformatf("%s: echo %0.0f LSB RMS a component%s, %s set %s and %s set %s cycles after the loops were turned on",
+                   what, echo_rms, far > 0.0 ? $sformatf(", far-end %0.0f (%0.1f dB below)", far,
+                   20.0 * $log10(echo_rms / far)) : "", status_bit_name[0], range_time(set_at[0]),
+                   status_bit_name[1], range_time(set_at[1])));
+    for (int l = 0; l < 2; l++)
+      if (set_at[l] < 0)
+        fail($sformatf("%s: %s not set within %0d cycles of convergence", what, status_bit_name[l], RANGE_SET_LIMIT));
+    range_hold(1'b1, RANGE_HOLD, {what, ", in lock"});
+
+    // the step
+    if (step) begin
+      for (int l = 0; l < 2; l++) lock_disturb(l);
+      channel_shift += 5.0;
+      channel_frequency = 0.004;
+      start = cycle;
+      range_wait(1'b0, start, RANGE_CLEAR_LIMIT, clear_at);
+      note($sformatf("%s: echo moved 5 samples and turning at 0.004 cycle per sample, %s cleared %s and %s cleared %s cycles after the step",
+                     what, status_bit_name[0], range_time(clear_at[0]), status_bit_name[1], range_time(clear_at[1])));
+      for (int l = 0; l < 2; l++)
+        if (clear_at[l] < 0)
+          fail($sformatf("%s: %s not cleared within %0d cycles of the step", what, status_bit_name[l],
+                         RANGE_CLEAR_LIMIT));
+      range_hold(1'b0, RANGE_HOLD, {what, ", after the step"});
+    end
+    stop_status_poll();
+
+    if (clipped > clipped_before) fail($sformatf("%s: %0d samples clipped", what, clipped - clipped_before));
+  endtask
+
+  task automatic test_lock_range();
+    real weak_gain = 2.0;
+    real strong_gain = 13.0;
+    real far = 80.0;
+
+    // other points of the range, for runs by hand
+    void'($value$plusargs("range_weak_gain=%f", weak_gain));
+    void'($value$plusargs("range_strong_gain=%f", strong_gain));
+    void'($value$plusargs("range_far=%f", far));
+
+    range_case("weak echo", weak_gain, 1.0, 0.0, 1'b1);
+    range_case("strong echo", strong_gain, 3.0, 0.0, 1'b0);
+    range_case("moderate echo and far-end carrier", 6.1, 1.0, far, 1'b0);
+  endtask
+
   task automatic test_scan();
     // Scan shift mode: gates open, both resets held off. The specification
     // gives no estimate for this mode, so residual data is not compared
@@ -3407,6 +3643,10 @@ module pcc_tb;
       "carrier": test_carrier();
       "scan": test_scan();
       "status_lock": test_status_lock();
+      "lock_range": begin
+        power_up(40);
+        test_lock_range();
+      end
       default: fail({"no test named ", test_name});
     endcase
     report_lock();
@@ -3418,6 +3658,9 @@ module pcc_tb;
     // The sign-off takes twelve runs at most, so the STATUS lock test also
     // runs here, from both resets, after the run's own lines.
     if (test_name == "ring_resets") test_status_lock();
+
+    // The lock range test runs at the end of carrier in the same way.
+    if (test_name == "carrier") test_lock_range();
   endtask
 
   // ---------------------------------------------------------------------
@@ -3458,6 +3701,7 @@ module pcc_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", smp_period));
+    keep_going = $test$plusargs("keep_going");
     stimulus = test_name;
 
     // slip_seeds starts with the first seed's slips stimulus
