@@ -1938,8 +1938,16 @@ Below the hub the builder uses ``clkbuf_8``, ``clkbuf_16``, ``clkinv_8``
 and ``clkinv_16`` only. The stock choice also took data buffers, ``bufbuf``
 cells and low-power clock inverters, whose delays scale differently from
 ss to ff, so a tree balanced at one corner drifted at the others. The skew
-limit is 0.15 ns, with no skew spent on purpose. The clock pins of the
-registers may see at most 0.24 ns of slew at ss (``-max_sink_slew``), and
+limit is 0.45 ns, with no skew spent on purpose. The builder keeps some 320
+to 370 ps of the limit back for what legalizing and routing may add. At
+the 0.15 ns of releases 1.2 to 1.5 that reserve took the whole limit and the
+builder padded the branches to balance them exactly: on one placement of
+release 1.6 the paths below the port grew to 11 to 14 levels and the
+insertion delay to 4.75 ns at ss after the tree, against 9 to 11 levels and
+4.35 ns at 0.45 ns on the same placement. The trim after routing (below)
+then holds the crossings' spread, 0.207 ns at ss on that trial. The clock
+pins of the registers may see at most 0.24 ns of slew at ss
+(``-max_sink_slew``), and
 the builder aims at four fifths of that. Sign-off allows 150 ps at tt; at
 0.24 ns the worst clock pin reads 0.125 ns at tt after the tree, while an
 aim of 0.28 ns or more left up to 5,700 pins over 150 ps at tt.

@@ -73,7 +73,7 @@ export CTS_BUFFERS := sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 \
   sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
 export CTS_ROOT_BUFFER := sky130_fd_sc_hd__clkbuf_16
 export CTS_HUB_BUFFER := sky130_fd_sc_hd__clkbuf_16
-export CTS_MAX_SKEW := 0.15
+export CTS_MAX_SKEW := 0.45
 export CTS_MAX_SINK_SLEW := 0.24
 export CTS_CLUSTER_SIZE := 64
 export CTS_CLUSTER_DIAMETER := 200
