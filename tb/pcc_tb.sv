@@ -3447,6 +3447,7 @@ module pcc_tb;
     int start;
     int clipped_before = clipped;
     real echo_rms;
+    string far_text = "";
     string what = {"lock range, ", name};
 
     // channel
@@ -3501,10 +3502,11 @@ module pcc_tb;
     while (poll_writes.size() > 0) @(negedge ring_clk);
     start = cycle;
     range_wait(1'b1, start, RANGE_SET_LIMIT, set_at);
+    if (far > 0.0)
+      far_text = $sformatf(", far-end %0.0f LSB RMS (%0.1f dB below)", far, 20.0 * $log10(echo_rms / far));
     note($sformatf("%s: echo %0.0f LSB RMS a component%s, %s set %s and %s set %s cycles after the loops were turned on",
-                   what, echo_rms, far > 0.0 ? $sformatf(", far-end %0.0f (%0.1f dB below)", far,
-                   20.0 * $log10(echo_rms / far)) : "", status_bit_name[0], range_time(set_at[0]),
-                   status_bit_name[1], range_time(set_at[1])));
+                   what, echo_rms, far_text, status_bit_name[0], range_time(set_at[0]), status_bit_name[1],
+                   range_time(set_at[1])));
     for (int l = 0; l < 2; l++)
       if (set_at[l] < 0)
         fail($sformatf("%s: %s not set within %0d cycles of convergence", what, status_bit_name[l], RANGE_SET_LIMIT));
