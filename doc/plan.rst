@@ -661,16 +661,20 @@ flag follow within two ``upd`` edges, so a flag is 0 after either reset and
 with its loop off, and stays 0 for at least 255 ``upd`` cycles (1,020
 ``smp`` cycles) after the loop is turned on.
 
-The flags work over echo levels of 190 to 1,250 LSB RMS a component, with
-noise and a far-end signal together at least 17 dB below the echo. The
-bench's lock range test covers that range (verification notes, Lock range):
-a weak echo of 190 LSB with 1 LSB of noise, a strong one of 1,250 LSB with
-3 LSB, and one of 590 LSB under a QPSK far-end carrier of 80 LSB a
-component, 17 dB below it. With the loops turned on after convergence both
-flags set within 2,300 ``smp`` cycles in each case, and after a delay step
-of 5 samples with a carrier turning at 0.004 cycle per sample both cleared
-within 1,100 cycles. A far-end carrier near the echo's own level makes a
-locked carrier loop's errors large and keeps ``CARRIER_LOCK`` at 0.
+The flags work over echo levels of about 190 to 1,260 LSB RMS a
+component, with noise and a far-end signal together at least 17 dB below
+the echo. The bench's lock range test covers that range (verification
+notes, Lock range): a weak echo of about 190 LSB with 1 LSB of noise, a
+strong one of about 1,260 LSB with 3 LSB, and one of about 600 LSB under a
+QPSK far-end carrier of 80 LSB a component, 17 dB below it. Over seeds 1
+to 17, with the loops turned on after convergence, both flags set within
+2,900 ``smp`` cycles in each case, and after a delay step of 5 samples with
+a carrier turning at 0.004 cycle per sample the weak echo's flags cleared
+within 1,300 cycles (``CARRIER_LOCK`` took over 1,200 at two seeds). At 95
+LSB the flags still set and clear; above about 1,300 LSB the 12-bit samples
+clip. A far-end signal 14 dB below the echo slows ``TIMING_LOCK`` to 3,500
+to 9,300 cycles (one seed of 17 never set it), at 12 dB ``TIMING_LOCK``
+never sets, and at 10 dB neither flag does.
 
 The small test is judged in ``smp``, so that three marks of each detector
 cross into ``upd`` rather than the 37 bits of error and scale, and the
@@ -708,7 +712,7 @@ the testbench's steady state, whose largest error over 40 seeds is 0.21 of
 the echo RMS amplitude (0.17 at the seed that sign-off runs). Without the
 gap table an advance gave up to 1.35, and with Lagrange weights in it up to
 0.255. With the least-squares weights and the full-residual timing error
-the largest over seeds 15, 22, 37 and 41 to 60 is 0.177.
+the largest over seeds 15, 22, 37 and 41 to 60 is 0.204 (run 27).
 
 Tap update
 ~~~~~~~~~~
@@ -2333,20 +2337,11 @@ found by name when the spares are made: (772.6, 1371.1) um in release
 Each flop takes the leaf and the ``scan_en`` net of the nearest register of
 its own tree, so the ring flops join chain 7 with the ring node.
 
-Release 1.5 makes that move as a metal-only fix (``eco/status``). The four
-ring flops are the two synchronizers: ``spare_c91_sdff_ring0`` and
-``spare_c91_sdff_ring3`` for the timing flag, ``spare_c91_sdff_ring1`` and
-``spare_c91_sdff_ring2`` for the carrier flag. The fix names them, because
-the constraints bound the first stages as ring crossings, and it pairs them
-so that each first stage's scan successor is its own second stage (chain
-7 runs ring0, ring3, ring1, ring2). A first stage then feeds its second
-stage alone, in shift as well. The ``STATUS`` read decode, the ``READY`` and
-``CONTROL`` gating and the OR into bits 5 and 6 of the forwarding register
-take 15 spare gates, and 23 more serve as buffers and one as an inverter
-on taps and long nets, from the ring cluster and nine grid clusters
-nearby (42 spares with the flops). The base has no net for the whole
-address decode, and the forwarding register's bit 6 stands about 840 um
-from the ring cluster (run 25).
+Release 1.5 made that move as a metal-only fix on release 1.4's layout,
+with the four ring flops as the two synchronizers (``eco/status``, which
+runs at commit 130791b). From release 1.6 the synchronizers and the read
+logic are in the RTL (Ring side), and every spare of the layout is
+unused.
 
 A metal-only fix
 ~~~~~~~~~~~~~~~~

@@ -72,8 +72,8 @@ and apply both resets at their minimum length before use.
      - no slip under jitter, one slip per sweep in alternate directions
    * - ``slips``
      - one slip of each kind with trained taps and the LMS and timing loop
-       on, then more moves until each direction has been requested in both
-       sample phases
+       on, then up to eight more moves until each direction has been
+       requested in both sample phases
      - echo at least 28 dB below after each slip, the distance, the estimate
        error bound and the phase cover (below)
    * - ``slip_seeds``
@@ -88,9 +88,10 @@ and apply both resets at their minimum length before use.
      - different even and odd taps under a carrier offset of 1e-4 cycle per
        sample, transmit gaps, the default and other loop gains, carrier
        shifts of 0 and 1, then steps of the offset by 1e-4 and 3e-3 on
-       taps learnt again
+       taps learnt again, and at its end the lock range test (Lock range)
      - echo at least 30 dB below, gaps rebuilt as silence with two blank
-       codes, and the carrier lock flag through both steps
+       codes, the carrier lock flag through both steps, and the
+       ``STATUS`` lock bits of the lock range test
    * - ``scan``
      - shift mode entered in each phase, with both resets inside it, and
        entered in each phase during the coefficient clear
@@ -207,44 +208,47 @@ cycle it falls in.
 The request of a slip is raised at the end of one ``smp`` cycle and is
 applied at the next ``sym`` edge, one or two cycles later. The run records
 ``symbol_phase`` in the raising cycle and fails unless advances and retards
-have each been raised in both phases. The four planned slips of seed 1 miss
-a retard raised in phase 0, so the run keeps moving the delay by 1.25 samples
-(up to eight times, with lengths that differ) until all four combinations
-have been seen. Seed 1 needs two more moves, which bring three more slips.
+have each been raised in both phases. While a combination is missing after
+the planned slips, the run moves the delay by 1.25 samples, up to eight
+times and with lengths that differ. In run 27 the four planned slips of
+seed 1 raise the advances in phases 1 and 0 and the retards in phases 1
+and 0, so seed 1 makes no further move.
 
-With seed 1 the errors are as follows. The figures in brackets are relative
-to the echo's RMS amplitude of 929 LSB.
+Run 27 gives the errors of seed 1 below. The figures in brackets are
+relative to the echo's RMS amplitude of 929 LSB. The last column is an
+experiment on release 1.0's sources, with the gap table taken out.
 
 .. list-table::
    :header-rows: 1
 
    * - residuals
-     - without the gap table
-     - with the gap table
+     - run 27
+     - release 1.0, without the gap table
    * - steady state, RMS
-     - 27.0 LSB (0.029)
+     - 23.6 LSB (0.025)
      - 27.0 LSB (0.029)
    * - steady state, largest
-     - 161.7 LSB (0.174)
+     - 138.3 LSB (0.149)
      - 161.7 LSB (0.174)
    * - advance from normal, largest
+     - 75.0 LSB (0.081) at +49
      - 346.2 LSB (0.373) at +22
-     - 143.8 LSB (0.155) at +22
    * - advance from flipped, largest
+     - 57.1 LSB (0.061) at +22
      - 986.5 LSB (1.062) at +22
-     - 109.3 LSB (0.118) at +22
    * - retard from normal, largest
-     - 126.5 LSB (0.136) at -44
+     - 104.7 LSB (0.113) at +22
      - 126.5 LSB (0.136) at -44
    * - retard from flipped, largest
-     - 86.0 LSB (0.093) at -52
+     - 94.7 LSB (0.102) at +22
      - 86.0 LSB (0.093) at -52
 
-Only the residual at +22 changes, which is the estimate formed with the
-advance mark in ``Y1``. The retard peaks lie before the slip and belong to
-the steady state. Note that the advances reach only the gap table's rows
-near a fraction of 9/8 (176, 180 and 191 in the runs of seed 1), so the rest
-of that table is not exercised.
+On release 1.0's sources, taking the gap table out changed only the
+residual at +22 of each advance, which is the estimate formed with the
+advance mark in ``Y1``. Every other row was the same with the table.
+Note that the advances reach only the gap table's rows near a fraction of
+9/8 (176, 180 and 191 in the runs of seed 1 on release 1.0's sources), so
+the rest of that table is not exercised.
 
 The rows below 32 (a fraction below 0) cannot be reached by any stimulus.
 An advance is requested only with ``mu`` at 9/8 or more, and the ignore
@@ -337,9 +341,9 @@ state.
 Seed 15 fails at slip 4, the first slip of the moves for the phase cover.
 Seed 22 misses the floor by less than 0.05 dB, so its log shows 28.0 dB.
 
-On release 1.1's sources, which the head holds since release 1.2, every
-seed passes. The worst
-of seeds 41 to 60 are shown.
+In run 27 every seed passes. The table gives seeds 15, 22 and 37, and of
+seeds 41 to 60 the one with the largest error (56) and the one with the
+weakest window (54).
 
 .. list-table::
    :header-rows: 1
@@ -348,36 +352,40 @@ of seeds 41 to 60 are shown.
      - largest estimate error at a slip
      - weakest window after a slip
    * - 15
-     - 102.1 LSB (0.110) at +22 of slip 4, retard from normal
-     - 37.9 dB, phase 1, retard from flipped
+     - 128.1 LSB (0.138) at +22 of slip 0, advance from normal
+     - 37.1 dB, phase 1, advance from normal
    * - 22
-     - 93.3 LSB (0.101) at +22 of slip 7, retard from flipped
-     - 38.3 dB, phase 0, retard from flipped
+     - 105.6 LSB (0.115) at +22 of slip 0, advance from normal
+     - 34.1 dB, phase 0, retard from flipped
    * - 37
-     - 100.1 LSB (0.108) at +22 of slip 3, retard from flipped
+     - 87.0 LSB (0.094) at +22 of slip 2, retard from normal
      - 34.9 dB, phase 1, advance from normal
-   * - 51
-     - 0.177 at +22, retard from flipped
-     - 36.7 dB
-   * - 43
-     - 0.113 at +5, retard from flipped
-     - 33.7 dB
+   * - 56
+     - 189.5 LSB (0.204) at +22 of slip 10, retard from normal
+     - 37.7 dB, phase 1, advance from normal
+   * - 54
+     - 145.7 LSB (0.158) at +22 of slip 3, retard from flipped
+     - 34.7 dB, phase 1, advance from normal
 
-The run with all 23 seeds takes about 18 s of the bench's 40.
+Seed 58 comes closest to its bound, with 187.1 LSB (0.202) at +22 of
+slip 3 against 229.5 LSB, and seed 56 has 43.6 LSB to spare. Seeds 45, 48
+and 55 cover both phases with their planned slips, while seeds 49, 56 and 59
+complete the cover only with the last of the eight moves. In run 27 the run
+with all 23 seeds took 21.4 s of the bench's 40.
 
 Lock flags
 ~~~~~~~~~~
 
 The model keeps both lock detectors as the design specification gives
-them, with the marks in ``smp`` and the level and the flag in ``upd``, and
-answers ``DISTANCE`` with the two flags. The ring comparison therefore holds
-the design's flags to the model's bit for bit in every ``DISTANCE`` answer.
+them. Each sample (its counted and clear marks, its error and its scale) is
+registered in ``smp`` at +2, the counted and small marks at +3, and the
+level and the flag run in ``upd``. The model answers ``DISTANCE`` with the
+two flags, so the ring comparison holds the design's flags to the model's
+bit for bit in every ``DISTANCE`` answer.
 The runs that train the taps and turn a loop on (all but ``resets``,
 ``ring_resets``, ``ring`` and ``scan``) read ``DISTANCE`` over and over
 during their longer waits, with 40 ring cycles between reads, so a flag
 that sets or clears at another time than the model's shows as a mismatch.
-A model whose level runs in ``sym`` fails ``workload``, ``drift``,
-``alternate`` and ``carrier`` with seed 1.
 
 The bench also follows the model's flags in every cycle and judges them
 against the stimulus over the last 256 valid residuals. A loop counts as
@@ -407,24 +415,23 @@ follows. Times are in ``smp`` cycles.
      - every answer, on the design alone
 
 A level that takes one sample in four and rises by one per small error needs
-1,020 cycles to set even when every error is small. It gets there sooner
-when it starts climbing before convergence, and the timing flag of
-``workload`` once set 232 cycles after convergence. The carrier loop under
-the far-end signal of ``workload`` sees a quarter of its errors large, so
-its level gains only about 0.2 per sample, and over the errors logged in
-every run the specification finds a set within 9,956 cycles of steady state.
-We allow 12,000. A clear needs at least 128 large errors (512 cycles) and
-also waits for the loop to drift out of lock after the step. The logged
-errors cleared within 1,200 cycles and our runs within 1,281, so we allow
-2,000. A clear mark acts at the second ``upd`` edge after the ``smp`` edge
-that sets it, so a flag may stand for up to 8 cycles after its loop is
-turned off or a datapath reset starts.
+1,020 cycles to set even when every error is small, and it gets there sooner
+when it starts climbing before convergence. The limits date from release
+1.5's absolute test, under which the carrier flag of ``workload`` needed up
+to 9,956 cycles to set and the runs cleared within 1,281 cycles. The scaled
+test sets much sooner: over seeds 1 to 17 of the runs below, every set after
+convergence came within 1,184 cycles. We keep 12,000 cycles all the same. A
+clear needs at least 128 large errors (512 cycles) and also waits for the
+loop to drift out of lock after the step, and we keep 2,000 cycles for it. A
+clear mark acts at the second ``upd`` edge after the ``smp`` edge that sets
+it, so a flag may stand for up to 8 cycles after its loop is turned off or a
+datapath reset starts.
 
 A flag may set before its loop counts as converged, because the detector
-judges the loop's phase error and not the taps. Over seeds 1 to 17 the
-carrier flag of ``carrier`` set during training with the estimate error 9
-to 18 dB below the echo, and the timing flag of ``workload`` at 14 to 19 dB.
-Such sets are counted in the run's lock line but are not failures.
+judges the loop's phase error and not the taps. Both flags of ``workload``
+set that way at every seed from 1 to 17, and so did two or three of the
+three sets of the carrier flag in ``carrier``. Such sets are counted in the
+run's lock line but are not failures.
 
 Two disturbances end existing runs, after every line and figure that those
 runs printed before, which stay exactly as they were. Both turn the LMS off
@@ -445,18 +452,18 @@ for the large step, so that the taps do not learn the new channel.
        4,000 cycles. The proportional path follows about 8e-4, so the
        estimate beats. After the offset goes back the loop pulls in within
        8,000 cycles, and the LMS is turned on again.
-     - held through the small step, cleared 884 cycles into the large one,
+     - held through the small step, cleared 672 cycles into the large one,
        set again during the pull-in
    * - ``drift``
      - After the drift, the echo delay steps by 0.1 sample for 4,000 cycles
        and back, which the loop follows, and then by 3 samples for 8,000
        cycles and back.
-     - held through the small step, cleared 769 cycles into the large one
+     - held through the small step, cleared 793 cycles into the large one
 
 The timing loop at the gains of ``drift`` is hardly damped and still rings
 by about a sample at the end of the run, so its flag is not checked to set
 again. ``carrier`` also marks its KI shifts of 0 and 1 as a disturbance, and
-there the flag clears 1,122 cycles after the shift of 0 is written.
+there the flag clears 962 cycles after the shift of 0 is written.
 
 Each of these runs prints one line with the sets, the clears and their
 times. With seed 1 they are these.
@@ -470,14 +477,14 @@ times. With seed 1 they are these.
      - clears
    * - ``workload``
      - before convergence
-     - 1,069
+     - before convergence
      - none
    * - ``drift``
-     - 1,026
+     - 1,030
      - loop off
-     - 769 cycles into the delay step
+     - 793 cycles into the delay step
    * - ``window``
-     - 1,028, twice
+     - 1,030, twice
      - loop off
      - at each end of the window, where slipping stops
    * - ``alternate``
@@ -485,11 +492,11 @@ times. With seed 1 they are these.
      - loop off
      - none
    * - ``slips``
-     - 1,026
+     - 1,034
      - loop off
      - none
    * - ``slip_seeds``
-     - 1,028 at most, at every seed
+     - 1,032 at most, at every seed
      - loop off
      - none
    * - ``fraction``
@@ -498,13 +505,14 @@ times. With seed 1 they are these.
      - none
    * - ``carrier``
      - 1,028
-     - 588, and twice before convergence
-     - 884 into the carrier step, 1,122 after KI shift 0
+     - three times before convergence
+     - 672 into the carrier step, 962 after KI shift 0
 
-Seeds 2 to 17 of the seven runs with lock checks pass as well. There the
-slowest set after convergence took 6,767 cycles (the carrier flag of
-``workload``) and the slowest clear 1,281 cycles (after KI shift 0), the
-carrier step cleared within 1,112 cycles and the delay step within 853.
+Seeds 2 to 17 of the seven runs with lock checks (all of the above but
+``slip_seeds``, with ``+seed=N``) pass as well. There the slowest set after
+convergence took 1,184 cycles (the timing flag of ``fraction``, seed 17) and
+the slowest clear 1,025 cycles (after KI shift 0, seed 6). The carrier step
+cleared in 660 to 687 cycles and the delay step in 717 to 973.
 
 Two checks read in lock once their run has printed everything else, so
 the lines above stay as they were. ``workload`` then reads five map entries
@@ -522,7 +530,7 @@ level has passed 240 it lets samples through in only four cycles of every
 step per 200 cycles while ``DISTANCE`` is read back to back until the flag
 is seen. The bench counts the answers taken after the level has stood at 254
 at an ``upd`` edge and before the flag sets, and fails if there is none.
-With seed 1 the flag is seen after 112 reads, 45 of them in that stretch.
+With seed 1 the flag is seen after 57 reads, 4 of them in that stretch.
 The two checks add about 6,200 cycles to the bench.
 
 STATUS lock bits
@@ -595,17 +603,14 @@ two ``upd`` edges later, so only a few answers have ``READY`` at 0 while a
 flag is still set, and only those can tell whether ``READY`` takes part in
 the bit. Each reset is therefore started at a fixed phase count and in a
 different third of a ring cycle. With seeds 1 to 8 of the test alone and
-1 to 7 of ``ring_resets`` every run caught such answers, in one to three
-of its resets and for both loops each time.
+1 to 7 of ``ring_resets`` every run caught two to six such answers.
 
 The sign-off takes twelve runs at most, and the bench already has twelve.
 The test therefore runs at the end of ``ring_resets``, after every line
 that the run printed before, which stay exactly as they were, and adds one
 line of figures. ``+test=status_lock`` runs it alone, from power-up. It
-adds about 195,000 ``smp`` cycles to ``ring_resets``, whose run takes
-1.6 s instead of 0.3 s in the sign-off's build, and the whole bench
-26.2 s of the 40 s allowed. These are the figures of ``ring_resets`` with
-seed 1.
+adds about 195,000 ``smp`` cycles to ``ring_resets``. These are the figures
+of ``ring_resets`` with seed 1.
 
 .. list-table::
    :header-rows: 1
@@ -613,12 +618,12 @@ seed 1.
    * - figure
      - value
    * - ``STATUS`` reads in the run
-     - 5,768, of which 462 with ``READY`` at 0 and 2 of those with a flag
+     - 5,503, of which 462 with ``READY`` at 0 and 4 of those with a flag
        and its ``CONTROL`` bit set
    * - lag of a set, ring cycles from the ``upd`` edge to the answer
-     - timing 2.10 to 2.71 (15 sets), carrier 2.08 to 2.97 (13 sets)
+     - timing 2.02 to 2.99 (15 sets), carrier 2.02 to 2.91 (13 sets)
    * - lag of a clear
-     - timing 2.23 (delay step), carrier 2.50 (carrier step)
+     - timing 2.65 (delay step), carrier 2.47 (carrier step)
    * - reads right after a write that turned a loop off
      - 22, all with the bit at 0
    * - reads of the old flag after a loop was written off and on again
@@ -628,13 +633,13 @@ The interface allows the old flag for up to two ring cycles after the
 write that turns the loop on again. The bench never saw it. The second
 write waits until the first has crossed and been acknowledged, and by then
 the cleared flag has passed the synchronizer: the flag cleared at least
-2.50 (timing) and 2.67 (carrier) ring cycles before the edge of the second
-write, and at least 2.47 over seeds 2 to 7 of both forms of the test. The
+2.51 (timing) and 2.57 (carrier) ring cycles before the edge of the second
+write, and at least 2.46 over seeds 2 to 7 of both forms of the test. The
 bound is checked, but no run comes near it.
 
 Twelve mutants of the ``STATUS`` bits in ``pcc_ring.sv`` end
 ``tests/mutants/lock_mutants.txt`` (Lock detector mutants), and ``make
-lock-mutants`` kills all 26 mutants of the list. Only the two that hold a
+lock-mutants`` kills all 34 mutants of the list. Only the two that hold a
 bit at 1 fall in ``workload``, at its first ``STATUS`` read. The others
 need a loop on, and no run before ``ring_resets`` reads ``STATUS`` with a
 loop on.
@@ -650,7 +655,7 @@ loop on.
    * - ``status_timing_stuck_0``, ``status_carrier_stuck_0``
      - bit held at 0
      - ``ring_resets``
-     - bit 0 where 1 was due (68,486 and 78,513)
+     - bit 0 where 1 was due (68,486 and 78,541)
    * - ``status_timing_stuck_1``, ``status_carrier_stuck_1``
      - bit held at 1
      - ``workload``
@@ -662,7 +667,7 @@ loop on.
    * - ``status_timing_from_carrier``, ``status_carrier_from_timing``
      - bit taken from the other loop's flag
      - ``ring_resets``
-     - bit 0 where 1 was due (68,486), bit 1 where 0 was due (77,391)
+     - bit 0 where 1 was due (68,486), bit 1 where 0 was due (77,496)
    * - ``status_timing_one_stage``
      - timing flag through one stage
      - ``ring_resets``
@@ -670,17 +675,17 @@ loop on.
    * - ``status_carrier_unsynchronized``
      - carrier flag without a synchronizer
      - ``ring_resets``
-     - bit 1 where 0 was due, 0.22 ring cycles after the set (78,502)
+     - bit 1 where 0 was due, 0.85 ring cycles after the set (78,530)
    * - ``status_timing_without_ready``
      - timing bit without ``READY``
      - ``ring_resets``
      - lock bit without ``READY``, in a datapath reset in lock
-       (123,827)
+       (123,007)
    * - ``status_carrier_without_control``
      - carrier bit without its ``CONTROL`` bit
      - ``ring_resets``
      - ``STATUS reads 0059 with the carrier loop off``, right after the
-       write to 0 (78,563)
+       write to 0 (78,601)
    * - ``status_timing_other_control``
      - timing bit gated by the ``CARRIER`` bit
      - ``ring_resets``
@@ -691,9 +696,10 @@ poller sees the timing bit differ from the model's flag:
 ``flag_set_at_254`` (a set one ``upd`` edge early) at cycle 68,480, and
 ``level_not_cleared``, ``flag_not_cleared`` and ``clear_mark_not_taken`` at
 cycles 68,535 to 68,557, where the timing loop is first written off and on
-again. The other ten fall where the table of Lock detector mutants gives.
+again. The other eighteen fall where the table of Lock detector mutants
+gives.
 
-Against tag ``v1.4`` the bench's files change as follows
+For release 1.5, against tag ``v1.4``, the bench's files changed as follows
 (``git diff v1.4 --numstat -- tb/``).
 
 .. list-table::
@@ -715,6 +721,248 @@ removed, loosened or skipped: every check and every run of release 1.4
 stands, and the runs of ``design.json`` print the same lines as before,
 with one more at the end of ``ring_resets``.
 
+Lock range
+~~~~~~~~~~
+
+The detectors judge each error against the scale of its own sample, so
+their verdict should not depend on the echo level (design specification,
+Lock detectors). A directed test checks that across the working range, with
+the lock bits read through ``STATUS`` as software reads them. The sign-off
+takes twelve runs at most, so the test runs at the end of ``carrier``, after
+every line that the run printed before. ``+test=lock_range`` runs it alone,
+from power-up.
+
+The test has three cases. Each starts with ``CONTROL`` at 0 and a datapath
+reset, so the taps start from zero, and writes the default loop gains. The
+map holds QPSK at I and Q of plus or minus 90 on codes 0f, 1e, 2d and 3c,
+and a zero entry at the blank code 00. A symbol is valid at every ``sym``
+edge and a sample in every cycle. The echo is each transmit symbol through
+one Gaussian pulse of 1.3 samples standard deviation centred on tap 16,
+times a peak gain g, plus Gaussian noise. The noise is drawn only in this
+test, so the other runs keep their stimulus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 16 12 20 22
+
+   * - case
+     - g
+     - echo (LSB RMS a component)
+     - noise (LSB RMS)
+     - far-end
+     - after the bits set
+   * - weak echo
+     - 2
+     - about 190
+     - 1
+     - none
+     - the echo moves 5 samples later and its carrier turns at 0.004 cycle
+       per sample
+   * - strong echo
+     - 13
+     - about 1,260
+     - 3
+     - none
+     - no change
+   * - moderate echo and far-end carrier
+     - 6.1
+     - about 590
+     - 1
+     - QPSK at plus or minus 80 a component, about 17 dB below the echo
+     - no change
+
+The strong echo peaks under 2,000 LSB, and the test fails if any sample is
+clipped. Training runs with ``CONTROL`` at ``CANCEL | LMS`` in windows of
+1,000 cycles until both sample phases show the estimate error at least
+20 dB below the echo, the bench's own test of convergence (Lock flags).
+``LMS_STEP`` is 10 for the first 16 windows and 12 after that, because
+step 10 leaves the error only about 16 dB down under the far-end carrier
+and step 9 diverges on this channel. With seed 1 the three cases converge
+after about 16,000, 13,000 and 25,000 cycles. Both loops are then turned on
+in one ``CONTROL`` write, sent by the poller of the ``STATUS`` lock test,
+which also holds every answer to the model's flags. Times count from the
+cycle in which that write is acknowledged, or from the step.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - limit
+   * - each bit set after the loops are turned on
+     - 10,000 cycles
+   * - each bit reads 1 in every answer after that
+     - 4,000 cycles
+   * - weak echo: each bit clear after the step
+     - 1,225 cycles (1,200 for the flag, the synchronizer and one read)
+   * - weak echo: each bit reads 0 in every answer after that
+     - 4,000 cycles
+
+The bench's lock flag checks (Lock flags) stay on, with the step marked as
+a disturbance of both loops. The test prints one line per case with the
+echo level, the far-end level where there is one, and the cycle at which
+each bit set, and one with the cycles at which each cleared after the step.
+These are the lines of ``carrier`` with seed 1, for the current RTL and for
+release 1.5's detectors (the three loop and detector files of tag ``v1.5``
+in a copy of the RTL, run with ``+keep_going``). With the current RTL the
+echo measured 192, 1,265 and 600 LSB RMS a component, and the far-end
+carrier 80 LSB RMS, 17.5 dB below the moderate echo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - current ``TIMING_LOCK``
+     - current ``CARRIER_LOCK``
+     - release 1.5 ``TIMING_LOCK``
+     - release 1.5 ``CARRIER_LOCK``
+   * - weak echo, set
+     - 1,111
+     - 1,094
+     - 1,045
+     - 1,045
+   * - weak echo, clear after the step
+     - 737
+     - 1,062
+     - never (fail)
+     - never (fail)
+   * - strong echo, set
+     - 1,507
+     - 1,045
+     - 1,562
+     - never (fail)
+   * - moderate echo and far-end carrier, set
+     - 2,266
+     - 1,386
+     - 1,469
+     - never (fail)
+
+``+keep_going`` lets a run against another design go on past the model's
+mismatches, printing the first 20, so that its own checks are seen too.
+Release 1.5's detectors fail eight of the test's checks: both bits are not
+cleared after the step and read 1 in all 728 answers after it, and
+``CARRIER_LOCK`` is not set within 10,000 cycles with the strong echo and
+under the far-end carrier, and reads 0 in all 728 answers after that.
+
+Over seeds 1 to 17, each at the end of ``carrier`` and alone
+(``+test=lock_range +seed=N``), 34 runs in all, the echo measured 183 to
+202, 1,228 to 1,316 and 564 to 611 LSB RMS a component, and the bits
+behaved as follows (cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``TIMING_LOCK``
+     - ``CARRIER_LOCK``
+   * - weak echo, set
+     - 1,056 to 1,133
+     - 1,045 to 1,122
+   * - weak echo, clear after the step
+     - 688 to 858
+     - 947 to 1,221, and twice too late (Misses)
+   * - strong echo, set
+     - 1,111 to 2,272
+     - 1,045 to 1,122
+   * - moderate echo and far-end carrier, set
+     - 1,777 to 2,898
+     - 1,177 to 1,490
+
+Edges of the range
+^^^^^^^^^^^^^^^^^^
+
+For runs by hand, ``+range_weak_gain=G`` and ``+range_strong_gain=G`` set
+the peak gain of the weak and the strong echo, and ``+range_far=A`` the
+far-end amplitude of the third case. Nothing else of the stimulus changes.
+We ran seeds 1 to 17 of ``+test=lock_range`` with the weak echo at a gain
+of 1, the strong echo at 14 and the far-end carrier at 120, which sits
+13.6 to 14.1 dB below the moderate echo. Seed 1 also ran with the far-end
+carrier at 151 and 190 (11.7 and 9.7 dB below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - echo (LSB RMS a component)
+     - ``TIMING_LOCK``
+     - ``CARRIER_LOCK``
+     - result
+   * - weak echo at gain 1
+     - 92 to 99
+     - set 1,089 to 1,155, cleared 831 to 1,073
+     - set 1,045 to 1,073, cleared 852 to 1,161
+     - passes, but for the carrier clear of seed 13 (1,256 cycles for the
+       flag)
+   * - strong echo at gain 14
+     - 1,306 to 1,417
+     - set 1,292 to 2,272
+     - set 1,045 to 1,100
+     - fails at every seed, with 2,819 to 4,034 samples clipped
+   * - far-end 14 dB below
+     - 577 to 610
+     - set 3,487 to 9,318, never within 10,000 cycles at seed 8
+     - set 1,755 to 2,608
+     - fails at seeds 4, 5, 6 and 8, where training stops short of 20 dB
+       (19.1 to 20.0 dB), and at seed 8 the timing bit never sets
+   * - far-end 11.7 dB below, seed 1
+     - 583
+     - never
+     - set 6,205
+     - fails
+   * - far-end 9.7 dB below, seed 1
+     - 583
+     - never
+     - never
+     - fails
+
+At a gain of 14 both bits set, so the strong end of the range is bounded
+by the 12-bit sample rather than by the detectors. Under a far-end carrier
+the timing bit goes first. It sets later as the far-end carrier grows, and
+at 11.7 dB it never sets while the carrier bit still does.
+
+Misses
+^^^^^^
+
+With ``+test=lock_range`` at seeds 8 and 13, the weak echo's
+``CARRIER_LOCK`` clears too late. The model's flag clears 1,236 and 1,300
+cycles after the step, where the test allows 1,200, so each run fails two
+checks: the bit is not clear within 1,225 cycles, and it still reads 1 in
+the first 5 and 16 answers of the 4,000 cycles after. Seed 13 misses in the
+same way with the weak echo at a gain of 1 (1,256 cycles). The twelve runs
+of the sign-off and seeds 2 to 17 of ``carrier`` pass, though the closest
+comes within 4 cycles of the limit (1,221, seed 4). We leave the limit as
+it is, and these runs stay listed as misses.
+
+A full level empties in 512 cycles when every error is large. After the
+step the carrier bit clears 947 to 1,221 cycles later in the runs that
+pass, so we estimate that about a third of the carrier errors still pass
+the small test once the estimate no longer matches the echo. The timing bit
+clears in 688 to 858 cycles.
+
+The test adds about 79,000 ``smp`` cycles to ``carrier`` (212,052 in all),
+about one second in the sign-off's build. Against tag ``v1.5`` the bench's
+files change as follows (``git diff v1.5 --numstat -- tb/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - lines added
+     - lines removed
+   * - ``tb/pcc_model.sv``
+     - 74
+     - 30
+   * - ``tb/pcc_tb.sv``
+     - 268
+     - 22
+
+The model's removed lines are the old lock marks and the old loop products.
+In the testbench the two pulse functions became one that takes both
+components from one exponential, the echo keeps the pulse values of each
+place while the delay stands, the slip search of ``judge_residual`` walks
+back from the latest slip, and the echo rotation takes each cosine and sine
+once. Every run prints the same lines as before those four changes. No
+check was removed or loosened.
+
 Slip probe
 ~~~~~~~~~~
 
@@ -726,8 +974,8 @@ residuals, and splits the error of each advance residual and of each window
 after a slip into the taps, the interpolation, the fraction, the carrier and
 the rounding. It fails when a residual does not rebuild or the parts do not
 add up within the rounding, and it runs the case with every weight row one
-off, which must fail. It runs on the sources at the head, which hold
-release 1.1's function, and ``PROBE_SRC`` names another copy (a checkout
+off, which must fail. It runs on the sources at the head, and
+``PROBE_SRC`` names another copy (a checkout
 of tag ``v1.0``, say). It is a measurement, not a pass or fail of the design: the bench's
 own verdicts are only copied into its tables.
 
@@ -766,9 +1014,16 @@ same files with the same flags into a folder of our own and start the binary
 with ``+test=NAME``. ``+seed=N`` draws other stimulus with the same
 structure, and seed 1 is the one that the sign-off uses. ``+no_lock`` makes
 the model answer ``DISTANCE`` with both lock bits at 0, as release 1.2's RTL
-does. Each run takes about a second and ``slip_seeds`` 15 to 23 s, so the
-twelve runs take about 23 s together, inside the 40 s that the sign-off
-allows.
+does.
+
+In the sign-off's build each run takes 0.4 to 3 s and ``slip_seeds`` 24 to
+34 s. Over five passes with seed 1, one run at a time, the twelve runs took
+37 to 52 s together, and three sign-off runs of the bench gave 35.6 to
+44.1 s (``rtl_simulation_s``). Five of those eight figures are over the
+40 s that ``design.json`` gives the bench, and the sign-off notes that gate
+simulation and mutants then run slowly. Release 1.5's bench, run in turn
+with the current one, took 28 and 35 s for ``slip_seeds`` against 32 and
+34 s, so the spread comes from the machine rather than from the design.
 
 Four-state reset check
 ----------------------
@@ -997,12 +1252,32 @@ go at once, and the logs are kept in ``build/checks/mutants``.
    * - mutant
      - file
      - change
-   * - ``timing_small_5``
+   * - ``timing_shift_6``, ``timing_shift_4``
      - ``pcc_timing_loop.sv``
-     - small errors up to 32 in the timing loop (``SMALL_BITS`` 5)
-   * - ``carrier_small_3``
+     - ``TIMING_LOCK_SHIFT`` 6 or 4 instead of 5
+   * - ``carrier_shift_7``, ``carrier_shift_5``
      - ``pcc_carrier_loop.sv``
-     - small errors up to 8 in the carrier loop (``SMALL_BITS`` 3)
+     - ``CARRIER_LOCK_SHIFT`` 7 or 5 instead of 6
+   * - ``small_at_equal``
+     - ``pcc_lock_detect.sv``
+     - an error is small when its shifted magnitude equals the scale too
+   * - ``scale_zero``
+     - ``pcc_lock_detect.sv``
+     - the sample's scale is taken as 0
+   * - ``sign_ignored``
+     - ``pcc_lock_detect.sv``
+     - the error's bits are taken as its magnitude, so a negative error is
+       large
+   * - ``timing_scale_i_only``
+     - ``pcc_timing_loop.sv``
+     - the timing scale is twice the square of ``d10_i``
+   * - ``carrier_scale_q_only``
+     - ``pcc_carrier_loop.sv``
+     - the carrier scale is twice the square of ``zr10_q``
+   * - ``carrier_residual_cut``
+     - ``pcc_carrier_loop.sv``
+     - the carrier products take the residual floored to its top 8 bits
+       (times 64), as release 1.5 did
    * - ``level_up_2``
      - ``pcc_lock_detect.sv``
      - a small error raises the level by 2
@@ -1041,11 +1316,10 @@ go at once, and the logs are kept in ``build/checks/mutants``.
      - ``pcc_ring.sv``
      - bit 15 of ``DISTANCE`` is 1
 
-All twelve runs pass on the unmutated design, and all fourteen mutants are
-killed. Most fall in ``workload``, the first run, at a ``DISTANCE`` read
-whose lock bits differ from the model's. A clear that is lost shows only
-once a loop is turned off after its flag has been set, which the timing
-loop of ``alternate`` now does at its end.
+All twelve runs pass on the unmutated design, and all 34 mutants are
+killed. With ``MUTANT_JOBS=1`` the check takes about 4.5 minutes, two of
+them in the unmutated runs (``slip_seeds`` alone takes 70 to 80 s in this
+build).
 
 .. list-table::
    :header-rows: 1
@@ -1053,41 +1327,47 @@ loop of ``alternate`` now does at its end.
    * - mutant
      - killed by
      - first failing line
-   * - ``timing_small_5``
-     - ``workload``
-     - ``ring_out_data differs: dut 44092041, model 44090041`` (cycle 7471)
-   * - ``carrier_small_3``
-     - ``workload``
-     - ``ring_out_data differs: dut 44092041, model 44096041`` (cycle 21206)
-   * - ``level_up_2``
+   * - ``timing_shift_6``, ``timing_scale_i_only``, ``scale_zero``,
+       ``sign_ignored``, ``level_up_2``, ``level_wraps_at_top``
      - ``workload``
      - ``ring_out_data differs: dut 44090041, model 44092041`` (cycle 11998)
+   * - ``timing_shift_4``
+     - ``workload``
+     - ``ring_out_data differs: dut 44092041, model 44090041`` (cycle 7735)
+   * - ``carrier_shift_7``, ``carrier_scale_q_only``
+     - ``workload``
+     - ``ring_out_data differs: dut 44092041, model 44096041`` (cycle 12526)
+   * - ``carrier_shift_5``
+     - ``workload``
+     - ``ring_out_data differs: dut 44094041, model 44090041`` (cycle 7999)
+   * - ``small_at_equal``
+     - ``carrier``
+     - ``STATUS reads 0071, timing lock bit 1 where 0 was due``, in the
+       lock range test after the step (cycle 155618)
+   * - ``carrier_residual_cut``
+     - ``workload``
+     - ``residual_i differs: dut 1, model 0`` (cycle 1295)
    * - ``carrier_down_1``
      - ``workload``
-     - ``ring_out_data differs: dut 44096041, model 44092041`` (cycle 16002)
-   * - ``level_wraps_at_top``
-     - ``workload``
-     - ``ring_out_data differs: dut 44090041, model 44092041`` (cycle 11998)
+     - ``ring_out_data differs: dut 44094041, model 44090041`` (cycle 9737)
    * - ``level_not_cleared``
-     - ``alternate``
-     - ``no DISTANCE answer taken between the timing level at 254 and the
-       flag set`` (cycle 136977)
-   * - ``flag_not_cleared``
-     - ``carrier``
-     - ``DISTANCE reads 6040 with the timing loop off`` (cycle 60909)
+     - ``ring_resets``
+     - ``STATUS reads 0031, timing lock bit 1 where 0 was due`` (cycle
+       68557)
+   * - ``flag_not_cleared``, ``clear_mark_not_taken``
+     - ``ring_resets``
+     - ``STATUS reads 0039, timing lock bit 1 where 0 was due`` (cycle
+       68535)
    * - ``flag_set_at_254``
-     - ``alternate``
-     - ``ring_out_data differs: dut 44092040, model 44090040`` (cycle 139881)
+     - ``ring_resets``
+     - ``STATUS reads 0031, timing lock bit 1 where 0 was due`` (cycle
+       68480)
    * - ``timing_enable_ignored``
      - ``ring_resets``
      - ``DISTANCE reads 2040 with the timing loop off`` (cycle 19163)
    * - ``marks_swapped``
      - ``workload``
-     - ``ring_out_data differs: dut 44092041, model 44090041`` (cycle 4000)
-   * - ``clear_mark_not_taken``
-     - ``alternate``
-     - ``no DISTANCE answer taken between the timing level at 254 and the
-       flag set`` (cycle 136977)
+     - ``ring_out_data differs: dut 44092041, model 44090041`` (cycle 6002)
    * - ``flags_swapped``
      - ``workload``
      - ``ring_out_data differs: dut 44094041, model 44092041`` (cycle 11998)
@@ -1098,23 +1378,25 @@ loop of ``alternate`` now does at its end.
      - ``workload``
      - ``DISTANCE reads 8040, bit 15 set`` (cycle 1233)
 
-Two of them survived until the two checks in lock were added (Lock flags).
-``flag_set_at_254`` sets the flag one ``upd`` edge early, and no run read
-``DISTANCE`` inside that edge. ``flags_in_every_answer`` survived because no
-run read the map, or a fetched address other than ``DISTANCE``, while a flag
-was 1. ``level_not_cleared`` and ``clear_mark_not_taken`` now fall earlier,
-in ``alternate``, because the level stays at the top when the timing loop is
-turned off there, so the flag sets again at once and no answer finds the
-level at 254 with the flag still 0. The ring comparison fails in the same
-cycle.
+The twelve ``STATUS`` mutants fall as the table of ``STATUS`` lock bits
+gives. ``small_at_equal`` changes only samples whose shifted magnitude
+equals the scale exactly, and the first run to see that is the weak echo of
+the lock range test, once the echo no longer matches the estimate. Every
+other mutant of the small test or the level falls in ``workload``, at its
+first ``DISTANCE`` read or residual that differs from the model's.
 
-The check takes about 1.5 minutes with two builds and runs at once, most of
-it in the unmutated ``slip_seeds`` run (about 44 s).
+Two mutants survived release 1.4's runs until the two checks in lock were
+added (Lock flags). ``flag_set_at_254`` sets the flag one ``upd`` edge
+early, and no run read ``DISTANCE`` inside that edge. ``flags_in_every_answer``
+survived because no run read the map, or a fetched address other than
+``DISTANCE``, while a flag was 1.
 
 ``make lock-mutants-case`` shows that the check can fail. It runs
 ``tests/mutants/lock_case.txt``, whose one mutant writes the level's step
 as ``1'b1 + level``, which changes nothing. That mutant must survive and
-the script must exit 1, and the target fails otherwise.
+the script must exit 1, and the target fails otherwise. It does survive,
+the script exits 1 and the target passes, in about 3 minutes with
+``MUTANT_JOBS=1``.
 
 ``MUTANT_SRC`` names another copy of the sources, and ``MUTANT_JOBS``
 changes the number of builds and runs at once.
