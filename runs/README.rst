@@ -273,6 +273,18 @@ SRAMs rest on their typical-only model and are estimates.
      - 0
      - 1,149,042
      - 64.2%
+   * - 27
+     - 8400d2e (layout), 5aab09f (sign-off)
+     - 38
+     - release 1.6 laid out anew with the new lock detectors; whole
+       sign-off with ``--record``: SIGNOFF PASS, 118.17 mW
+     - +0.779 (func, ss)
+     - 0
+     - +0.133 (ff)
+     - 1
+     - 0
+     - 1,150,161
+     - 64.2%
 
 Cell area counts standard cells after placement, taps and macros aside.
 Utilization is cells, taps and macros over the core, as the sign-off
@@ -331,9 +343,13 @@ Records
 * ``26-release.rst``: the release run of 1.5, ``make signoff`` with
   ``--release`` from a clean clone without tags (SIGNOFF PASS, tag
   ``v1.5``).
+* ``27-lock-levels.rst``: release 1.6, lock detectors that judge each
+  error against the estimate's own level, the layout laid out anew with
+  the tree builder's skew limit at 0.45 ns, and its whole sign-off with
+  ``--record`` (SIGNOFF PASS).
 * ``timing.rst``: timing by mode and corner, and the clock table, of run
-  25's layout (release 1.5); release 1.4's (run 23) and 1.3's (run 21)
-  are in their tags.
+  27's layout (release 1.6); release 1.5's (run 25), 1.4's (run 23) and
+  1.3's (run 21) are in their tags.
 
 Run 3 repeats run 2 after the RTL default moved to 38 taps, and every
 figure came out the same. Its placed DEF passed the early sign-off
@@ -342,8 +358,7 @@ figure came out the same. Its placed DEF passed the early sign-off
 ``layout.png``, ``layout_units.png`` (cells by unit, with the spare
 clusters by the tree of their flops and the ring cluster) and
 ``layout_clocks.png`` (clock wires, with the map gate's branch and the SRAM
-port gates) are drawn by ``make metal-pictures`` from the final database
-of run 25, and the unit picture marks the 42 spares that release 1.5
-connects; release 1.4's and 1.3's pictures are in their tags.
+port gates) are drawn by ``make picture`` from the final database of run
+27; release 1.5's, 1.4's and 1.3's pictures are in their tags.
 It shows the placement density in 40 um bins over the macros, filler cells
 included, so the rows read as nearly full.
