@@ -1191,35 +1191,30 @@ the second stage that was found.
      - 8
      - 126
      - 0
+   * - release 1.6 (run 27's layout)
+     - 134
+     - 8
+     - 126
+     - 0
 
 The held words are 105 register inputs in ``sym`` behind the held request
-and 21 in ``ring`` behind the held response. Release 1.5 adds the two lock
-flag synchronizers, whose stages are spare flops.
-
-.. list-table::
-   :header-rows: 1
-
-   * - lock flag (``upd``)
-     - first stage
-     - second stage
-   * - ``u_timing_loop.u_lock.lock``
-     - ``spare_c91_sdff_ring0``
-     - ``spare_c91_sdff_ring3``
-   * - ``u_carrier_loop.u_lock.lock``
-     - ``spare_c91_sdff_ring1``
-     - ``spare_c91_sdff_ring2``
+and 21 in ``ring`` behind the held response. Release 1.5 added the two lock
+flag synchronizers, as spare flops; in release 1.6 they are the RTL's
+``u_ring.u_lock_sync``, whose first stages ``stage1[0]`` (timing flag) and
+``stage1[1]`` (carrier flag) the check finds with their second stages.
 
 One endpoint is listed apart and left out of the count: the ``SCD`` input of
-``u_cancel.x_i[6]``, which scan chain 7 reaches from the lockup latch
-``scan_lockup_7_ring``. Its scan enable is held at 0, so the path exists in
-shift only. Note that the constraints still time it in this mode, as a setup
-and a hold check between two unrelated clocks.
+the first ``smp`` flop behind the lockup latch ``scan_lockup_7_ring`` on
+scan chain 7 (``u_carrier_loop.theta[4]`` on run 27's layout). Its scan
+enable is held at 0, so the path exists in shift only. Note that the
+constraints still time it in this mode, as a setup and a hold check between
+two unrelated clocks.
 
-A copy of the constraints in which ``spare_c91_sdff_ring1/D`` is taken off
-the ``lappend sync_inputs`` line must fail, and the target checks that the
-pin is named as uncovered. Its path is then a clock-to-clock check with a
-hold check. This case needs release 1.5's layout. ``CROSSING_DEF`` names
-another layout, with its macro views in ``views`` beside it. A run reads the
+A copy of the constraints without ``u_ring.u_lock_sync.stage1*/D`` in
+``sync_inputs`` must fail, and the target checks that both first stages
+are named as uncovered. Their paths are then clock-to-clock checks with a
+hold check. ``CROSSING_DEF`` names another layout, with its macro views in
+``views`` beside it. A run reads the
 layout in about 25 s and takes about 35 s in all, so the target takes a
 little over a minute.
 

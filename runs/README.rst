@@ -281,7 +281,7 @@ SRAMs rest on their typical-only model and are estimates.
      - +0.779 (func, ss)
      - 0
      - +0.133 (ff)
-     - 1
+     - 2
      - 0
      - 1,150,161
      - 64.2%
