@@ -285,6 +285,18 @@ SRAMs rest on their typical-only model and are estimates.
      - 0
      - 1,150,161
      - 64.2%
+   * - 28
+     - 10d9196 (``v1.6``)
+     - 38
+     - release: ``make signoff`` with ``--release`` from a clean clone:
+       SIGNOFF PASS
+     - +0.779 (func, ss)
+     - 0
+     - +0.133 (ff)
+     - 2
+     - 0
+     - 1,150,161
+     - 64.2%
 
 Cell area counts standard cells after placement, taps and macros aside.
 Utilization is cells, taps and macros over the core, as the sign-off
@@ -347,6 +359,9 @@ Records
   error against the estimate's own level, the layout laid out anew with
   the tree builder's skew limit at 0.45 ns, and its whole sign-off with
   ``--record`` (SIGNOFF PASS).
+* ``28-release.rst``: the release run of 1.6, ``make signoff`` with
+  ``--release`` from a clean clone without tags (SIGNOFF PASS, tag
+  ``v1.6``).
 * ``timing.rst``: timing by mode and corner, and the clock table, of run
   27's layout (release 1.6); release 1.5's (run 25), 1.4's (run 23) and
   1.3's (run 21) are in their tags.
