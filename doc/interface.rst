@@ -318,10 +318,7 @@ Software polls ``STATUS`` and turns the LMS on, or reports the canceller
 as converged, once the bit of each loop that it runs is 1; a bit that
 returns to 0 is the time to turn the LMS off and wait for the bit again.
 Software written for releases 1.3 and 1.4, which reads the bits in
-``DISTANCE``, works unchanged. Release 1.5 adds the ``STATUS`` bits to
-release 1.4's layout without changing its base layers: the synchronizers
-are the four ``ring`` spare flops that release 1.4 placed at the ``STATUS``
-read for them (design specification, Spare cells).
+``DISTANCE``, works unchanged.
 
 Register accesses
 ~~~~~~~~~~~~~~~~~
